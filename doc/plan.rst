@@ -1,0 +1,656 @@
+==========================
+Tulameen-BWR specification
+==========================
+
+Tulameen-BWR is the peer-to-peer bandwidth regulator of a 16-port PCIe 6.0 switch. It keeps the
+peer-to-peer traffic of one tenant from taking the bandwidth of another. The switch carries four of these
+blocks, and each block serves four x16 ports. A port delivers up to two TLP headers per cycle. Each
+header is charged to a token bucket chosen by its source function and destination. A conforming header
+whose queue is empty passes east at once. Any other header waits in a hold buffer, and a weighted deficit
+round-robin at the top releases waiting headers against egress credits, so the share of idle tenants is
+reclaimed by the busy ones.
+
+The block is built on the ASAP7 PDK at 900 MHz as two levels. The hardened partition ``bwr_port`` serves
+one port and is placed four times. The top level ``bwr_top`` holds the four partitions and a central band
+with the shared scheduler. The customer's specification (Tulameen-BWR block implementation
+specification) is the final word on all requirements. Ports, registers and the outcome of concurrent
+requests are specified in the Tulameen-BWR interface document, and the faults found in review are listed
+in the Tulameen-BWR design review.
+
+
+Levels and instances
+====================
+
+=========  ============  ===============================  ===============  ==========================
+Level      Module        Instances                        Planned cells    SRAM macros
+=========  ============  ===============================  ===============  ==========================
+Partition  ``bwr_port``  ``u_port0`` to ``u_port3``       24,000 each      14 ``fakeregfile_64x64``
+Top        ``bwr_top``   one                              14,000 (band)    2 ``fakeregfile_128x64``
+=========  ============  ===============================  ===============  ==========================
+
+The block holds about 110,000 cells and 58 macros. The partition's 14 macros are the eight bucket banks
+and the six macros of the hold buffer. The top's two macros hold the scheduler's deficits and quanta, and
+its served-byte counters. Port ``p`` of the block is ``u_port<p>``, its ring node number is ``p + 1``, and
+lane ``l`` of port ``p`` has index ``2p + l`` in the top-level buses.
+
+SRAMs are reached only through ``sram_64x64`` and ``sram_128x64``, clock gates through ``clock_gate``,
+synchronizers through ``sync_cell`` and resets through ``reset_sync``.
+
+
+Clocks and modes
+================
+
+============  ============  ==============================  ====================  ================================
+Clock         Port          Functional mode ``func``        Scan shift ``shift``  Contents
+============  ============  ==============================  ====================  ================================
+``clk``       ``clk``       1.111 ns (900 MHz)              10 ns                 datapath, queues, scheduler,
+                                                                                  SRAMs, configuration registers
+``ring_clk``  ``ring_clk``  10 ns, asynchronous to ``clk``  10 ns                 ring stages and the ring side of
+                                                                                  each register crossing
+============  ============  ==============================  ====================  ================================
+
+The constraints name these two clocks and these two modes and no others. Uncertainty is 33 ps for setup
+and 8 ps for hold on both clocks in both modes. Setup is signed off at SS, 0.63 V and 100 C, and hold at
+FF, with 5% OCV and extracted parasitics. In ``shift`` the scan enable is held at 1 by case analysis and
+both clocks run at 100 MHz.
+
+Both SRAM types have a typical view only. They carry a 10% derate at the slow and fast corners, and any
+timing, power or IR figure that rests on them is an estimate.
+
+The only crossings between the clocks are the register handovers of the ring nodes, which pass a
+four-phase request and acknowledge through ``sync_cell`` and hold their data stable in registers while
+the request is up.
+
+
+Partition pipeline
+==================
+
+A header on the west pins is registered at the clock edges below. A conforming header without contention
+is on the east pins 8 cycles after it was on the west pins. The specification's limit is 9, so one spare
+register cut remains. Cycle ``A`` is the cycle between edge 1 and edge 2, and its work is registered at
+edge 2. The other stages are named the same way.
+
+=====  =====  ===========================================================================================
+Edge   Stage  Work
+=====  =====  ===========================================================================================
+1      W      West pin registers with a two-entry skid per lane. ``west_ready`` comes from one register.
+2      A      Bucket index, bank select, bank arbitration of the three lanes, hold-buffer reservation.
+              The SRAM address is registered beside its bank.
+3      SRAM   The macro samples the read address.
+4      R      Read data is registered beside the bank and returned to its lane.
+5      E1     Newest matching word from the bypass table, elapsed time, first half of the refill product.
+6      E2     Refill ``rate x elapsed``, saturated. Pass or hold decision prepared from the queue state.
+7      C      Refill cap, compare and charge (the one-cycle loop). The pass or hold decision completes.
+8      X      East output FIFO, or hold-buffer write.
+=====  =====  ===========================================================================================
+
+Two ingress lanes and one re-meter lane share these stages. The re-meter lane also carries the background
+refresh and the configuration reads and writes of buckets.
+
+==================  ===================================================================================
+Unit                Function
+==================  ===================================================================================
+``ingress``         West registers and skid, lane pairing, split of a same-bank pair over two cycles in
+                    arrival order
+``meter``           Lane and bank arbitration, eight bucket banks, bypass table, refill, charge loop,
+                    refresh and initialization sweep
+``queue_manager``   32 linked queues, head, tail and next pointers, free lists per SRAM row,
+                    reservations, entry state and ordering state
+``hold_buffer``     Six ``sram_64x64`` as 2 rows of 64 entries by 3 columns of 64 bits. An entry holds the
+                    128-bit header, the 32-bit sideband and 32 bits of entry state.
+``admit``           Pass or hold decision, east output FIFO with skid
+``remeter``         Charges the unpaid entries of each queue in queue order as tokens refill
+``release``         Takes grants, reads entries, drives the release lane and dequeues. The release
+                    condition sits in a separate module, ``release_rule``.
+``queue_status``    Reports releasable entries and released lengths to the band
+``ring_node``       Ring stage on ``ring_clk`` and the handover into the core domain
+``port_registers``  Core-domain configuration and status registers
+==================  ===================================================================================
+
+
+Meter
+=====
+
+The meter follows the credit shaper described in Ingress Rate Control in Resilient Packet Rings (section
+Rate Control using Shapers). The charge is byte-wise, credit is added at the set rate and it is capped at
+the burst. The rules below fix the arithmetic, so that a reference model can match each bucket word bit
+for bit.
+
+Bucket word
+-----------
+
+A bucket is one 64-bit word. The bucket index is ``{source, destination}`` (9 bits, 512 buckets). Bank
+select mixes source and destination bits, so that the traffic of one source to several destinations, or
+of several sources to one destination, spreads over the banks.
+
+===========  ======  ===========  =======================================================================
+Field        Bits    Type         Unit
+===========  ======  ===========  =======================================================================
+tokens       63:42   signed 22    1/16 byte
+timestamp    41:28   unsigned 14  core cycle count at the last access
+rate         27:12   unsigned 16  1/256 byte per cycle
+burst        11:0    unsigned 12  16 bytes (burst bytes = 16 x burst)
+===========  ======  ===========  =======================================================================
+
+``bank = bucket[6:4] ^ bucket[2:0]`` and ``word = {bucket[8:7], bucket[3:0]}``, so that bank and word
+together give back the bucket.
+
+Charge rule
+-----------
+
+An access at core cycle ``now`` computes, in this order:
+
+#. ``elapsed = (now - timestamp) mod 2^14``
+#. ``refill = (rate x elapsed) >> 4``, in token units
+#. ``refilled = min(tokens + refill, 16 x burst bytes)``, computed without overflow
+#. A header conforms when ``rate`` is 0 or ``refilled >= 16 x min(length, burst bytes)``.
+#. A paid header of a bucket whose rate is not 0 leaves ``tokens = refilled - 16 x length``. Any other
+   access leaves ``tokens = refilled``.
+#. ``timestamp = now`` on any access.
+
+A rate of 0 marks the bucket unregulated. Its headers always conform and are not charged. Because a
+header is charged its full length, tokens can go negative and the debt is repaid at the rate before the
+next header of that bucket conforms. A header longer than the burst therefore conforms only with a full
+bucket and still pays its full length, and a burst of 0 admits a header only when the tokens are at least
+zero. Tokens stay between -131,056 and 1,048,320 units, so the 22-bit field cannot overflow.
+
+``now`` is read at the same stage for all kinds of access. The elapsed time between two accesses to one
+bucket therefore equals the distance in cycles between their entries into stage A.
+
+A configuration write sets rate and burst, sets ``tokens = 16 x burst bytes`` and ``timestamp = now``. A
+configuration read returns the word after its refill, with ``timestamp = now``.
+
+Forwarding and bypass
+---------------------
+
+A bucket is read at edge 3 and written back at edge 7. A later access to the same bucket must see the
+result of the earlier one at any distance, so its source word depends on the distance in cycles.
+
+==========  ========================================================================================
+Distance    Source of the word
+==========  ========================================================================================
+1           the whole word from stage C of the earlier access, with ``refill = (rate x 1) >> 4``
+2           the whole word from stage C of the earlier access, with ``refill = (rate x 2) >> 4``
+3 and 4     the bypass table, substituted at E1
+5 or more   the SRAM
+==========  ========================================================================================
+
+At distance 4 the read falls in the cycle of the write, and the macro returns undefined data. Read data of
+a same-address collision is always discarded. Forwarding carries rate and burst along with tokens and
+timestamp, so a configuration write one cycle ahead takes effect for the next access. The refill at
+distances 1 and 2 is a shift and an add of the forwarded rate and needs no multiplier.
+
+Refill cap, compare, subtract and this forwarding form one loop that must close in one cycle whatever
+register cuts are added elsewhere. The refill product at larger distances spans E1 and E2, since a 16 by
+16 product does not fit one cycle at SS.
+
+Refresh and sweep
+-----------------
+
+The refresh walks the 512 buckets on the re-meter lane, one word of each bank per round, and goes ahead
+of configuration commands and the re-meter unit. It is paced so that a pass over all buckets takes
+well under 4096 cycles, and the rest of that bound is left for refreshes held up by the ingress lanes.
+Each bucket is therefore refilled at least once per 4096 cycles, a quarter of the 16,384-cycle range of
+the timestamp, and the elapsed time cannot wrap unseen.
+
+Note that the ingress lanes win a bank over the refresh. A stream that keeps one bank busy in each cycle
+would hold the refresh off the other 63 buckets of that bank for as long as it lasts. The bound must hold
+under any ingress traffic, so a refresh that has waited too long for its bank must take it ahead of the
+ingress lanes for one cycle. The longest wait is set with the meter's design and recorded here.
+
+After each core reset the initialization sweep writes all buckets to rate 0, burst 0 and tokens 0
+(unregulated). It takes 64 cycles over the eight banks.
+
+
+Admission and hold buffer
+=========================
+
+Each header is given a hold-buffer entry at stage A, in a different SRAM row for each lane, because each
+row has one write port. The entry goes back to its free list at stage X if the header passes. A pair that
+cannot be given two entries in different rows is split over two cycles, lane 0 first. A pair on one bank
+is split the same way.
+
+``west_ready`` is high only when the free entries cover all headers already in the skid, in the pin
+registers and in flight, and the meter has finished its sweep. The hold buffer therefore cannot overflow.
+
+A header passes east when all of these hold:
+
+* it conforms and is paid,
+* its queue is empty, counting an entry that has been granted but is not yet on the release pins,
+* the east output FIFO has room,
+* for a non-posted or completion header, the posted queue of its destination is empty, and no posted
+  header to its destination is in flight or in the east output FIFO.
+
+Headers in flight count in each of these tests, and lane 0 of a cycle counts for lane 1 of the same
+cycle. Any other header is held, and it is held paid if it was charged. Once a queue holds an unpaid
+entry, all later headers to that queue are held unpaid, and ``remeter`` charges unpaid entries in queue
+order. Paid entries therefore form a prefix of each queue.
+
+Non-posted and completion headers may occupy at most ``NONPOSTED_LIMIT`` entries (default
+``HOLD_DEPTH - 32``). ``west_nonposted_ready`` falls early enough that all non-posted and completion
+headers already accepted still fit, while posted headers keep flowing. The remaining 32 entries keep
+posted writes moving when non-posted requests are blocked, as PCIe requires.
+
+The east output FIFO holds at least four lane pairs and drives ``east_valid`` and its data from
+registers.
+
+
+Ordering
+========
+
+Ordering follows PCIe as the customer's specification states it (section Function). The partition keeps
+one posted queue and one non-posted/completion queue per destination, 32 queues in all, and both are
+FIFOs.
+
+* A posted header may pass held non-posted and completion headers.
+* A non-posted or completion header never passes an earlier posted header to its destination, whether that
+  header is held, in flight, in the east output FIFO, or granted but not yet on the release pins.
+* A held posted entry is releasable only when all earlier posted headers to its destination have left the
+  east output FIFO.
+* Ordering state stays correct however long an entry waits, so no sequence count may wrap unseen.
+
+An entry is releasable when it is paid and ordering allows its release. Releasable entries form a prefix
+of each queue. ``queue_status`` reports each growth of that prefix to the band and does not withdraw a
+report. A grant releases the head of its queue, and the next grant for the same queue can follow in the
+next cycle, because release follows the next pointers, which are held in flip-flops.
+
+
+Scheduler
+=========
+
+The band's scheduler is a weighted deficit round-robin over the 128 queues of the block (block queue
+``{port, queue}``). For each queue it keeps a releasable count, a round-done bit and the round-robin
+pointer in flip-flops. Deficit and quantum share one word of one ``sram_128x64`` (signed 32-bit deficit,
+32-bit quantum), and the 64-bit served-byte counter sits in the other. Both are updated by a
+read-modify-write pipeline with forwarding.
+
+A queue is eligible when its releasable count is above zero, the egress credit counter of its class and
+destination is above zero, and its round-done bit is clear. One eligible queue is granted per cycle over
+the block, picked round-robin from the pointer. The pick, the decrement of its count and the decrement of
+its credit happen in one cycle, which is the top's one-cycle loop.
+
+When a released length arrives from a partition, the queue's deficit is debited by it and its served
+bytes are increased by it. The deficit may go negative. A queue whose deficit is no longer positive is
+marked done for the round and gains its quantum once. When no eligible queue remains that is not done,
+all round-done bits clear in the same cycle. Over many rounds the served bytes of backlogged queues
+follow their quanta.
+
+Quantum minimum
+---------------
+
+A granted length reaches the deficit only after the round trip through the partition and the
+read-modify-write pipeline. Up to ``GRANTS_BEFORE_DEBIT`` (11) further grants of the same queue can be
+issued before the first debit lands, and an assertion checks this bound. A queue can therefore overdraw
+its deficit by at most 12 headers of at most 8,192 bytes after it was last positive.
+
+::
+
+    QUANTUM_MINIMUM = 8,192 B x (1 + 11) = 98,304 B
+
+Quantum writes are raised to at least this value. After a queue is marked done and gains its quantum,
+the debits still in flight cannot take its deficit below 13 bytes, so it enters the next round with a
+positive deficit. With a smaller quantum the deficit could stay negative across rounds, and all
+backlogged queues would receive the same number of grants per round whatever their quanta. The quantum
+minimum also keeps every quantum above the longest header. The sweep after a core reset writes quantum and deficit to 98,304
+and served bytes to zero for all 128 queues.
+
+Egress credits
+--------------
+
+The band keeps an 8-bit posted counter and an 8-bit non-posted/completion counter per destination. A
+credit bit adds one and a grant of that class and destination subtracts one. The counters start at zero
+after a core reset and count as given in the Tulameen-BWR interface (section Egress credits).
+
+
+Resets and the register ring
+============================
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and asynchronous at the pins. ASAP7 scan
+flip-flops have no asynchronous reset, so all registers use a synchronous reset. Each level synchronizes
+each reset in a ``reset_sync`` of its own and distributes it through registered stages. Data registers whose
+value is unused while their valid bit is low have no reset. Control registers all have one.
+
+A core reset returns the core-domain registers of its level to their reset values. At its end the sweep
+writes all bucket words (64 cycles) in each partition and all deficit and counter words (128 cycles) at
+the top. During reset and sweep ``west_ready``, ``west_nonposted_ready`` and ``credit_ready`` are low and
+each ring node answers requests for its level with a retry. A ring reset alone clears the ring domain and
+the words on the ring, and leaves core-domain state and traffic untouched. The interface document gives
+the full behaviour of each reset.
+
+The ring runs from ``ring_in`` through the top's node (node 0) and the nodes of ``u_port0`` to
+``u_port3`` (nodes 1 to 4) to ``ring_out``. A node registers and forwards one 48-bit word per ring cycle.
+It takes a request addressed to it off the ring, hands it to its core domain through the four-phase
+handover and returns the response in the next free slot. The request word is held in ring-domain
+registers without reset, so a ring reset in the middle of a handover leaves either a complete access or
+none.
+
+
+Protocol models
+===============
+
+The ordering rules and the meter's pipeline are model-checked by ``make model``, outside CI, at the
+smallest size at which requests collide.
+
+* The ordering model covers the messages between port logic, partition, band and crossbar. A message that
+  a state does not expect is an error. It checks ordering per destination, the credit loop and deadlock,
+  and it runs with and without the crossbar condition of the known limitation below.
+* The pipeline model steps the meter cycle by cycle, with its stage registers, bypass table and the
+  forwarding of this specification and no other stall or bypass. It checks that each bucket word equals
+  the result of applying the accesses one at a time in pipeline order.
+
+Each counterexample becomes a bench test. The decisions taken while writing the models, what each model
+leaves out to stay within five minutes, and the findings are to be recorded in this section once the
+models have run.
+
+
+Floorplan
+=========
+
+The block is a column of five rows. From north to south they are ``u_port0``, ``u_port1``, the central
+band, ``u_port2`` and ``u_port3``. The two southern partitions are mirrored about the x axis (MX), so that
+each partition's band-facing edge faces the band. Headers enter each partition at its west edge and leave
+at its east edge, and these edges lie on the block's west and east edges. The band holds the scheduler,
+the egress credits, the top's ring node and both ``sram_128x64``. Its east side carries the egress credit
+pins and ``credit_ready``, and its west side the top's ring, scan, clock and reset pins.
+
+Partition pins
+--------------
+
+==================  ======  ======  =====================================  ===============================
+Edge                Layer   Pins    Stretch of the edge                    Interfaces
+==================  ======  ======  =====================================  ===============================
+West                M4      325     between the two rows of bucket banks   ``west_*``
+East                M4      484     whole edge                             ``east_*``, ``east_release_*``
+Band-facing         M5      155     between bucket banks and hold buffer   ``grant_*``, ``status_*``,
+                                                                           ``ring_*``, ``scan_*``,
+                                                                           ``node_id``, clocks and resets
+==================  ======  ======  =====================================  ===============================
+
+The band-facing edge is the south edge of ``u_port0`` and ``u_port1``, and after mirroring the north edge
+of ``u_port2`` and ``u_port3``. Nets of ``u_port0`` and ``u_port3`` reach the band on M7 over the
+neighbouring partition, which routes only up to M6.
+
+Macro placement
+---------------
+
+The data flows from west to east, so the bucket banks fill the west half of the partition and the hold
+buffer the east half. Each macro has its 208 signal pins on one 28 um edge on M4. The banks stand as two
+facing pairs along the south edge and two along the north edge, flush with the core, one macro of a pair
+in MY and the other in R0, so that both pin edges face one channel of logic. That channel holds the
+address, write data and read-data registers of both banks, and room for hold delay cells. The hold
+buffer has one row of three macros along each edge. The first two of a row form a facing pair, and the
+third, in MY, faces a strip of logic along the east edge. The middle of the partition, between the north
+and south macro rows, carries the header pipeline.
+
+Macros lie flush with the core edge or at least 14 um from it, and the channel of a facing pair is 14 um
+plus the halos, because a row piece beside a macro needs about 14 um to take a tap cell.
+
+
+Power and clock
+===============
+
+A partition routes on M1 to M6, and the top routes signals up to M7. The partition grid uses M1 and M2
+rails with M5 and M6 straps, and the partition's supply pins are its M6 straps. The top adds M8 and M9
+straps, and its grid uses M7 only in via stacks down to the partitions' M6 straps.
+The top is fed at bumps whose pitch is derived below. Sign-off adds 1.5 mW to each ``fakeregfile_64x64``
+and 2.5 mW to each ``fakeregfile_128x64`` on top of their Liberty power, and SRAM clocks are gated by
+their enables.
+
+Each level builds a clock tree of its own. The top's tree balances the band's registers against the partitions'
+clock pins, using the insertion delay of the partitions' timing views. An SRAM's hold time exceeds a
+flip-flop's clock-to-output at FF, so SRAM clock pins are clocked about 60 ps ahead of the registers that
+drive them. RVT is the main threshold voltage. LVT and SLVT are used only by timing repair, and SLVT is at
+most 28% of cells, the specification's limit.
+
+
+Scan
+====
+
+Scan flip-flops replace all registers after the floorplan, and the chains are stitched by location
+after a first global placement. Each partition has eight ``clk`` chains and one ``ring_clk`` chain. At
+the top, chain ``k`` runs from ``scan_in[k]`` through the band and then through chain ``k`` of
+``u_port0``, ``u_port1``, ``u_port2`` and ``u_port3`` to ``scan_out[k]``, and chain 8 joins the ring
+chains. No chain ends on the first stage of a synchronizer. With about 7,600 flip-flops per partition, a
+partition's ``clk`` chain is about 950 flip-flops long (an estimate until scan insertion).
+
+``scan_en`` also drives the test enable of the clock gates, and it gets a buffer tree.
+
+
+ECO readiness
+=============
+
+The customer is still qualifying relaxed ordering for peer-to-peer completions. The base revision holds
+every completion behind earlier posted writes to its destination. The ECO lets a held completion that
+carries the Relaxed Ordering attribute leave ahead of those writes while CONTROL bit 0 is set. All other
+traffic keeps the base rules.
+
+The base design carries what the ECO needs:
+
+* ``port_registers`` decodes writes to CONTROL bit 0 and brings the write strobe and data out to
+  ``release_rule`` (``control_write``, ``control_data``). In the base revision nothing is stored and the
+  bit reads 0.
+* The completion class and the Relaxed Ordering attribute (header bit 109) of each held
+  non-posted/completion entry are flip-flops that reach ``release_rule``. A written keep constraint keeps
+  them through synthesis, because the base rule does not read the attribute.
+* ``release_rule`` is placed beside the hold-buffer macros, with room for about 80 gates and one
+  flip-flop on an existing clock leaf and scan chain.
+
+The ECO applies to the head of a non-posted/completion queue. The releasable prefix is reported whenever
+it grows, for any reason, so a completion already waiting at the head when the bit is set is reported.
+Clearing the bit withdraws no entry already reported releasable. The frozen set is the macros, the pins,
+the top and the clock tree, and at most 150 partition cells may be added or moved.
+
+
+Sizes and margins
+=================
+
+Partition outline
+-----------------
+
+The outline is 1.6:1, wider than tall, sized for 52% utilization (standard cells, taps and macros over
+the core) from the area of the scan-mapped netlist. Scan flip-flops replace all registers before
+placement, so an outline sized from the plain netlist comes out too small.
+
+The first estimate below uses the planned cell count, the review's flip-flop count (the Tulameen-BWR
+design review, R15) and an assumed average of about 0.081 um2 for the other cells and taps, about 1.4
+times a NAND2xp5. It is to be replaced by the measured scan-mapped area of the first synthesis.
+
+=============================================  ==========================================  ============
+Item                                           Basis                                       Area (um2)
+=============================================  ==========================================  ============
+Macros                                         14 x 8.36 um x 28.0 um                      3,277
+Scan flip-flops                                7,600 x 0.3645 um2                          2,770
+Other cells and taps                           16,400 x about 0.081 um2                    1,328
+Total placed                                                                               7,375
+Core at 52%                                    7,375 / 0.52                                14,183
+=============================================  ==========================================  ============
+
+::
+
+    width  = sqrt(1.6 x 14,183 um2) = 150.6 um    ->  151 um
+    height = 150.6 um / 1.6        =  94.1 um     ->   94 um
+
+The first estimate is therefore 151 um by 94 um (estimate). The macros take 23% of that core and the scan
+flip-flops 20%.
+
+The pin stretches follow from this outline and the macro placement (estimates with it). The west pins
+fit between the macro rows, 325 pins over about 36 um, one per 0.11 um or every second M4 track. The east
+edge has one pin per 0.19 um, every fourth M4 track. The band-facing pins share the 27 um between bucket
+banks and hold buffer, one per 0.17 um on M5.
+
+Band and block outline
+----------------------
+
+The band is as wide as a partition. Its height is taken from the same rule as the partition's outline,
+assuming the partition's share of flip-flops for the band's 14,000 cells (an estimate until the top's
+scan-mapped area is measured).
+
+=============================================  ==========================================  ============
+Item                                           Basis                                       Area (um2)
+=============================================  ==========================================  ============
+Macros                                         2 x 8.36 um x 33.6 um                       562
+Scan flip-flops                                4,430 x 0.3645 um2                          1,615
+Other cells and taps                           9,570 x about 0.081 um2                     775
+Core at 52%                                    2,952 / 0.52                                5,677
+=============================================  ==========================================  ============
+
+5,677 um2 over 151 um gives a band about 38 um tall, which also clears the 33.6 um height of an upright
+``fakeregfile_128x64``. With four partitions and four channels of 10 um, the block comes to about 151 um
+by 454 um (estimate).
+
+Channels
+--------
+
+The channels between neighbouring rows are at most 12 um wide, the specification's limit. Each channel
+takes the 155 band-facing nets of one partition from their M5 pins up to the top's M7, and holds the
+top's clock, reset and scan-enable buffers for that partition.
+
+If each of the 155 nets needs one horizontal jog in the channel, the jogs use M4 and M6 (20.8 plus
+15.6 tracks per um). At half of these tracks, 155 jogs need 155 / 18.2 = 8.5 um. One row of the top's
+buffers and the spacing to the partition outlines bring this to 10 um, which is the planned channel
+width and leaves 2 um below the limit.
+
+Latency
+-------
+
+========================================================  ========
+Path                                                      Edges
+========================================================  ========
+West pin register (W)                                     1
+Bank select and SRAM address register (A)                 1
+SRAM input register (SRAM)                                1
+Read-data register (R)                                    1
+Bypass, refill and charge (E1, E2, C)                     3
+East output FIFO register (X)                             1
+Total, west pins to east pins                             8
+========================================================  ========
+
+The specification's limit is 9 cycles, so one spare register cut remains. The macro's input register
+counts as a cut. The top adds no register on the west, east and credit paths, because each partition
+registers its pins and its west and east edges lie on the block's edges.
+
+Port budgets
+------------
+
+The west and east budgets of the top apply unchanged at the partition's pins, because the top adds no
+register and no wire of note on these paths. Budgets count from the mean clock arrival at the registers,
+and the top's tree is balanced against the partitions' timing views, so the two levels of clock insertion
+take nothing from them.
+
+=====================================  ================  ===============  ===================================
+Ports                                  Clock             Delay (in, out)  Internal path left at SS
+=====================================  ================  ===============  ===================================
+``west_*``                             ``clk``           445 ps           1,111 - 33 - 445 = 633 ps
+``east_*``, ``east_release_*``         ``clk``           555 ps           1,111 - 33 - 555 = 523 ps
+``credit_*`` (top only, to the band)   ``clk``           555 ps           523 ps
+``ring_*``                             ``ring_clk``      4 ns             10 - 0.033 - 4 = 5.967 ns
+``scan_*`` in ``shift``                both              4 ns             5.967 ns
+=====================================  ================  ===============  ===================================
+
+Band-facing ports (to be completed)
+-----------------------------------
+
+The split of the ``clk`` paths between the band and a partition (``grant_*`` and ``status_*``) is still
+being derived with the constraints. This subsection gives the method and the figures known so far. The
+open rows are filled in from the placed timing of both levels. The ring ports between nodes run on
+``ring_clk`` and are split by the same method with a period of 10 ns.
+
+A path from a band register to a partition register through a partition pin has
+
+::
+
+    T - setup uncertainty = 1,111 ps - 33 ps = 1,078 ps
+
+for the launching register's clock-to-output, the band's logic after it, the top's wire and repeaters to
+the pin, the partition's logic behind the pin and the capturing register's setup time. The partition's
+input delay on the pin is the band's share of this path. Its output delay is the band's share of the
+reverse path from a partition register to a band register. Both shares are measured from the mean clock
+arrival, as for the other ports.
+
+=====================================================  ==========  ==========================================
+Quantity                                               Value       Source
+=====================================================  ==========  ==========================================
+Period                                                 1,111 ps    the customer's specification, Targets
+Setup uncertainty                                      33 ps       the customer's specification, Targets
+Path available, launch to capture                      1,078 ps    period less uncertainty
+Longest top wire (``u_port0`` and ``u_port3``)         open        placed timing of ``bwr_top``
+Band share, grant (partition input delay)              open        placed timing of ``bwr_top``
+Band share, status (partition output delay)            open        placed timing of ``bwr_top``
+Partition share, grant and status                      open        1,078 ps less the band share
+=====================================================  ==========  ==========================================
+
+IR drop
+-------
+
+The specification allows 3% static IR drop per rail. The top's sign-off reads a hardened partition by its
+pins, so the drop inside a partition adds to the drop at the top between the bumps and the partition's
+pins. The limit is therefore shared out as 1.0% inside the partition and 2.0% at the top.
+
+The top's drop grows with the power density and with the square of the bump pitch. The review's figure
+(the Tulameen-BWR design review, R17) is 2.7% at 1.6 W/mm2 with 50 um bumps. The pitch below rests on
+about 45 mW per partition, which includes SRAM power from typical-only models, so it is an estimate
+until the first placed power estimate replaces it.
+
+::
+
+    density      = 45 mW / (151 um x 94 um) = 45 mW / 0.0142 mm2 = 3.17 W/mm2
+    drop at 50 um = 2.7% x 3.17 / 1.6                            = 5.35%
+    pitch for 2.0% = 50 um x sqrt(2.0 / 5.35)                   = 30.6 um
+
+The bumps are therefore placed at a pitch of at most 30 um, which gives about 1.93% at the top. The band
+is assumed to be no denser than a partition. The pitch is given to sign-off as the top's supply sources.
+
+
+Hold-buffer depth
+=================
+
+The depth is the parameter ``HOLD_DEPTH``. The customer's specification plans 128 entries and accepts 96
+to 192, and depth sets burst absorption, not throughput. The free lists, next pointers, entry state and
+ordering state scale with the depth and are flip-flops. The SRAM rows number ``ceil(HOLD_DEPTH / 64)``,
+three macros each.
+
+=================  ==========  ==================  =========================================
+``HOLD_DEPTH``     SRAM rows   Hold-buffer macros  Partition macros
+=================  ==========  ==================  =========================================
+96                 2           6                   14
+128                2           6                   14
+192                3           9                   17, above the floorplan's 14
+=================  ==========  ==================  =========================================
+
+The partition keeps 14 macros, so the depth here is at most 128. Between 96 and 128 the depth changes
+only flip-flops. The depth is chosen from the first scan-mapped cell counts.
+
+Chosen depth: to be filled in from the first scan-mapped cell counts, with the cell counts at the chosen
+depth. ``NONPOSTED_LIMIT`` resets to ``HOLD_DEPTH - 32``.
+
+
+Throughput and figures
+======================
+
+The top-level testbench prints these figures from its sustained workload, and sign-off holds them as
+goals.
+
+=============================  ================================================================  =============
+Figure                         Meaning                                                           Goal
+=============================  ================================================================  =============
+``port_headers_per_kcycle``    lowest over the four ports of headers passed east per 1,000       at least 2000
+                               cycles, all traffic conforming and on different banks
+``block_releases_per_kcycle``  releases per 1,000 cycles over the block while releasable         at least 1000
+                               entries and credits are available, the lower of a phase with
+                               many backlogged queues and a phase with one
+``pass_latency_cycles``        longest west-to-east latency of a conforming header without       at most 9
+                               contention
+=============================  ================================================================  =============
+
+
+Known limitation
+================
+
+Each destination has one non-posted/completion FIFO, as the customer's specification fixes it, so a
+completion can wait behind a non-posted request to the same destination. Two peers that read each other,
+and that each withhold acceptance of new requests until their completions can leave, can deadlock
+when each one's completion waits behind its read to the other (the Tulameen-BWR design review, R11).
+
+The block is free of this deadlock only if the crossbar returns non-posted/completion credits to the
+block without waiting for traffic from this block. This condition is a requirement on chip integration.
+The ordering model is run both with and without it.
