@@ -84,6 +84,7 @@ module bwr_port
 
   // register ring and configuration
   logic meter_ready;
+  logic [BANKS-1:0] refresh_claim;
   logic request_valid;
   logic request_write;
   logic [9:0] request_register;
@@ -185,6 +186,7 @@ module bwr_port
     .clk(clk),
     .reset(core_reset[RESET_INGRESS]),
     .meter_ready(meter_ready),
+    .bank_claim(refresh_claim),
     .west_valid(west_valid),
     .west_header(west_header),
     .west_sideband(west_sideband),
@@ -236,6 +238,7 @@ module bwr_port
     .command_accept(command_accept),
     .read_valid(read_valid),
     .read_word(read_word),
+    .refresh_claim(refresh_claim),
     .ready(meter_ready)
   );
 

@@ -7,6 +7,7 @@ module ingress
   input  logic                    clk,
   input  logic                    reset,
   input  logic                    meter_ready,
+  input  logic [BANKS-1:0]        bank_claim,
 
   input  logic [1:0]              west_valid,
   input  logic [255:0]            west_header,
@@ -68,18 +69,28 @@ module ingress
   // issue from the oldest pair
   assign head = slot[0];
 
+  // a bank claimed by the refresh takes no header this cycle, and a pair stays in order behind its lane 0
+  logic [1:0] claimed;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++)
+      claimed[lane] = bank_claim[bank_of(bucket_of(head.sideband[lane]))];
+  end
+
   always_comb begin
     issued = 2'b00;
     issue_row = 2'b00;
     if (head.valid == 2'b11) begin
-      if (!head.same_bank && row_available == 2'b11) begin
+      if (claimed[0]) begin
+        issued = 2'b00;
+      end else if (!head.same_bank && !claimed[1] && row_available == 2'b11) begin
         issued = 2'b11;
         issue_row = {!preferred_row, preferred_row};
       end else if (row_available != 2'b00) begin
         issued = 2'b01;
         issue_row[0] = row_available[preferred_row] ? preferred_row : !preferred_row;
       end
-    end else if (head.valid != 2'b00 && row_available != 2'b00) begin
+    end else if (head.valid != 2'b00 && row_available != 2'b00 && (claimed & head.valid) == 2'b00) begin
       issued = head.valid;
       issue_row = {2{row_available[preferred_row] ? preferred_row : !preferred_row}};
     end

@@ -31,6 +31,8 @@ module meter
   output logic             read_valid,
   output logic [63:0]      read_word,
 
+  output logic [BANKS-1:0] refresh_claim,
+
   output logic             ready
 );
 
@@ -42,6 +44,7 @@ module meter
 
   logic [BANKS-1:0]                        refresh_turn;
   logic                                    refresh_due;
+  logic                                    refresh_claimed;
   logic [BANK_ADDRESS_BITS-1:0]            refresh_word;
   logic                                    refresh_taken;
   logic [BUCKET_BITS-1:0]                  refresh_bucket;
@@ -190,8 +193,11 @@ module meter
     .taken(refresh_taken),
     .turn(refresh_turn),
     .due(refresh_due),
+    .claim(refresh_claimed),
     .word(refresh_word)
   );
+
+  assign refresh_claim = refresh_claimed ? refresh_turn : '0;
 
   // stage A
   meter_arbiter u_arbiter (

@@ -7,6 +7,7 @@ module meter_refresh
   input  logic                         taken,
   output logic [BANKS-1:0]             turn,
   output logic                         due,
+  output logic                         claim,
   output logic [BANK_ADDRESS_BITS-1:0] word
 );
 
@@ -22,6 +23,7 @@ module meter_refresh
   logic [BANKS-1:0][BANK_ADDRESS_BITS-1:0]   next_word;
   logic [BANKS-1:0]                          next_turn;
   logic                                      next_due;
+  logic                                      next_claim;
   logic [BANKS-1:0]                          served;
   logic [BANK_ADDRESS_BITS-1:0]              next_candidate;
 
@@ -67,14 +69,18 @@ module meter_refresh
   end
 
   // the banks take turns, one a cycle, and the candidate of the next turn is registered
+  // a bank that has missed a whole period is claimed from the ingress lanes, so that a stream that holds one
+  // bank every cycle can't starve its other buckets until their timestamps wrap
   assign next_turn = {turn[BANKS-2:0], turn[BANKS-1]};
 
   always_comb begin
     next_due = 1'b0;
+    next_claim = 1'b0;
     next_candidate = '0;
     for (int b = 0; b < BANKS; b++) begin
       if (next_turn[b]) begin
         next_due = owed[b] != '0 || tick[b];
+        next_claim = owed[b][OWED_BITS-1:1] != '0;
         next_candidate = next_word[b];
       end
     end
@@ -84,10 +90,12 @@ module meter_refresh
     if (reset || !enable) begin
       turn <= BANKS'(1);
       due <= 1'b0;
+      claim <= 1'b0;
       word <= '0;
     end else begin
       turn <= next_turn;
       due <= next_due;
+      claim <= next_claim;
       word <= next_candidate;
     end
   end
