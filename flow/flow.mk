@@ -1,0 +1,90 @@
+ifeq ($(origin PNR_RUN),undefined)
+include tools/tools.mk
+endif
+BUILD ?= build
+OPENROAD ?= openroad
+PORT_SDC ?= constraints/bwr_port.func.sdc
+TOP_SDC ?= constraints/bwr_top.func.sdc
+PORT_NETLIST ?= $(BUILD)/bwr_port/synth/bwr_port.v
+TOP_NETLIST ?= $(BUILD)/bwr_top/synth/bwr_top.v
+
+PORT_DIR := $(BUILD)/bwr_port
+TOP_DIR := $(BUILD)/bwr_top
+
+# what the rest of the build reads: CI takes the partition through repair and legal placement
+PORT_PLACE_TARGET := $(PORT_DIR)/7_repair.odb
+PORT_PLACED_DB := $(PORT_DIR)/7_repair.odb
+PORT_PLACED_DEF := $(PORT_DIR)/7_repair.def
+PORT_PLACED_NETLIST := $(PORT_DIR)/7_repair.v
+
+.PHONY: port-layout port-report port-views top-layout top-report layout-images check-floorplan check-floorplan-bad FORCE
+
+# a stage's stamp changes only when the content of its inputs does, so stages don't follow dates
+define layout_stamp
+@mkdir -p $(dir $(1))
+@{ printf '%s\n' '$(3)'; sha256sum $(2); } | sha256sum > $(1).new
+@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+endef
+
+# $(call layout_stage,LEVEL,STAGE,PREVIOUS,SCRIPT,OTHER_INPUTS,ENVIRONMENT,PRODUCT)
+# Each stage reads the previous stage's database and writes its own, with a DEF beside it.
+define layout_stage
+$(BUILD)/$(1)/$(2).sha256: $(if $(3),$(BUILD)/$(1)/$(3).odb) $(5) FORCE
+	$$(call layout_stamp,$$@,$(if $(3),$(BUILD)/$(1)/$(3).odb) flow/setup.tcl flow/$(4).tcl $(5),$$(PNR_VERSION) $(6))
+
+$(BUILD)/$(1)/$(2).$(or $(7),odb): $(BUILD)/$(1)/$(2).sha256
+	LEVEL=$(1) OUT=$(BUILD)/$(1)/$(2) $(if $(3),IN_DB=$(BUILD)/$(1)/$(3).odb) $(6) \
+	  $$(PNR_RUN) flow/$(4).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }
+endef
+
+# partition
+PORT_ENV := NETLIST=$(PORT_NETLIST) SDC=$(PORT_SDC)
+PORT_SDC_FILES := $(wildcard constraints/bwr_port.*.sdc) $(SIGNOFF_SDC_HELPER)
+$(eval $(call layout_stage,bwr_port,1_floorplan,,port_floorplan,$(PORT_NETLIST) $(PORT_SDC_FILES),$(PORT_ENV)))
+$(eval $(call layout_stage,bwr_port,2_pins,1_floorplan,port_pins,$(PORT_SDC_FILES),$(PORT_ENV)))
+$(eval $(call layout_stage,bwr_port,3_grid,2_pins,port_grid,$(PORT_SDC_FILES),$(PORT_ENV)))
+$(eval $(call layout_stage,bwr_port,4_scan,3_grid,scan_swap,$(PORT_SDC_FILES),$(PORT_ENV)))
+$(eval $(call layout_stage,bwr_port,5_place,4_scan,place,$(PORT_SDC_FILES),$(PORT_ENV)))
+$(eval $(call layout_stage,bwr_port,6_stitch,5_place,scan_stitch,$(PORT_SDC_FILES),$(PORT_ENV)))
+$(eval $(call layout_stage,bwr_port,7_repair,6_stitch,repair,$(PORT_SDC_FILES),$(PORT_ENV)))
+$(eval $(call layout_stage,bwr_port,8_report,7_repair,report,$(PORT_SDC_FILES),$(PORT_ENV),txt))
+$(eval $(call layout_stage,bwr_port,views,7_repair,port_views,$(PORT_SDC_FILES),$(PORT_ENV),lef))
+
+$(BUILD)/%.def: $(BUILD)/%.odb ;
+$(PORT_PLACED_NETLIST): $(PORT_PLACED_DB) ;
+$(PORT_DIR)/views.lib: $(PORT_DIR)/views.lef ;
+port-layout: $(PORT_PLACED_DB)
+port-report: $(PORT_DIR)/8_report.txt
+port-views: $(PORT_DIR)/views.lef
+
+# top, with the placed partition as a block
+TOP_ENV := NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) BLOCK_LEF=$(PORT_DIR)/views.lef BLOCK_LIBERTY=$(PORT_DIR)/views.lib
+TOP_SDC_FILES := $(wildcard constraints/bwr_top.*.sdc) $(SIGNOFF_SDC_HELPER)
+TOP_BLOCK := $(PORT_DIR)/views.lef $(PORT_DIR)/views.lib
+$(eval $(call layout_stage,bwr_top,1_floorplan,,top_floorplan,$(TOP_NETLIST) $(TOP_SDC_FILES) $(TOP_BLOCK),$(TOP_ENV)))
+$(eval $(call layout_stage,bwr_top,2_grid,1_floorplan,top_grid,$(TOP_SDC_FILES) $(TOP_BLOCK),$(TOP_ENV)))
+$(eval $(call layout_stage,bwr_top,3_scan,2_grid,scan_swap,$(TOP_SDC_FILES) $(TOP_BLOCK),$(TOP_ENV)))
+$(eval $(call layout_stage,bwr_top,4_place,3_scan,place,$(TOP_SDC_FILES) $(TOP_BLOCK),$(TOP_ENV)))
+$(eval $(call layout_stage,bwr_top,5_report,4_place,report,$(TOP_SDC_FILES) $(TOP_BLOCK),$(TOP_ENV),txt))
+top-layout: $(TOP_DIR)/4_place.odb
+top-report: $(TOP_DIR)/5_report.txt
+
+# pictures for runs/, from the DEF
+$(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=$(if $(findstring bwr_top,$@),0.6,0.25) \
+	  $(if $(findstring bwr_top,$@),BLOCK_LEF=$(PORT_DIR)/views.lef) $(OPENROAD) -exit flow/image.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+layout-images: $(PORT_DIR)/7_repair.png $(TOP_DIR)/4_place.png
+	cp $(PORT_DIR)/7_repair.png runs/bwr_port_placed.png
+	cp $(TOP_DIR)/4_place.png runs/bwr_top_placed.png
+
+# floorplan and scan targets of the placed partition, and the check seen failing on a flipped macro
+check-floorplan: $(PORT_PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PORT_PLACED_DEF) --flow flow
+
+check-floorplan-bad:
+	mkdir -p $(BUILD)
+	! python3 scripts/check_floorplan.py --def tests/cases/bwr_port_flipped_macro.def --flow flow --only macros,pins \
+	  > $(BUILD)/check_floorplan_bad.log 2>&1
+	grep -q "orientation" $(BUILD)/check_floorplan_bad.log
+	python3 scripts/check_floorplan.py --def tests/cases/bwr_port_macros.def --flow flow --only macros,pins
