@@ -1,0 +1,61 @@
+include = "signoff/bwr_top.limits.toml"
+design = "designs/bwr_top.json"
+
+[files]
+synth = "build/bwr_top/synth/bwr_top.v"
+def = "build/bwr_top/4_place.def"
+gds = "build/bwr_top/final.gds"
+
+[[macro]]
+name = "bwr_port"
+lef = "build/bwr_port/views.lef"
+gds = "build/bwr_port/final.gds"
+lib = { slow = "build/bwr_port/views.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bwr_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bwr_top.shift.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*ring_request*", "*core_acknowledge*", "*core_accepting_stage*"]
+reason = "the register ring hands a request to the core domain and back by a four-phase request and acknowledge, each through a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*held_write*", "*held_register*", "*held_data*", "*core_response_data*", "*core_response_error*"]
+reason = "the request word and the response stay still while the synchronized request or acknowledge that qualifies them is up"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asynchronous at its pin and is taken in by a reset_sync of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift mode the reset synchronizers are links of the scan chains, and the resets are held by the tester"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
