@@ -1,7 +1,7 @@
 module admit
   import bwr_pkg::*;
 #(
-  parameter int HOLD_DEPTH = 128,
+  parameter int HOLD_DEPTH = 96,
   localparam int ENTRY_BITS = $clog2(HOLD_DEPTH)
 ) (
   input  logic                              clk,

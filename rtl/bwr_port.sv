@@ -1,7 +1,7 @@
 module bwr_port
   import bwr_pkg::*;
 #(
-  parameter int HOLD_DEPTH = 128
+  parameter int HOLD_DEPTH = 96
 ) (
   input  logic           clk,
   input  logic           rst_n,

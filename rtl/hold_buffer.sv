@@ -1,5 +1,5 @@
 module hold_buffer #(
-  parameter int HOLD_DEPTH = 128,
+  parameter int HOLD_DEPTH = 96,
   localparam int ENTRY_BITS = $clog2(HOLD_DEPTH),
   localparam int ROWS = (HOLD_DEPTH + 63) / 64
 ) (

@@ -1,7 +1,7 @@
 module queue_manager
   import bwr_pkg::*;
 #(
-  parameter int HOLD_DEPTH = 128,
+  parameter int HOLD_DEPTH = 96,
   localparam int ENTRY_BITS = $clog2(HOLD_DEPTH),
   localparam int COUNT_BITS = $clog2(HOLD_DEPTH + 1)
 ) (

@@ -1,7 +1,7 @@
 module release_lane
   import bwr_pkg::*;
 #(
-  parameter int HOLD_DEPTH = 128,
+  parameter int HOLD_DEPTH = 96,
   localparam int ENTRY_BITS = $clog2(HOLD_DEPTH),
   localparam int ROWS = (HOLD_DEPTH + 63) / 64
 ) (

@@ -1,7 +1,7 @@
 module remeter
   import bwr_pkg::*;
 #(
-  parameter int HOLD_DEPTH = 128,
+  parameter int HOLD_DEPTH = 96,
   localparam int ENTRY_BITS = $clog2(HOLD_DEPTH),
   localparam int COUNT_BITS = $clog2(HOLD_DEPTH + 1),
   localparam int ROWS = (HOLD_DEPTH + 63) / 64
