@@ -1,0 +1,2433 @@
+`timescale 1ns/1ps
+
+module bwr_top_tb;
+
+  import bwr_pkg::*;
+  import bwr_reference::*;
+
+  // limits of the bench
+  localparam int RESET_ACTS = 10;
+  localparam int BUCKET_SWEEP = 64;
+  localparam int TOP_SWEEP = 128;
+  localparam int READY_WITHIN = 600;
+  localparam int STUCK_CYCLES = 30000;
+  localparam int RING_ANSWER_WITHIN = 300;
+  localparam int MOST_ERRORS = 20;
+  localparam int CLASS_P = 0;
+  localparam int CLASS_NP = 1;
+
+  // design ports
+  logic clk;
+  logic rst_n;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic [7:0] west_valid;
+  logic [1023:0] west_header;
+  logic [255:0] west_sideband;
+  logic [7:0] west_ready;
+  logic [3:0] west_nonposted_ready;
+  logic [7:0] east_valid;
+  logic [1023:0] east_header;
+  logic [255:0] east_sideband;
+  logic [3:0] east_ready;
+  logic [3:0] east_release_valid;
+  logic [511:0] east_release_header;
+  logic [127:0] east_release_sideband;
+  logic [15:0] credit_posted;
+  logic [15:0] credit_nonposted;
+  logic credit_ready;
+  logic ring_in_valid;
+  logic [47:0] ring_in_data;
+  logic ring_out_valid;
+  logic [47:0] ring_out_data;
+  logic scan_en;
+  logic [8:0] scan_in;
+  logic [8:0] scan_out;
+
+  bwr_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .west_valid(west_valid),
+    .west_header(west_header),
+    .west_sideband(west_sideband),
+    .west_ready(west_ready),
+    .west_nonposted_ready(west_nonposted_ready),
+    .east_valid(east_valid),
+    .east_header(east_header),
+    .east_sideband(east_sideband),
+    .east_ready(east_ready),
+    .east_release_valid(east_release_valid),
+    .east_release_header(east_release_header),
+    .east_release_sideband(east_release_sideband),
+    .credit_posted(credit_posted),
+    .credit_nonposted(credit_nonposted),
+    .credit_ready(credit_ready),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name;
+  int seed;
+  real period;
+  real ring_period;
+  int errors;
+  bit finished;
+
+  // cycle state
+  longint cycle;
+  longint ring_cycle;
+  bit core_judge;
+  bit ring_judge;
+  bit core_in_reset;
+  longint reset_fall;
+  longint reset_rise;
+  bit reset_acted;
+  bit credit_ready_seen;
+  longint credit_ready_rise;
+  longint west_ready_rise[PORTS];
+  bit west_ready_seen[PORTS];
+
+  // headers
+  int unsigned next_tag;
+  transfer table_of[int unsigned];
+  transfer posted_stream[PORTS][$];
+  transfer other_stream[PORTS][$];
+  transfer presented[PORTS][LANES];
+  order_board board[PORTS][DESTINATIONS];
+  int unsigned port_sequence[PORTS];
+  int outstanding;
+  int outstanding_port[PORTS];
+  int outstanding_other[PORTS];
+  int expected_lane[int unsigned];
+
+  // source and sink behaviour
+  int offer_percent[PORTS];
+  bit single_lane[PORTS];
+  int east_ready_percent[PORTS];
+  bit east_hold[PORTS];
+
+  // counts since the last core reset
+  longint passed_count[PORTS];
+  longint released_count[PORTS];
+  longint released_total;
+  longint served_bytes[BLOCK_QUEUES];
+  longint released_queue[BLOCK_QUEUES];
+  longint accepted_count[PORTS];
+  longint accepted_posted_while_np_low[PORTS];
+  int hold_depth[PORTS];
+  int nonposted_limit[PORTS];
+  int quantum_of[BLOCK_QUEUES];
+
+  // measurement
+  bit latency_probe;
+  int latency_most;
+  longint last_release_cycle[BLOCK_QUEUES];
+  int back_to_back[BLOCK_QUEUES];
+  longint west_low_cycles[PORTS];
+  bit west_low_count;
+
+  // meter monitor, keyed by port and bucket
+  bucket_model meter[int];
+  longint meter_settled[int];
+  int meter_longest[int];
+  transfer meter_history[int][$];
+  longint bucket_bytes_out[int];
+  int bucket_pending[int];
+
+  // crossbar credits: class 0 posted, 1 non-posted and completion
+  int credit_allowance[2][DESTINATIONS];
+  longint credit_returned[2][DESTINATIONS];
+  longint credit_consumed[2][DESTINATIONS];
+  longint credit_due[2][DESTINATIONS][$];
+  bit credit_hold[2][DESTINATIONS];
+  int credit_delay_low;
+  int credit_delay_high;
+  bit credit_noise;
+
+  // register ring
+  logic [47:0] ring_inject[$];
+  bit ring_waiting[8];
+  bit ring_arrived[8];
+  logic [47:0] ring_answer[8];
+  logic [47:0] ring_request[8];
+  bit ring_busy[8];
+  int ring_epoch;
+  logic [47:0] ring_abandoned[$];
+  longint ring_abandoned_until;
+  int ring_in_reset;
+  int ring_retries;
+
+  // clocks
+  task automatic core_clock();
+    forever begin
+      #(period / 2.0);
+      clk = 1'b1;
+      #(period - period / 2.0);
+      clk = 1'b0;
+    end
+  endtask
+
+  // the ring clock has an odd phase so that its edges drift against the core clock
+  task automatic ring_clock();
+    #(3.737);
+    forever begin
+      ring_clk = 1'b1;
+      #(ring_period / 2.0);
+      ring_clk = 1'b0;
+      #(ring_period / 2.0);
+    end
+  endtask
+
+  function automatic string class_name(int tlp_class);
+    return tlp_class == CLASS_POSTED ? "posted" : tlp_class == CLASS_NONPOSTED ? "non-posted" : "completion";
+  endfunction
+
+  task automatic fail(string message);
+    if (finished)
+      return;
+    errors++;
+    $display("ERROR cycle %0d (%0.3f ns) test %s: %s", cycle, $realtime, test_name, message);
+    if (errors >= MOST_ERRORS)
+      finish();
+  endtask
+
+  task automatic finish();
+    if (finished)
+      return;
+    finished = 1;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  endtask
+
+  function automatic int credit_class(transfer item);
+    return is_posted(item.tlp_class) ? CLASS_P : CLASS_NP;
+  endfunction
+
+  function automatic int meter_key(int port, int bucket);
+    return port * BUCKETS + bucket;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  // scoreboard
+  function automatic transfer make(int port, int tlp_class, int source, int destination, int length, bit relaxed = 0);
+    transfer item;
+    next_tag++;
+    item = new(next_tag, port, length, source, destination, tlp_class, relaxed);
+    return item;
+  endfunction
+
+  function automatic void push(transfer item);
+    int key;
+    key = meter_key(item.port, item.bucket);
+    if (!bucket_pending.exists(key))
+      bucket_pending[key] = 0;
+    bucket_pending[key]++;
+    if (is_posted(item.tlp_class))
+      posted_stream[item.port].push_back(item);
+    else
+      other_stream[item.port].push_back(item);
+  endfunction
+
+  function automatic transfer send(int port, int tlp_class, int source, int destination, int length, bit relaxed = 0);
+    transfer item;
+    item = make(port, tlp_class, source, destination, length, relaxed);
+    push(item);
+    return item;
+  endfunction
+
+  function automatic int waiting_in_streams(int port);
+    int count;
+    count = posted_stream[port].size() + other_stream[port].size();
+    for (int lane = 0; lane < LANES; lane++)
+      if (presented[port][lane] != null)
+        count++;
+    return count;
+  endfunction
+
+  task automatic accept(transfer item);
+    int key;
+    if (core_in_reset && cycle >= reset_fall + RESET_ACTS)
+      fail($sformatf("west port %0d accepted %s while in reset", item.port, item.describe()));
+    else if (!core_in_reset && cycle <= reset_rise + BUCKET_SWEEP)
+      fail($sformatf("west port %0d accepted %s %0d cycles after the core reset ended, within the initialization sweep",
+                     item.port, item.describe(), cycle - reset_rise));
+    item.accepted = cycle;
+    item.order = port_sequence[item.port]++;
+    table_of[item.tag] = item;
+    board[item.port][item.destination].accept(item);
+    outstanding++;
+    outstanding_port[item.port]++;
+    accepted_count[item.port]++;
+    if (!is_posted(item.tlp_class))
+      outstanding_other[item.port]++;
+    else if (!west_nonposted_ready[item.port])
+      accepted_posted_while_np_low[item.port]++;
+    key = meter_key(item.port, item.bucket);
+    if (!meter_longest.exists(key) || item.length > meter_longest[key])
+      meter_longest[key] = item.length;
+  endtask
+
+  // every window that opens at an acceptance and closes now holds at most what the rule allows
+  task automatic meter_check(transfer item);
+    int key;
+    bucket_model model;
+    transfer history[$];
+    longint sum;
+    longint limit;
+    key = meter_key(item.port, item.bucket);
+    if (!meter.exists(key) || item.accepted < meter_settled[key])
+      return;
+    model = meter[key];
+    if (model.rate == 0)
+      return;
+    history = meter_history[key];
+    history.push_back(item);
+    if (history.size() > 48)
+      void'(history.pop_front());
+    meter_history[key] = history;
+    foreach (history[first]) begin
+      sum = 0;
+      foreach (history[other])
+        if (history[other].accepted >= history[first].accepted)
+          sum += history[other].length;
+      limit = window_bytes(model.rate, model.burst, meter_longest[key], cycle - history[first].accepted);
+      if (sum > limit) begin
+        fail($sformatf("bucket %0d of port %0d let %0d bytes through in the %0d cycles since cycle %0d; rate %0d/256 B per cycle and burst %0d B allow %0d",
+                       item.bucket, item.port, sum, cycle - history[first].accepted, history[first].accepted,
+                       model.rate, model.burst * 16, limit));
+        meter_history[key].delete();
+        return;
+      end
+    end
+  endtask
+
+  task automatic leave(int port, int lane, logic [127:0] header, logic [31:0] sideband);
+    transfer item;
+    int unsigned tag;
+    string problem;
+    int kind;
+    tag = tag_of(header);
+    if (!core_judge)
+      return;
+    if (core_in_reset && cycle >= reset_fall + RESET_ACTS) begin
+      fail($sformatf("port %0d drove %s while in reset", port, lane == RELEASE_LANE ? "a release" : $sformatf("east lane %0d", lane)));
+      return;
+    end
+    if (!table_of.exists(tag) || table_of[tag].done) begin
+      fail($sformatf("port %0d %s gave header %h, which is unknown or already out", port,
+                     lane == RELEASE_LANE ? "release lane" : $sformatf("east lane %0d", lane), header));
+      return;
+    end
+    item = table_of[tag];
+    if (item.port != port)
+      fail($sformatf("%s left on port %0d", item.describe(), port));
+    if (header !== item.header || sideband !== item.sideband)
+      fail($sformatf("%s left with header %h sideband %h, expected %h %h", item.describe(), header, sideband, item.header, item.sideband));
+    problem = board[item.port][item.destination].leave(item, cycle, lane);
+    if (problem != "")
+      fail($sformatf("ordering: %s left on %s: %s", item.describe(), lane == RELEASE_LANE ? "the release lane" : "a pass lane", problem));
+    item.done = 1;
+    item.left = cycle;
+    item.lane = lane;
+    outstanding--;
+    outstanding_port[port]--;
+    if (!is_posted(item.tlp_class))
+      outstanding_other[port]--;
+    if (expected_lane.exists(tag)) begin
+      kind = expected_lane[tag];
+      if (kind == 1 && lane == RELEASE_LANE)
+        fail($sformatf("%s was held and released, but it conforms and had to pass east", item.describe()));
+      if (kind == 2 && lane != RELEASE_LANE)
+        fail($sformatf("%s passed east, but it does not conform and had to be held", item.describe()));
+    end
+    if (lane == RELEASE_LANE) begin
+      released_count[port]++;
+      released_total++;
+      served_bytes[item.block_queue()] += item.length;
+      released_queue[item.block_queue()]++;
+      if (last_release_cycle[item.block_queue()] == cycle - 1)
+        back_to_back[item.block_queue()]++;
+      last_release_cycle[item.block_queue()] = cycle;
+      credit_spend(item);
+    end
+    else begin
+      passed_count[port]++;
+      if (latency_probe && cycle - item.accepted > latency_most)
+        latency_most = int'(cycle - item.accepted);
+    end
+    meter_check(item);
+    bucket_out(item);
+    table_of.delete(tag);
+  endtask
+
+  function automatic void bucket_out(transfer item);
+    int key;
+    key = meter_key(item.port, item.bucket);
+    if (!bucket_bytes_out.exists(key))
+      bucket_bytes_out[key] = 0;
+    bucket_bytes_out[key] += item.length;
+    if (bucket_pending.exists(key))
+      bucket_pending[key]--;
+  endfunction
+
+  function automatic int pending_of(int port, int source, int destination);
+    int key;
+    key = meter_key(port, int'({5'(source), 4'(destination)}));
+    return bucket_pending.exists(key) ? bucket_pending[key] : 0;
+  endfunction
+
+  function automatic longint bytes_of(int port, int source, int destination);
+    int key;
+    key = meter_key(port, int'({5'(source), 4'(destination)}));
+    return bucket_bytes_out.exists(key) ? bucket_bytes_out[key] : 0;
+  endfunction
+
+  // crossbar credits
+  task automatic credit_spend(transfer item);
+    int kind;
+    int destination;
+    kind = credit_class(item);
+    destination = item.destination;
+    credit_consumed[kind][destination]++;
+    if (credit_consumed[kind][destination] > credit_returned[kind][destination])
+      fail($sformatf("%s was released without a %s credit for destination %0d (%0d returned, %0d used)",
+                     item.describe(), kind == CLASS_P ? "posted" : "non-posted", destination,
+                     credit_returned[kind][destination], credit_consumed[kind][destination]));
+    credit_due[kind][destination].push_back(cycle + random_range(credit_delay_low, credit_delay_high));
+  endtask
+
+  function automatic void credit_give(int kind, int destination, int count);
+    for (int i = 0; i < count; i++)
+      credit_due[kind][destination].push_back(cycle);
+    credit_allowance[kind][destination] += count;
+  endfunction
+
+  function automatic void credit_reset();
+    for (int kind = 0; kind < 2; kind++)
+      for (int destination = 0; destination < DESTINATIONS; destination++) begin
+        credit_returned[kind][destination] = 0;
+        credit_consumed[kind][destination] = 0;
+        credit_due[kind][destination].delete();
+      end
+  endfunction
+
+  function automatic void credit_start();
+    for (int kind = 0; kind < 2; kind++)
+      for (int destination = 0; destination < DESTINATIONS; destination++)
+        for (int i = 0; i < credit_allowance[kind][destination]; i++)
+          credit_due[kind][destination].push_back(cycle);
+  endfunction
+
+  function automatic void set_allowance(int posted, int nonposted);
+    for (int destination = 0; destination < DESTINATIONS; destination++) begin
+      credit_allowance[CLASS_P][destination] = posted;
+      credit_allowance[CLASS_NP][destination] = nonposted;
+    end
+  endfunction
+
+  // drive in the first quarter of the cycle
+  task automatic drive();
+    logic [7:0] valid;
+    logic [1023:0] header;
+    logic [255:0] sideband;
+    logic [3:0] ready;
+    logic [15:0] posted_bits;
+    logic [15:0] nonposted_bits;
+    transfer candidate;
+    bit take_posted;
+    valid = '0;
+    header = '0;
+    sideband = '0;
+
+    for (int port = 0; port < PORTS; port++) begin
+      // a presented non-posted header is withdrawn while the port refuses non-posted headers
+      if (!west_nonposted_ready[port])
+        for (int lane = LANES - 1; lane >= 0; lane--)
+          if (presented[port][lane] != null && !is_posted(presented[port][lane].tlp_class)) begin
+            other_stream[port].push_front(presented[port][lane]);
+            presented[port][lane] = null;
+          end
+      if (presented[port][0] == null && presented[port][1] != null) begin
+        presented[port][0] = presented[port][1];
+        presented[port][1] = null;
+      end
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (presented[port][lane] != null)
+          continue;
+        if (lane == 1 && (presented[port][0] == null || single_lane[port]))
+          break;
+        if (offer_percent[port] < 100 && random_range(0, 99) >= offer_percent[port])
+          break;
+        candidate = null;
+        if (other_stream[port].size() != 0 && west_nonposted_ready[port])
+          candidate = other_stream[port][0];
+        take_posted = posted_stream[port].size() != 0 && (candidate == null || posted_stream[port][0].tag < candidate.tag);
+        if (take_posted)
+          presented[port][lane] = posted_stream[port].pop_front();
+        else if (candidate != null)
+          presented[port][lane] = other_stream[port].pop_front();
+      end
+
+      for (int lane = 0; lane < LANES; lane++)
+        if (presented[port][lane] != null) begin
+          valid[2 * port + lane] = 1'b1;
+          header[(2 * port + lane) * HEADER_BITS +: HEADER_BITS] = presented[port][lane].header;
+          sideband[(2 * port + lane) * SIDEBAND_BITS +: SIDEBAND_BITS] = presented[port][lane].sideband;
+        end
+      ready[port] = !east_hold[port] && (east_ready_percent[port] >= 100 || random_range(0, 99) < east_ready_percent[port]);
+    end
+    west_valid <= valid;
+    west_header <= header;
+    west_sideband <= sideband;
+    east_ready <= ready;
+
+    // credit returns, one per bit and cycle, counted only while credit_ready is high
+    posted_bits = '0;
+    nonposted_bits = '0;
+    for (int destination = 0; destination < DESTINATIONS; destination++)
+      for (int kind = 0; kind < 2; kind++) begin
+        if (credit_ready === 1'b1 && !credit_hold[kind][destination] && credit_due[kind][destination].size() != 0
+            && credit_due[kind][destination][0] <= cycle) begin
+          void'(credit_due[kind][destination].pop_front());
+          credit_returned[kind][destination]++;
+          if (kind == CLASS_P)
+            posted_bits[destination] = 1'b1;
+          else
+            nonposted_bits[destination] = 1'b1;
+        end
+        else if (credit_ready !== 1'b1 && credit_noise && random_range(0, 3) == 0) begin
+          if (kind == CLASS_P)
+            posted_bits[destination] = 1'b1;
+          else
+            nonposted_bits[destination] = 1'b1;
+        end
+      end
+    credit_posted <= posted_bits;
+    credit_nonposted <= nonposted_bits;
+  endtask
+
+  // a pass lane holds its header until it is taken, and lane 1 is valid only with lane 0
+  logic [7:0] east_waiting;
+  logic [1023:0] east_waiting_header;
+  logic [255:0] east_waiting_sideband;
+
+  task automatic east_rules();
+    int index;
+    for (int port = 0; port < PORTS; port++) begin
+      if (east_valid[2 * port + 1] === 1'b1 && east_valid[2 * port] !== 1'b1)
+        fail($sformatf("east lane 1 of port %0d is valid without lane 0", port));
+      for (int lane = 0; lane < LANES; lane++) begin
+        index = 2 * port + lane;
+        if (east_waiting[index] && (east_valid[index] !== 1'b1 || east_header[index * HEADER_BITS +: HEADER_BITS] !== east_waiting_header[index * HEADER_BITS +: HEADER_BITS]
+            || east_sideband[index * SIDEBAND_BITS +: SIDEBAND_BITS] !== east_waiting_sideband[index * SIDEBAND_BITS +: SIDEBAND_BITS]))
+          fail($sformatf("east lane %0d of port %0d changed its header before it was taken", lane, port));
+        east_waiting[index] = east_valid[index] === 1'b1 && !east_ready[port];
+        east_waiting_header[index * HEADER_BITS +: HEADER_BITS] = east_header[index * HEADER_BITS +: HEADER_BITS];
+        east_waiting_sideband[index * SIDEBAND_BITS +: SIDEBAND_BITS] = east_sideband[index * SIDEBAND_BITS +: SIDEBAND_BITS];
+      end
+    end
+  endtask
+
+  // observe in the last quarter, when every transfer of the cycle is settled
+  task automatic observe();
+    for (int port = 0; port < PORTS; port++) begin
+      if (core_judge && west_ready[2 * port] !== west_ready[2 * port + 1])
+        fail($sformatf("west_ready bits of port %0d differ: %b", port, west_ready[2 * port +: 2]));
+      if (core_judge && core_in_reset && cycle >= reset_fall + RESET_ACTS && (west_ready[2 * port] || west_nonposted_ready[port]))
+        fail($sformatf("port %0d is ready on the west while in reset", port));
+      if (west_low_count && west_ready[2 * port] !== 1'b1)
+        west_low_cycles[port]++;
+      if (!core_in_reset && !west_ready_seen[port] && west_ready[2 * port] === 1'b1) begin
+        west_ready_seen[port] = 1;
+        west_ready_rise[port] = cycle;
+      end
+      for (int lane = 0; lane < LANES; lane++)
+        if (presented[port][lane] != null && west_ready[2 * port + lane] === 1'b1 && core_judge) begin
+          accept(presented[port][lane]);
+          presented[port][lane] = null;
+        end
+    end
+
+    if (core_judge && !core_in_reset)
+      east_rules();
+    else
+      east_waiting = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        if (east_valid[2 * port + lane] === 1'b1 && east_ready[port])
+          leave(port, lane, east_header[(2 * port + lane) * HEADER_BITS +: HEADER_BITS],
+                east_sideband[(2 * port + lane) * SIDEBAND_BITS +: SIDEBAND_BITS]);
+      if (east_release_valid[port] === 1'b1)
+        leave(port, RELEASE_LANE, east_release_header[port * HEADER_BITS +: HEADER_BITS],
+              east_release_sideband[port * SIDEBAND_BITS +: SIDEBAND_BITS]);
+      if (core_judge && !core_in_reset) begin
+        if ($isunknown(east_valid[2 * port +: 2]))
+          fail($sformatf("east_valid of port %0d is unknown", port));
+        if (east_release_valid[port] === 1'bx)
+          fail($sformatf("east_release_valid of port %0d is unknown", port));
+      end
+    end
+
+    if (core_judge && credit_ready === 1'b1 && core_in_reset && cycle >= reset_fall + RESET_ACTS)
+      fail("credit_ready is high while in reset");
+    if (core_judge && !core_in_reset && !credit_ready_seen && credit_ready === 1'b1) begin
+      credit_ready_seen = 1;
+      credit_ready_rise = cycle;
+      if (cycle < reset_rise + TOP_SWEEP)
+        fail($sformatf("credit_ready rose %0d cycles after the core reset, before the %0d-cycle sweep could end", cycle - reset_rise, TOP_SWEEP));
+      credit_start();
+    end
+    if (core_judge && credit_ready_seen && credit_ready !== 1'b1 && !core_in_reset)
+      fail("credit_ready fell outside a core reset");
+  endtask
+
+  task automatic core_loop();
+    forever begin
+      @(posedge clk);
+      #(period * 0.25);
+      cycle++;
+      if (!rst_n && !core_in_reset) begin
+        core_in_reset = 1;
+        reset_fall = cycle;
+        reset_acted = 0;
+      end
+      if (core_in_reset && !reset_acted && cycle >= reset_fall + RESET_ACTS) begin
+        reset_acted = 1;
+        core_judge = 1;
+        core_reset_state();
+      end
+      if (rst_n && core_in_reset && reset_acted) begin
+        core_in_reset = 0;
+        reset_rise = cycle;
+      end
+      drive();
+      #(period * 0.5);
+      observe();
+    end
+  endtask
+
+  // what a core reset clears, in the bench's own view
+  function automatic void core_reset_state();
+    foreach (table_of[tag])
+      table_of[tag].done = 1;
+    table_of.delete();
+    for (int port = 0; port < PORTS; port++) begin
+      for (int destination = 0; destination < DESTINATIONS; destination++)
+        board[port][destination].clear();
+      outstanding_port[port] = 0;
+      outstanding_other[port] = 0;
+      passed_count[port] = 0;
+      released_count[port] = 0;
+      accepted_count[port] = 0;
+      west_ready_seen[port] = 0;
+      nonposted_limit[port] = -1;
+    end
+    outstanding = 0;
+    released_total = 0;
+    for (int queue = 0; queue < BLOCK_QUEUES; queue++) begin
+      served_bytes[queue] = 0;
+      released_queue[queue] = 0;
+      quantum_of[queue] = QUANTUM_MINIMUM;
+      last_release_cycle[queue] = -10;
+    end
+    meter.delete();
+    meter_settled.delete();
+    meter_longest.delete();
+    meter_history.delete();
+    bucket_pending.delete();
+    bucket_bytes_out.delete();
+    for (int port = 0; port < PORTS; port++) begin
+      posted_stream[port].delete();
+      other_stream[port].delete();
+      presented[port][0] = null;
+      presented[port][1] = null;
+    end
+    credit_reset();
+    credit_ready_seen = 0;
+  endfunction
+
+  // register ring, driven and read in the ring clock's own quarters
+  task automatic ring_loop();
+    logic [47:0] word;
+    int node;
+    int operation;
+    forever begin
+      @(posedge ring_clk);
+      #(ring_period * 0.25);
+      ring_cycle++;
+      if (ring_inject.size() != 0 && ring_rst_n) begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= ring_inject.pop_front();
+      end
+      else begin
+        ring_in_valid <= 1'b0;
+        ring_in_data <= '0;
+      end
+      #(ring_period * 0.5);
+      if (ring_collect && ring_rst_n && ring_out_valid === 1'b1)
+        ring_collected.push_back(ring_out_data);
+      else if (ring_judge && ring_rst_n && ring_out_valid === 1'b1) begin
+        word = ring_out_data;
+        node = int'(word[RING_NODE_LSB +: 3]);
+        operation = int'(word[RING_OPERATION_LSB +: 3]);
+        if (ring_waiting[node] && !ring_arrived[node] && word[RING_REGISTER_LSB +: 13] == ring_request[node][RING_REGISTER_LSB +: 13]
+            && ((operation >= RING_READ_RESPONSE && operation <= RING_ERROR) || word == ring_request[node])) begin
+          ring_answer[node] = word;
+          ring_arrived[node] = 1;
+        end
+        else if (!(ring_cycle <= ring_abandoned_until && ring_was_abandoned(word)))
+          fail($sformatf("unexpected word %h on ring_out (operation %0d, node %0d, register %h)", word, operation, node,
+                         word[RING_REGISTER_LSB +: RING_REGISTER_BITS]));
+      end
+      else if (ring_judge && ring_rst_n && ring_out_valid !== 1'b0)
+        fail("ring_out_valid is unknown");
+      else if (ring_judge && !ring_rst_n && ring_in_reset > 3 && ring_out_valid !== 1'b0)
+        fail("ring_out_valid is not low during the ring reset");
+      ring_in_reset = ring_rst_n || !ring_judge ? 0 : ring_in_reset + 1;
+    end
+  endtask
+
+  function automatic bit ring_was_abandoned(logic [47:0] word);
+    foreach (ring_abandoned[i])
+      if (word[RING_REGISTER_LSB +: 13] == ring_abandoned[i][RING_REGISTER_LSB +: 13])
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic ring_cycles(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  // one access, repeated on retry; returns the answer's operation, or -1 when no answer came
+  task automatic ring_access(input int node, input int operation, input int register, input logic [31:0] data,
+                             output int answer, output logic [31:0] answer_data, input int patience = 3000);
+    logic [47:0] word;
+    int waited;
+    int epoch;
+    while (ring_busy[node])
+      @(posedge ring_clk);
+    ring_busy[node] = 1;
+    word = {3'(operation), 3'(node), 10'(register), data};
+    answer = -1;
+    answer_data = '0;
+    epoch = ring_epoch;
+    waited = 0;
+    forever begin
+      ring_request[node] = word;
+      ring_arrived[node] = 0;
+      ring_waiting[node] = 1;
+      ring_inject.push_back(word);
+      while (!ring_arrived[node] && epoch == ring_epoch && waited < RING_ANSWER_WITHIN) begin
+        @(posedge ring_clk);
+        waited++;
+      end
+      ring_waiting[node] = 0;
+      if (!ring_arrived[node] || epoch != ring_epoch)
+        break;
+      answer = int'(ring_answer[node][RING_OPERATION_LSB +: 3]);
+      answer_data = ring_answer[node][31:0];
+      if (answer != RING_RETRY || waited >= patience)
+        break;
+      ring_retries++;
+      answer = -1;
+      ring_cycles(3);
+      waited += 3;
+    end
+    ring_busy[node] = 0;
+  endtask
+
+  task automatic ring_write(int node, int register, logic [31:0] data);
+    int answer;
+    logic [31:0] ignored;
+    ring_access(node, RING_WRITE, register, data, answer, ignored);
+    if (answer != RING_WRITE_RESPONSE)
+      fail($sformatf("ring write of node %0d register %h gave %s", node, register,
+                     answer < 0 ? "no answer" : $sformatf("operation %0d", answer)));
+  endtask
+
+  // a read carries junk in its data field, which the node must ignore
+  task automatic ring_read(input int node, input int register, output logic [31:0] data);
+    int answer;
+    ring_access(node, RING_READ, register, 32'h5a5a_a5a5 ^ 32'(register), answer, data);
+    if (answer != RING_READ_RESPONSE)
+      fail($sformatf("ring read of node %0d register %h gave %s", node, register,
+                     answer < 0 ? "no answer" : $sformatf("operation %0d", answer)));
+  endtask
+
+  task automatic wait_not_busy(int node, int register);
+    logic [31:0] value;
+    int tries;
+    tries = 0;
+    do begin
+      ring_read(node, register, value);
+      tries++;
+    end while (value[0] !== 1'b0 && tries < 40 && !finished);
+    if (value[0] !== 1'b0)
+      fail($sformatf("the command register %h of node %0d still reads busy after %0d reads", register, node, tries));
+  endtask
+
+  // bucket access through a port's registers
+  task automatic configure_bucket(int port, int bucket, int rate, int burst);
+    int key;
+    logic [31:0] value;
+    key = meter_key(port, bucket);
+    if (!meter.exists(key))
+      meter[key] = new();
+    meter_settled[key] = 64'h7fff_ffff_ffff;
+    meter_history[key].delete();
+    ring_write(port + 1, PORT_REG_BUCKET_SELECT, 32'(bucket));
+    ring_write(port + 1, PORT_REG_BUCKET_CONFIG, {4'h0, 12'(burst), 16'(rate)});
+    ring_write(port + 1, PORT_REG_BUCKET_COMMAND, 32'd1);
+    wait_not_busy(port + 1, PORT_REG_BUCKET_COMMAND);
+    meter[key].configure(rate, burst, cycle);
+    meter_settled[key] = cycle;
+  endtask
+
+  task automatic read_bucket(input int port, input int bucket, output bucket_word_t word);
+    logic [31:0] value;
+    logic [31:0] low;
+    logic [31:0] high;
+    ring_write(port + 1, PORT_REG_BUCKET_SELECT, 32'(bucket));
+    ring_write(port + 1, PORT_REG_BUCKET_COMMAND, 32'd2);
+    wait_not_busy(port + 1, PORT_REG_BUCKET_COMMAND);
+    ring_read(port + 1, PORT_REG_BUCKET_WORD_LOW, low);
+    ring_read(port + 1, PORT_REG_BUCKET_WORD_HIGH, high);
+    word = {high, low};
+  endtask
+
+  // the word of an idle bucket: full tokens, or untouched ones for an unregulated bucket
+  task automatic expect_bucket(int port, int bucket, int rate, int burst, longint tokens);
+    bucket_word_t word;
+    read_bucket(port, bucket, word);
+    if (word.rate !== 16'(rate) || word.burst !== 12'(burst) || longint'(word.tokens) != tokens)
+      fail($sformatf("bucket %0d of port %0d reads tokens %0d rate %0d burst %0d, expected tokens %0d rate %0d burst %0d",
+                     bucket, port, word.tokens, word.rate, word.burst, tokens, rate, burst));
+  endtask
+
+  task automatic write_quantum(int queue, int quantum);
+    logic [31:0] value;
+    ring_write(0, TOP_REG_QUEUE_SELECT, 32'(queue));
+    ring_write(0, TOP_REG_QUANTUM, 32'(quantum));
+    ring_write(0, TOP_REG_QUEUE_COMMAND, 32'd1);
+    wait_not_busy(0, TOP_REG_QUEUE_COMMAND);
+    quantum_of[queue] = clamped_quantum(quantum);
+  endtask
+
+  task automatic read_queue(input int queue, output int deficit, output longint served);
+    logic [31:0] value;
+    logic [31:0] low;
+    logic [31:0] high;
+    ring_write(0, TOP_REG_QUEUE_SELECT, 32'(queue));
+    ring_write(0, TOP_REG_QUEUE_COMMAND, 32'd2);
+    wait_not_busy(0, TOP_REG_QUEUE_COMMAND);
+    ring_read(0, TOP_REG_DEFICIT, value);
+    deficit = int'(value);
+    ring_read(0, TOP_REG_SERVED_LOW, low);
+    ring_read(0, TOP_REG_SERVED_HIGH, high);
+    served = longint'({high, low});
+  endtask
+
+  // waiting
+  task automatic wait_core_ready();
+    int waited;
+    waited = 0;
+    while (!(credit_ready_seen && west_ready_seen[0] && west_ready_seen[1] && west_ready_seen[2] && west_ready_seen[3])) begin
+      @(posedge clk);
+      waited++;
+      if (waited > READY_WITHIN + TOP_SWEEP) begin
+        fail($sformatf("not ready %0d cycles after the core reset: west_ready %b credit_ready %b", waited, west_ready, credit_ready));
+        return;
+      end
+    end
+    for (int port = 0; port < PORTS; port++)
+      if (west_ready_rise[port] < reset_rise + BUCKET_SWEEP)
+        fail($sformatf("west_ready of port %0d rose %0d cycles after the core reset, before the %0d-cycle sweep could end",
+                       port, west_ready_rise[port] - reset_rise, BUCKET_SWEEP));
+  endtask
+
+  // every header out, every credit home
+  task automatic drain(int limit = 20000);
+    int waited;
+    for (int port = 0; port < PORTS; port++)
+      east_hold[port] = 0;
+    for (int kind = 0; kind < 2; kind++)
+      for (int destination = 0; destination < DESTINATIONS; destination++)
+        credit_hold[kind][destination] = 0;
+    waited = 0;
+    while (outstanding != 0 || waiting_in_streams(0) + waiting_in_streams(1) + waiting_in_streams(2) + waiting_in_streams(3) != 0
+           || credits_away() != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d headers still inside and %0d waiting to be offered after %0d cycles of draining; %0d credits not returned",
+                       outstanding, waiting_in_streams(0) + waiting_in_streams(1) + waiting_in_streams(2) + waiting_in_streams(3),
+                       limit, credits_away()));
+        list_stuck(8);
+        for (int port = 0; port < PORTS; port++)
+          $display("  port %0d: west_ready %b west_nonposted_ready %b, %0d posted and %0d other waiting to be offered, %0d inside",
+                   port, west_ready[2 * port +: 2], west_nonposted_ready[port], posted_stream[port].size(), other_stream[port].size(),
+                   outstanding_port[port]);
+        return;
+      end
+    end
+    core_cycles(16);
+  endtask
+
+  function automatic int credits_away();
+    int count;
+    count = 0;
+    for (int kind = 0; kind < 2; kind++)
+      for (int destination = 0; destination < DESTINATIONS; destination++)
+        count += credit_due[kind][destination].size();
+    return count;
+  endfunction
+
+  task automatic list_stuck(int most);
+    int shown;
+    shown = 0;
+    foreach (table_of[tag]) begin
+      if (shown >= most)
+        break;
+      $display("  inside: %s", table_of[tag].describe());
+      shown++;
+    end
+  endtask
+
+  // registers that must match the bench's own count once the block is idle; the ring is slow,
+  // so the credits of four destinations and the two busiest queues are read
+  task automatic check_counts(int first_destination = 0);
+    fork
+      check_port_counts(0);
+      check_port_counts(1);
+      check_port_counts(2);
+      check_port_counts(3);
+      check_top_counts(first_destination);
+    join
+  endtask
+
+  task automatic check_port_counts(int port);
+    logic [31:0] value;
+    ring_read(port + 1, PORT_REG_PASSED_COUNT, value);
+    if (value != 32'(passed_count[port]))
+      fail($sformatf("PASSED_COUNT of port %0d reads %0d, %0d headers passed east", port, value, passed_count[port]));
+    ring_read(port + 1, PORT_REG_RELEASED_COUNT, value);
+    if (value != 32'(released_count[port]))
+      fail($sformatf("RELEASED_COUNT of port %0d reads %0d, %0d headers were released", port, value, released_count[port]));
+    ring_read(port + 1, PORT_REG_HELD_COUNT, value);
+    if (value != 32'(released_count[port]))
+      fail($sformatf("HELD_COUNT of port %0d reads %0d, %0d held headers were released and none is left", port, value, released_count[port]));
+    ring_read(port + 1, PORT_REG_STATUS, value);
+    if (value[7:0] != 8'(hold_depth[port]) || value[31] !== 1'b1)
+      fail($sformatf("STATUS of port %0d reads %h when idle, expected ready and %0d free entries", port, value, hold_depth[port]));
+  endtask
+
+  task automatic check_top_counts(int first_destination);
+    logic [31:0] value;
+    int deficit;
+    longint served;
+    int busiest[2];
+    int destination;
+    ring_read(0, TOP_REG_RELEASE_COUNT, value);
+    if (value != 32'(released_total))
+      fail($sformatf("RELEASE_COUNT reads %0d, %0d headers were released", value, released_total));
+    for (int i = 0; i < 4; i++) begin
+      destination = (first_destination + 4 * i) % DESTINATIONS;
+      ring_read(0, TOP_REG_CREDIT_BASE + destination, value);
+      if (value[7:0] != 8'(credit_returned[CLASS_P][destination] - credit_consumed[CLASS_P][destination])
+          || value[15:8] != 8'(credit_returned[CLASS_NP][destination] - credit_consumed[CLASS_NP][destination]))
+        fail($sformatf("credits of destination %0d read posted %0d non-posted %0d, expected %0d and %0d", destination, value[7:0], value[15:8],
+                       credit_returned[CLASS_P][destination] - credit_consumed[CLASS_P][destination],
+                       credit_returned[CLASS_NP][destination] - credit_consumed[CLASS_NP][destination]));
+    end
+    busiest[0] = 0;
+    busiest[1] = 1;
+    for (int queue = 0; queue < BLOCK_QUEUES; queue++)
+      if (released_queue[queue] > released_queue[busiest[0]]) begin
+        busiest[1] = busiest[0];
+        busiest[0] = queue;
+      end
+      else if (queue != busiest[0] && released_queue[queue] > released_queue[busiest[1]])
+        busiest[1] = queue;
+    foreach (busiest[i]) begin
+      read_queue(busiest[i], deficit, served);
+      if (served != served_bytes[busiest[i]])
+        fail($sformatf("served bytes of queue %0d read %0d, %0d bytes were released", busiest[i], served, served_bytes[busiest[i]]));
+      if (deficit > quantum_of[busiest[i]] || deficit <= -(GRANTS_BEFORE_DEBIT + 1) * 8192)
+        fail($sformatf("deficit of queue %0d reads %0d, outside %0d to %0d", busiest[i], deficit, -(GRANTS_BEFORE_DEBIT + 1) * 8192,
+                       quantum_of[busiest[i]]));
+    end
+  endtask
+
+  // start of every run
+  task automatic start_up();
+    logic [31:0] value;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_cycles(4);
+    ring_judge = 1;
+    core_cycles(24);
+    ring_rst_n = 1'b1;
+    core_cycles(8);
+    rst_n = 1'b1;
+    wait_core_ready();
+    ring_read(0, TOP_REG_ID, value);
+    if (value != TOP_ID_VALUE)
+      fail($sformatf("top ID reads %h", value));
+    for (int port = 0; port < PORTS; port++) begin
+      ring_read(port + 1, PORT_REG_ID, value);
+      if (value != PORT_ID_VALUE)
+        fail($sformatf("ID of port %0d reads %h", port, value));
+      ring_read(port + 1, PORT_REG_STATUS, value);
+      hold_depth[port] = int'(value[7:0]);
+      if (value[31] !== 1'b1 || hold_depth[port] < 96 || hold_depth[port] > 192)
+        fail($sformatf("STATUS of port %0d reads %h after reset, expected ready and 96 to 192 free entries", port, value));
+      ring_read(port + 1, PORT_REG_NONPOSTED_LIMIT, value);
+      nonposted_limit[port] = int'(value);
+      if (value != 32'(hold_depth[port] - 32))
+        fail($sformatf("NONPOSTED_LIMIT of port %0d reads %0d, expected %0d", port, value, hold_depth[port] - 32));
+    end
+  endtask
+
+  // traffic shapes
+  function automatic int bank_of_pair(int source, int destination);
+    return int'(bank_of(BUCKET_BITS'({5'(source), 4'(destination)})));
+  endfunction
+
+  function automatic void fill_random(int port, int count, int destinations, int longest);
+    int tlp_class;
+    int pick;
+    for (int i = 0; i < count; i++) begin
+      pick = random_range(0, 99);
+      tlp_class = pick < 55 ? CLASS_POSTED : pick < 80 ? CLASS_NONPOSTED : CLASS_COMPLETION;
+      void'(send(port, tlp_class, random_range(0, 7), random_range(0, destinations - 1), 4 * random_range(1, longest / 4),
+                 tlp_class == CLASS_COMPLETION && random_range(0, 3) == 0));
+    end
+  endfunction
+
+  function automatic void all_ports(int offer, int ready_percent);
+    for (int port = 0; port < PORTS; port++) begin
+      offer_percent[port] = offer;
+      east_ready_percent[port] = ready_percent;
+    end
+  endfunction
+
+  task automatic phase(string name);
+    $display("cycle %0d: %s", cycle, name);
+  endtask
+
+  task automatic print_figure(string name, longint value);
+    $display("FIGURE %s %0d", name, value);
+  endtask
+
+  // waiting on single headers
+  task automatic wait_accepted(transfer item, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (item.accepted < 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (item.accepted < 0)
+      fail($sformatf("%s was not accepted within %0d cycles", item.describe(), limit));
+  endtask
+
+  task automatic wait_done(transfer item, int limit);
+    int waited;
+    waited = 0;
+    while (!item.done && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!item.done)
+      fail($sformatf("%s did not leave within %0d cycles", item.describe(), limit));
+  endtask
+
+  function automatic int bucket_index(int source, int destination);
+    return int'({5'(source), 4'(destination)});
+  endfunction
+
+  function automatic int block_queue_of(int port, bit posted, int destination);
+    return port * QUEUES + (posted ? 0 : 16) + destination;
+  endfunction
+
+  // background sources
+  bit feed_on[PORTS];
+  int last_bank[PORTS];
+
+  task automatic feed_conforming(int port, int nonposted_percent);
+    while (feed_on[port]) begin
+      if (posted_stream[port].size() + other_stream[port].size() < 24)
+        fill_conforming(port, 24, nonposted_percent);
+      @(posedge clk);
+    end
+  endtask
+
+  // neighbours never share a bank, so every pair is taken in one cycle
+  function automatic void fill_conforming(int port, int count, int nonposted_percent);
+    int source;
+    int destination;
+    int tlp_class;
+    for (int i = 0; i < count; i++) begin
+      tlp_class = random_range(0, 99) < nonposted_percent ? random_range(CLASS_NONPOSTED, CLASS_COMPLETION) : CLASS_POSTED;
+      do begin
+        source = random_range(8, SOURCES - 1);
+        destination = tlp_class == CLASS_POSTED ? random_range(0, 11) : random_range(12, 15);
+      end while (bank_of_pair(source, destination) == last_bank[port]);
+      last_bank[port] = bank_of_pair(source, destination);
+      void'(send(port, tlp_class, source, destination, 4 * random_range(4, 128)));
+    end
+  endfunction
+
+  task automatic feed_random(int port, int destinations, int longest);
+    while (feed_on[port]) begin
+      if (posted_stream[port].size() + other_stream[port].size() < 8)
+        fill_random(port, 8, destinations, longest);
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic start_feeding(bit conforming, int destinations, int longest);
+    for (int port = 0; port < PORTS; port++) begin
+      automatic int which = port;
+      feed_on[which] = 1;
+      fork
+        if (conforming)
+          feed_conforming(which, 20);
+        else
+          feed_random(which, destinations, longest);
+      join_none
+    end
+  endtask
+
+  task automatic stop_feeding();
+    for (int port = 0; port < PORTS; port++)
+      feed_on[port] = 0;
+    @(posedge clk);
+  endtask
+
+  // one bucket kept backlogged
+  bit bucket_feed_on[PORTS];
+
+  task automatic feed_bucket(int port, int source, int destination, int length, int keep);
+    while (bucket_feed_on[port]) begin
+      while (pending_of(port, source, destination) < keep)
+        void'(send(port, CLASS_POSTED, source, destination, length));
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic measure(input int port, input int source, input int destination, input int cycles, output longint bytes);
+    longint baseline;
+    baseline = bytes_of(port, source, destination);
+    core_cycles(cycles);
+    bytes = bytes_of(port, source, destination) - baseline;
+  endtask
+
+  // tolerance: 1% of the expected bytes, one burst and one header; a bucket whose burst is below the
+  // length also loses the refill of the re-meter's reaction, taken as at most 16 cycles a header
+  task automatic check_rate(string what, int rate, int burst, int length, int cycles, longint bytes);
+    longint expected;
+    longint tolerance;
+    expected = longint'(rate) * cycles / 256;
+    tolerance = expected / 100 + longint'(burst) * 16 + length;
+    if (burst * 16 < length)
+      tolerance += (expected / length + 1) * longint'(rate) * 16 / 256;
+    if (bytes > expected + tolerance || bytes < expected - tolerance)
+      fail($sformatf("meter, %s: %0d bytes in %0d cycles, expected %0d within %0d", what, bytes, cycles, expected, tolerance));
+    else
+      $display("meter, %s: %0d bytes in %0d cycles, expected %0d within %0d", what, bytes, cycles, expected, tolerance);
+  endtask
+
+  task automatic wait_bucket_empty(int port, int source, int destination, int limit);
+    int waited;
+    waited = 0;
+    while (pending_of(port, source, destination) != 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (pending_of(port, source, destination) != 0)
+      fail($sformatf("bucket %0d of port %0d still has %0d headers inside after %0d cycles", bucket_index(source, destination), port,
+                     pending_of(port, source, destination), limit));
+  endtask
+
+  // workload
+  task automatic test_workload();
+    longint passed_before[PORTS];
+    longint lowest;
+    int many;
+    int one;
+    // a queue of one destination can take a release every cycle only while the crossbar's allowance
+    // covers the round trip: five cycles from grant to a returned credit plus the return delay
+    set_allowance(32, 32);
+    start_up();
+
+    // buckets that are charged but keep conforming, and a slower one per port for the mixed phase
+    fork
+      workload_buckets(0);
+      workload_buckets(1);
+      workload_buckets(2);
+      workload_buckets(3);
+      latency_run();
+    join
+    print_figure("pass_latency_cycles", latency_most);
+
+    // sustained conforming traffic, two headers a cycle on every port
+    start_feeding(1, 16, 512);
+    core_cycles(100);
+    for (int port = 0; port < PORTS; port++)
+      passed_before[port] = passed_count[port];
+    core_cycles(1500);
+    lowest = 64'h7fff_ffff;
+    for (int port = 0; port < PORTS; port++)
+      if (passed_count[port] - passed_before[port] < lowest)
+        lowest = passed_count[port] - passed_before[port];
+    stop_feeding();
+    print_figure("port_headers_per_kcycle", lowest * 1000 / 1500);
+    drain();
+
+    release_many(many);
+    release_one(one);
+    $display("releases per 1000 cycles: %0d with many backlogged queues, %0d with one", many, one);
+    print_figure("block_releases_per_kcycle", many < one ? many : one);
+
+    // mixed traffic for the power estimate
+    all_ports(80, 90);
+    start_feeding(0, 16, 512);
+    core_cycles(2000);
+    stop_feeding();
+    all_ports(100, 100);
+    drain();
+    check_counts();
+  endtask
+
+  task automatic workload_buckets(int port);
+    configure_bucket(port, bucket_index(0, port), 16384, 4095);
+    configure_bucket(port, bucket_index(1, port + 4), 1024, 64);
+  endtask
+
+  // isolated headers on every port, so the latency is that of an idle pipeline
+  task automatic latency_run();
+    transfer item;
+    transfer last;
+    latency_probe = 1;
+    for (int round = 0; round < 12; round++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        item = send(port, round % 3 == 0 ? CLASS_NONPOSTED : CLASS_POSTED, 20 + port, round % 16, 64 + 64 * (round % 4));
+        expected_lane[item.tag] = 1;
+        last = item;
+      end
+      core_cycles(24);
+    end
+    wait_done(last, 200);
+    core_cycles(16);
+    latency_probe = 0;
+  endtask
+
+  // posted writes to four destinations fill the east FIFOs, so the reads to the other twelve pile up
+  // without credits; then the credits return and the releases are counted
+  task automatic release_many(output int figure);
+    longint baseline;
+    int waited;
+    phase("releases with many backlogged queues");
+    for (int destination = 4; destination < DESTINATIONS; destination++)
+      credit_hold[CLASS_NP][destination] = 1;
+    for (int port = 0; port < PORTS; port++) begin
+      east_hold[port] = 1;
+      for (int i = 0; i < 16; i++)
+        void'(send(port, CLASS_POSTED, 8 + i, i % 4, 128));
+    end
+    core_cycles(40);
+    for (int port = 0; port < PORTS; port++)
+      for (int i = 0; i < 150; i++)
+        void'(send(port, CLASS_NONPOSTED, 8 + i % 24, 4 + i % 12, 128));
+    waited = 0;
+    baseline = released_total;
+    while (waited < 3000) begin
+      core_cycles(32);
+      waited += 32;
+      if (released_total == baseline && outstanding_other[0] >= nonposted_limit[0] && outstanding_other[1] >= nonposted_limit[1]
+          && outstanding_other[2] >= nonposted_limit[2] && outstanding_other[3] >= nonposted_limit[3])
+        break;
+      baseline = released_total;
+    end
+    baseline = released_total;
+    for (int destination = 4; destination < DESTINATIONS; destination++) begin
+      credit_hold[CLASS_NP][destination] = 0;
+      credit_give(CLASS_NP, destination, 48);
+    end
+    waited = 0;
+    while (released_total == baseline && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    baseline = released_total - 1;
+    core_cycles(127);
+    figure = int'((released_total - baseline) * 1000 / 128);
+    drain();
+  endtask
+
+  // one queue: a posted write waits in the east FIFO and holds back the reads behind it
+  task automatic release_one(output int figure);
+    transfer blocker;
+    int queue;
+    longint baseline;
+    longint first;
+    int waited;
+    phase("releases from one backlogged queue");
+    queue = block_queue_of(0, 0, 3);
+    east_hold[0] = 1;
+    blocker = send(0, CLASS_POSTED, 9, 3, 64);
+    wait_accepted(blocker);
+    core_cycles(20);
+    for (int i = 0; i < 120; i++)
+      void'(send(0, CLASS_NONPOSTED, 10 + i % 8, 3, 64));
+    waited = 0;
+    while (outstanding_other[0] < nonposted_limit[0] && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    core_cycles(32);
+    baseline = released_queue[queue];
+    east_hold[0] = 0;
+    waited = 0;
+    while (released_queue[queue] == baseline && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    first = cycle;
+    while (released_queue[queue] < baseline + 64 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    figure = released_queue[queue] < baseline + 64 ? 0 : int'(64 * 1000 / (cycle - first + 1));
+    if (back_to_back[queue] < 32)
+      fail($sformatf("R4: one backlogged queue was granted on consecutive cycles only %0d times in 64 releases", back_to_back[queue]));
+    drain();
+  endtask
+
+  // ordering
+  task automatic test_ordering();
+    set_allowance(8, 4);
+    credit_delay_low = 1;
+    credit_delay_high = 40;
+    start_up();
+    fork
+      ordering_buckets(0);
+      ordering_buckets(1);
+      ordering_buckets(2);
+      ordering_buckets(3);
+    join
+    fork
+      review_r2(0);
+      held_behind_fifo(1, CLASS_POSTED);
+      lane_pairs(2);
+      held_behind_fifo(3, CLASS_NONPOSTED);
+    join
+
+    start_feeding(0, 4, 256);
+    repeat (15) begin
+      for (int port = 0; port < PORTS; port++) begin
+        east_ready_percent[port] = random_range(40, 100);
+        east_hold[port] = random_range(0, 4) == 0;
+      end
+      for (int destination = 0; destination < DESTINATIONS; destination++) begin
+        credit_hold[CLASS_NP][destination] = random_range(0, 5) == 0;
+        credit_hold[CLASS_P][destination] = random_range(0, 7) == 0;
+      end
+      core_cycles(200);
+    end
+    stop_feeding();
+    all_ports(100, 100);
+    drain();
+    check_counts();
+  endtask
+
+  task automatic ordering_buckets(int port);
+    configure_bucket(port, bucket_index(0, port), 512, 32);
+    configure_bucket(port, bucket_index(1, (port + 1) % 4), 2048, 16);
+  endtask
+
+  // R2: a completion behind a posted write that waits under east back-pressure
+  task automatic review_r2(int port);
+    transfer posted_write;
+    transfer completion;
+    east_hold[port] = 1;
+    posted_write = send(port, CLASS_POSTED, 4, 5, 64);
+    wait_accepted(posted_write);
+    core_cycles(12);
+    completion = send(port, CLASS_COMPLETION, 4, 5, 64);
+    wait_accepted(completion);
+    core_cycles(50);
+    if (completion.done || posted_write.done)
+      fail("R2: a header left port 0 while east_ready was low");
+    east_hold[port] = 0;
+    wait_done(completion, 500);
+  endtask
+
+  // second review, case 1: posted writes held behind posted writes that wait in the east FIFO, and
+  // the same for the reads of one queue
+  task automatic held_behind_fifo(int port, int tlp_class);
+    transfer writes[$];
+    east_hold[port] = 1;
+    for (int i = 0; i < 14; i++)
+      writes.push_back(send(port, tlp_class, 5, 6, 64));
+    wait_accepted(writes[$]);
+    core_cycles(80);
+    foreach (writes[i])
+      if (writes[i].done)
+        fail($sformatf("%s left while the headers of its queue ahead of it waited in the east FIFO", writes[i].describe()));
+    east_hold[port] = 0;
+    wait_done(writes[$], 1000);
+  endtask
+
+  // second review, case 6: pairs on the two lanes, lane 0 older
+  task automatic lane_pairs(int port);
+    transfer last;
+    east_ready_percent[port] = 50;
+    for (int i = 0; i < 24; i++) begin
+      if (i % 2 == 0) begin
+        void'(send(port, CLASS_POSTED, 6, 8, 64));
+        last = send(port, CLASS_COMPLETION, 6, 8, 64);
+      end
+      else begin
+        void'(send(port, CLASS_NONPOSTED, 6, 9, 64));
+        last = send(port, CLASS_POSTED, 6, 9, 64);
+      end
+      core_cycles(3);
+    end
+    wait_done(last, 1000);
+    east_ready_percent[port] = 100;
+  endtask
+
+  // meter
+  task automatic test_meter();
+    set_allowance(32, 16);
+    start_up();
+    fork
+      meter_port0();
+      meter_port1();
+      meter_port2();
+      meter_port3();
+    join
+    drain();
+    check_counts();
+  endtask
+
+  // R1: three headers of one bucket, gap cycles apart after idle; the third finds the bucket short.
+  // the reference model gives the outcome, with the pair of gap 0 split over two cycles
+  task automatic stale_read_round(int port, int source, int destination, int gap);
+    transfer item[3];
+    bucket_model model;
+    int step;
+    model = new();
+    model.configure(4096, 256, 0);
+    step = gap > 0 ? gap : 1;
+    for (int i = 0; i < 3; i++) begin
+      item[i] = send(port, CLASS_POSTED, source, destination, 2048);
+      expected_lane[item[i].tag] = model.access(2048, 1000 + i * step, 1) ? 1 : 2;
+      if (i == 0 && gap > 0)
+        core_cycles(gap);
+      else if (i == 1)
+        core_cycles(step);
+    end
+    core_cycles(24);
+  endtask
+
+  task automatic stale_read_gaps(int port, int first_gap, int last_gap);
+    for (int gap = first_gap; gap <= last_gap; gap++)
+      configure_bucket(port, bucket_index(24, gap), 4096, 256);
+    for (int gap = first_gap; gap <= last_gap; gap++)
+      stale_read_round(port, 24, gap, gap);
+  endtask
+
+  task automatic meter_port0();
+    longint bytes;
+    stale_read_gaps(0, 0, 1);
+    configure_bucket(0, bucket_index(1, 2), 4096, 32);
+    bucket_feed_on[0] = 1;
+    fork
+      feed_bucket(0, 1, 2, 256, 12);
+    join_none
+    core_cycles(300);
+    fork
+      measure(0, 1, 2, 1800, bytes);
+      config_churn(0, 1, 2, 4096, 32, 1500);
+    join
+    check_rate("16 B a cycle, 512 B burst", 4096, 32, 256, 1800, bytes);
+    configure_bucket(0, bucket_index(1, 2), 8192, 32);
+    core_cycles(200);
+    measure(0, 1, 2, 1500, bytes);
+    check_rate("32 B a cycle after a rate write in mid-stream", 8192, 32, 256, 1500, bytes);
+    bucket_feed_on[0] = 0;
+    configure_bucket(0, bucket_index(1, 2), 65535, 4095);
+    wait_bucket_empty(0, 1, 2, 2000);
+  endtask
+
+  // configuration writes to buckets on the bank of the measured one, and reads of the measured word
+  task automatic config_churn(int port, int source, int destination, int rate, int burst, int cycles);
+    bucket_word_t word;
+    longint stop;
+    stop = cycle + cycles;
+    while (cycle < stop && !finished) begin
+      for (int i = 1; i < 4; i++)
+        configure_bucket(port, bucket_index(source + 8 * i, destination), 256 * i, 8 * i);
+      read_bucket(port, bucket_index(source, destination), word);
+      if (word.rate !== 16'(rate) || word.burst !== 12'(burst) || longint'(word.tokens) > longint'(burst) * 256)
+        fail($sformatf("bucket %0d of port %0d reads tokens %0d rate %0d burst %0d in mid-stream, configured rate %0d burst %0d",
+                       bucket_index(source, destination), port, word.tokens, word.rate, word.burst, rate, burst));
+    end
+  endtask
+
+  task automatic meter_port1();
+    longint bytes;
+    stale_read_gaps(1, 2, 3);
+    // R6: headers longer than the burst
+    configure_bucket(1, bucket_index(1, 4), 1024, 16);
+    bucket_feed_on[1] = 1;
+    fork
+      feed_bucket(1, 1, 4, 1024, 6);
+    join_none
+    core_cycles(300);
+    measure(1, 1, 4, 2600, bytes);
+    check_rate("4 B a cycle, 256 B burst, 1024 B headers", 1024, 16, 1024, 2600, bytes);
+    bucket_feed_on[1] = 0;
+    configure_bucket(1, bucket_index(1, 4), 65535, 4095);
+    wait_bucket_empty(1, 1, 4, 2000);
+
+    // a sustained stream on one bucket, offered at four times its rate on both lanes
+    configure_bucket(1, bucket_index(1, 5), 8192, 64);
+    bucket_feed_on[1] = 1;
+    fork
+      feed_bucket(1, 1, 5, 64, 24);
+    join_none
+    core_cycles(200);
+    measure(1, 1, 5, 1500, bytes);
+    check_rate("32 B a cycle, one bucket on both lanes", 8192, 64, 64, 1500, bytes);
+    bucket_feed_on[1] = 0;
+    configure_bucket(1, bucket_index(1, 5), 65535, 4095);
+    wait_bucket_empty(1, 1, 5, 2000);
+  endtask
+
+  task automatic meter_port2();
+    longint bytes;
+    stale_read_gaps(2, 4, 5);
+    // burst 0
+    configure_bucket(2, bucket_index(1, 6), 1024, 0);
+    bucket_feed_on[2] = 1;
+    fork
+      feed_bucket(2, 1, 6, 512, 6);
+    join_none
+    core_cycles(300);
+    measure(2, 1, 6, 2600, bytes);
+    check_rate("4 B a cycle, burst 0", 1024, 0, 512, 2600, bytes);
+    bucket_feed_on[2] = 0;
+    configure_bucket(2, bucket_index(1, 6), 65535, 4095);
+    wait_bucket_empty(2, 1, 6, 2000);
+    review_r5(2);
+  endtask
+
+  // R5: a held 2048 B head is charged first, however many paid headers arrive behind it
+  task automatic review_r5(int port);
+    transfer first;
+    transfer head;
+    transfer last;
+    bucket_model model;
+    longint bound;
+    phase("R5 head");
+    model = new();
+    model.configure(2048, 256, 0);
+    configure_bucket(port, bucket_index(2, 7), 2048, 256);
+    first = send(port, CLASS_POSTED, 2, 7, 3096);
+    head = send(port, CLASS_POSTED, 2, 7, 2048);
+    expected_lane[first.tag] = model.access(3096, 100, 1) ? 1 : 2;
+    expected_lane[head.tag] = model.access(2048, 101, 1) ? 1 : 2;
+    bound = model.wait_cycles(2048, 101) + 64;
+    wait_accepted(head);
+    for (int i = 0; i < 24; i++) begin
+      core_cycles(34);
+      last = send(port, CLASS_POSTED, 2, 7, 256);
+    end
+    wait_done(head, 2000);
+    if (head.done && head.left - head.accepted > bound)
+      fail($sformatf("R5: the held head waited %0d cycles, more than %0d", head.left - head.accepted, bound));
+    wait_done(last, 2000);
+  endtask
+
+  task automatic meter_port3();
+    transfer item;
+    stale_read_gaps(3, 6, 8);
+    // rate 0 is unregulated and charges nothing
+    configure_bucket(3, bucket_index(1, 8), 0, 100);
+    for (int i = 0; i < 100; i++) begin
+      item = send(3, CLASS_POSTED, 1, 8, 256);
+      expected_lane[item.tag] = 1;
+    end
+    wait_done(item, 1000);
+    expect_bucket(3, bucket_index(1, 8), 0, 100, 100 * 256);
+    forwarding_case(3);
+  endtask
+
+  // second review, case 5: an empty bucket refilled over 1000 idle cycles, then two headers one or two cycles apart
+  task automatic forwarding_case(int port);
+    transfer opener;
+    transfer first_near;
+    transfer second_near;
+    transfer first_far;
+    transfer second_far;
+    bucket_model near;
+    bucket_model far;
+    phase("case 5 forwarding");
+    near = new();
+    far = new();
+    near.configure(256, 64, 0);
+    far.configure(256, 64, 0);
+    configure_bucket(port, bucket_index(2, 9), 256, 64);
+    configure_bucket(port, bucket_index(3, 10), 256, 64);
+    opener = send(port, CLASS_POSTED, 2, 9, 1024);
+    expected_lane[opener.tag] = near.access(1024, 0, 1) ? 1 : 2;
+    opener = send(port, CLASS_POSTED, 3, 10, 1024);
+    expected_lane[opener.tag] = far.access(1024, 0, 1) ? 1 : 2;
+    wait_accepted(opener);
+    core_cycles(1010);
+    first_near = send(port, CLASS_POSTED, 2, 9, 1000);
+    core_cycles(1);
+    second_near = send(port, CLASS_POSTED, 2, 9, 1000);
+    core_cycles(10);
+    first_far = send(port, CLASS_POSTED, 3, 10, 1000);
+    core_cycles(2);
+    second_far = send(port, CLASS_POSTED, 3, 10, 1000);
+    expected_lane[first_near.tag] = near.access(1000, 1010, 1) ? 1 : 2;
+    expected_lane[second_near.tag] = near.access(1000, 1011, 1) ? 1 : 2;
+    expected_lane[first_far.tag] = far.access(1000, 1021, 1) ? 1 : 2;
+    expected_lane[second_far.tag] = far.access(1000, 1023, 1) ? 1 : 2;
+    if (expected_lane[second_near.tag] != 2 || expected_lane[second_far.tag] != 2 || expected_lane[first_near.tag] != 1)
+      fail("case 5: the reference model does not hold the second header back; the case is set up wrong");
+    wait_done(second_near, 3000);
+    wait_done(second_far, 3000);
+  endtask
+
+  // bank conflicts and the hold buffer
+  task automatic test_banks();
+    set_allowance(32, 16);
+    start_up();
+    fork
+      same_bank_pairs(0);
+      same_bank_pairs(1);
+      same_bank_pairs(2);
+      same_bank_pairs(3);
+    join
+    fork
+      hold_fill(0);
+      nonposted_limit_case(1);
+    join
+    drain();
+    check_counts();
+  endtask
+
+  // a pair on one bank is split over two cycles, lane 0 first
+  task automatic same_bank_pairs(int port);
+    transfer item;
+    int source;
+    for (int i = 0; i < 40; i++) begin
+      source = random_range(0, 23);
+      item = send(port, CLASS_POSTED, source, port, 64);
+      expected_lane[item.tag] = 1;
+      item = send(port, CLASS_POSTED, i % 4 == 0 ? source : source ^ 8, port, 64);
+      expected_lane[item.tag] = 1;
+    end
+    wait_done(item, 1000);
+  endtask
+
+  // R3: a slow bucket fills the hold buffer with held pairs until west_ready falls
+  task automatic hold_fill(int port);
+    transfer item;
+    int waited;
+    bit fell;
+    int low;
+    logic [31:0] value;
+    phase("R3 hold-buffer fill");
+    configure_bucket(port, bucket_index(3, 7), 256, 4);
+    for (int i = 0; i < 200; i++)
+      item = send(port, CLASS_POSTED, 3, 7, 64);
+    fell = 0;
+    waited = 0;
+    low = 0;
+    while (!fell && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+      low = west_ready[2 * port] === 1'b0 && waiting_in_streams(port) != 0 ? low + 1 : 0;
+      fell = low >= 8;
+    end
+    if (!fell)
+      fail("R3: west_ready never stayed low while a slow bucket filled the hold buffer");
+    if (outstanding_port[port] > hold_depth[port] + 8 || outstanding_port[port] < hold_depth[port] - 24)
+      fail($sformatf("R3: %0d headers inside port %0d when west_ready fell, hold buffer of %0d entries", outstanding_port[port], port,
+                     hold_depth[port]));
+    ring_read(port + 1, PORT_REG_STATUS, value);
+    if (value[7:0] > 24)
+      fail($sformatf("R3: %0d free entries reported with the hold buffer full", value[7:0]));
+    configure_bucket(port, bucket_index(3, 7), 65535, 4095);
+    wait_done(item, 3000);
+  endtask
+
+  // second review, case 3: non-posted headers reach their limit and posted writes keep flowing
+  task automatic nonposted_limit_case(int port);
+    transfer item;
+    int waited;
+    logic [31:0] value;
+    phase("case 3 non-posted limit");
+    configure_bucket(port, bucket_index(4, 5), 256, 4);
+    for (int i = 0; i < 140; i++)
+      item = send(port, CLASS_NONPOSTED, 4, 5, 64);
+    bucket_feed_on[port] = 1;
+    fork
+      feed_bucket(port, 6, 9, 64, 16);
+    join_none
+    waited = 0;
+    while (west_nonposted_ready[port] !== 1'b0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (west_nonposted_ready[port] !== 1'b0)
+      fail("case 3: west_nonposted_ready never fell with non-posted headers piling up");
+    accepted_posted_while_np_low[port] = 0;
+    core_cycles(200);
+    if (accepted_posted_while_np_low[port] < 100)
+      fail($sformatf("case 3: only %0d posted writes were taken in 200 cycles while non-posted headers were refused",
+                     accepted_posted_while_np_low[port]));
+    if (outstanding_other[port] > nonposted_limit[port])
+      fail($sformatf("case 3: %0d non-posted headers held, limit %0d", outstanding_other[port], nonposted_limit[port]));
+
+    // a lower limit
+    ring_write(port + 1, PORT_REG_NONPOSTED_LIMIT, 32'd16);
+    ring_read(port + 1, PORT_REG_NONPOSTED_LIMIT, value);
+    if (value != 32'd16)
+      fail($sformatf("NONPOSTED_LIMIT reads %0d after a write of 16", value));
+    nonposted_limit[port] = 16;
+    configure_bucket(port, bucket_index(4, 5), 65535, 4095);
+    wait_done(item, 3000);
+    configure_bucket(port, bucket_index(4, 5), 256, 4);
+    for (int i = 0; i < 60; i++)
+      item = send(port, CLASS_NONPOSTED, 4, 5, 64);
+    core_cycles(400);
+    if (outstanding_other[port] > 16)
+      fail($sformatf("case 3: %0d non-posted headers held, limit 16", outstanding_other[port]));
+    configure_bucket(port, bucket_index(4, 5), 65535, 4095);
+    wait_done(item, 3000);
+    bucket_feed_on[port] = 0;
+    ring_write(port + 1, PORT_REG_NONPOSTED_LIMIT, 32'(hold_depth[port] - 32));
+    nonposted_limit[port] = hold_depth[port] - 32;
+  endtask
+
+  // scheduler
+  task automatic test_scheduler();
+    int deficit;
+    longint served;
+    set_allowance(32, 64);
+    start_up();
+    write_quantum(block_queue_of(0, 0, 5), 3 * QUANTUM_MINIMUM);
+    write_quantum(block_queue_of(2, 0, 6), 1000);
+    read_queue(block_queue_of(0, 0, 5), deficit, served);
+    if (deficit != 3 * QUANTUM_MINIMUM || served != 0)
+      fail($sformatf("queue %0d reads deficit %0d served %0d after a quantum write of %0d", block_queue_of(0, 0, 5), deficit, served,
+                     3 * QUANTUM_MINIMUM));
+    read_queue(block_queue_of(2, 0, 6), deficit, served);
+    if (deficit != QUANTUM_MINIMUM)
+      fail($sformatf("case 4: a quantum written as 1000 reads back as deficit %0d, expected the clamp %0d", deficit, QUANTUM_MINIMUM));
+    shares();
+    release_one(deficit);
+    half_rate_stream(1);
+    drain();
+    check_counts();
+  endtask
+
+  bit shares_feed;
+
+  task automatic feed_queue(int port, int destination);
+    while (shares_feed) begin
+      while (other_stream[port].size() < 16)
+        void'(send(port, CLASS_NONPOSTED, 8 + port, destination, 8000));
+      @(posedge clk);
+    end
+  endtask
+
+  // weights 3:1 (queues A and B) and a clamped quantum against a default one (X and Y), all backlogged
+  task automatic shares();
+    int queue[4];
+    int destination[4];
+    longint start[4];
+    longint served[4];
+    longint total;
+    int deficit;
+    longint counter;
+    bit dry;
+    int waited;
+    phase("shares");
+    // posted writes to other destinations fill the east FIFOs, so the reads are held and releasable
+    for (int i = 0; i < 4; i++) begin
+      destination[i] = i < 2 ? 5 : 6;
+      queue[i] = block_queue_of(i, 0, destination[i]);
+      east_hold[i] = 1;
+      for (int j = 0; j < 16; j++)
+        void'(send(i, CLASS_POSTED, 7, 9 + j % 4, 64));
+    end
+    core_cycles(40);
+    shares_feed = 1;
+    for (int i = 0; i < 4; i++) begin
+      automatic int which = i;
+      fork
+        feed_queue(which, destination[which]);
+      join_none
+    end
+    core_cycles(200);
+    for (int i = 0; i < 4; i++)
+      start[i] = served_bytes[queue[i]];
+    total = released_total;
+    dry = 0;
+    waited = 0;
+    while (released_total < total + 1200 && waited < 6000) begin
+      @(posedge clk);
+      waited++;
+      for (int i = 0; i < 4; i++)
+        if (outstanding_other[i] < 4)
+          dry = 1;
+    end
+    for (int i = 0; i < 4; i++)
+      served[i] = served_bytes[queue[i]] - start[i];
+    if (released_total < total + 1200)
+      fail($sformatf("scheduler: only %0d releases in 6000 cycles with four backlogged queues", released_total - total));
+    if (dry)
+      fail("scheduler: a queue ran dry during the share measurement, so the shares say nothing");
+    check_share("3:1", served[0], 3 * QUANTUM_MINIMUM, served[1], QUANTUM_MINIMUM);
+    check_share("case 4, clamped quantum", served[2], QUANTUM_MINIMUM, served[3], QUANTUM_MINIMUM);
+
+    // freeze and compare the served-byte counters read over the ring
+    credit_hold[CLASS_NP][5] = 1;
+    credit_hold[CLASS_NP][6] = 1;
+    shares_feed = 0;
+    core_cycles(150);
+    for (int i = 0; i < 4; i++) begin
+      read_queue(queue[i], deficit, counter);
+      if (counter != served_bytes[queue[i]])
+        fail($sformatf("served bytes of queue %0d read %0d, %0d bytes were released", queue[i], counter, served_bytes[queue[i]]));
+      served[i] = counter;
+    end
+    check_share("3:1 on the served-byte counters", served[0], 3 * QUANTUM_MINIMUM, served[1], QUANTUM_MINIMUM);
+    for (int i = 0; i < 4; i++)
+      east_hold[i] = 0;
+    drain();
+  endtask
+
+  task automatic check_share(string what, longint served_a, int quantum_a, longint served_b, int quantum_b);
+    real rounds_a;
+    real rounds_b;
+    real bound;
+    rounds_a = real'(served_a) / real'(quantum_a);
+    rounds_b = real'(served_b) / real'(quantum_b);
+    bound = share_bound(quantum_a, quantum_b, 8000);
+    if (rounds_a - rounds_b > bound || rounds_b - rounds_a > bound || served_a == 0 || served_b == 0)
+      fail($sformatf("scheduler %s: served %0d and %0d bytes, %0.2f and %0.2f quanta, more than %0.2f apart", what, served_a, served_b,
+                     rounds_a, rounds_b, bound));
+    else
+      $display("scheduler %s: served %0d and %0d bytes, %0.2f and %0.2f quanta", what, served_a, served_b, rounds_a, rounds_b);
+  endtask
+
+  // R4: a queue fed at half a header a cycle after one held header keeps up, and is empty once the stream stops
+  task automatic half_rate_stream(int port);
+    transfer item;
+    int most;
+    phase("R4 half-rate stream");
+    east_hold[port] = 1;
+    for (int i = 0; i < 12; i++)
+      void'(send(port, CLASS_POSTED, 12, 10, 64));
+    core_cycles(30);
+    east_hold[port] = 0;
+    west_low_cycles[port] = 0;
+    west_low_count = 1;
+    most = 0;
+    for (int i = 0; i < 500; i++) begin
+      item = send(port, CLASS_POSTED, 12, 10, 64);
+      core_cycles(2);
+      if (outstanding_port[port] > most)
+        most = outstanding_port[port];
+    end
+    west_low_count = 0;
+    if (west_low_cycles[port] > 100)
+      fail($sformatf("R4: west_ready of port %0d was low for %0d of 1000 cycles of a half-rate stream", port, west_low_cycles[port]));
+    if (most > 48)
+      fail($sformatf("R4: %0d headers piled up in port %0d under a half-rate stream", most, port));
+    wait_done(item, 500);
+    core_cycles(20);
+    item = send(port, CLASS_POSTED, 12, 10, 64);
+    expected_lane[item.tag] = 1;
+    wait_done(item, 100);
+  endtask
+
+  // credits
+  task automatic test_credits();
+    transfer item;
+    logic [31:0] value;
+    int queue;
+    set_allowance(4, 2);
+    credit_allowance[CLASS_P][15] = 200;
+    credit_allowance[CLASS_NP][15] = 170;
+    credit_delay_low = 0;
+    credit_delay_high = 2;
+    credit_noise = 1;
+    start_up();
+    credit_noise = 0;
+    core_cycles(240);
+
+    // case 2: the allowance returned from the first cycle of credit_ready is kept, the noise before it is not
+    for (int destination = 0; destination < DESTINATIONS; destination += 5) begin
+      ring_read(0, TOP_REG_CREDIT_BASE + destination, value);
+      if (value[7:0] != 8'(credit_allowance[CLASS_P][destination]) || value[15:8] != 8'(credit_allowance[CLASS_NP][destination]))
+        fail($sformatf("case 2: credits of destination %0d read posted %0d non-posted %0d after an allowance of %0d and %0d", destination,
+                       value[7:0], value[15:8], credit_allowance[CLASS_P][destination], credit_allowance[CLASS_NP][destination]));
+    end
+
+    // exhausted and returned: posted writes fill the east FIFO, so the reads behind them are held and releasable
+    queue = block_queue_of(0, 0, 2);
+    credit_hold[CLASS_NP][2] = 1;
+    east_hold[0] = 1;
+    for (int i = 0; i < 16; i++)
+      void'(send(0, CLASS_POSTED, 7, 9, 64));
+    core_cycles(40);
+    for (int i = 0; i < 30; i++)
+      item = send(0, CLASS_NONPOSTED, 7, 2, 64);
+    core_cycles(300);
+    if (released_queue[queue] != 2)
+      fail($sformatf("%0d headers released with 2 non-posted credits for destination 2 and none returned", released_queue[queue]));
+    credit_hold[CLASS_NP][2] = 0;
+    east_hold[0] = 0;
+    wait_done(item, 2000);
+
+    // returns that meet grants in the same cycle
+    for (int port = 1; port < PORTS; port++) begin
+      east_hold[port] = 1;
+      for (int i = 0; i < 16; i++)
+        void'(send(port, CLASS_POSTED, 7, 9, 64));
+    end
+    core_cycles(40);
+    for (int port = 1; port < PORTS; port++)
+      for (int i = 0; i < 70; i++)
+        item = send(port, CLASS_NONPOSTED, 7 + port, 3, 64);
+    core_cycles(100);
+    for (int port = 1; port < PORTS; port++)
+      east_hold[port] = 0;
+    drain();
+    check_counts();
+
+    // a core reset with credits outstanding and noise on the credit pins
+    credit_delay_low = 30;
+    credit_delay_high = 60;
+    for (int port = 0; port < PORTS; port++) begin
+      east_hold[port] = 1;
+      for (int i = 0; i < 20; i++)
+        void'(send(port, CLASS_NONPOSTED, 7, port, 64));
+    end
+    core_cycles(60);
+    credit_noise = 1;
+    core_reset(20);
+    credit_noise = 0;
+    credit_delay_low = 0;
+    credit_delay_high = 2;
+    core_cycles(40);
+    for (int destination = 0; destination < 4; destination++) begin
+      ring_read(0, TOP_REG_CREDIT_BASE + destination, value);
+      if (value[7:0] != 8'd4 || value[15:8] != 8'd2)
+        fail($sformatf("credits of destination %0d read posted %0d non-posted %0d after a core reset and the allowance of 4 and 2",
+                       destination, value[7:0], value[15:8]));
+    end
+  endtask
+
+  task automatic core_reset(int length);
+    rst_n = 1'b0;
+    core_cycles(length);
+    rst_n = 1'b1;
+    core_cycles(2);
+    wait_core_ready();
+  endtask
+
+  // register ring
+  logic [47:0] ring_collected[$];
+  bit ring_collect;
+
+  task automatic test_ring();
+    logic [31:0] value;
+    int answer;
+    start_up();
+    all_ports(80, 90);
+    start_feeding(0, 16, 256);
+
+    // top node
+    ring_write(0, TOP_REG_QUEUE_SELECT, 32'h55);
+    ring_read(0, TOP_REG_QUEUE_SELECT, value);
+    if (value[6:0] != 7'h55)
+      fail($sformatf("QUEUE_SELECT reads %h after a write of 55", value));
+    ring_write(0, TOP_REG_QUANTUM, 32'h12_3456);
+    ring_read(0, TOP_REG_QUANTUM, value);
+    if (value[23:0] != 24'h12_3456)
+      fail($sformatf("QUANTUM reads %h after a write of 123456", value));
+    ring_write(0, TOP_REG_ID, 32'h0);
+    ring_read(0, TOP_REG_ID, value);
+    if (value != TOP_ID_VALUE)
+      fail($sformatf("top ID reads %h after a write to it", value));
+    expect_error(0, 10'h3ff);
+    expect_error(0, 10'h0fe);
+
+    // partition nodes, in parallel
+    fork
+      ring_port(0);
+      ring_port(1);
+      ring_port(2);
+      ring_port(3);
+    join
+
+    // a word for a node that does not exist comes back unchanged
+    ring_access(6, RING_READ, 10'h001, 32'h1234_5678, answer, value);
+    if (answer != RING_READ || value != 32'h1234_5678)
+      fail($sformatf("a read for node 6 came back as operation %0d data %h", answer, value));
+
+    ring_access(0, 6, 10'h002, 32'hcafe_0006, answer, value);
+    if (answer != 6 || value != 32'hcafe_0006)
+      fail($sformatf("a word with operation 6 came back as operation %0d data %h", answer, value));
+
+    // a second request while the node is busy is answered with retry
+    ring_back_to_back();
+
+    stop_feeding();
+    all_ports(100, 100);
+    drain();
+    check_counts();
+  endtask
+
+  task automatic expect_error(int node, int register);
+    int answer;
+    logic [31:0] value;
+    ring_access(node, RING_READ, register, 32'h0, answer, value);
+    if (answer != RING_ERROR)
+      fail($sformatf("a read of node %0d register %h gave operation %0d, expected error", node, register, answer));
+    ring_access(node, RING_WRITE, register, 32'h5, answer, value);
+    if (answer != RING_ERROR)
+      fail($sformatf("a write of node %0d register %h gave operation %0d, expected error", node, register, answer));
+  endtask
+
+  task automatic ring_port(int port);
+    logic [31:0] value;
+    int node;
+    node = port + 1;
+    ring_write(node, PORT_REG_BUCKET_SELECT, 32'h1a5);
+    ring_read(node, PORT_REG_BUCKET_SELECT, value);
+    if (value[8:0] != 9'h1a5)
+      fail($sformatf("BUCKET_SELECT of port %0d reads %h after a write of 1a5", port, value));
+    ring_write(node, PORT_REG_BUCKET_CONFIG, 32'h0abc_1234 + port);
+    ring_read(node, PORT_REG_BUCKET_CONFIG, value);
+    if (value[27:0] != 28'h0abc_1234 + port)
+      fail($sformatf("BUCKET_CONFIG of port %0d reads %h", port, value));
+    ring_write(node, PORT_REG_NONPOSTED_LIMIT, 32'(hold_depth[port] - 40));
+    ring_read(node, PORT_REG_NONPOSTED_LIMIT, value);
+    if (value != 32'(hold_depth[port] - 40))
+      fail($sformatf("NONPOSTED_LIMIT of port %0d reads %0d after a write of %0d", port, value, hold_depth[port] - 40));
+    nonposted_limit[port] = hold_depth[port] - 40;
+    ring_write(node, PORT_REG_CONTROL, 32'h1);
+    ring_read(node, PORT_REG_CONTROL, value);
+    if (value != 32'h0)
+      fail($sformatf("CONTROL of port %0d reads %h; the base revision stores nothing", port, value));
+    ring_write(node, PORT_REG_ID, 32'h0);
+    ring_read(node, PORT_REG_ID, value);
+    if (value != PORT_ID_VALUE)
+      fail($sformatf("ID of port %0d reads %h after a write to it", port, value));
+    ring_read(node, PORT_REG_STATUS, value);
+    if (value[31] !== 1'b1)
+      fail($sformatf("STATUS of port %0d reads %h in mid-traffic", port, value));
+    expect_error(node, 10'h3ff);
+    ring_write(node, PORT_REG_NONPOSTED_LIMIT, 32'(hold_depth[port] - 32));
+    nonposted_limit[port] = hold_depth[port] - 32;
+  endtask
+
+  task automatic ring_back_to_back();
+    logic [47:0] word;
+    int waited;
+    int answers;
+    phase("ring back-to-back requests");
+    for (int node = 0; node < 8; node++)
+      while (ring_busy[node])
+        @(posedge ring_clk);
+    ring_collected.delete();
+    ring_collect = 1;
+    ring_inject.push_back({3'(RING_READ), 3'd2, PORT_REG_ID, 32'h0});
+    ring_inject.push_back({3'(RING_READ), 3'd2, PORT_REG_STATUS, 32'h0});
+    for (int node = 0; node < 5; node++)
+      if (node != 2)
+        ring_inject.push_back({3'(RING_READ), 3'(node), 10'h000, 32'h0});
+    waited = 0;
+    while (ring_collected.size() < 6 && waited < RING_ANSWER_WITHIN) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    ring_collect = 0;
+    answers = 0;
+    foreach (ring_collected[i]) begin
+      word = ring_collected[i];
+      if (word[RING_REGISTER_LSB +: 13] == {3'd2, PORT_REG_STATUS}) begin
+        if (word[RING_OPERATION_LSB +: 3] != RING_RETRY)
+          fail($sformatf("a request to busy node 2 was answered with operation %0d, expected retry", word[RING_OPERATION_LSB +: 3]));
+      end
+      else if (word[RING_OPERATION_LSB +: 3] != RING_READ_RESPONSE
+               || word[31:0] != (word[RING_NODE_LSB +: 3] == 0 ? TOP_ID_VALUE : PORT_ID_VALUE))
+        fail($sformatf("back-to-back read of node %0d answered %h", word[RING_NODE_LSB +: 3], word));
+      answers++;
+    end
+    if (answers != 6)
+      fail($sformatf("%0d answers to 6 requests sent in consecutive ring cycles", answers));
+  endtask
+
+  // resets
+  task automatic test_resets();
+    transfer item;
+    logic [31:0] value;
+    int deficit;
+    longint served;
+    int answer;
+    longint baseline[PORTS];
+    set_allowance(16, 8);
+    credit_delay_low = 20;
+    credit_delay_high = 80;
+    start_up();
+    fork
+      configure_bucket(0, bucket_index(1, 1), 256, 4);
+      configure_bucket(1, bucket_index(1, 1), 256, 4);
+      ring_write(3, PORT_REG_NONPOSTED_LIMIT, 32'd50);
+      write_quantum(block_queue_of(3, 0, 12), 4 * QUANTUM_MINIMUM);
+    join
+    all_ports(90, 80);
+    start_feeding(0, 8, 256);
+    core_cycles(600);
+
+    // core reset alone in mid-traffic, with credits out and ring accesses running
+    fork
+      reset_ring_reads();
+    join_none
+    credit_noise = 1;
+    rst_n = 1'b0;
+    core_cycles(24);
+    rst_n = 1'b1;
+    core_cycles(2);
+    wait_core_ready();
+    credit_noise = 0;
+    core_cycles(400);
+    stop_feeding();
+    all_ports(100, 100);
+    credit_delay_low = 2;
+    credit_delay_high = 12;
+    drain();
+
+    // what the reset returned to its start
+    ring_read(3, PORT_REG_NONPOSTED_LIMIT, value);
+    if (value != 32'(hold_depth[2] - 32))
+      fail($sformatf("NONPOSTED_LIMIT of port 2 reads %0d after a core reset, expected %0d", value, hold_depth[2] - 32));
+    read_queue(block_queue_of(3, 0, 12), deficit, served);
+    if (deficit != QUANTUM_MINIMUM)
+      fail($sformatf("deficit of queue %0d reads %0d after a core reset, expected %0d", block_queue_of(3, 0, 12), deficit, QUANTUM_MINIMUM));
+    expect_bucket(0, bucket_index(1, 1), 0, 0, 0);
+    for (int i = 0; i < 8; i++) begin
+      item = send(1, CLASS_POSTED, 1, 1, 512);
+      expected_lane[item.tag] = 1;
+    end
+    wait_done(item, 500);
+    check_counts();
+
+    // ring reset alone in mid-traffic, in the middle of a handover
+    ring_write(2, PORT_REG_BUCKET_CONFIG, 32'h0555_5555);
+    all_ports(90, 80);
+    start_feeding(0, 8, 256);
+    core_cycles(100);
+    for (int port = 0; port < PORTS; port++)
+      baseline[port] = accepted_count[port];
+    fork
+      begin
+        ring_access(2, RING_WRITE, PORT_REG_BUCKET_CONFIG, 32'h0aaa_aaaa, answer, value);
+      end
+    join_none
+    ring_cycles(3);
+    ring_reset(4);
+    ring_read(2, PORT_REG_BUCKET_CONFIG, value);
+    if (value[27:0] != 28'h555_5555 && value[27:0] != 28'haaa_aaaa)
+      fail($sformatf("BUCKET_CONFIG reads %h after a ring reset in mid-write; the write must land whole or not at all", value));
+    for (int node = 0; node < 5; node++) begin
+      ring_read(node, 0, value);
+      if (value != (node == 0 ? TOP_ID_VALUE : PORT_ID_VALUE))
+        fail($sformatf("ID of node %0d reads %h after the ring reset", node, value));
+    end
+    for (int port = 0; port < PORTS; port++)
+      if (accepted_count[port] - baseline[port] < 100)
+        fail($sformatf("port %0d took only %0d headers across the ring reset", port, accepted_count[port] - baseline[port]));
+    stop_feeding();
+    all_ports(100, 100);
+    drain();
+    check_counts();
+  endtask
+
+  // accesses to every node across the core reset; each must get an answer, retry included
+  task automatic reset_ring_reads();
+    logic [31:0] value;
+    for (int round = 0; round < 3; round++)
+      for (int node = 0; node < 5; node++)
+        ring_read(node, 0, value);
+  endtask
+
+  task automatic ring_reset(int length);
+    ring_epoch++;
+    for (int node = 0; node < 8; node++)
+      if (ring_waiting[node])
+        ring_abandoned.push_back(ring_request[node]);
+    ring_inject.delete();
+    @(posedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_cycles(length);
+    ring_rst_n = 1'b1;
+    ring_cycles(7);
+    ring_abandoned_until = ring_cycle + 100;
+    fork
+      begin
+        logic [31:0] value;
+        ring_read(0, 0, value);
+        if (value != TOP_ID_VALUE)
+          fail($sformatf("the first ring access after the ring reset read %h", value));
+      end
+    join_none
+    ring_cycles(1);
+  endtask
+
+  // relaxed ordering in the base revision, R12 and R11
+  task automatic test_relaxed();
+    transfer item;
+    transfer read;
+    transfer completion;
+    logic [31:0] value;
+    set_allowance(16, 16);
+    credit_allowance[CLASS_NP][7] = 0;
+    credit_allowance[CLASS_NP][12] = 0;
+    credit_allowance[CLASS_NP][13] = 0;
+    start_up();
+    for (int node = 1; node <= PORTS; node++)
+      ring_write(node, PORT_REG_CONTROL, 32'h1);
+
+    // relaxed-ordering completions still wait behind posted writes
+    for (int port = 0; port < PORTS; port++) begin
+      east_hold[port] = 1;
+      for (int i = 0; i < 6; i++) begin
+        void'(send(port, CLASS_POSTED, 4, 11, 64));
+        item = send(port, CLASS_COMPLETION, 4, 11, 64, 1);
+      end
+    end
+    core_cycles(60);
+    for (int port = 0; port < PORTS; port++)
+      east_hold[port] = 0;
+    drain();
+
+    // R12: a read waits for credits while posted writes to its destination run on
+    east_hold[0] = 1;
+    item = send(0, CLASS_POSTED, 5, 7, 64);
+    read = send(0, CLASS_NONPOSTED, 5, 7, 64);
+    wait_accepted(read);
+    core_cycles(10);
+    east_hold[0] = 0;
+    for (int i = 0; i < 4500; i++) begin
+      item = send(0, CLASS_POSTED, 6 + i % 2, 7, 64);
+      if (posted_stream[0].size() > 32)
+        @(posedge clk);
+    end
+    wait_done(item, 4000);
+    if (read.done)
+      fail("R12: the read left without a non-posted credit");
+    credit_give(CLASS_NP, 7, 4);
+    wait_done(read, 200);
+
+    // R11: reads and completions between peers, credits returned without waiting for traffic
+    east_hold[1] = 1;
+    east_hold[2] = 1;
+    read = send(1, CLASS_NONPOSTED, 8, 12, 64);
+    completion = send(1, CLASS_COMPLETION, 8, 12, 64);
+    item = send(2, CLASS_NONPOSTED, 9, 13, 64);
+    item = send(2, CLASS_COMPLETION, 9, 13, 64);
+    core_cycles(60);
+    east_hold[1] = 0;
+    east_hold[2] = 0;
+    core_cycles(60);
+    credit_give(CLASS_NP, 12, 4);
+    credit_give(CLASS_NP, 13, 4);
+    wait_done(completion, 300);
+    wait_done(item, 300);
+    drain();
+    check_counts();
+  endtask
+
+  // random soak with its own seed
+  task automatic test_soak();
+    set_allowance(12, 6);
+    credit_delay_low = 1;
+    credit_delay_high = 30;
+    start_up();
+    fork
+      ordering_buckets(0);
+      ordering_buckets(1);
+      ordering_buckets(2);
+      ordering_buckets(3);
+    join
+    start_feeding(0, 8, 1024);
+    repeat (20) begin
+      for (int port = 0; port < PORTS; port++) begin
+        offer_percent[port] = random_range(30, 100);
+        east_ready_percent[port] = random_range(30, 100);
+        east_hold[port] = random_range(0, 6) == 0;
+      end
+      for (int destination = 0; destination < DESTINATIONS; destination++) begin
+        credit_hold[CLASS_NP][destination] = random_range(0, 6) == 0;
+        credit_hold[CLASS_P][destination] = random_range(0, 8) == 0;
+      end
+      core_cycles(200);
+    end
+    stop_feeding();
+    all_ports(100, 100);
+    drain();
+    check_counts();
+  endtask
+
+  initial begin : main
+    errors = 0;
+    finished = 0;
+    next_tag = 0;
+    outstanding = 0;
+    core_judge = 0;
+    ring_judge = 0;
+    core_in_reset = 0;
+    reset_acted = 0;
+    reset_fall = 0;
+    reset_rise = 0;
+    credit_ready_seen = 0;
+    latency_probe = 0;
+    latency_most = 0;
+    west_low_count = 0;
+    ring_epoch = 0;
+    ring_retries = 0;
+    ring_abandoned_until = -1;
+    ring_in_reset = 0;
+    credit_noise = 0;
+    credit_delay_low = 2;
+    credit_delay_high = 12;
+    set_allowance(32, 16);
+    for (int kind = 0; kind < 2; kind++)
+      for (int destination = 0; destination < DESTINATIONS; destination++)
+        credit_hold[kind][destination] = 0;
+    for (int node = 0; node < 8; node++) begin
+      ring_waiting[node] = 0;
+      ring_arrived[node] = 0;
+      ring_busy[node] = 0;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      for (int destination = 0; destination < DESTINATIONS; destination++)
+        board[port][destination] = new();
+      presented[port][0] = null;
+      presented[port][1] = null;
+      port_sequence[port] = 0;
+      offer_percent[port] = 100;
+      single_lane[port] = 0;
+      east_ready_percent[port] = 100;
+      east_hold[port] = 0;
+      west_ready_seen[port] = 0;
+      west_low_cycles[port] = 0;
+      accepted_posted_while_np_low[port] = 0;
+    end
+    for (int queue = 0; queue < BLOCK_QUEUES; queue++) begin
+      last_release_cycle[queue] = -10;
+      back_to_back[queue] = 0;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      feed_on[port] = 0;
+      bucket_feed_on[port] = 0;
+      last_bank[port] = -1;
+    end
+    shares_feed = 0;
+    ring_collect = 0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    west_valid = '0;
+    west_header = '0;
+    west_sideband = '0;
+    east_ready = '0;
+    credit_posted = '0;
+    credit_nonposted = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    period = 0.0;
+    ring_period = 10.0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 1.111;
+    void'($urandom(seed));
+    $display("test %s seed %0d core period %0.3f ns ring period %0.3f ns", test_name, seed, period, ring_period);
+    clk = 1'b0;
+    ring_clk = 1'b0;
+    cycle = 0;
+    ring_cycle = 0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    fork
+      core_clock();
+      ring_clock();
+      core_loop();
+      ring_loop();
+      watchdog();
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "ordering": test_ordering();
+      "meter": test_meter();
+      "banks": test_banks();
+      "scheduler": test_scheduler();
+      "credits": test_credits();
+      "ring": test_ring();
+      "resets": test_resets();
+      "relaxed": test_relaxed();
+      "soak": test_soak();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    print_figure("cycles", cycle);
+    finish();
+  end
+
+  task automatic watchdog();
+    int limit;
+    if (!$value$plusargs("watchdog_us=%d", limit))
+      limit = 100;
+    #(limit * 1000.0);
+    fail($sformatf("watchdog: no verdict after %0d us", limit));
+    finish();
+  endtask
+
+endmodule
