@@ -4,8 +4,8 @@ Tulameen-BWR design review
 
 The plan of Tulameen-BWR was reviewed against the customer's specification by reviewers who had no part
 in it. Each finding below was shown with a concrete failing case. Findings R1 to R18 come from the review
-of the plan, and S1 to S6 from a second review of the fixed plan. The fixes are part of the Tulameen-BWR
-specification and the Tulameen-BWR interface.
+of the plan, S1 to S6 from a second review of the fixed plan, and B1 and B2 were found while the design
+was built. The fixes are part of the Tulameen-BWR specification and the Tulameen-BWR interface.
 
 Bench runs are named by their test (``test=meter`` and so on). ``make model`` runs the ordering and
 pipeline models. Layout runs are named by stage and level. "Planned" marks a test or run that does not
@@ -27,8 +27,8 @@ exist yet.
      - serious
      - Bypass table at E1, forwarding from stage C to the access one cycle behind, and collision read
        data discarded.
-     - ``test=meter``, same-bucket accesses 0 to 8 cycles apart with refresh and rate writes
-       interleaved, planned. ``make model``, pipeline model, planned.
+     - ``test=meter``, gaps of 0 to 8 cycles after idle, a sustained stream, configuration writes and
+       word reads in mid-stream. The window bound is checked in every run.
    * - R2
      - A posted write to destination 5 waits in the east register under ``east_ready`` low. A later
        completion to 5 is held, granted and leaves on the release lane first. With a ready per lane, a
@@ -36,15 +36,14 @@ exist yet.
      - serious
      - One ready per port with lane 0 older, and an east output FIFO with a skid. A header passes only
        if the FIFO has room, and posted headers in the FIFO count for ordering.
-     - ``test=ordering``, random ``east_ready`` and the posted-then-completion case with ready low for
-       50 cycles, planned. ``make model``, ordering model, planned.
+     - ``test=ordering``
    * - R3
      - One row of the hold buffer is full. A pair that must both be held needs two writes into the other
        row, which has one write port, and headers already past stage W have nowhere to go.
      - serious
      - An entry is reserved at stage A in a different row for each lane, a pair that cannot be reserved
        is split, and ``west_ready`` follows the free entries.
-     - ``test=ordering``, rate-limited fill followed by held pairs at ``HOLD_DEPTH`` 96 and 128, planned.
+     - ``test=banks``, hold-buffer fill
    * - R4
      - A granted queue waited for the round trip to its new head, so one queue released at most one
        header in six cycles. A tenant within its rate filled the buffer behind one held header and
@@ -52,23 +51,21 @@ exist yet.
      - serious
      - The partition reports releasable entries per queue, the band keeps a count and may grant one
        queue in consecutive cycles, and release follows the next pointers.
-     - ``test=scheduler``, one backlogged queue, and ``test=workload``, figure
-       ``block_releases_per_kcycle``, planned.
+     - ``test=scheduler`` and ``test=workload``, figure ``block_releases_per_kcycle``
    * - R5
      - An unpaid 2048-byte head waits while later 256-byte writes of the same tenant conform and use up
        the refill. The head waits about 2,100 cycles instead of about 130.
      - serious
      - Once a queue holds an unpaid entry, later headers to it are held unpaid, and unpaid entries are
        charged in queue order.
-     - ``test=meter``, wait of the head within its repayment time plus the pipeline latency, and charge
-       order against the reference model, planned.
+     - ``test=meter``
    * - R6
      - With tokens clamped at zero, a tenant with a burst of 256 bytes sending 1024-byte headers ran at
        four times its rate, and a burst of 0 gave unlimited traffic.
      - serious
      - Signed tokens, conformance against the smaller of length and burst, the full length charged, and
        rate 0 for an unregulated bucket.
-     - ``test=meter``, long-run rate with length above burst and with burst 0, planned.
+     - ``test=meter``
    * - R7
      - After a core reset the first header was metered against an undefined bucket word and the first
        pick read an undefined deficit. Credits outstanding across the reset were lost or counted past
@@ -76,8 +73,7 @@ exist yet.
      - serious
      - Initialization sweep after each core reset, with ``west_ready`` low and ring requests retried.
        Credit counters start at zero and the crossbar is reset with the core domain.
-     - ``test=resets``, each reset alone in mid-traffic with credits outstanding and an access in the
-       first cycle after each reset, planned. Gate-level runs from random start states, planned.
+     - ``test=resets`` and ``test=credits``. Gate-level runs from random start states, planned.
    * - R8
      - With deficits only in SRAM the one-cycle pick could not see them, and quanta of 3000 and 1000
        bytes on 500-byte headers were served 1:1. Asking for a deficit of at least the head's length
@@ -85,21 +81,21 @@ exist yet.
      - serious
      - Round-done bits in flip-flops. The deficit is debited by the released length and may go
        negative, a queue done for the round gains its quantum, and all round-done bits clear together.
-     - ``test=scheduler``, quanta 3:1 checked on the served bytes, planned.
+     - ``test=scheduler``
    * - R9
      - The base release rule does not read the Relaxed Ordering bits, so synthesis removes them with
        their multiplexers, and the ECO would need well over 150 cells.
      - serious
      - The class and attribute flip-flops of held entries are kept by a written keep constraint.
-     - Query of the synthesized and the placed netlists of ``bwr_port`` for these registers, and an ECO
-       trial on the placed base counting added and moved cells, planned.
+     - Synthesis of ``bwr_port``, whose script keeps the registers by name and fails when a name
+       matches nothing. ECO trial on the placed base, planned.
    * - R10
      - A Relaxed Ordering completion already at the head when the bit is set changes no head, so the
        band is never told. Clearing the bit after a report would withdraw a grant in flight.
      - serious
      - The releasable prefix is reported whenever it grows, the ECO applies to the head of the
        non-posted/completion queue, and clearing the bit withdraws nothing already reported.
-     - ``test=relaxed`` on the ECO revision, bit set and cleared in mid-traffic, planned.
+     - ``test=relaxed`` on the base revision. The ECO side is planned with the ECO.
    * - R11
      - Peers A and B read each other and each accepts no new read until it can send its completions.
        A's completion to B waits behind A's read to B, which waits for a non-posted credit from B, and
@@ -107,73 +103,69 @@ exist yet.
      - serious
      - None within the customer's specification, which fixes one non-posted/completion FIFO per
        destination. The specification states the condition for deadlock freedom on the crossbar.
-     - ``make model``, ordering model with and without the condition, and its counterexample as a test
-       in ``test=ordering``, planned.
+     - ``test=relaxed``, peers under the stated condition, and the ordering model's counterexample
+       target (``make model``)
    * - R12
      - A held non-posted entry waits for credits while more than half the range of a posted sequence
        count is released to its destination. Its comparison flips and it stays ineligible.
      - minor
      - The ordering state is correct however long an entry waits.
-     - ``test=credits``, non-posted credits held at zero while posted traffic to that destination runs
-       past the count's range, planned.
+     - ``test=relaxed``, 4,500 posted writes while a read waits for a non-posted credit
    * - R13
      - Counting the SRAM's input register, the first pipeline had nine edges from west pin to east pin,
        so any further cut broke the limit of 9. Registering the top's ports as well gave 11.
      - serious
      - The pass or hold decision completes in C, so X follows C, and the top adds no register on these
        paths. Eight edges leave one spare cut.
-     - ``test=workload``, figure ``pass_latency_cycles`` on the RTL and on the final netlist, planned.
+     - ``test=workload``, figure ``pass_latency_cycles`` (8)
    * - R14
      - A 16 by 16 refill product at SS is about six full-adder levels of 116 to 133 ps, and with the
        final adder and saturation about 1.3 ns against a period of 1.111 ns.
      - serious
      - The product spans stages E1 and E2.
-     - Placed timing of ``bwr_port`` at SS on the refill paths, planned.
+     - Placed timing of ``bwr_port``
    * - R15
      - About 7,600 scan flip-flops take 2,770 um2. An outline of 146 um by 91 um at 52% then left
        0.046 um2 for each other cell, less than a NAND2xp5, and the scan swap took placement to 56%.
      - serious
      - The outline is sized from the scan-mapped area, first estimate 151 um by 94 um.
-     - Utilization check after the scan swap and area after global placement of ``bwr_port``, planned.
+     - The floorplan stage, which sizes the outline from the scan-mapped area (placed utilization 53%
+       at depth 128)
    * - R16
      - At FF a scan flip-flop's clock-to-output is about 51 ps after derate, against the SRAM's 55 ps
        hold time plus 8 ps uncertainty. Each SRAM input misses hold by 7 to 12 ps at zero skew, and a
        gated SRAM clock makes it worse.
      - serious
      - SRAM clock pins are clocked about 60 ps early, and the pin channels keep room for delay cells.
-     - Hold at the SRAM pins at FF after clock tree synthesis of ``bwr_port``, and the count of hold
-       cells, planned.
+     - Hold at the SRAM pins after the clock tree of ``bwr_port``, planned
    * - R17
      - At about 45 mW per partition (3.4 W/mm2 on the first outline), scaling the kit's 2.7% at
        1.6 W/mm2 with 50 um bumps gives about 5.7% at the top.
      - serious
      - The bump pitch is derived from the power density (drop grows with the square of the pitch). The
        split stays at 1.0% and 2.0%, because the two levels' drops add.
-     - IR run of ``bwr_port``, IR run of ``bwr_top`` with bump sources, and the sum over both levels,
-       planned.
+     - IR runs of both levels, planned
    * - R18
      - With 100 to 150 ps of top tree and 260 to 300 ps inside the partition, an east output of
        ``u_port0`` would have 20 ps to spare or miss by 70 ps if its budget counted from the clock pin.
      - minor
      - None needed, because budgets count from the mean clock arrival at the registers and the top's
        tree is balanced against the partitions' timing views.
-     - Flat timing of ``bwr_top`` at SS on the east outputs, planned.
+     - Flat timing of ``bwr_top``, planned
    * - S1
      - A posted write P1 to destination 5 waits in the east output FIFO under ``east_ready`` low. A later
        posted write P2 to 5, held earlier, is paid, granted and leaves on the release lane before P1.
      - serious
      - A held posted entry is releasable only after all earlier posted headers to its destination have
        left the east output FIFO. A granted entry counts as queued until it is on the release pins.
-     - ``test=ordering``, P1 in the FIFO under back-pressure and P2 released, planned. ``make model``,
-       ordering model, planned.
+     - ``test=ordering``
    * - S2
      - The crossbar, reset with the block, returns its full allowance as soon as the reset ends, while
        the top is still in its 128-cycle sweep and ignores credit bits. The allowance is lost, the
        counters stay at zero and nothing is ever released.
      - serious
      - The top drives ``credit_ready``, and the crossbar returns its allowance only after it rises.
-     - ``test=credits`` and ``test=resets``, credits returned in the first cycle after reset and after
-       ``credit_ready`` rises, planned.
+     - ``test=credits``
    * - S3
      - Non-posted requests to a destination without non-posted credits are held until they fill the
        buffer. ``west_ready`` falls, posted writes can no longer enter, and the traffic that would free
@@ -182,8 +174,7 @@ exist yet.
      - Non-posted and completion headers hold at most ``NONPOSTED_LIMIT`` entries (default
        ``HOLD_DEPTH - 32``), and ``west_nonposted_ready`` stops them at the west while posted writes
        flow.
-     - ``test=credits``, non-posted credits stopped while posted writes continue, planned. ``make
-       model``, ordering model, planned.
+     - ``test=banks``
    * - S4
      - Up to 11 grants of one queue are issued before its first debit lands, so with a small quantum the
        deficit stays negative after the queue gains its quantum. All backlogged queues are then served
@@ -191,22 +182,37 @@ exist yet.
      - serious
      - Quantum writes are raised to at least 98,304 bytes, 8,192 bytes times (1 + 11), and an assertion
        checks the bound of 11 grants.
-     - ``test=scheduler``, quanta 3:1 with 8 kB headers, planned.
+     - ``test=scheduler``
    * - S5
      - An access one cycle behind another to the same bucket took the forwarded tokens, already
        refilled to the time of the first access, and refilled them again from the older timestamp of
        the word it read. The interval was credited twice and the tenant exceeded its rate.
      - serious
      - The whole word is forwarded at distances 1 and 2, with a refill of 1 or 2 times the rate.
-     - ``test=meter``, same-bucket accesses 1 and 2 cycles apart after idle, planned. ``make model``,
-       pipeline model, planned.
+     - ``test=meter``
    * - S6
      - With one ready register per lane, lane 1 could be taken while lane 0 was refused. A completion on
        lane 1 entered ahead of the older posted write on lane 0 and passed it.
      - serious
      - Both bits of ``west_ready`` of a port come from one register, so a pair is taken in one cycle.
-     - ``test=ordering``, completions on lane 1 behind posted writes on lane 0 under back-pressure,
-       planned. ``make model``, ordering model, planned.
+     - ``test=ordering``, and the check of both ready bits in every run
+   * - B1
+     - A stream that holds one bank in every cycle keeps the refresh, which yields the bank to the
+       ingress lanes, off the other 63 buckets of that bank. A meter unit test that held one bank for
+       20,000 cycles saw a bucket wait 22,658 cycles for its refresh, and its elapsed time wrapped.
+     - serious
+     - A bank that has missed a whole refresh period is claimed from the ingress lanes for one cycle.
+     - Meter unit test, at most 3,128 cycles between refreshes of any bucket
+   * - B2
+     - The release figure read 914 to 927 per 1000 cycles with an allowance of 16 non-posted credits and
+       a credit return of 2 to 12 cycles, because the credit round trip exceeded the allowance.
+     - minor
+     - None in the design. The interface states the allowance that a full release rate needs, and the
+       workload's allowance covers the round trip.
+     - ``test=workload``, figure ``block_releases_per_kcycle``
+
+The ordering model of ``make model`` also covers R2, S1, S3 and S6. The pipeline model for R1 and S5 is
+planned.
 
 Since S4 raised all quanta to at least 98,304 bytes, a quantum below the longest header (8,191 bytes)
 can no longer be written, and the last case of R8 is covered by the clamp.

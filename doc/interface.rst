@@ -145,7 +145,7 @@ non-posted and completion headers.
 decided, and the meter has finished its sweep. A port takes two headers per cycle while its pairs hit
 different banks and entries are free. A pair on one bank passes the meter in two cycles, lane 0 first,
 and ``west_ready`` may then fall for a cycle. After a header is taken, its stage A is the next cycle
-unless a split pair or a full hold buffer holds it in the skid.
+unless a split pair, a refresh claim on its bank or a full hold buffer holds it in the skid.
 
 A conforming header whose queue is empty, with room in the east output FIFO and no contention, is on
 the east pins 8 cycles after the cycle in which it was taken.
@@ -166,6 +166,12 @@ Release lane
 covered by one egress credit of its class and destination, taken by the scheduler when it granted the
 release. The releases of a port leave in the order of their grants.
 
+A release is on the pins 4 cycles after its grant reaches the partition, and 5 cycles after the
+scheduler took its credit. A credit returned in a cycle counts from the next cycle. One queue can
+therefore be released in every cycle only while the crossbar's allowance for its class and destination
+is at least 6 plus the crossbar's return delay, counted in cycles from the release on the pins to the
+returned credit bit. A smaller allowance limits that queue to the allowance per round trip.
+
 Grant and status
 ----------------
 
@@ -177,7 +183,8 @@ These ports join a partition and the band, and are seen only at the partition's 
 * ``status_release_valid`` reports that one more entry of ``status_release_queue`` is releasable. A
   partition sends at most one report per cycle, serializes a backlog and does not withdraw a report.
 * ``status_length_valid`` reports the length of each released entry, one report per grant, in grant
-  order.
+  order. The band relies on it coming back at most 6 cycles after the grant, and the partition drives
+  it in the cycle of the release, 4 cycles after the grant.
 
 Egress credits
 --------------
@@ -208,6 +215,12 @@ one destination:
 
 The ECO revision relaxes the third rule for completions that carry the Relaxed Ordering attribute, as
 given under ECO revision below. Headers to different destinations have no order.
+
+These rules hold however long a header waits. A held non-posted or completion entry waits for the
+youngest earlier posted header to its destination, which the partition names by its hold entry or its
+east output FIFO tag, so no sequence count exists to wrap. Each non-posted/completion queue keeps up to
+four such barriers. When all four are in use, a new blocker replaces the last one, which only delays the
+entries that waited for it.
 
 
 Register ring
@@ -355,9 +368,15 @@ Requests in one cycle                       Outcome
 ==========================================  ===========================================================
 Both ingress lanes on one bank              lane 0 enters stage A first and lane 1 in the next cycle
 Ingress lane and re-meter lane on one bank  the ingress lane wins, and the re-meter lane tries again
+Ingress lane and a refresh claim            the refresh wins, the header waits a cycle, and lane 1 of a
+                                            pair does not go ahead of lane 0
 Refresh, command and re-meter operation     one of them uses the re-meter lane, in that order of
                                             priority
 ==========================================  ===========================================================
+
+A refresh claims a bank only after the bank has missed a whole refresh period, which holds every bucket
+within 4,096 cycles of its last refill whatever the traffic (Tulameen-BWR specification, section Refresh
+and sweep).
 
 One queue
 ---------
@@ -368,7 +387,12 @@ One queue
   queue not empty. It is held and leaves after that entry.
 * A re-meter charge and a new header of one queue act in stage A order. A header that finds an unpaid
   entry ahead of it in its queue, counting headers still in the pipeline, is held unpaid. Paid entries
-  stay a prefix of the queue.
+  stay a prefix of the queue. A header whose queue already holds unpaid entries when it is issued skips
+  the meter and leaves its bank to the re-meter lane.
+* Re-metering works on one queue at a time. Several operations are in flight while the next unpaid
+  entries of that queue share one bucket and length, and each success pays the first unpaid entry.
+* A held entry also waits while an earlier header of its own queue is in the east output FIFO, so each
+  queue is FIFO across the pass lanes and the release lane.
 * A grant of a queue and a status report of the same queue in one cycle are both counted, and the
   releasable count at the band is unchanged. The pick of that cycle does not see the new report.
 

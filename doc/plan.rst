@@ -21,16 +21,17 @@ in the Tulameen-BWR design review.
 Levels and instances
 ====================
 
-=========  ============  ===============================  ===============  ==========================
-Level      Module        Instances                        Planned cells    SRAM macros
-=========  ============  ===============================  ===============  ==========================
-Partition  ``bwr_port``  ``u_port0`` to ``u_port3``       24,000 each      14 ``fakeregfile_64x64``
-Top        ``bwr_top``   one                              14,000 (band)    2 ``fakeregfile_128x64``
-=========  ============  ===============================  ===============  ==========================
+=========  ============  ==========================  =============  ==================  ==========================
+Level      Module        Instances                   Planned cells  First synthesis     SRAM macros
+=========  ============  ==========================  =============  ==================  ==========================
+Partition  ``bwr_port``  ``u_port0`` to ``u_port3``  24,000 each    63,870 each         14 ``fakeregfile_64x64``
+Top        ``bwr_top``   one                         14,000 (band)  18,278 (band)       2 ``fakeregfile_128x64``
+=========  ============  ==========================  =============  ==================  ==========================
 
-The block holds about 110,000 cells and 58 macros. The partition's 14 macros are the eight bucket banks
-and the six macros of the hold buffer. The top's two macros hold the scheduler's deficits and quanta, and
-its served-byte counters. Port ``p`` of the block is ``u_port<p>``, its ring node number is ``p + 1``, and
+The plan counted about 110,000 cells for the block. The first synthesis gives about 274,000, because
+the partition came out about 2.7 times its planned size (section Hold-buffer depth). The block has 58
+macros. The partition's 14 macros are the eight bucket banks and the six macros of the hold buffer. The
+top's two macros hold the scheduler's deficits and quanta, and its served-byte counters. Port ``p`` of the block is ``u_port<p>``, its ring node number is ``p + 1``, and
 lane ``l`` of port ``p`` has index ``2p + l`` in the top-level buses.
 
 SRAMs are reached only through ``sram_64x64`` and ``sram_128x64``, clock gates through ``clock_gate``,
@@ -77,11 +78,14 @@ Edge   Stage  Work
 2      A      Bucket index, bank select, bank arbitration of the three lanes, hold-buffer reservation.
               The SRAM address is registered beside its bank.
 3      SRAM   The macro samples the read address.
-4      R      Read data is registered beside the bank and returned to its lane.
-5      E1     Newest matching word from the bypass table, elapsed time, first half of the refill product.
-6      E2     Refill ``rate x elapsed``, saturated. Pass or hold decision prepared from the queue state.
+4      R      Read data and its elapsed time are registered beside the bank and returned to its lane.
+              Accesses to the same bucket further down the pipeline are matched.
+5      E1     Newest matching word from the bypass table. The rate is multiplied by the elapsed time in
+              four 4-bit slices.
+6      E2     Slices summed and saturated into the refill. A word forwarded from one or two cycles
+              ahead replaces the word read. Pass or hold decision prepared from the queue state.
 7      C      Refill cap, compare and charge (the one-cycle loop). The pass or hold decision completes.
-8      X      East output FIFO, or hold-buffer write.
+8      X      Bucket write-back from registers, east output FIFO or hold-buffer write.
 =====  =====  ===========================================================================================
 
 Two ingress lanes and one re-meter lane share these stages. The re-meter lane also carries the background
@@ -154,8 +158,9 @@ next header of that bucket conforms. A header longer than the burst therefore co
 bucket and still pays its full length, and a burst of 0 admits a header only when the tokens are at least
 zero. Tokens stay between -131,056 and 1,048,320 units, so the 22-bit field cannot overflow.
 
-``now`` is read at the same stage for all kinds of access. The elapsed time between two accesses to one
-bucket therefore equals the distance in cycles between their entries into stage A.
+``now`` is taken at stage C for every kind of access. The bank computes the elapsed time as it registers
+the read data at edge 4, against the time that the access will have at stage C. The elapsed time between
+two accesses to one bucket therefore equals the distance in cycles between their entries into stage A.
 
 A configuration write sets rate and burst, sets ``tokens = 16 x burst bytes`` and ``timestamp = now``. A
 configuration read returns the word after its refill, with ``timestamp = now``.
@@ -163,43 +168,70 @@ configuration read returns the word after its refill, with ``timestamp = now``.
 Forwarding and bypass
 ---------------------
 
-A bucket is read at edge 3 and written back at edge 7. A later access to the same bucket must see the
-result of the earlier one at any distance, so its source word depends on the distance in cycles.
+A bucket is read at edge 3. Its new word is registered at edge 7 and written back at edge 8 (stage X), so
+the macro's write pins come from registers. A later access to the same bucket must see the result of the
+earlier one at any distance, so its source word depends on the distance between their entries into stage
+A.
 
 ==========  ========================================================================================
 Distance    Source of the word
 ==========  ========================================================================================
-1           the whole word from stage C of the earlier access, with ``refill = (rate x 1) >> 4``
-2           the whole word from stage C of the earlier access, with ``refill = (rate x 2) >> 4``
-3 and 4     the bypass table, substituted at E1
-5 or more   the SRAM
+1           the whole word of the earlier access, with ``refill = (rate x 1) >> 4``. Rate and burst
+            are taken at E2 from its stage C operands, and tokens at C from its new word.
+2           the whole word of the earlier access from its stage X register at E2, with
+            ``refill = (rate x 2) >> 4``
+3, 4 and 5  the bypass table, substituted at E1
+6 or more   the SRAM
 ==========  ========================================================================================
 
-At distance 4 the read falls in the cycle of the write, and the macro returns undefined data. Read data of
-a same-address collision is always discarded. Forwarding carries rate and burst along with tokens and
-timestamp, so a configuration write one cycle ahead takes effect for the next access. The refill at
-distances 1 and 2 is a shift and an add of the forwarded rate and needs no multiplier.
+The bypass table holds the words of the last three write-backs, three ages by three lanes. The
+newest match wins, and the bank's data is dropped whenever a word matches. At distance 5 the read falls
+in the cycle of the write, and the macro returns undefined data. A same-address collision always comes
+with a match at that distance, so its read data is always discarded. Forwarding carries rate and burst
+along with tokens and timestamp, so a configuration write one cycle ahead takes effect for the next
+access. The refill at distances 1 to 5 is 1 to 5 times the forwarded rate, a shift or a shift and an
+add, and needs no multiplier.
 
-Refill cap, compare, subtract and this forwarding form one loop that must close in one cycle whatever
-register cuts are added elsewhere. The refill product at larger distances spans E1 and E2, since a 16 by
-16 product does not fit one cycle at SS.
+Refill cap, compare, subtract and the forwarding at distance 1 form one loop that must close in one cycle
+whatever register cuts are added elsewhere.
+
+Refill product
+--------------
+
+A 16 by 14 bit product does not fit one cycle at SS, so it spans two stages. E1 multiplies the rate in
+four 4-bit slices by the elapsed time, and E2 sums the slices, saturates the sum and applies the
+forwarding.
+
+A refill of 1,179,376 tokens takes the lowest tokens (-131,056) to the largest cap (1,048,320), and any
+larger refill gives the same word. The refill is therefore replaced by ``2^21 - 1`` as soon as either of
+the two upper slices alone amounts to at least 1,179,376 tokens. The result is exact. The refills that
+are not replaced stay below ``2^22 - 2^20``, so tokens plus refill fit the 23-bit sums of stage C.
 
 Refresh and sweep
 -----------------
 
-The refresh walks the 512 buckets on the re-meter lane, one word of each bank per round, and goes ahead
-of configuration commands and the re-meter unit. It is paced so that a pass over all buckets takes
-well under 4096 cycles, and the rest of that bound is left for refreshes held up by the ingress lanes.
-Each bucket is therefore refilled at least once per 4096 cycles, a quarter of the 16,384-cycle range of
-the timestamp, and the elapsed time cannot wrap unseen.
+The refresh walks the 512 buckets on the re-meter lane and goes ahead of configuration commands and the
+re-meter unit. The banks take turns, one per cycle. Each bank falls due every 48 cycles, the banks 6
+cycles apart, and a due bank has its next word refreshed. A pass over all buckets therefore takes 3,072
+cycles, and the remaining 1,024 cycles of the 4,096-cycle bound are left for refreshes held up by the
+ingress lanes. Each bucket is refilled at least once per 4,096 cycles, a quarter of the 16,384-cycle
+range of the timestamp, and the elapsed time cannot wrap unseen.
 
 Note that the ingress lanes win a bank over the refresh. A stream that keeps one bank busy in each cycle
-would hold the refresh off the other 63 buckets of that bank for as long as it lasts. The bound must hold
-under any ingress traffic, so a refresh that has waited too long for its bank must take it ahead of the
-ingress lanes for one cycle. The longest wait is set with the meter's design and recorded here.
+would hold the refresh off the other 63 buckets of that bank for as long as it lasts. Each bank therefore
+counts the refreshes it owes, in a counter that saturates at 63. A bank that has missed a whole refresh
+period is claimed from the ingress lanes for one cycle on its turn (the meter's ``refresh_claim``). In that
+cycle ingress issues no header to that bank, and a pair stays in order behind its lane 0. The bound then
+holds whatever the traffic. A unit test of the meter with one bank held by the ingress lanes for 20,000
+cycles saw at most 3,128 cycles between refreshes of any bucket.
+
+Configuration commands take the re-meter lane when the refresh leaves it free. One command is in flight
+at a time, and the word of a bucket read leaves the meter (``read_valid``) 6 cycles after the command
+was accepted.
 
 After each core reset the initialization sweep writes all buckets to rate 0, burst 0 and tokens 0
-(unregulated). It takes 64 cycles over the eight banks.
+(unregulated), one word of each bank per cycle. It takes 64 cycles, and the meter's ready rises in the
+65th cycle after its reset is released.
 
 
 Admission and hold buffer
@@ -223,8 +255,14 @@ A header passes east when all of these hold:
 
 Headers in flight count in each of these tests, and lane 0 of a cycle counts for lane 1 of the same
 cycle. Any other header is held, and it is held paid if it was charged. Once a queue holds an unpaid
-entry, all later headers to that queue are held unpaid, and ``remeter`` charges unpaid entries in queue
-order. Paid entries therefore form a prefix of each queue.
+entry, all later headers to that queue are held unpaid. Ingress headers of a queue that already holds
+unpaid entries skip the meter and leave their bank to the re-meter lane. Paid entries therefore form a
+prefix of each queue.
+
+``remeter`` charges the unpaid entries of each queue in queue order. It works on one queue at a time and
+keeps several operations in flight while the next unpaid entries of that queue share one bucket and
+length. Each success pays the first unpaid entry. A failed charge, or a turn of 64 operations, gives way
+to another queue that holds unpaid entries.
 
 Non-posted and completion headers may occupy at most ``NONPOSTED_LIMIT`` entries (default
 ``HOLD_DEPTH - 32``). ``west_nonposted_ready`` falls early enough that all non-posted and completion
@@ -245,9 +283,17 @@ FIFOs.
 * A posted header may pass held non-posted and completion headers.
 * A non-posted or completion header never passes an earlier posted header to its destination, whether that
   header is held, in flight, in the east output FIFO, or granted but not yet on the release pins.
-* A held posted entry is releasable only when all earlier posted headers to its destination have left the
-  east output FIFO.
+* A held entry also waits while an earlier header of its own queue is in the east output FIFO, so each
+  queue is FIFO across both exits. For a posted entry these are all earlier posted headers to its
+  destination.
 * Ordering state stays correct however long an entry waits, so no sequence count may wrap unseen.
+
+The non-posted ordering state names blockers instead of counting headers, so no sequence count exists to
+wrap. Each non-posted/completion queue keeps a ring of up to four barriers. A barrier names the youngest
+earlier posted header to the destination, by its hold entry while it is held or granted and by its east
+output FIFO tag once it has passed, and it counts the entries waiting for it. Blockers leave in order, so
+only the first barrier can clear. When the ring is full, a new blocker replaces the last one, which only
+delays the entries that the last barrier held.
 
 An entry is releasable when it is paid and ordering allows its release. Releasable entries form a prefix
 of each queue. ``queue_status`` reports each growth of that prefix to the band and does not withdraw a
@@ -410,8 +456,9 @@ Scan flip-flops replace all registers after the floorplan, and the chains are st
 after a first global placement. Each partition has eight ``clk`` chains and one ``ring_clk`` chain. At
 the top, chain ``k`` runs from ``scan_in[k]`` through the band and then through chain ``k`` of
 ``u_port0``, ``u_port1``, ``u_port2`` and ``u_port3`` to ``scan_out[k]``, and chain 8 joins the ring
-chains. No chain ends on the first stage of a synchronizer. With about 7,600 flip-flops per partition, a
-partition's ``clk`` chain is about 950 flip-flops long (an estimate until scan insertion).
+chains. No chain ends on the first stage of a synchronizer. The first placement of the partition, at
+depth 128, stitched eight ``clk`` chains of 1,608 or 1,609 flip-flops and a ``ring_clk`` chain of 139,
+against about 950 in the plan. The chains at depth 96 come from the next placement.
 
 ``scan_en`` also drives the test enable of the clock gates, and it gets a buffer tree.
 
@@ -453,7 +500,7 @@ placement, so an outline sized from the plain netlist comes out too small.
 
 The first estimate below uses the planned cell count, the review's flip-flop count (the Tulameen-BWR
 design review, R15) and an assumed average of about 0.081 um2 for the other cells and taps, about 1.4
-times a NAND2xp5. It is to be replaced by the measured scan-mapped area of the first synthesis.
+times a NAND2xp5. The measured area that replaced it follows the estimate.
 
 =============================================  ==========================================  ============
 Item                                           Basis                                       Area (um2)
@@ -473,10 +520,33 @@ Core at 52%                                    7,375 / 0.52                     
 The first estimate is therefore 151 um by 94 um (estimate). The macros take 23% of that core and the scan
 flip-flops 20%.
 
-The pin stretches follow from this outline and the macro placement (estimates with it). The west pins
-fit between the macro rows, 325 pins over about 36 um, one per 0.11 um or every second M4 track. The east
-edge has one pin per 0.19 um, every fourth M4 track. The band-facing pins share the 27 um between bucket
-banks and hold buffer, one per 0.17 um on M5.
+The first placement of the partition, at depth 128, took the outline from the measured scan-mapped area
+(the run record Partition placement, first full netlist, section Outline). Its netlist was about 2.8
+times the planned cell count.
+
+=============================================  ==========================================  ============
+Item                                           Basis                                       Area (um2)
+=============================================  ==========================================  ============
+Macros                                         14 x 8.36 um x 28.0 um                      3,277
+Cells, every register as its scan twin         67,374 cells, 13,005 registers              10,170
+Taps                                                                                       about 226
+Total placed                                                                               13,673
+Core at 52%                                    13,673 / 0.52                               26,294
+=============================================  ==========================================  ============
+
+::
+
+    width  = sqrt(1.6 x 26,294 um2) = 205.1 um    ->  205.20 um
+    height = 205.1 um / 1.6         = 128.2 um    ->  128.52 um
+
+Width and height are rounded up to whole sites and rows, so the placed core is 205.20 um by 128.52 um
+against the first estimate of 151 um by 94 um. Utilization reached 53% after the scan swap and global
+placement. The outline at the chosen depth of 96 will come from the next placement.
+
+The pin stretches below were derived on the first estimate, and the larger placed outline only gives
+them more room. The west pins fit between the macro rows, 325 pins over about 36 um, one per 0.11 um or
+every second M4 track. The east edge has one pin per 0.19 um, every fourth M4 track. The band-facing pins
+share the 27 um between bucket banks and hold buffer, one per 0.17 um on M5.
 
 Band and block outline
 ----------------------
@@ -497,6 +567,10 @@ Core at 52%                                    2,952 / 0.52                     
 5,677 um2 over 151 um gives a band about 38 um tall, which also clears the 33.6 um height of an upright
 ``fakeregfile_128x64``. With four partitions and four channels of 10 um, the block comes to about 151 um
 by 454 um (estimate).
+
+The first placement of the top, around the partition placed at depth 128, took a band 57.78 um tall,
+sized for the band's measured scan-mapped cells and its SRAMs, channels of 10.8 um and a die of
+206.28 um by 597.78 um (the run record Top placement, first full netlists, section Floorplan).
 
 Channels
 --------
@@ -547,37 +621,45 @@ Ports                                  Clock             Delay (in, out)  Intern
 ``scan_*`` in ``shift``                both              4 ns             5.967 ns
 =====================================  ================  ===============  ===================================
 
-Band-facing ports (to be completed)
------------------------------------
+Band-facing ports
+-----------------
 
-The split of the ``clk`` paths between the band and a partition (``grant_*`` and ``status_*``) is still
-being derived with the constraints. This subsection gives the method and the figures known so far. The
-open rows are filled in from the placed timing of both levels. The ring ports between nodes run on
-``ring_clk`` and are split by the same method with a period of 10 ns.
+The band drives ``grant_*`` from registers and registers ``status_*`` as they arrive. The partition
+registers ``grant_*`` at its pins and drives ``status_*`` from registers. Each path between the two levels
+therefore runs from a register to a register through one partition pin, and its period is split three
+ways.
 
-A path from a band register to a partition register through a partition pin has
+=============================================  =====  ========
+Part of the path                               Share  Time
+=============================================  =====  ========
+Band register and wiring to the band's edge    0.3    333 ps
+Channel wire to the partition's pin            0.3    333 ps
+Partition wiring and register behind the pin   0.4    444 ps
+=============================================  =====  ========
 
-::
+The longest channel wire belongs to ``u_port0`` and ``u_port3``. It crosses the neighbouring partition
+(94 um tall in the first estimate, 129.6 um as first placed) and two channels of at most 12 um, about
+160 um on M7 with its via stacks. By the platform's M7 figures (12.5 ohm/um, 0.147 fF/um) that is
+2.0 kohm and 23.5 fF. Driven by one RVT BUFx4 at the slow corner it takes about 90 ps, which leaves room
+in its 333 ps for repeaters.
 
-    T - setup uncertainty = 1,111 ps - 33 ps = 1,078 ps
+The partition is therefore constrained with 0.6 of the period outside its band-facing pins, and the ring
+ports are split the same way.
 
-for the launching register's clock-to-output, the band's logic after it, the top's wire and repeaters to
-the pin, the partition's logic behind the pin and the capturing register's setup time. The partition's
-input delay on the pin is the band's share of this path. Its output delay is the band's share of the
-reverse path from a partition register to a band register. Both shares are measured from the mean clock
-arrival, as for the other ports.
+=====================================  ================  ===============  ===================================
+Ports of ``bwr_port``                  Clock             Delay (in, out)  Internal path left at SS
+=====================================  ================  ===============  ===================================
+``grant_*``, ``status_*``              ``clk``           666 ps           1,111 - 33 - 666 = 412 ps
+``ring_*``, ``node_id``                ``ring_clk``      6 ns             10 - 0.033 - 6 = 3.967 ns
+``scan_in``, ``scan_out`` in ``func``  clock of chain    40% of period,   634 ps or 5.967 ns
+                                                         444 ps or 4 ns
+``scan_en`` in ``func``                ``clk``           611 ps           1,111 - 33 - 611 = 467 ps
+every port in ``shift``                both              4 ns             5.967 ns
+=====================================  ================  ===============  ===================================
 
-=====================================================  ==========  ==========================================
-Quantity                                               Value       Source
-=====================================================  ==========  ==========================================
-Period                                                 1,111 ps    the customer's specification, Targets
-Setup uncertainty                                      33 ps       the customer's specification, Targets
-Path available, launch to capture                      1,078 ps    period less uncertainty
-Longest top wire (``u_port0`` and ``u_port3``)         open        placed timing of ``bwr_top``
-Band share, grant (partition input delay)              open        placed timing of ``bwr_top``
-Band share, status (partition output delay)            open        placed timing of ``bwr_top``
-Partition share, grant and status                      open        1,078 ps less the band share
-=====================================================  ==========  ==========================================
+``scan_en`` is shared by the four partitions. Its delay is the top's 444 ps plus about 167 ps for the
+top's buffer tree to each partition's pin, which leaves the partition 467 ps for its own tree to every
+scan flip-flop. These shares are estimates until the flat timing of ``bwr_top`` checks them.
 
 IR drop
 -------
@@ -588,8 +670,8 @@ pins. The limit is therefore shared out as 1.0% inside the partition and 2.0% at
 
 The top's drop grows with the power density and with the square of the bump pitch. The review's figure
 (the Tulameen-BWR design review, R17) is 2.7% at 1.6 W/mm2 with 50 um bumps. The pitch below rests on
-about 45 mW per partition, which includes SRAM power from typical-only models, so it is an estimate
-until the first placed power estimate replaces it.
+about 45 mW per partition, which includes SRAM power from typical-only models, and on the first outline.
+It is an estimate until the first placed power estimate replaces it, with the placed outline.
 
 ::
 
@@ -618,10 +700,37 @@ three macros each.
 =================  ==========  ==================  =========================================
 
 The partition keeps 14 macros, so the depth here is at most 128. Between 96 and 128 the depth changes
-only flip-flops. The depth is chosen from the first scan-mapped cell counts.
+only flip-flops. The depth is chosen from the first synthesis counts of ``bwr_port`` at the slow corner.
 
-Chosen depth: to be filled in from the first scan-mapped cell counts, with the cell counts at the chosen
-depth. ``NONPOSTED_LIMIT`` resets to ``HOLD_DEPTH - 32``.
+=================  ==========  ==========  ==========
+``HOLD_DEPTH``     Cells       Registers   Macros
+=================  ==========  ==========  ==========
+96                 63,870      11,946      14
+128                66,970      12,445      14
+=================  ==========  ==========  ==========
+
+The chosen depth is 96, the nearer of the two to the planned 24,000 cells. ``NONPOSTED_LIMIT`` resets to
+``HOLD_DEPTH - 32``, which is 64.
+
+Neither count is near the plan. The partition is about 2.7 times the plan's estimate, and the top's own
+logic is 18,278 cells (3,113 registers) against the planned 14,000. A synthesis run of the partition at
+depth 96 with the hierarchy kept gives the breakdown below.
+
+==================  ==========  ================================================
+Unit                Cells       Note
+==================  ==========  ================================================
+``queue_manager``   25.2k
+``meter``           16.0k
+``admit``           10.2k       most of it the east output FIFO
+``queue_status``    2.6k
+``ingress``         2.6k
+``hold_buffer``     1.6k
+``remeter``         1.3k
+``port_registers``  1.1k
+==================  ==========  ================================================
+
+The sign-off limit on size is 1.5 times the locked cell count of the partition (48,000), which is 72,000
+cells, and both depths are below it.
 
 
 Throughput and figures
