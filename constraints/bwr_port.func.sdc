@@ -38,8 +38,13 @@ set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 6000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
-# scan ports idle in this mode; chain 8 is on ring_clk, and the enable's paths into it cross as any other
-set core_scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+# scan enable, shared by the four partitions: the top's budget of 444 ps plus about 167 ps of the top's own
+# buffer tree to each partition's pin, which leaves the partition 467 ps for its tree to every scan flop
+set_input_delay {*}$core -max 611 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# scan ports idle in this mode; chain 8 is on ring_clk
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core -max 444 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in

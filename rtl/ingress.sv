@@ -44,6 +44,7 @@ module ingress
   endfunction
 
   logic ready_state;
+  logic [1:0] ready_pin;
   logic nonposted_ready_state;
   logic accept;
   pair_t arriving;
@@ -54,7 +55,7 @@ module ingress
   logic [1:0] remaining;
   logic head_done;
 
-  assign west_ready = {2{ready_state}};
+  assign west_ready = ready_pin;
   assign west_nonposted_ready = nonposted_ready_state;
   assign accept = ready_state && (west_valid != 2'b00);
 
@@ -142,6 +143,8 @@ module ingress
   end
 
   // ready from the pairs held, the free entries and the non-posted entries in use
+  // each ready pin has a copy of the ready register beside it, since the lane pins lie far apart on the
+  // west edge; the copies load the same value, so both bits are always equal
   logic [1:0] occupancy;
   logic [2:0] pending_headers;
   logic [2:0] pending_nonposted;
@@ -175,9 +178,11 @@ module ingress
   always_ff @(posedge clk) begin
     if (reset) begin
       ready_state <= 1'b0;
+      ready_pin <= 2'b00;
       nonposted_ready_state <= 1'b0;
     end else begin
       ready_state <= meter_ready && space_next && entries_next;
+      ready_pin <= {2{meter_ready && space_next && entries_next}};
       nonposted_ready_state <= meter_ready && nonposted_next;
     end
   end

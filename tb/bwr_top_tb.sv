@@ -1176,7 +1176,7 @@ module bwr_top_tb;
     int many;
     int one;
     // a queue of one destination can take a release every cycle only while the crossbar's allowance
-    // covers the round trip: five cycles from grant to a returned credit plus the return delay
+    // covers the round trip: six cycles from the pick to the release pins and the count, plus the return delay
     set_allowance(32, 32);
     start_up();
 
