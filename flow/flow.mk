@@ -17,7 +17,7 @@ PORT_PLACED_DB := $(PORT_DIR)/7_repair.odb
 PORT_PLACED_DEF := $(PORT_DIR)/7_repair.def
 PORT_PLACED_NETLIST := $(PORT_DIR)/7_repair.v
 
-.PHONY: port-layout port-report port-views top-layout top-report layout-images check-floorplan check-floorplan-bad FORCE
+.PHONY: port-layout port-report port-views top-layout top-report pictures check-floorplan check-floorplan-bad FORCE
 
 # a stage's stamp changes only when the content of its inputs does, so stages don't follow dates
 define layout_stamp
@@ -74,9 +74,6 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=$(if $(findstring bwr_top,$@),0.6,0.25) \
 	  $(if $(findstring bwr_top,$@),BLOCK_LEF=$(PORT_DIR)/views.lef) $(OPENROAD) -exit flow/image.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
 
-layout-images: $(PORT_DIR)/7_repair.png $(TOP_DIR)/4_place.png
-	cp $(PORT_DIR)/7_repair.png runs/bwr_port_placed.png
-	cp $(TOP_DIR)/4_place.png runs/bwr_top_placed.png
 
 # floorplan and scan targets of the placed partition, and the check seen failing on a flipped macro
 check-floorplan: $(PORT_PLACED_DEF)
@@ -88,3 +85,12 @@ check-floorplan-bad:
 	  > $(BUILD)/check_floorplan_bad.log 2>&1
 	grep -q "orientation" $(BUILD)/check_floorplan_bad.log
 	python3 scripts/check_floorplan.py --def tests/cases/bwr_port_macros.def --flow flow --only macros,pins
+
+# the committed pictures under runs/, drawn from the placed databases and reduced to a small palette
+pictures: runs/bwr_port_placed.png runs/bwr_top_placed.png
+
+runs/bwr_port_placed.png: $(PORT_DIR)/7_repair.png
+	convert $< -resize 60% -colors 64 $@
+
+runs/bwr_top_placed.png: $(TOP_DIR)/4_place.png
+	convert $< -resize 60% -colors 64 $@

@@ -1,0 +1,73 @@
+Layout runs
+===========
+
+Each row is one run of the layout flow on the netlist that synthesis gave at the time. Slack is setup
+slack of ``clk`` at the slow corner (SS, 0.63 V, 100 C) with the constraints' 5% derates and the locked
+uncertainty of 33 ps. It is read on wires estimated from the placement, and in brackets on wires
+estimated from a global route. Overflow is the count of tracks over capacity after that global route.
+No run has been routed, so no run has a DRC count. Figures that involve an SRAM rest on its typical
+view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2), utilization
+     - Record
+   * - port-1
+     - bwr_port
+     - repair and legal placement
+     - +15.2 (-16.0)
+     - 0
+     - not timed
+     - 43 tracks on 41 edges
+     - not routed
+     - 13,963 in a 206.3 x 129.6 um die, 53%
+     - `bwr_port_place_1.rst`_
+   * - top-1
+     - bwr_top
+     - global placement
+     - -128.9 (-56.1)
+     - -422.5
+     - not timed
+     - 29 tracks on 29 edges
+     - not routed
+     - 110,268 in a 206.3 x 597.8 um die, 89% with the partitions
+     - `bwr_top_place_1.rst`_
+   * - port-2
+     - bwr_port
+     - repair and legal placement
+     - +15.8 (-14.7)
+     - 0
+     - not timed
+     - 29 tracks on 41 edges
+     - not routed
+     - 13,316 in a 200.2 x 125.8 um die, 54%
+     - `bwr_port_place_2.rst`_
+   * - top-2
+     - bwr_top
+     - global placement
+     - -18.0 (+0.7)
+     - -31.8
+     - not timed
+     - 11 tracks on 12 edges
+     - not routed
+     - 104,122 in a 200.2 x 582.7 um die, 89% with the partitions
+     - `bwr_top_place_2.rst`_
+
+.. _bwr_port_place_1.rst: bwr_port_place_1.rst
+.. _bwr_top_place_1.rst: bwr_top_place_1.rst
+.. _bwr_port_place_2.rst: bwr_port_place_2.rst
+.. _bwr_top_place_2.rst: bwr_top_place_2.rst
+
+The pictures are ``bwr_port_placed.png`` (the partition after repair, run port-2) and
+``bwr_top_placed.png`` (the top after global placement, run top-2, with the partitions drawn from their
+abstract). ``make pictures`` draws them from the placed databases. At the top's scale the band's cells are
+too small to be drawn.
