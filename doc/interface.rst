@@ -296,7 +296,8 @@ Index    Name                 Access  Reset               Fields
 0x005    BUCKET_WORD_LOW      RO      0                   bits 31:0 of the last bucket word read
 0x006    BUCKET_WORD_HIGH     RO      0                   bits 63:32 of the last bucket word read
 0x007    NONPOSTED_LIMIT      RW      HOLD_DEPTH - 32     [7:0] most entries held by non-posted and
-                                                          completion headers
+                                                          completion headers; a write above
+                                                          HOLD_DEPTH - 16 stores HOLD_DEPTH - 16
 0x008    PASSED_COUNT         RO      0                   headers passed east, wrapping
 0x009    HELD_COUNT           RO      0                   headers held, wrapping
 0x00a    RELEASED_COUNT       RO      0                   headers released, wrapping

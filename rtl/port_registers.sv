@@ -40,6 +40,10 @@ module port_registers
 
   localparam logic [7:0] NONPOSTED_LIMIT_DEFAULT = 8'(HOLD_DEPTH - 32);
 
+  // a larger limit would leave too few free entries for west_ready to rise, and posted writes would stop
+  // for good, so writes are clamped to leave 16 entries
+  localparam logic [7:0] NONPOSTED_LIMIT_MAXIMUM = 8'(HOLD_DEPTH - 16);
+
   logic [8:0]  bucket_select;
   logic [15:0] config_rate;
   logic [11:0] config_burst;
@@ -77,7 +81,7 @@ module port_registers
           config_rate <= request_data[15:0];
           config_burst <= request_data[27:16];
         end
-        PORT_REG_NONPOSTED_LIMIT: nonposted_limit <= request_data[7:0];
+        PORT_REG_NONPOSTED_LIMIT: nonposted_limit <= (request_data[31:8] != '0 || request_data[7:0] > NONPOSTED_LIMIT_MAXIMUM) ? NONPOSTED_LIMIT_MAXIMUM : request_data[7:0];
         default: ;
       endcase
     end
