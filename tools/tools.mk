@@ -19,7 +19,7 @@ synthesize = $(SYNTH) --run-record $(2)/run.json tools/synth.tcl $(1) $(2) $(3) 
 
 # equivalence reference of the RTL: $(call reference,TOP,FILE,OUTPUTS_TO_REMOVE)
 reference = $(SYNTH) ref --top $(1) --threads $(THREADS) $(addprefix --lib ,$(CELL_LIBERTY) $(MACRO_LIBERTY)) \
-  --findings $(2).findings $(addprefix --remove-port ,$(3)) -o $(2) $(RTL_FILES)
+  --findings $(2).findings $(addprefix --remove-port ,$(3)) $(addprefix -G ,$(4)) -o $(2) $(RTL_FILES)
 
 # equivalence job from tools/equiv/TOP.yaml: $(call equivalence_job,TOP,FILE)
 equivalence_job = sed -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(CELL_LIBERTY) $(MACRO_LIBERTY),'$(lib)'))|" \
