@@ -69,7 +69,7 @@ $(PORT_EQUIV)/inputs.sha256: FORCE
 $(PORT_EQUIV)/passed: $(PORT_EQUIV)/inputs.sha256 $(EQUIV_NETLIST)
 	rm -rf $(PORT_EQUIV)/in $@
 	mkdir -p $(PORT_EQUIV)/in
-	$(call reference,bwr_port,$(PORT_EQUIV)/in/ref.v,scan_out) > $(PORT_EQUIV)/reference.log 2>&1 || { tail -20 $(PORT_EQUIV)/reference.log; exit 1; }
+	$(call reference,bwr_port,$(PORT_EQUIV)/in/ref.v,scan_out,$(HOLD_PARAMETER)) > $(PORT_EQUIV)/reference.log 2>&1 || { tail -20 $(PORT_EQUIV)/reference.log; exit 1; }
 	python3 scripts/remove_outputs.py scan_out < $(EQUIV_NETLIST) > $(PORT_EQUIV)/in/net.v
 	cp -r $(PORT_SYNTH)/stages $(PORT_EQUIV)/in/stages
 	$(call equivalence_job,bwr_port,$(PORT_EQUIV)/job.yaml)
