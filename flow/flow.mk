@@ -94,3 +94,16 @@ runs/bwr_port_placed.png: $(PORT_DIR)/7_repair.png
 
 runs/bwr_top_placed.png: $(TOP_DIR)/4_place.png
 	convert $< -resize 60% -colors 64 $@
+
+# clock tree, routing and the routed report of the partition, after repair and legal placement
+$(eval $(call layout_stage,bwr_port,8_cts,7_repair,cts,flow/corners.tcl $(PORT_SDC_FILES),$(PORT_ENV)))
+$(eval $(call layout_stage,bwr_port,9_route,8_cts,route,flow/corners.tcl $(PORT_SDC_FILES),$(PORT_ENV)))
+$(eval $(call layout_stage,bwr_port,10_report,9_route,route_report,flow/corners.tcl $(PORT_SDC_FILES),$(PORT_ENV),txt))
+PORT_ROUTED_DB := $(PORT_DIR)/9_route.odb
+PORT_ROUTED_DEF := $(PORT_DIR)/9_route.def
+PORT_ROUTED_NETLIST := $(PORT_DIR)/9_route.v
+$(PORT_ROUTED_NETLIST): $(PORT_ROUTED_DB) ;
+.PHONY: port-cts port-route port-route-report
+port-cts: $(PORT_DIR)/8_cts.odb
+port-route: $(PORT_ROUTED_DB)
+port-route-report: $(PORT_DIR)/10_report.txt

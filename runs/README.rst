@@ -3,10 +3,11 @@ Layout runs
 
 Each row is one run of the layout flow on the netlist that synthesis gave at the time. Slack is setup
 slack of ``clk`` at the slow corner (SS, 0.63 V, 100 C) with the constraints' 5% derates and the locked
-uncertainty of 33 ps. It is read on wires estimated from the placement, and in brackets on wires
-estimated from a global route. Overflow is the count of tracks over capacity after that global route.
-No run has been routed, so no run has a DRC count. Figures that involve an SRAM rest on its typical
-view and are estimates.
+uncertainty of 33 ps. For a placed run it is read on wires estimated from the placement, and in
+brackets on wires estimated from a global route. For a routed run it is read on extracted wires, and
+hold is read there at the fast corner (FF). Overflow is the count of tracks over capacity after the
+global route, and DRC the count of the router's markers. Figures that involve an SRAM rest on its
+typical view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -61,11 +62,22 @@ view and are estimates.
      - not routed
      - 104,122 in a 200.2 x 582.7 um die, 89% with the partitions
      - `bwr_top_place_2.rst`_
+   * - port-3
+     - bwr_port
+     - clock tree, detailed route and fill
+     - +27.7
+     - 0
+     - +10.4 at FF
+     - 11 tracks on 11 edges
+     - 0
+     - 13,366 in a 200.7 x 125.8 um die, 54%
+     - `bwr_port_route_1.rst`_
 
 .. _bwr_port_place_1.rst: bwr_port_place_1.rst
 .. _bwr_top_place_1.rst: bwr_top_place_1.rst
 .. _bwr_port_place_2.rst: bwr_port_place_2.rst
 .. _bwr_top_place_2.rst: bwr_top_place_2.rst
+.. _bwr_port_route_1.rst: bwr_port_route_1.rst
 
 The pictures are ``bwr_port_placed.png`` (the partition after repair, run port-2) and
 ``bwr_top_placed.png`` (the top after global placement, run top-2, with the partitions drawn from their
