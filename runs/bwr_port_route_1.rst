@@ -201,3 +201,22 @@ DEF. Scan shift mode was not timed on the routing, nor were clock slew at the ty
 of the port registers about the mean arrival, IR drop, DRC and LVS. The SRAM clock lead (22 to 37 ps at
 FF) is short of the review's 60 ps, and hold at the SRAM pins rests on hold cells for the rest. The top
 has not yet been built on views of the routed partition.
+
+Sign-off checks on the routed partition
+---------------------------------------
+
+The sign-off command was run on this routed DEF with ``--only slack,electrical,clocks,routing,placement``
+(commit ``f8ec241``). It extracts its own parasitics and times every mode at the slow and fast corners::
+
+    PASS  placement    4 of 4 items passed, 32 s
+    PASS  routing      6 of 6 items passed, 862 s
+    FAIL  electrical   12 of 13 items passed, 894 s
+            fail port_buffers: 163 ports meet logic with no buffer or pad between: east_ready, grant_valid, node_id[0], node_id[1], node_id[2] and 158 more
+    PASS  slack        36 of 36 items passed, 896 s
+    PASS  clocks       16 of 16 items passed, 2201 s
+    figures: ... setup_slack_ns=0.035992 hold_slack_ns=0.01022
+
+Setup slack reads +36.0 ps and hold slack +10.2 ps over both modes and corners. The one failure is that
+163 ports reach logic with no buffer between, because the flow buffers no port; the repair stage must add
+port buffers before the next run. Equivalence, DRC, LVS, power and IR drop were not run on this layout.
+Paths that touch the register files rest on their typical views and are estimates.

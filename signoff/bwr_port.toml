@@ -3,7 +3,7 @@ design = "designs/bwr_port.json"
 
 [files]
 synth = "build/bwr_port/synth/bwr_port.v"
-def = "build/bwr_port/7_repair.def"
+def = "build/bwr_port/9_route.def"
 gds = "build/bwr_port/final.gds"
 
 [[macro]]

@@ -15,20 +15,24 @@ west of centre and the six hold-buffer macros east of it, in facing pairs along 
 ## Status
 
 The design is not signed off. Both levels are written in full, pass the top-level testbench and are placed
-on their designed floorplans at 900 MHz. The clock trees, routing, GDS and a whole sign-off run are still
-to come, and the error-injection score of the testbench is below its bar. The RTL is not frozen yet.
+on their designed floorplans at 900 MHz. The partition also has a clock tree and is routed, and the
+sign-off command's slack, clock, routing and placement checks pass on it; its electrical check fails
+because the flow buffers no port yet. The top's clock tree and routing, the GDS of both levels and a whole
+sign-off run are still to come, and the error-injection score of the testbench is below its bar. The RTL
+is not frozen yet.
 
 | Target (the specification's) | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, partition | 900 MHz, slack >= 0 | +15.8 ps placed, -14.7 ps on global-route wires | run port-2, commit f75661c |
+| Core clock, SS 0.63 V 100 C, partition | 900 MHz, slack >= 0 | +36.0 ps routed (sign-off slack check, both modes) | run port-3, commit f8ec241 |
 | Core clock, SS 0.63 V 100 C, top | 900 MHz, slack >= 0 | -18.0 ps placed (two scan-enable pins), +0.7 ps on global-route wires | run top-2, commit f75661c |
 | Ring clock, 100 MHz, asynchronous | slack >= 0 | +3.34 ns (partition), +5.35 ns (top), placed | runs port-2, top-2 |
-| Hold at FF | slack >= 0 | not timed (no clock tree yet) | open |
+| Hold at FF, partition | slack >= 0 | +10.2 ps routed (sign-off slack check) | run port-3 |
+| Hold at FF, top | slack >= 0 | not timed (no clock tree at the top yet) | open |
 | Port budgets (west 445 ps, east and credits 555 ps, ring 4 ns) | in the constraints | constraints pass the early sign-off check of both levels | CI |
 | Partition outline | 1.6:1, 52% at the start | 199.15 x 124.74 um core, 52% of the scan-mapped area, 54% after repair | run port-2 |
-| Routing layers | M1-M6 partition, M7 top, M8-M9 power | set in the flow; nothing routed yet | open |
+| Routing layers | M1-M6 partition, M7 top, M8-M9 power | partition routed on M2-M6 with no router violation; top not routed | run port-3 |
 | Channels between partitions | at most 12 um | 10.8 um | run top-2 |
-| SLVT share | at most 28% of cells | 7.5% partition, 4.1% band, after repair | runs port-2, top-2 |
+| SLVT share | at most 28% of cells | 4.6% partition routed, 4.1% band placed | runs port-3, top-2 |
 | Static IR drop | at most 3% per rail | not run | open |
 | Headers passed per port | 2 per cycle (2000 per 1000 cycles) | 2000 | testbench `test=workload`, commit f75661c |
 | Releases per block | 1 per cycle (1000 per 1000 cycles) | 1000 | testbench `test=workload` |
