@@ -3,6 +3,9 @@ load_design
 
 estimate_parasitics -placement
 
+# a buffer at every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # slew, capacitance and fanout first (scan_en gets its buffer tree here), then setup at the slow corner
 repair_design
 repair_timing -setup -repair_tns 100
