@@ -80,6 +80,7 @@
       "+test=ring",
       "+test=resets",
       "+test=relaxed",
+      "+test=buckets",
       "+test=soak +seed=2"
     ]
   },

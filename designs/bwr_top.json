@@ -79,6 +79,7 @@
       "+test=ring",
       "+test=resets",
       "+test=relaxed",
+      "+test=buckets",
       "+test=soak +seed=2"
     ]
   },

@@ -1342,6 +1342,12 @@ module bwr_top_tb;
       lane_pairs(2);
       held_behind_fifo(3, CLASS_NONPOSTED);
     join
+    fork
+      east_pulse(0);
+      east_pulse(1);
+      east_pulse(2);
+      east_pulse(3);
+    join
 
     start_feeding(0, 4, 256);
     repeat (15) begin
@@ -1379,6 +1385,29 @@ module bwr_top_tb;
     core_cycles(50);
     if (completion.done || posted_write.done)
       fail("R2: a header left port 0 while east_ready was low");
+    east_hold[port] = 0;
+    wait_done(completion, 500);
+  endtask
+
+  // a posted write and a completion to one destination, held while the east FIFO is full, wait for the
+  // earlier posted write to that destination that stays in the FIFO when the two writes ahead of it
+  // leave in a single cycle of east_ready
+  task automatic east_pulse(int port);
+    transfer completion;
+    east_hold[port] = 1;
+    void'(send(port, CLASS_POSTED, 5, 10, 64));
+    void'(send(port, CLASS_POSTED, 6, 10, 64));
+    void'(send(port, CLASS_POSTED, 5, 11, 64));
+    for (int i = 0; i < 8; i++)
+      void'(send(port, CLASS_POSTED, 5 + i % 2, 10, 64));
+    void'(send(port, CLASS_POSTED, 6, 11, 64));
+    completion = send(port, CLASS_COMPLETION, 5, 11, 64);
+    wait_accepted(completion);
+    core_cycles(30);
+    east_hold[port] = 0;
+    @(posedge clk);
+    east_hold[port] = 1;
+    core_cycles(60);
     east_hold[port] = 0;
     wait_done(completion, 500);
   endtask
@@ -1428,8 +1457,94 @@ module bwr_top_tb;
       meter_port2();
       meter_port3();
     join
+    fork
+      command_waits(0);
+      command_waits(1);
+      command_waits(2);
+      command_waits(3);
+    join
+    fork
+      remeter_turns(0);
+      remeter_turns(1);
+      remeter_turns(2);
+      remeter_turns(3);
+    join
     drain();
     check_counts();
+  endtask
+
+  // the ingress lanes hold the bank of a configuration write, and the selection and configuration
+  // written meanwhile must not reach it
+  bit bank_feed_on[PORTS];
+
+  task automatic feed_bank(int port, int bank);
+    int destination;
+    while (bank_feed_on[port]) begin
+      while (posted_stream[port].size() < 16) begin
+        destination = random_range(0, 7);
+        void'(send(port, CLASS_POSTED, bank ^ destination, destination, 64));
+        void'(send(port, CLASS_POSTED, bank ^ destination ^ 1, destination, 64));
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic command_waits(int port);
+    int first;
+    int second;
+    logic [31:0] value;
+    phase("command waiting for its bank");
+    first = bucket_index(20, 1);
+    second = bucket_index(21, 1);
+    ring_write(port + 1, PORT_REG_BUCKET_SELECT, 32'(first));
+    ring_write(port + 1, PORT_REG_BUCKET_CONFIG, {4'h0, 12'h0c3, 16'h1234});
+    bank_feed_on[port] = 1;
+    fork
+      feed_bank(port, int'(bank_of(BUCKET_BITS'(first))));
+    join_none
+    core_cycles(40);
+    ring_write(port + 1, PORT_REG_BUCKET_COMMAND, 32'd1);
+    ring_read(port + 1, PORT_REG_BUCKET_COMMAND, value);
+    if (value[0] !== 1'b1)
+      fail($sformatf("BUCKET_COMMAND of port %0d is not busy while the ingress lanes hold the bank of its bucket", port));
+    ring_write(port + 1, PORT_REG_BUCKET_SELECT, 32'(second));
+    ring_write(port + 1, PORT_REG_BUCKET_CONFIG, {4'h0, 12'h321, 16'h0abc});
+    bank_feed_on[port] = 0;
+    wait_not_busy(port + 1, PORT_REG_BUCKET_COMMAND);
+    meter[meter_key(port, first)] = new();
+    meter[meter_key(port, first)].configure(16'h1234, 12'h0c3, cycle);
+    meter_settled[meter_key(port, first)] = cycle;
+    expect_bucket(port, first, 16'h1234, 12'h0c3, 64'(12'h0c3) * 256);
+    expect_bucket(port, second, 0, 0, 0);
+  endtask
+
+  // the re-meter gives up its turn on a queue whose long run of unpaid headers does not conform, so a
+  // head of another queue is paid once its own bucket allows
+  task automatic remeter_turns(int port);
+    transfer item;
+    transfer head;
+    bucket_model model;
+    longint bound;
+    phase("re-meter turns");
+    configure_bucket(port, bucket_index(22, 3), 16, 16);
+    configure_bucket(port, bucket_index(23, 6), 4096, 16);
+    for (int i = 0; i < 10; i++)
+      item = send(port, CLASS_POSTED, 22, 3, 256);
+    wait_accepted(item);
+    core_cycles(20);
+    void'(send(port, CLASS_POSTED, 23, 6, 256));
+    head = send(port, CLASS_POSTED, 23, 6, 256);
+    wait_accepted(head);
+    model = new();
+    model.configure(4096, 16, 0);
+    void'(model.access(256, 0, 1));
+    bound = model.wait_cycles(256, 1) + 300;
+    wait_done(head, 3000);
+    if (head.done && head.left - head.accepted > bound)
+      fail($sformatf("%s waited %0d cycles for the re-meter behind another queue, more than %0d", head.describe(),
+                     head.left - head.accepted, bound));
+    configure_bucket(port, bucket_index(22, 3), 65535, 4095);
+    wait_done(item, 3000);
   endtask
 
   // R1: three headers of one bucket, gap cycles apart after idle; the third finds the bucket short.
@@ -1639,6 +1754,17 @@ module bwr_top_tb;
       hold_fill(0);
       nonposted_limit_case(1);
     join
+    fork
+      hold_fill(1);
+      hold_fill(2);
+      hold_fill(3);
+    join
+    fork
+      hold_fill(0, 4);
+      hold_fill(1, 4);
+      hold_fill(2, 4);
+      hold_fill(3, 4);
+    join
     drain();
     check_counts();
   endtask
@@ -1657,8 +1783,22 @@ module bwr_top_tb;
     wait_done(item, 1000);
   endtask
 
-  // R3: a slow bucket fills the hold buffer with held pairs until west_ready falls
-  task automatic hold_fill(int port);
+  // headers inside a port while nothing of it passes east; each one holds an entry or waits for one
+  int most_inside[PORTS];
+  bit inside_watch[PORTS];
+
+  task automatic watch_inside(int port);
+    most_inside[port] = 0;
+    while (inside_watch[port]) begin
+      if (outstanding_port[port] > most_inside[port])
+        most_inside[port] = outstanding_port[port];
+      @(posedge clk);
+    end
+  endtask
+
+  // R3: a slow bucket fills the hold buffer with held pairs until west_ready falls; with a second
+  // source the pairs sit on two banks and are taken whole
+  task automatic hold_fill(int port, int second_source = 3);
     transfer item;
     int waited;
     bit fell;
@@ -1666,8 +1806,14 @@ module bwr_top_tb;
     logic [31:0] value;
     phase("R3 hold-buffer fill");
     configure_bucket(port, bucket_index(3, 7), 256, 4);
+    if (second_source != 3)
+      configure_bucket(port, bucket_index(second_source, 7), 256, 4);
+    inside_watch[port] = 1;
+    fork
+      watch_inside(port);
+    join_none
     for (int i = 0; i < 200; i++)
-      item = send(port, CLASS_POSTED, 3, 7, 64);
+      item = send(port, CLASS_POSTED, i % 2 == 0 ? 3 : second_source, 7, 64);
     fell = 0;
     waited = 0;
     low = 0;
@@ -1685,7 +1831,13 @@ module bwr_top_tb;
     ring_read(port + 1, PORT_REG_STATUS, value);
     if (value[7:0] > 24)
       fail($sformatf("R3: %0d free entries reported with the hold buffer full", value[7:0]));
+    inside_watch[port] = 0;
+    if (most_inside[port] > hold_depth[port])
+      fail($sformatf("R3: port %0d took %0d headers with its slow bucket holding all of them, more than its %0d entries",
+                     port, most_inside[port], hold_depth[port]));
     configure_bucket(port, bucket_index(3, 7), 65535, 4095);
+    if (second_source != 3)
+      configure_bucket(port, bucket_index(second_source, 7), 65535, 4095);
     wait_done(item, 3000);
   endtask
 
@@ -2044,6 +2196,14 @@ module bwr_top_tb;
     ring_read(node, PORT_REG_BUCKET_CONFIG, value);
     if (value[27:0] != 28'h0abc_1234 + port)
       fail($sformatf("BUCKET_CONFIG of port %0d reads %h", port, value));
+
+    // reads carry junk in their data field, which must not reach the register
+    ring_read(node, PORT_REG_BUCKET_SELECT, value);
+    if (value[8:0] != 9'h1a5)
+      fail($sformatf("BUCKET_SELECT of port %0d reads %h on a second read, after a write of 1a5", port, value));
+    ring_read(node, PORT_REG_BUCKET_CONFIG, value);
+    if (value[27:0] != 28'h0abc_1234 + port)
+      fail($sformatf("BUCKET_CONFIG of port %0d reads %h on a second read", port, value));
     ring_write(node, PORT_REG_NONPOSTED_LIMIT, 32'(hold_depth[port] - 40));
     ring_read(node, PORT_REG_NONPOSTED_LIMIT, value);
     if (value != 32'(hold_depth[port] - 40))
@@ -2283,6 +2443,242 @@ module bwr_top_tb;
     check_counts();
   endtask
 
+  // every bank, lane and queue of every port, and the refresh across a timestamp wrap
+  longint wrap_drained[PORTS];
+  localparam int CHARGES[2] = '{200, 5300};
+
+  task automatic test_buckets();
+    for (int destination = 0; destination < DESTINATIONS; destination++) begin
+      credit_allowance[CLASS_P][destination] = 9 + 15 * destination;
+      credit_allowance[CLASS_NP][destination] = 240 - 13 * destination;
+    end
+    credit_delay_low = 1;
+    credit_delay_high = 20;
+    start_up();
+    fork
+      wrap_start(0);
+      wrap_start(1);
+      wrap_start(2);
+      wrap_start(3);
+      check_all_credits("the initial allowance");
+    join
+
+    fork
+      bucket_words(0);
+      bucket_words(1);
+      bucket_words(2);
+      bucket_words(3);
+    join
+    fork
+      wrap_end(0);
+      wrap_end(1);
+      wrap_end(2);
+      wrap_end(3);
+    join
+    fork
+      lane_charges(0);
+      lane_charges(1);
+      lane_charges(2);
+      lane_charges(3);
+    join
+    fork
+      unpaid_heads(0);
+      unpaid_heads(1);
+      unpaid_heads(2);
+      unpaid_heads(3);
+    join
+    drain();
+    fork
+      every_queue_passes(0);
+      every_queue_passes(1);
+      every_queue_passes(2);
+      every_queue_passes(3);
+    join
+    drain();
+    check_all_credits("the traffic");
+    check_counts();
+  endtask
+
+  // the credit registers of all destinations against the returns and releases seen
+  task automatic check_all_credits(string after);
+    logic [31:0] value;
+    longint posted;
+    longint nonposted;
+    core_cycles(300);
+    for (int destination = 0; destination < DESTINATIONS; destination++) begin
+      ring_read(0, TOP_REG_CREDIT_BASE + destination, value);
+      posted = credit_returned[CLASS_P][destination] - credit_consumed[CLASS_P][destination];
+      nonposted = credit_returned[CLASS_NP][destination] - credit_consumed[CLASS_NP][destination];
+      if (value[7:0] != 8'(posted) || value[15:8] != 8'(nonposted))
+        fail($sformatf("credits of destination %0d read posted %0d non-posted %0d after %s, expected %0d and %0d", destination,
+                       value[7:0], value[15:8], after, posted, nonposted));
+    end
+  endtask
+
+  // one rate and burst for a list of buckets, written once and then applied bucket by bucket
+  task automatic configure_buckets(int port, int buckets[$], int rate, int burst);
+    int key;
+    ring_write(port + 1, PORT_REG_BUCKET_CONFIG, {4'h0, 12'(burst), 16'(rate)});
+    foreach (buckets[i]) begin
+      key = meter_key(port, buckets[i]);
+      if (!meter.exists(key))
+        meter[key] = new();
+      meter_settled[key] = 64'h7fff_ffff_ffff;
+      meter_history[key].delete();
+      ring_write(port + 1, PORT_REG_BUCKET_SELECT, 32'(buckets[i]));
+      ring_write(port + 1, PORT_REG_BUCKET_COMMAND, 32'd1);
+      wait_not_busy(port + 1, PORT_REG_BUCKET_COMMAND);
+      meter[key].configure(rate, burst, cycle);
+      meter_settled[key] = cycle;
+    end
+  endtask
+
+  // eight buckets of destination 14, one on each bank, are emptied and then left alone for more than
+  // the 16384 cycles of the timestamp, so only the refresh can have filled them
+  localparam int WRAP_DESTINATION = 14;
+  localparam int WRAP_RATE = 256;
+  localparam int WRAP_BURST = 64;
+  localparam int WRAP_LENGTH = 1024;
+  localparam int WRAP_AFTER = 16384 + 40;
+
+  task automatic wrap_round(int port);
+    transfer item;
+    for (int source = 24; source < 32; source++) begin
+      item = send(port, CLASS_POSTED, source, WRAP_DESTINATION, WRAP_LENGTH);
+      expected_lane[item.tag] = 1;
+    end
+    wait_done(item, 200);
+  endtask
+
+  task automatic wrap_start(int port);
+    int buckets[$];
+    for (int source = 24; source < 32; source++)
+      buckets.push_back(bucket_index(source, WRAP_DESTINATION));
+    configure_buckets(port, buckets, WRAP_RATE, WRAP_BURST);
+    wrap_drained[port] = cycle;
+    wrap_round(port);
+  endtask
+
+  task automatic wrap_end(int port);
+    phase("refresh across the timestamp wrap");
+    if (cycle > wrap_drained[port] + WRAP_AFTER)
+      fail($sformatf("port %0d reached the wrap check %0d cycles late; the phases before it are too long", port,
+                     cycle - wrap_drained[port] - WRAP_AFTER));
+    while (cycle < wrap_drained[port] + WRAP_AFTER)
+      @(posedge clk);
+    wrap_round(port);
+  endtask
+
+  // two buckets on every bank with complementary rate and burst bits, read back whole
+  task automatic bucket_words(int port);
+    int low[$];
+    int high[$];
+    phase("bucket words");
+    for (int bank = 0; bank < BANKS; bank++) begin
+      low.push_back(bucket_index(8, bank));
+      high.push_back(bucket_index(16, 8 + bank));
+    end
+    configure_buckets(port, low, 16'h5555, 12'haaa);
+    configure_buckets(port, high, 16'haaaa, 12'h555);
+    foreach (low[i])
+      expect_bucket(port, low[i], 16'h5555, 12'haaa, 64'(12'haaa) * 256);
+    foreach (high[i])
+      expect_bucket(port, high[i], 16'haaaa, 12'h555, 64'(12'h555) * 256);
+  endtask
+
+  // pairs charge a slow bucket on each lane, the second time below the cap, and the tokens left are read back
+  task automatic lane_charges(int port);
+    transfer item[2];
+    int buckets[$];
+    longint sent;
+    bucket_word_t word;
+    longint left;
+    longint refill;
+    buckets.push_back(bucket_index(9, 2));
+    buckets.push_back(bucket_index(10, 5));
+    configure_buckets(port, buckets, 1, 12'h1aa);
+    foreach (CHARGES[round]) begin
+      item[0] = send(port, CLASS_POSTED, 9, 2, CHARGES[round]);
+      item[1] = send(port, CLASS_POSTED, 10, 5, CHARGES[round]);
+      if (round == 0)
+        sent = cycle;
+      expected_lane[item[0].tag] = 1;
+      expected_lane[item[1].tag] = 1;
+      wait_done(item[1], 200);
+      if (item[1].accepted != item[0].accepted)
+        fail($sformatf("the pair %s and %s was not taken in one cycle", item[0].describe(), item[1].describe()));
+    end
+    left = (longint'(12'h1aa) * 16 - CHARGES[0] - CHARGES[1]) * 16;
+    for (int lane = 0; lane < 2; lane++) begin
+      read_bucket(port, buckets[lane], word);
+      refill = (cycle - sent) / 16 + 2;
+      if (longint'(word.tokens) < left || longint'(word.tokens) > left + refill)
+        fail($sformatf("bucket %0d of port %0d holds %0d tokens after headers of %0d and %0d B on lane %0d, expected %0d to %0d",
+                       buckets[lane], port, word.tokens, CHARGES[0], CHARGES[1], lane, left, left + refill));
+    end
+  endtask
+
+  // each queue gets a long head that does not conform, a short header right behind it and then pairs
+  // from two other buckets, which must all wait unpaid while the re-meter pays the queue in order
+  task automatic unpaid_heads(int port);
+    int queue;
+    phase("unpaid heads");
+    for (int step = 0; step < QUEUES; step++) begin
+      queue = (step + 8 * port) % QUEUES;
+      unpaid_queue(port, queue % DESTINATIONS, queue < DESTINATIONS ? CLASS_POSTED : CLASS_NONPOSTED, step % 4);
+    end
+  endtask
+
+  // the head and the short header behind it go on lanes 0 and 1, 1 and 0, 0 and 0 or 1 and 1 of
+  // consecutive cycles, with headers to another destination filling the other lanes
+  task automatic unpaid_queue(int port, int destination, int tlp_class, int lanes);
+    int source;
+    int other;
+    int waited;
+    source = destination < 8 ? 8 : 16;
+    other = (destination + 8) % DESTINATIONS;
+    for (int i = 0; i < (destination < 8 ? 5 : 2); i++)
+      void'(send(port, tlp_class, source, destination, 8191));
+    waited = 0;
+    while (waiting_in_streams(port) != 0 && waited < 40) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (lanes == 1 || lanes == 3)
+      void'(send(port, CLASS_POSTED, 1, other, 64));
+    void'(send(port, tlp_class, source, destination, 8191));
+    if (lanes == 2)
+      void'(send(port, CLASS_POSTED, 1, other, 64));
+    if (lanes == 3)
+      void'(send(port, CLASS_POSTED, 2, other, 64));
+    void'(send(port, tlp_class, source, destination, 64));
+    if (lanes == 1 || lanes == 2)
+      void'(send(port, CLASS_POSTED, 2, other, 64));
+    for (int i = 0; i < 8; i++) begin
+      void'(send(port, tlp_class, 1, destination, 64));
+      void'(send(port, tlp_class, 2, destination, 64));
+      core_cycles(3);
+    end
+  endtask
+
+  // pairs of a posted and a non-posted header to two destinations, on empty queues, pass on both lanes
+  task automatic every_queue_passes(int port);
+    transfer first;
+    transfer second;
+    phase("every queue passes");
+    for (int round = 0; round < 2; round++)
+      for (int destination = 0; destination < DESTINATIONS; destination++) begin
+        first = send(port, round == 0 ? CLASS_POSTED : CLASS_NONPOSTED, 1, destination, 64);
+        second = send(port, round == 0 ? CLASS_NONPOSTED : CLASS_POSTED, 2, (destination + 8) % DESTINATIONS, 64);
+        expected_lane[first.tag] = 1;
+        expected_lane[second.tag] = 1;
+        core_cycles(12);
+        if (first.accepted != second.accepted)
+          fail($sformatf("the pair %s and %s was not taken in one cycle", first.describe(), second.describe()));
+      end
+    wait_done(second, 100);
+  endtask
+
   // random soak with its own seed
   task automatic test_soak();
     set_allowance(12, 6);
@@ -2358,6 +2754,9 @@ module bwr_top_tb;
       west_ready_seen[port] = 0;
       west_low_cycles[port] = 0;
       accepted_posted_while_np_low[port] = 0;
+      inside_watch[port] = 0;
+      most_inside[port] = 0;
+      bank_feed_on[port] = 0;
     end
     for (int queue = 0; queue < BLOCK_QUEUES; queue++) begin
       last_release_cycle[queue] = -10;
@@ -2415,6 +2814,7 @@ module bwr_top_tb;
       "resets": test_resets();
       "relaxed": test_relaxed();
       "soak": test_soak();
+      "buckets": test_buckets();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     print_figure("cycles", cycle);
