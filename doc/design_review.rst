@@ -4,7 +4,7 @@ Tulameen-BWR design review
 
 The plan of Tulameen-BWR was reviewed against the customer's specification by reviewers who had no part
 in it. Each finding below was shown with a concrete failing case. Findings R1 to R18 come from the review
-of the plan, S1 to S6 from a second review of the fixed plan, and B1 and B2 were found while the design
+of the plan, S1 to S6 from a second review of the fixed plan, and B1 to B4 were found while the design
 was built. The fixes are part of the Tulameen-BWR specification and the Tulameen-BWR interface.
 
 Bench runs are named by their test (``test=meter`` and so on). ``make model`` runs the ordering and
@@ -202,7 +202,8 @@ exist yet.
        20,000 cycles saw a bucket wait 22,658 cycles for its refresh, and its elapsed time wrapped.
      - serious
      - A bank that has missed a whole refresh period is claimed from the ingress lanes for one cycle.
-     - Meter unit test, at most 3,128 cycles between refreshes of any bucket
+     - A meter unit test outside the repository saw at most 3,128 cycles between refreshes of any
+       bucket; ``test=buckets`` checks the refresh across the timestamp wrap
    * - B2
      - The release figure read 914 to 927 per 1000 cycles with an allowance of 16 non-posted credits and
        a credit return of 2 to 12 cycles, because the credit round trip exceeded the allowance.
@@ -210,9 +211,21 @@ exist yet.
      - None in the design. The interface states the allowance that a full release rate needs, and the
        workload's allowance covers the round trip.
      - ``test=workload``, figure ``block_releases_per_kcycle``
+   * - B3
+     - Two non-posted headers of one destination arrive as a pair with ``east_ready`` low. Lane 0 passes
+       into the east FIFO, lane 1 is held, re-metered, granted and released before lane 0 leaves.
+     - serious
+     - A held entry of either queue waits while an earlier header of its own queue is in the east FIFO.
+     - Ordering model of ``make model``, ``test=ordering``
+   * - B4
+     - A non-posted limit that leaves fewer free entries than ``west_ready`` needs to rise stops posted
+       writes for good (the ordering model at 3 of 4 entries).
+     - serious
+     - A write of NONPOSTED_LIMIT above HOLD_DEPTH - 16 stores HOLD_DEPTH - 16.
+     - Ordering model of ``make model``; a bench read-back of the clamp is planned
 
-The ordering model of ``make model`` also covers R2, S1, S3 and S6. The pipeline model for R1 and S5 is
-planned.
+The ordering model of ``make model`` also covers R2, S1, S3 and S6, and the pipeline model covers R1
+and S5.
 
 Since S4 raised all quanta to at least 98,304 bytes, a quantum below the longest header (8,191 bytes)
 can no longer be written, and the last case of R8 is covered by the clamp.
