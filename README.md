@@ -18,7 +18,8 @@ The design is not signed off. Both levels are written in full, pass the top-leve
 on their designed floorplans at 900 MHz. The partition also has a clock tree and is routed, and the
 sign-off command's slack, clock, routing and placement checks pass on it; its electrical check fails
 because the flow buffers no port yet. The top's clock tree and routing, the GDS of both levels and a whole
-sign-off run are still to come, and the error-injection score of the testbench is below its bar. The RTL
+sign-off run are still to come, and the testbench's error-injection score at the partition is below its
+bar for the draw over all modules. The RTL
 is not frozen yet.
 
 | Target (the specification's) | Required | Measured | Source |
@@ -39,7 +40,7 @@ is not frozen yet.
 | West-to-east latency, no contention | at most 9 cycles | 8 | testbench `test=workload` |
 | Cells | about 24,000 a partition, 14,000 the top's own | 61,715 and 18,278 after synthesis | synthesis, commit f75661c |
 | Macros | 58 | 14 in each partition, 2 at the top | synthesis |
-| Testbench error injection | 85% of 30, 70% of 20 | 66.7% and 65% (partition), 70% and 60% (top) | sign-off mutants, commit 2b1c399 |
+| Testbench error injection | 85% of 30, 70% of 20 | partition 70% and 80%, top 86.7% and 95% | sign-off mutants, commit eef757e |
 
 The open items stand in [signoff/pending](signoff/pending) with their figures. The partition is about
 2.7 times the specification's size estimate; the hold-buffer depth was set to 96, the nearest to that
