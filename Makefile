@@ -4,6 +4,8 @@ export SIGNOFF_SDC_HELPER ?= $(abspath $(dir $(realpath $(shell command -v $(SIG
 
 include tools/tools.mk
 -include tools/sim.mk
+include tools/four_state.mk
+include scripts/targets.mk
 
 RTL_FILES := rtl/bwr_pkg.sv $(filter-out rtl/bwr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PORT_SDC := constraints/bwr_port.func.sdc
