@@ -1,0 +1,45 @@
+BUILD ?= build
+
+# the top's routed DEF comes from the flow, which has no routed stage for it yet
+TARGETS_PORT_DEF = $(or $(PORT_ROUTED_DEF),$(BUILD)/bwr_port/9_route.def)
+TARGETS_PORT_PLACED_DEF = $(or $(PORT_PLACED_DEF),$(BUILD)/bwr_port/7_repair.def)
+TARGETS_PORT_LEF = $(BUILD)/bwr_port/views_slow.lef
+TARGETS_TOP_DEF = $(TOP_ROUTED_DEF)
+TARGETS_PORT_REPORT = $(BUILD)/signoff/bwr_port/report.json
+TARGETS_TOP_REPORT = $(BUILD)/signoff/bwr_top/report.json
+
+.PHONY: check-targets check-targets-bad
+
+check-targets:
+	python3 -B scripts/check_targets.py --port-def '$(TARGETS_PORT_DEF)' --port-placed-def '$(TARGETS_PORT_PLACED_DEF)' \
+	  --port-lef '$(TARGETS_PORT_LEF)' --top-def '$(TARGETS_TOP_DEF)' \
+	  --port-report '$(TARGETS_PORT_REPORT)' --top-report '$(TARGETS_TOP_REPORT)'
+
+# small hand-written inputs: the good set passes, and each bad one must fail on its own target
+TARGETS_CASES := tests/cases
+TARGETS_LOGS := $(BUILD)/targets
+TARGETS_GOOD := --port-lef $(TARGETS_CASES)/bwr_port_abstract.lef \
+  --port-def $(TARGETS_CASES)/bwr_port_small.def --port-placed-def $(TARGETS_CASES)/bwr_port_small.def \
+  --top-def $(TARGETS_CASES)/bwr_top_column.def \
+  --port-report $(TARGETS_CASES)/bwr_port_ir_0p8.json --top-report $(TARGETS_CASES)/bwr_top_ir_1p9.json
+
+# $(call bad_targets,LOG,TARGET,PATTERN,OPTIONS)
+define bad_targets
+	! python3 -B scripts/check_targets.py $(TARGETS_GOOD) $(4) > $(TARGETS_LOGS)/$(1).log 2>&1
+	grep -Eq '^$(2) .*$(3).* FAIL$$' $(TARGETS_LOGS)/$(1).log || { cat $(TARGETS_LOGS)/$(1).log; exit 1; }
+endef
+
+check-targets-bad:
+	mkdir -p $(TARGETS_LOGS)
+	python3 -B scripts/check_targets.py $(TARGETS_GOOD) > $(TARGETS_LOGS)/good.log 2>&1 || { cat $(TARGETS_LOGS)/good.log; exit 1; }
+	$(call bad_targets,square,outline,1\.000:1,--only outline --port-def $(TARGETS_CASES)/bwr_port_square.def)
+	$(call bad_targets,sparse,utilization,0\.0%,--only utilization --port-placed-def $(TARGETS_CASES)/bwr_port_sparse.def)
+	$(call bad_targets,channel,channels,14\.00 um,--only channels --top-def $(TARGETS_CASES)/bwr_top_channel_14um.def)
+	$(call bad_targets,unmirrored,band_edges,u_port2 \(N\),--only band_edges --top-def $(TARGETS_CASES)/bwr_top_port2_unmirrored.def)
+	$(call bad_targets,signal_m8,power_layers,ring_clk on M8,--only power_layers --top-def $(TARGETS_CASES)/bwr_top_signal_on_m8.def)
+	$(call bad_targets,slvt,slvt_port,40\.0%,--only slvt --port-def $(TARGETS_CASES)/bwr_port_slvt_40.def)
+	$(call bad_targets,ir_sum,ir_sum_VDD,3\.400%,--only ir --port-report $(TARGETS_CASES)/bwr_port_ir_1p4.json --top-report $(TARGETS_CASES)/bwr_top_ir_2p0.json)
+	$(call bad_targets,ir_unparsed,ir_sum,unparsed ir item,--only ir --top-report $(TARGETS_CASES)/bwr_top_ir_unparsed.json)
+	$(call bad_targets,ir_missing,ir_sum,cannot read,--only ir --top-report $(TARGETS_LOGS)/no_report.json)
+	$(call bad_targets,macros,macros_port,13 fakeregfile_64x64,--only macros --port-def $(TARGETS_CASES)/bwr_port_13_macros.def)
+	@echo "every bad input failed on its own target"
