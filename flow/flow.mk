@@ -48,19 +48,17 @@ $(eval $(call layout_stage,bwr_port,5_place,4_scan,place,$(PORT_SDC_FILES),$(POR
 $(eval $(call layout_stage,bwr_port,6_stitch,5_place,scan_stitch,$(PORT_SDC_FILES),$(PORT_ENV)))
 $(eval $(call layout_stage,bwr_port,7_repair,6_stitch,repair,$(PORT_SDC_FILES),$(PORT_ENV)))
 $(eval $(call layout_stage,bwr_port,8_report,7_repair,report,$(PORT_SDC_FILES),$(PORT_ENV),txt))
-$(eval $(call layout_stage,bwr_port,views,7_repair,port_views,$(PORT_SDC_FILES),$(PORT_ENV),lef))
 
 $(BUILD)/%.def: $(BUILD)/%.odb ;
 $(PORT_PLACED_NETLIST): $(PORT_PLACED_DB) ;
-$(PORT_DIR)/views.lib: $(PORT_DIR)/views.lef ;
 port-layout: $(PORT_PLACED_DB)
 port-report: $(PORT_DIR)/8_report.txt
-port-views: $(PORT_DIR)/views.lef
 
 # top, with the placed partition as a block
-TOP_ENV := NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) BLOCK_LEF=$(PORT_DIR)/views.lef BLOCK_LIBERTY=$(PORT_DIR)/views.lib
+TOP_ENV := NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) BLOCK_LEF=$(PORT_DIR)/views_slow.lef BLOCK_LIBERTY=$(PORT_DIR)/views_slow.lib \
+  BLOCK_LIBERTY_FAST=$(PORT_DIR)/views_fast.lib
 TOP_SDC_FILES := $(wildcard constraints/bwr_top.*.sdc) $(SIGNOFF_SDC_HELPER)
-TOP_BLOCK := $(PORT_DIR)/views.lef $(PORT_DIR)/views.lib
+TOP_BLOCK := $(PORT_DIR)/views_slow.lef $(PORT_DIR)/views_slow.lib $(PORT_DIR)/views_fast.lib
 $(eval $(call layout_stage,bwr_top,1_floorplan,,top_floorplan,$(TOP_NETLIST) $(TOP_SDC_FILES) $(TOP_BLOCK),$(TOP_ENV)))
 $(eval $(call layout_stage,bwr_top,2_grid,1_floorplan,top_grid,$(TOP_SDC_FILES) $(TOP_BLOCK),$(TOP_ENV)))
 $(eval $(call layout_stage,bwr_top,3_scan,2_grid,scan_swap,$(TOP_SDC_FILES) $(TOP_BLOCK),$(TOP_ENV)))
@@ -72,7 +70,7 @@ top-report: $(TOP_DIR)/5_report.txt
 # pictures for runs/, from the DEF
 $(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=$(if $(findstring bwr_top,$@),0.6,0.25) \
-	  $(if $(findstring bwr_top,$@),BLOCK_LEF=$(PORT_DIR)/views.lef) $(OPENROAD) -exit flow/image.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+	  $(if $(findstring bwr_top,$@),BLOCK_LEF=$(PORT_DIR)/views_slow.lef) $(OPENROAD) -exit flow/image.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
 
 
 # floorplan and scan targets of the placed partition, and the check seen failing on a flipped macro
@@ -107,3 +105,30 @@ $(PORT_ROUTED_NETLIST): $(PORT_ROUTED_DB) ;
 port-cts: $(PORT_DIR)/8_cts.odb
 port-route: $(PORT_ROUTED_DB)
 port-route-report: $(PORT_DIR)/10_report.txt
+
+# views of the routed partition for the top, each corner in a session of its own, from the report's extraction
+PORT_SPEF := $(PORT_DIR)/10_report/bwr_port.spef
+$(PORT_SPEF): $(PORT_DIR)/10_report.txt ;
+$(eval $(call layout_stage,bwr_port,views_slow,9_route,port_views,$(PORT_SPEF) $(PORT_SDC_FILES),$(PORT_ENV) CORNER=SS SPEF=$(PORT_SPEF),lib))
+$(eval $(call layout_stage,bwr_port,views_fast,9_route,port_views,$(PORT_SPEF) $(PORT_SDC_FILES),$(PORT_ENV) CORNER=FF SPEF=$(PORT_SPEF),lib))
+$(PORT_DIR)/views_slow.lef: $(PORT_DIR)/views_slow.lib ;
+.PHONY: port-views port-gds
+port-views: $(PORT_DIR)/views_slow.lef $(PORT_DIR)/views_fast.lib
+
+# GDS of a routed level: the cells' and blocks' own layouts under the DEF's wires
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+CELL_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeregfile_64x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# $(call stream,DEF,GDS,BLOCK_LEF,BLOCK_GDS)
+define stream
+$(2).sha256: $(1) $(4) scripts/stream_gds.py FORCE
+	$$(call layout_stamp,$$@,$(1) $(4) scripts/stream_gds.py,)
+
+$(2): $(2).sha256
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(1) --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(CELL_LEF) $(3)) $(addprefix --gds ,$(CELL_GDS) $(4)) --allow-empty 'fakeregfile_*' \
+	  --out $$@ > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+endef
+$(eval $(call stream,$(PORT_ROUTED_DEF),$(PORT_DIR)/final.gds))
+port-gds: $(PORT_DIR)/final.gds

@@ -1,7 +1,40 @@
-source [file join [file dirname [info script]] setup.tcl]
-load_design
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner $::env(CORNER)
 
-# abstract and slow-corner timing view of the placed partition, for the top
-estimate_parasitics -placement
-write_abstract_lef $::env(OUT).lef
-write_timing_model -library_name bwr_port $::env(OUT).lib
+set_thread_count 4
+
+# one corner a session: with two loaded, the fast view takes the slow clock-to-output
+read_db $::env(IN_DB)
+foreach vt {RVT LVT SLVT} {
+  foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_${corner}_nldm_*.lib*]] {
+    read_liberty $file
+  }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+
+# constraints without the outside driver
+# A driving cell on the clock port would be counted into every arc of the view, so the views are written
+# from copies of the mode's constraints that leave set_driving_cell out.
+set constraint_dir $::env(OUT)_constraints
+file mkdir $constraint_dir
+foreach file [glob [file dirname $::env(SDC)]/bwr_port.*.sdc] {
+  set input [open $file]
+  set output [open $constraint_dir/[file tail $file] w]
+  while {[gets $input line] >= 0} {
+    if {![string match "set_driving_cell *" [string trim $line]]} {
+      puts $output $line
+    }
+  }
+  close $input
+  close $output
+}
+set ::clock_tree_built 1
+read_sdc $constraint_dir/[file tail $::env(SDC)]
+read_spef $::env(SPEF)
+report_parasitic_annotation
+
+write_timing_model -library_name bwr_port_[string tolower $corner] $::env(OUT).lib
+if {$corner eq "SS"} {
+  write_abstract_lef $::env(OUT).lef
+}
