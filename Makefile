@@ -6,6 +6,7 @@ include tools/tools.mk
 -include tools/sim.mk
 include tools/four_state.mk
 include scripts/targets.mk
+include scripts/flat.mk
 
 RTL_FILES := rtl/bwr_pkg.sv $(filter-out rtl/bwr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PORT_SDC := constraints/bwr_port.func.sdc
@@ -103,6 +104,7 @@ ci-flow:
 # functional sign-off checks of each level, each in a folder of its own
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_CORES ?= 4
+COVERAGE_CORES ?= 2
 
 .PHONY: function-port function-top
 function-port:
@@ -110,3 +112,11 @@ function-port:
 
 function-top:
 	$(SIGNOFF) run signoff/bwr_top.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bwr_top.function
+
+# line, branch and toggle coverage of the benches, beside the other function checks
+.PHONY: coverage-port coverage-top
+coverage-port:
+	$(SIGNOFF) run signoff/bwr_port.toml --only coverage -j $(COVERAGE_CORES) --out $(BUILD)/signoff/bwr_port.coverage
+
+coverage-top:
+	$(SIGNOFF) run signoff/bwr_top.toml --only coverage -j $(COVERAGE_CORES) --out $(BUILD)/signoff/bwr_top.coverage
