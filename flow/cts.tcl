@@ -65,7 +65,7 @@ foreach gate $sram_gates {
   dict lappend groups ${unit}_$side $gate
 }
 dict for {group gates} $groups {
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] sram_clock_$group]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] sram_clock_buffer_$group]
   set net [odb::dbNet_create $block sram_clock_$group]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
