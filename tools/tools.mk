@@ -34,3 +34,6 @@ PNR_RUN := $(PNR) -exit -no_splash -threads $(THREADS)
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# scan shift through the routed netlists with the kit's flop models, in four states
+SCAN_FOUR_STATE_COMMAND = $(SIM) sim -f {files} --top {top} --seed {seed} --timescale 1ns/1ps -nospecify --threads $(THREADS)
