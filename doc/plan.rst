@@ -454,11 +454,23 @@ Scan
 
 Scan flip-flops replace all registers after the floorplan, and the chains are stitched by location
 after a first global placement. Each partition has eight ``clk`` chains and one ``ring_clk`` chain. At
-the top, chain ``k`` runs from ``scan_in[k]`` through the band and then through chain ``k`` of
-``u_port0``, ``u_port1``, ``u_port2`` and ``u_port3`` to ``scan_out[k]``, and chain 8 joins the ring
-chains. No chain ends on the first stage of a synchronizer. The first placement of the partition, at
-depth 128, stitched eight ``clk`` chains of 1,608 or 1,609 flip-flops and a ``ring_clk`` chain of 139,
-against about 950 in the plan. The chains at depth 96 come from the next placement.
+the top, chain ``k`` runs from ``scan_in[k]`` through chain ``k`` of ``u_port0`` and ``u_port1``, then
+through the band's own segment ``k``, and on through ``u_port2`` and ``u_port3`` to ``scan_out[k]``. The
+band lies between ``u_port1`` and ``u_port2``, so its segment goes there. Chain 8 joins the four
+partitions' ring chains and the band's ``ring_clk`` flip-flops in the same way. No chain ends on the
+first stage of a synchronizer.
+
+=========================  ==========================================  =========================
+Chain                      Partition (each of four)                    Top
+=========================  ==========================================  =========================
+0 to 7 (``clk``)           1,488 or 1,489 flip-flops                   6,323 to 6,328
+8 (``ring_clk``)           139 flip-flops                              694
+=========================  ==========================================  =========================
+
+The band's segments hold 371 or 372 flip-flops on ``clk`` and 138 on ``ring_clk``. Every flip-flop is
+the kit's SDFH, which has only an inverted output, so each chain inverts at every stage. The scan shift
+simulation (``make scan-port``, ``make scan-top``) shifts a pattern through every chain of the routed
+netlists and compares each output with the delayed input.
 
 ``scan_en`` also drives the test enable of the clock gates, and it gets a buffer tree.
 
@@ -668,19 +680,38 @@ The specification allows 3% static IR drop per rail. The top's sign-off reads a 
 pins, so the drop inside a partition adds to the drop at the top between the bumps and the partition's
 pins. The limit is therefore shared out as 1.0% inside the partition and 2.0% at the top.
 
-The top's drop grows with the power density and with the square of the bump pitch. The review's figure
-(the Tulameen-BWR design review, R17) is 2.7% at 1.6 W/mm2 with 50 um bumps. The pitch below rests on
-about 45 mW per partition, which includes SRAM power from typical-only models, and on the first outline.
-It is an estimate until the first placed power estimate replaces it, with the placed outline.
+The top is fed at bumps on its M9 straps. Its drop grows with the power density and with the square of
+the bump pitch. On the thin M9 of the ASAP7 PDK, a grid at 1.6 W/mm2 whose rails each have a bump every
+50 um, fed at points on the straps under a 16 um pad, drops 1.3% of the supply. The pitch is derived from
+the first placed power estimate of both levels at the typical corner, with half of the input bits
+toggling in every cycle, as in the sustained workload. The partition's figure comes from its own routed
+database, because its timing view carries no power. Each SRAM adds the specification's figure to its
+Liberty power, and the SRAMs' share rests on their typical-only models, so the figures are estimates.
+
+==========================================  ==========================================  ==========
+Item                                        Basis                                       Power
+==========================================  ==========================================  ==========
+Partition                                   174.0 mW + 14 x 1.5 mW                      195.0 mW
+Band, placed                                26.6 mW + 2 x 2.5 mW                        31.6 mW
+Block                                       4 x 195.0 mW + 31.6 mW                      811.8 mW
+==========================================  ==========================================  ==========
 
 ::
 
-    density      = 45 mW / (151 um x 94 um) = 45 mW / 0.0142 mm2 = 3.17 W/mm2
-    drop at 50 um = 2.7% x 3.17 / 1.6                            = 5.35%
-    pitch for 2.0% = 50 um x sqrt(2.0 / 5.35)                   = 30.6 um
+    density       = 811.8 mW / (200.66 um x 582.93 um) = 811.8 mW / 0.1170 mm2 = 6.94 W/mm2
+    drop at 50 um = 1.3% x 6.94 / 1.6                                         = 5.64%
+    pitch         = 50 um x sqrt(1.5 / 5.64)                                  = 25.8 um
 
-The bumps are therefore placed at a pitch of at most 30 um, which gives about 1.93% at the top. The band
-is assumed to be no denser than a partition. The pitch is given to sign-off as the top's supply sources.
+The pitch aims at 1.5%, three quarters of the top's 2.0%, because the scaling from the reference grid is
+approximate and the power is a placed estimate. The power is about four times the 45 mW per partition
+that the design review assumed (the Tulameen-BWR design review, R17), so the pitch is tighter than the
+30 um derived from that figure. VDD bumps stand
+on a square grid of 25.8 um centred on the die, and VSS bumps at the centres between them. Each bump
+feeds the M9 straps of its rail under its pad at three points, and these points are given to sign-off as
+the top's supply sources. ``scripts/bumps.py`` derives the pitch and writes the points into
+``signoff/bwr_top.bumps.toml`` from the two power reports (``make bumps``). The layout flow's own
+analysis of the routed top with these sources reads 1.3% on VDD and 6.1% on VSS, both at the partitions'
+supply terminals. The ground side is not yet understood, and sign-off's IR check decides.
 
 
 Hold-buffer depth

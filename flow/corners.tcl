@@ -1,5 +1,6 @@
 # fast corner beside the slow one
 # Setup is judged at SS and hold at FF. The register files have a typical view only, which serves both.
+# A hardened block's fast view stands in BLOCK_LIBERTY_FAST, in the order of BLOCK_LIBERTY.
 set slow_files $liberty_files
 set fast_files {}
 foreach file $liberty_files {
@@ -8,6 +9,12 @@ foreach file $liberty_files {
     continue
   }
   set fast_file [string map {_SS_ _FF_} $file]
+  if {[info exists ::env(BLOCK_LIBERTY)] && $file in $::env(BLOCK_LIBERTY)} {
+    if {![info exists ::env(BLOCK_LIBERTY_FAST)]} {
+      error "no fast timing view for $file in BLOCK_LIBERTY_FAST"
+    }
+    set fast_file [lindex $::env(BLOCK_LIBERTY_FAST) [lsearch -exact $::env(BLOCK_LIBERTY) $file]]
+  }
   read_liberty $fast_file
   lappend fast_files $fast_file
 }

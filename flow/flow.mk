@@ -45,7 +45,7 @@ $(eval $(call layout_stage,bwr_port,2_pins,1_floorplan,port_pins,$(PORT_SDC_FILE
 $(eval $(call layout_stage,bwr_port,3_grid,2_pins,port_grid,$(PORT_SDC_FILES),$(PORT_ENV)))
 $(eval $(call layout_stage,bwr_port,4_scan,3_grid,scan_swap,$(PORT_SDC_FILES),$(PORT_ENV)))
 $(eval $(call layout_stage,bwr_port,5_place,4_scan,place,$(PORT_SDC_FILES),$(PORT_ENV)))
-$(eval $(call layout_stage,bwr_port,6_stitch,5_place,scan_stitch,$(PORT_SDC_FILES),$(PORT_ENV)))
+$(eval $(call layout_stage,bwr_port,6_stitch,5_place,scan_stitch,flow/scan_chains.tcl $(PORT_SDC_FILES),$(PORT_ENV)))
 $(eval $(call layout_stage,bwr_port,7_repair,6_stitch,repair,$(PORT_SDC_FILES),$(PORT_ENV)))
 $(eval $(call layout_stage,bwr_port,8_report,7_repair,report,$(PORT_SDC_FILES),$(PORT_ENV),txt))
 
@@ -63,9 +63,7 @@ $(eval $(call layout_stage,bwr_top,1_floorplan,,top_floorplan,$(TOP_NETLIST) $(T
 $(eval $(call layout_stage,bwr_top,2_grid,1_floorplan,top_grid,$(TOP_SDC_FILES) $(TOP_BLOCK),$(TOP_ENV)))
 $(eval $(call layout_stage,bwr_top,3_scan,2_grid,scan_swap,$(TOP_SDC_FILES) $(TOP_BLOCK),$(TOP_ENV)))
 $(eval $(call layout_stage,bwr_top,4_place,3_scan,place,$(TOP_SDC_FILES) $(TOP_BLOCK),$(TOP_ENV)))
-$(eval $(call layout_stage,bwr_top,5_report,4_place,report,$(TOP_SDC_FILES) $(TOP_BLOCK),$(TOP_ENV),txt))
 top-layout: $(TOP_DIR)/4_place.odb
-top-report: $(TOP_DIR)/5_report.txt
 
 # pictures for runs/, from the DEF
 $(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
@@ -84,13 +82,13 @@ check-floorplan-bad:
 	grep -q "orientation" $(BUILD)/check_floorplan_bad.log
 	python3 scripts/check_floorplan.py --def tests/cases/bwr_port_macros.def --flow flow --only macros,pins
 
-# the committed pictures under runs/, drawn from the placed databases and reduced to a small palette
-pictures: runs/bwr_port_placed.png runs/bwr_top_placed.png
+# the committed pictures under runs/, drawn from the routed databases and reduced to a small palette
+pictures: runs/bwr_port_routed.png runs/bwr_top_routed.png
 
-runs/bwr_port_placed.png: $(PORT_DIR)/7_repair.png
+runs/bwr_port_routed.png: $(PORT_DIR)/9_route.png
 	convert $< -resize 60% -colors 64 $@
 
-runs/bwr_top_placed.png: $(TOP_DIR)/4_place.png
+runs/bwr_top_routed.png: $(TOP_DIR)/8_route.png
 	convert $< -resize 60% -colors 64 $@
 
 # clock tree, routing and the routed report of the partition, after repair and legal placement
@@ -109,7 +107,7 @@ port-route-report: $(PORT_DIR)/10_report.txt
 # views of the routed partition for the top, each corner in a session of its own, from the report's extraction
 PORT_SPEF := $(PORT_DIR)/10_report/bwr_port.spef
 $(PORT_SPEF): $(PORT_DIR)/10_report.txt ;
-$(eval $(call layout_stage,bwr_port,views_slow,9_route,port_views,$(PORT_SPEF) $(PORT_SDC_FILES),$(PORT_ENV) CORNER=SS SPEF=$(PORT_SPEF),lib))
+$(eval $(call layout_stage,bwr_port,views_slow,9_route,port_views,$(PORT_SPEF) tools/abstract.tcl $(PORT_SDC_FILES),$(PORT_ENV) CORNER=SS SPEF=$(PORT_SPEF),lib))
 $(eval $(call layout_stage,bwr_port,views_fast,9_route,port_views,$(PORT_SPEF) $(PORT_SDC_FILES),$(PORT_ENV) CORNER=FF SPEF=$(PORT_SPEF),lib))
 $(PORT_DIR)/views_slow.lef: $(PORT_DIR)/views_slow.lib ;
 .PHONY: port-views port-gds
@@ -132,3 +130,9 @@ $(2): $(2).sha256
 endef
 $(eval $(call stream,$(PORT_ROUTED_DEF),$(PORT_DIR)/final.gds))
 port-gds: $(PORT_DIR)/final.gds
+
+# the top, from scan stitching to routing, with its GDS around the partitions' own
+include flow/top.mk
+$(eval $(call stream,$(TOP_ROUTED_DEF),$(TOP_DIR)/final.gds,$(PORT_DIR)/views_slow.lef,$(PORT_DIR)/final.gds))
+.PHONY: top-gds
+top-gds: $(TOP_DIR)/final.gds

@@ -36,5 +36,6 @@ report_parasitic_annotation
 
 write_timing_model -library_name bwr_port_[string tolower $corner] $::env(OUT).lib
 if {$corner eq "SS"} {
-  write_abstract_lef $::env(OUT).lef
+  source [file join [file dirname [info script]] .. tools abstract.tcl]
+  write_block_abstract $::env(OUT).lef
 }

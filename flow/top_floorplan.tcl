@@ -1,4 +1,29 @@
 source [file join [file dirname [info script]] setup.tcl]
+
+# The supply bars of fakeregfile_128x64 start 24 nm from its M4 pins, and a third of the pins lie in line
+# with a bar, so that no wire can end on them within the spacing rules. The band reads a copy of the
+# macro's LEF, written beside this stage's output, whose bars keep 72 nm from the pins as those of
+# fakeregfile_64x64 do. The macro has no drawn layout, so only its abstract changes.
+set sram_lef [file join [file dirname $::env(OUT)] fakeregfile_128x64.lef]
+set input [open $platform/lef/fakeregfile_128x64.lef]
+set text [read $input]
+close $input
+set supply_bars 0
+foreach net {VDD VSS} {
+  set start [string first "  PIN $net\n" $text]
+  set end [string first "  END $net\n" $text $start]
+  set pin [string range $text $start $end]
+  set supply_bars [expr {$supply_bars + [regsub -all {RECT 0\.048 (\S+) 8\.312 } $pin {RECT 0.096 \1 8.264 } pin]}]
+  set text [string replace $text $start $end $pin]
+}
+if {$supply_bars == 0} {
+  error "no supply bars of fakeregfile_128x64 to trim"
+}
+set output [open $sram_lef w]
+puts -nonewline $output $text
+close $output
+puts "fakeregfile_128x64: $supply_bars supply bars trimmed in $sram_lef"
+set lef_files [lmap file $lef_files {expr {[file tail $file] eq "fakeregfile_128x64.lef" ? $sram_lef : $file}}]
 load_design
 
 set block [ord::get_db_block]
@@ -37,7 +62,35 @@ set sram_height 33.6
 set halo 1.08
 set band_height [expr {max($band_height, ceil(($sram_height + 2 * $halo + 2 * $channel) / 0.54) * 0.54)}]
 set die_width $port_width
-set die_height [expr {4 * $port_height + 2 * $channel + $band_height}]
+
+# The west and east pins of a partition lie on its own M4 tracks, and the router reaches them only on
+# the top's tracks. Each partition is therefore placed where its pins fall on the top's M4 tracks too:
+# upright where its origin keeps the pin's offset from the track origin, mirrored where its height
+# brings the pin back onto it. The tracks start from the die's origin, so a first floorplan gives them.
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width [expr {5 * $port_height}]] \
+  -core_area [list 0 0 $die_width [expr {5 * $port_height}]]
+source $platform/openRoad/make_tracks.tcl
+lassign [[$block findTrackGrid [[$db getTech] findLayer M4]] getGridPatternY 0] track_origin track_count track_step
+set pin_box [lindex [[lindex [[$partition findMTerm "west_header\[0\]"] getMPins] 0] getGeometry] 0]
+set pin_center [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set height_dbu [$partition getHeight]
+proc on_tracks {y orientation} {
+  global track_origin track_step pin_center height_dbu dbu
+  set y [expr {round($y * $dbu)}]
+  set pin [expr {$orientation eq "MX" ? $y + $height_dbu - $pin_center : $y + $pin_center}]
+  set shift [expr {($track_origin - $pin) % $track_step}]
+  return [expr {($y + $shift) / double($dbu)}]
+}
+
+set u_port3_y [on_tracks 0 MX]
+set u_port2_y [on_tracks [expr {$u_port3_y + $port_height + $channel}] MX]
+set band_low [expr {$u_port2_y + $port_height}]
+set band_high [expr {$band_low + $band_height}]
+set u_port1_y [on_tracks $band_high R0]
+set u_port0_y [on_tracks [expr {$u_port1_y + $port_height + $channel}] R0]
+# the core holds whole rows, and u_port0 must lie inside it
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set die_height [expr {ceil(($u_port0_y + $port_height) / $row_height - 1e-9) * $row_height}]
 puts [format "band: cells %.1f um2 as scan flops, SRAMs %.1f um2, %.2f um tall; die %.3f x %.3f um" \
   $cell_area $macro_area $band_height $die_width $die_height]
 
@@ -47,13 +100,7 @@ source $platform/openRoad/make_tracks.tcl
 align_tracks
 set_routing_layers -signal M2-M7
 
-set band_low [expr {2 * $port_height + $channel}]
-set band_high [expr {$band_low + $band_height}]
-set stack [list \
-  u_port0 [expr {$die_height - $port_height}] R0 \
-  u_port1 [expr {$band_high}] R0 \
-  u_port2 [expr {$port_height + $channel}] MX \
-  u_port3 0 MX]
+set stack [list u_port0 $u_port0_y R0 u_port1 $u_port1_y R0 u_port2 $u_port2_y MX u_port3 $u_port3_y MX]
 foreach {name y orientation} $stack {
   place_macro -macro_name $name -location [list 0 $y] -orientation $orientation -exact
   [$block findInst $name] setPlacementStatus FIRM

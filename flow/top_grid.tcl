@@ -21,12 +21,14 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9}
-add_pdn_connect -grid core -layers {M8 M9}
+# The DRC deck needs a via cut pitch of at least 0.078 um on V6 and 0.114 um on V8, wider than pdngen
+# gives by default, so the stacks from M6 take the larger pitch on every level.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions: their M6 straps are their supply pins, reached by stacks from the M9 straps
 define_pdn_grid -name partition -macro -cells bwr_port -voltage_domains CORE -halo {0.54 0.54}
-add_pdn_connect -grid partition -layers {M6 M9}
+add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch 0.114
 
 # band SRAMs: M5 straps over their M4 supply bars
 define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo {0.54 0.54}

@@ -73,11 +73,23 @@ typical view and are estimates.
      - 13,366 in a 200.7 x 125.8 um die, 54%
      - `bwr_port_route_1.rst`_
 
+   * - top-3
+     - bwr_top
+     - clock tree, detailed route and fill
+     - +21.0 (-55.7 on the crossing bounds)
+     - -188.1
+     - +1.6 at FF
+     - 1 track on 1 edge
+     - 13
+     - 104,450 in a 200.7 x 582.9 um die, 89% with the partitions
+     - `bwr_top_route_1.rst`_
+
 .. _bwr_port_place_1.rst: bwr_port_place_1.rst
 .. _bwr_top_place_1.rst: bwr_top_place_1.rst
 .. _bwr_port_place_2.rst: bwr_port_place_2.rst
 .. _bwr_top_place_2.rst: bwr_top_place_2.rst
 .. _bwr_port_route_1.rst: bwr_port_route_1.rst
+.. _bwr_top_route_1.rst: bwr_top_route_1.rst
 
 The pictures are ``bwr_port_placed.png`` (the partition after repair, run port-2) and
 ``bwr_top_placed.png`` (the top after global placement, run top-2, with the partitions drawn from their

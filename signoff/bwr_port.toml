@@ -82,12 +82,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset is asynchronous at its pin and is taken in by a reset_sync of its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the reset synchronizers are links of the scan chains, and the resets are held by the tester"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

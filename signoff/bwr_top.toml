@@ -1,20 +1,20 @@
-include = "signoff/bwr_top.limits.toml"
+include = ["signoff/bwr_top.limits.toml", "signoff/bwr_top.bumps.toml"]
 design = "designs/bwr_top.json"
 
 [files]
 synth = "build/bwr_top/synth/bwr_top.v"
-def = "build/bwr_top/4_place.def"
+def = "build/bwr_top/8_route.def"
 gds = "build/bwr_top/final.gds"
 
 [[macro]]
 name = "bwr_port"
-lef = "build/bwr_port/views.lef"
+lef = "build/bwr_port/views_slow.lef"
 gds = "build/bwr_port/final.gds"
-lib = { slow = "build/bwr_port/views.lib" }
+lib = { slow = "build/bwr_port/views_slow.lib", fast = "build/bwr_port/views_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lef = "build/bwr_top/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["macros/fakeregfile_128x64.sv"]
 
@@ -47,12 +47,6 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset is asynchronous at its pin and is taken in by a reset_sync of its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the reset synchronizers are links of the scan chains, and the resets are held by the tester"
 
 [[inserted]]
 hold = { scan_en = 0 }

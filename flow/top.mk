@@ -1,0 +1,33 @@
+# top from scan stitching to a routed layout, after 4_place of flow.mk
+TOP_INPUTS := $(TOP_SDC_FILES) $(TOP_BLOCK)
+$(eval $(call layout_stage,bwr_top,5_stitch,4_place,top_stitch,flow/scan_chains.tcl flow/top_chains.tcl $(TOP_INPUTS),$(TOP_ENV)))
+$(eval $(call layout_stage,bwr_top,6_repair,5_stitch,top_repair,$(TOP_INPUTS),$(TOP_ENV)))
+$(eval $(call layout_stage,bwr_top,7_report,6_repair,report,$(TOP_INPUTS),$(TOP_ENV),txt))
+$(eval $(call layout_stage,bwr_top,7_cts,6_repair,top_cts,flow/corners.tcl flow/top_clocks.tcl flow/scan_chains.tcl $(TOP_INPUTS),$(TOP_ENV)))
+$(eval $(call layout_stage,bwr_top,8_route,7_cts,top_route,flow/corners.tcl $(TOP_INPUTS),$(TOP_ENV)))
+$(eval $(call layout_stage,bwr_top,9_report,8_route,top_route_report,flow/corners.tcl flow/top_clocks.tcl $(TOP_INPUTS),$(TOP_ENV),txt))
+
+TOP_ROUTED_DB := $(TOP_DIR)/8_route.odb
+TOP_ROUTED_DEF := $(TOP_DIR)/8_route.def
+TOP_ROUTED_NETLIST := $(TOP_DIR)/8_route.v
+$(TOP_ROUTED_NETLIST): $(TOP_ROUTED_DB) ;
+
+# bump pitch from the placed top's power, with the routed partition at its own, and the drop at the bumps
+$(eval $(call layout_stage,bwr_top,7_power,6_repair,top_power,$(TOP_INPUTS),$(TOP_ENV),txt))
+$(eval $(call layout_stage,bwr_port,power,9_route,top_power,$(PORT_SDC_FILES),$(PORT_ENV),txt))
+# the bump file is committed, so it is written again only when asked for
+bumps: $(TOP_DIR)/7_power.txt $(PORT_DIR)/power.txt
+	python3 scripts/bumps.py --top $(TOP_DIR)/7_power.txt --partition $(PORT_DIR)/power.txt \
+	  --output signoff/bwr_top.bumps.toml
+
+TOP_IR_ENV := $(TOP_ENV) BUMPS=signoff/bwr_top.bumps.toml PARTITION_POWER=$(PORT_DIR)/power.txt
+$(eval $(call layout_stage,bwr_top,9_ir,8_route,top_ir,signoff/bwr_top.bumps.toml $(PORT_DIR)/power.txt $(TOP_INPUTS),$(TOP_IR_ENV),txt))
+
+.PHONY: top-stitch top-repair top-report top-cts top-route top-route-report bumps top-ir
+top-stitch: $(TOP_DIR)/5_stitch.odb
+top-repair: $(TOP_DIR)/6_repair.odb
+top-report: $(TOP_DIR)/7_report.txt
+top-cts: $(TOP_DIR)/7_cts.odb
+top-route: $(TOP_ROUTED_DB)
+top-route-report: $(TOP_DIR)/9_report.txt
+top-ir: $(TOP_DIR)/9_ir.txt
