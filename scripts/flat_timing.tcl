@@ -181,6 +181,113 @@ if {[dict size $owners]} {
   finish FAIL "drivers without parasitics: $owners, listed in $out/unannotated.txt"
 }
 
+# reference of the port budgets
+# Sign-off reads each partition as a macro at the top, so the top's budgets count from its own registers.
+# The sign-off command's helper would count the partitions' registers as well here, and their earlier
+# clocks would move the reference, so these procs take the band's registers alone.
+proc clock_rise {clock} {
+  with_output_to_variable table { report_clock_properties }
+  if {![regexp -line "^$clock\\s+\\S+\\s+(\\S+)" $table -> rise]} {
+    error "no waveform for $clock in report_clock_properties"
+  }
+  return $rise
+}
+
+# Macros, register files, clock gates and dividers are no sinks of the tree, and a register that the
+# clock reaches inverted is left out.
+proc register_clock_arrivals {clock} {
+  global partitions
+  set rise [clock_rise $clock]
+  set scenes [lmap scene [sta::scenes] { $scene name }]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate]} {
+      continue
+    }
+    set divider 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[get_property $output is_clock]} {
+        set divider 1
+      }
+    }
+    if {$divider} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set group band
+    foreach partition $partitions {
+      if {[string match $partition/* $name]} {
+        set group partitions
+      }
+    }
+    foreach scene $scenes {
+      with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+      if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+        error "no arrival of $clock at $name in scene $scene"
+      }
+      if {$early eq "---" && $late eq "---"} {
+        continue
+      }
+      if {![string is double -strict $early] || ![string is double -strict $late]} {
+        error "unparsed arrival of $clock at $name: $early:$late"
+      }
+      dict set arrivals $scene $group $name [list [expr {($early + $late) / 2 - $rise}] $pin]
+    }
+  }
+  return $arrivals
+}
+
+proc average {values} {
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# '-clock CLOCK' before the tree, and after it the clock pin of the band's register nearest the band's
+# mean arrival at every scene
+proc at_mean_arrival {clock} {
+  global budget_reference budget_means budget_offset
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [list -clock $clock]
+  }
+  if {[info exists budget_reference($clock)]} {
+    return $budget_reference($clock)
+  }
+  foreach other [all_clocks] {
+    if {![get_property $other is_virtual] && ![get_property $other is_propagated]} {
+      set_propagated_clock $other
+    }
+  }
+
+  set gaps {}
+  set pins {}
+  dict for {scene groups} [register_clock_arrivals $clock] {
+    if {![dict exists $groups band]} {
+      error "no register of the top's own on $clock in scene $scene"
+    }
+    set band [lmap entry [dict values [dict get $groups band]] { lindex $entry 0 }]
+    set block $band
+    if {[dict exists $groups partitions]} {
+      lappend block {*}[lmap entry [dict values [dict get $groups partitions]] { lindex $entry 0 }]
+    }
+    set mean [average $band]
+    dict set budget_means($clock) $scene [list [llength $band] $mean [llength $block] [average $block]]
+    dict for {name entry} [dict get $groups band] {
+      lassign $entry time pin
+      dict set pins $name $pin
+      dict lappend gaps $name [expr {abs($time - $mean)}]
+    }
+  }
+  if {![dict size $gaps]} {
+    error "no clock arrival of $clock at any register"
+  }
+
+  set ranked [lmap {name offsets} $gaps { list $name [tcl::mathfunc::max {*}$offsets] }]
+  lassign [lindex [lsort -real -index 1 [lsort -index 0 $ranked]] 0] name offset
+  set budget_offset($clock) $offset
+  set budget_reference($clock) [list -clock $clock -reference_pin [dict get $pins $name]]
+  return $budget_reference($clock)
+}
+
 # constraints with the tree's latency
 # The SDC sets its port budgets from the mean clock arrival, which it reads only once the tree is marked built.
 set ::clock_tree_built 1
@@ -194,13 +301,18 @@ foreach clock [all_clocks] {
 }
 
 # port budgets
-# The mean clock arrival that the budgets count from is taken here over the partitions' registers as well.
 foreach clock {clk ring_clk} {
   set budget [at_mean_arrival $clock]
   if {![dict exists $budget -reference_pin]} {
     finish FAIL "no mean clock arrival for $clock"
   }
-  puts $report "port budgets of $clock from [get_full_name [dict get $budget -reference_pin]]"
+  puts $report [format "port budgets of %s from %s, %.1f ps from the band's mean" $clock \
+    [get_full_name [dict get $budget -reference_pin]] $budget_offset($clock)]
+  dict for {scene figures} $budget_means($clock) {
+    lassign $figures band_count band_mean block_count block_mean
+    puts $report [format "mean arrival %s %s band registers %d mean_ps %.1f, all registers %d mean_ps %.1f" \
+      $clock $scene $band_count $band_mean $block_count $block_mean]
+  }
 }
 
 # slack: setup at the slow corner, hold at the fast one
@@ -257,10 +369,9 @@ report_checks -path_delay $delay -through $boundary_pins -group_path_count 5 -en
 # clock latency and skew at the band's registers, at each partition's and at all of them
 # Skew is taken between the midpoints of each pin's early and late arrival, so that the derates don't count
 # as skew. The register files are no registers here.
-with_output_to_variable clock_table { report_clock_properties }
 foreach clock {clk ring_clk} {
-  if {![regexp -line "^$clock\\s+\\S+\\s+(\\S+)" $clock_table -> rise]} {
-    finish FAIL "no waveform for $clock in report_clock_properties"
+  if {[catch {clock_rise $clock} rise]} {
+    finish FAIL $rise
   }
   set groups {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
