@@ -8,7 +8,7 @@ TARGETS_TOP_DEF = $(TOP_ROUTED_DEF)
 TARGETS_PORT_REPORT = $(BUILD)/signoff/bwr_port/report.json
 TARGETS_TOP_REPORT = $(BUILD)/signoff/bwr_top/report.json
 
-.PHONY: check-targets check-targets-bad
+.PHONY: check-targets check-targets-bad check-abutment check-abutment-bad
 
 check-targets:
 	python3 -B scripts/check_targets.py --port-def '$(TARGETS_PORT_DEF)' --port-placed-def '$(TARGETS_PORT_PLACED_DEF)' \
@@ -43,3 +43,18 @@ check-targets-bad:
 	$(call bad_targets,ir_missing,ir_sum,cannot read,--only ir --top-report $(TARGETS_LOGS)/no_report.json)
 	$(call bad_targets,macros,macros_port,13 fakeregfile_64x64,--only macros --port-def $(TARGETS_CASES)/bwr_port_13_macros.def)
 	@echo "every bad input failed on its own target"
+
+# the top's port nets that have no wire: one top pin on the partition pin that it overlaps, with the
+# partition's own port buffers passed at its sign-off
+check-abutment:
+	python3 -B scripts/check_abutment.py --top-def '$(TARGETS_TOP_DEF)' --port-lef '$(TARGETS_PORT_LEF)' \
+	  --port-report '$(TARGETS_PORT_REPORT)'
+
+check-abutment-bad:
+	mkdir -p $(TARGETS_LOGS)
+	python3 -B scripts/check_abutment.py --top-def $(TARGETS_CASES)/bwr_top_abutted.def \
+	  --port-lef $(TARGETS_CASES)/bwr_port_abstract.lef --port-report $(TARGETS_CASES)/bwr_port_buffers_pass.json
+	! python3 -B scripts/check_abutment.py --top-def $(TARGETS_CASES)/bwr_top_pin_off_partition.def \
+	  --port-lef $(TARGETS_CASES)/bwr_port_abstract.lef --port-report $(TARGETS_CASES)/bwr_port_buffers_pass.json \
+	  > $(TARGETS_LOGS)/abutment_bad.log 2>&1
+	grep -q "does not meet u_port0/west_valid\[0\]" $(TARGETS_LOGS)/abutment_bad.log || { cat $(TARGETS_LOGS)/abutment_bad.log; exit 1; }
