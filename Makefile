@@ -121,3 +121,8 @@ coverage-port:
 
 coverage-top:
 	$(SIGNOFF) run signoff/bwr_top.toml --only coverage -j $(COVERAGE_CORES) --out $(BUILD)/signoff/bwr_top.coverage
+
+# every level rebuilt to GDS, the sign-off command on each, and the project's own checks (outside CI)
+.PHONY: signoff
+signoff:
+	SIGNOFF=$(SIGNOFF) BUILD=$(BUILD) bash scripts/signoff.sh

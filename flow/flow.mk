@@ -109,9 +109,10 @@ PORT_SPEF := $(PORT_DIR)/10_report/bwr_port.spef
 $(PORT_SPEF): $(PORT_DIR)/10_report.txt ;
 $(eval $(call layout_stage,bwr_port,views_slow,9_route,port_views,$(PORT_SPEF) tools/abstract.tcl $(PORT_SDC_FILES),$(PORT_ENV) CORNER=SS SPEF=$(PORT_SPEF),lib))
 $(eval $(call layout_stage,bwr_port,views_fast,9_route,port_views,$(PORT_SPEF) $(PORT_SDC_FILES),$(PORT_ENV) CORNER=FF SPEF=$(PORT_SPEF),lib))
+$(eval $(call layout_stage,bwr_port,views_typical,9_route,port_views,$(PORT_SPEF) $(PORT_SDC_FILES),$(PORT_ENV) CORNER=TT SPEF=$(PORT_SPEF),lib))
 $(PORT_DIR)/views_slow.lef: $(PORT_DIR)/views_slow.lib ;
 .PHONY: port-views port-gds
-port-views: $(PORT_DIR)/views_slow.lef $(PORT_DIR)/views_fast.lib
+port-views: $(PORT_DIR)/views_slow.lef $(PORT_DIR)/views_fast.lib $(PORT_DIR)/views_typical.lib
 
 # GDS of a routed level: the cells' and blocks' own layouts under the DEF's wires
 PLATFORM := $(FLOW_HOME)/platforms/asap7

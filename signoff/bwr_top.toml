@@ -10,7 +10,7 @@ gds = "build/bwr_top/final.gds"
 name = "bwr_port"
 lef = "build/bwr_port/views_slow.lef"
 gds = "build/bwr_port/final.gds"
-lib = { slow = "build/bwr_port/views_slow.lib", fast = "build/bwr_port/views_fast.lib" }
+lib = { slow = "build/bwr_port/views_slow.lib", fast = "build/bwr_port/views_fast.lib", typical = "build/bwr_port/views_typical.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -43,6 +43,13 @@ from = ["*held_write*", "*held_register*", "*held_data*", "*core_response_data*"
 reason = "the request word and the response stay still while the synchronized request or acknowledge that qualifies them is up"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_port*.rst_n", "u_port*.ring_rst_n"]
+modes = ["func"]
+reason = "each partition takes both resets at its pins and synchronizes them in reset_sync cells of its own, which the partition's own run checks"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
@@ -53,3 +60,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# the outline, fixed at RTL freeze: the column of four partitions and the band
+[[goal]]
+figure = "die_area_um2"
+max = 117100.0

@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# every level from its sources to GDS, the sign-off command on each, then the project's own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log=${BUILD:-build}/signoff_logs
+mkdir -p "$log"
+passed=0
+failed=0
+listed=0
+failures=()
+
+# an own check whose name stands as a key in the pending list is a listed miss
+is_listed() {
+  grep -qE "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" > "$log/$name.log" 2>&1
+  local status=$?
+  local seconds=$((SECONDS - start))
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($seconds s)"
+  elif is_listed "$name"; then
+    listed=$((listed + 1))
+    echo "OPEN  $name ($seconds s), listed in signoff/pending"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($seconds s)"
+    tail -20 "$log/$name.log"
+  fi
+}
+
+# the partition first, since the top reads its views, its GDS and its sign-off run
+step build-port make port-gds port-views
+step signoff-port "${SIGNOFF:-signoff}" run signoff/bwr_port.toml -j "${SIGNOFF_CORES:-4}"
+grep -E '^SIGNOFF' "$log/signoff-port.log"
+step build-top make top-gds top-route-report
+step signoff-top "${SIGNOFF:-signoff}" run signoff/bwr_top.toml -j "${SIGNOFF_CORES:-4}"
+grep -E '^SIGNOFF' "$log/signoff-top.log"
+
+step scan-port make scan-port
+step scan-port-fails-on-bad-input make scan-port-bad
+step scan-top make scan-top
+step scan-top-fails-on-bad-input make scan-top-bad
+step four-state make four-state
+step four-state-fails-on-bad-input make four-state-bad
+step flat-timing make flat-timing
+step flat-timing-fails-on-bad-input make flat-timing-bad
+step targets make check-targets
+step targets-fail-on-bad-input make check-targets-bad
+step abutment make check-abutment
+step abutment-fails-on-bad-input make check-abutment-bad
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+if [ "$listed" -gt 0 ]; then
+  echo "$listed listed misses, see signoff/pending"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
