@@ -72,7 +72,6 @@ typical view and are estimates.
      - 0
      - 13,366 in a 200.7 x 125.8 um die, 54%
      - `bwr_port_route_1.rst`_
-
    * - top-3
      - bwr_top
      - clock tree, detailed route and fill
@@ -83,6 +82,36 @@ typical view and are estimates.
      - 13
      - 104,450 in a 200.7 x 582.9 um die, 89% with the partitions
      - `bwr_top_route_1.rst`_
+   * - port-4
+     - bwr_port
+     - clock tree, detailed route, fill, GDS and a whole sign-off run
+     - +25.3
+     - 0
+     - +10.9 at FF
+     - 18 tracks on 18 edges
+     - 0
+     - 13,357 in a 200.7 x 125.8 um die, 54%
+     - `bwr_port_route_2.rst`_
+   * - top-4
+     - bwr_top
+     - clock tree, detailed route and fill
+     - +22.2
+     - 0
+     - -0.3 at FF (3 endpoints)
+     - not read
+     - 0
+     - not read
+     - `bwr_top_route_2.rst`_
+   * - top-5
+     - bwr_top
+     - clock tree, detailed route, fill and GDS
+     - +7.8
+     - 0
+     - +9.9 at FF
+     - 112 tracks on 112 edges
+     - 0
+     - 104,446 in a 200.7 x 582.9 um die, 89% with the partitions
+     - `bwr_top_route_2.rst`_
 
 .. _bwr_port_place_1.rst: bwr_port_place_1.rst
 .. _bwr_top_place_1.rst: bwr_top_place_1.rst
@@ -90,8 +119,9 @@ typical view and are estimates.
 .. _bwr_top_place_2.rst: bwr_top_place_2.rst
 .. _bwr_port_route_1.rst: bwr_port_route_1.rst
 .. _bwr_top_route_1.rst: bwr_top_route_1.rst
+.. _bwr_port_route_2.rst: bwr_port_route_2.rst
+.. _bwr_top_route_2.rst: bwr_top_route_2.rst
 
-The pictures are ``bwr_port_placed.png`` (the partition after repair, run port-2) and
-``bwr_top_placed.png`` (the top after global placement, run top-2, with the partitions drawn from their
-abstract). ``make pictures`` draws them from the placed databases. At the top's scale the band's cells are
-too small to be drawn.
+The pictures are ``bwr_port_routed.png`` (the routed partition, run port-4) and ``bwr_top_routed.png``
+(the routed top, run top-5, with the partitions drawn from their abstract). ``make pictures`` draws them
+from the routed databases. At the top's scale the band's cells are too small to be drawn.
