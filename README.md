@@ -7,10 +7,10 @@ headers east and holds the rest in 32 ordered queues. The top level, `bwr_top`, 
 around a central band with the weighted deficit round-robin scheduler that releases held headers against
 egress credits, and a register ring that configures both levels.
 
-![bwr_port after placement](runs/bwr_port_placed.png)
+![bwr_port after routing](runs/bwr_port_routed.png)
 
-The partition after placement and repair (run port-2 in [runs/](runs/README.rst)): the eight bucket banks
-west of centre and the six hold-buffer macros east of it, in facing pairs along the north and south edges.
+The partition after routing (run port-4 in [runs/](runs/README.rst)): the eight bucket banks west of
+centre and the six hold-buffer macros east of it, in facing pairs along the north and south edges.
 
 ## Status
 
