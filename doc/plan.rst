@@ -454,11 +454,12 @@ Scan
 
 Scan flip-flops replace all registers after the floorplan, and the chains are stitched by location
 after a first global placement. Each partition has eight ``clk`` chains and one ``ring_clk`` chain. At
-the top, chain ``k`` runs from ``scan_in[k]`` through chain ``k`` of ``u_port0`` and ``u_port1``, then
-through the band's own segment ``k``, and on through ``u_port2`` and ``u_port3`` to ``scan_out[k]``. The
-band lies between ``u_port1`` and ``u_port2``, so its segment goes there. Chain 8 joins the four
-partitions' ring chains and the band's ``ring_clk`` flip-flops in the same way. No chain ends on the
-first stage of a synchronizer.
+the top, chain ``k`` runs from ``scan_in[k]`` through chain ``k`` of ``u_port0``, ``u_port1``,
+``u_port2`` and ``u_port3``, and then through the band's own segment ``k`` to ``scan_out[k]``. The band's
+segment stands at the end, so that scan insertion rewires only the top's scan outputs and no partition
+input, which the equivalence check holds to synthesis. The wire from ``u_port3`` crosses ``u_port2`` on
+M7, as the scan outputs did before. Chain 8 joins the four partitions' ring chains and the band's
+``ring_clk`` flip-flops in the same way. No chain ends on the first stage of a synchronizer.
 
 =========================  ==========================================  =========================
 Chain                      Partition (each of four)                    Top
@@ -473,6 +474,18 @@ simulation (``make scan-port``, ``make scan-top``) shifts a pattern through ever
 netlists and compares each output with the delayed input.
 
 ``scan_en`` also drives the test enable of the clock gates, and it gets a buffer tree.
+
+
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit 425fdec, its last change, after the first full pass had
+routed, streamed and run both levels through sign-off without calling for another change. From the
+freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and its commit
+names that reason. Coverage of both levels runs in CI from the freeze on, and the outlines join the
+targets as goals of the sign-off configurations (the partition's 1.6:1 within 2% and a die of at most
+25,300 um2, the top's die of at most 117,100 um2). The ECO leaves the frozen RTL as it is and comes as a
+patch that the build applies to a copy.
 
 
 ECO readiness

@@ -6,17 +6,21 @@ source [file join [file dirname [info script]] top_chains.tcl]
 set block [ord::get_db_block]
 set domains [scan_domains]
 
-# The band lies between u_port1 and u_port2, so its segment of top chain k is put in front of
-# u_port2/scan_in[k], behind whatever buffers placement put on the net from u_port1/scan_out[k].
+# The band's segment of top chain k goes at its end, between u_port3/scan_out[k] and the scan_out[k]
+# port, behind whatever buffers placement put on that net. The equivalence check holds every partition
+# input to synthesis, and only the scan ports may be rewired, so no partition's scan_in changes driver.
+# The net from u_port3 keeps its buffers and feeds the band's first flop, and the port moves to the
+# output of the band's last one.
 proc insert_segment {index flops} {
   set block [ord::get_db_block]
-  set upper [[$block findInst u_port1] findITerm "scan_out\[$index\]"]
-  set lower [[$block findInst u_port2] findITerm "scan_in\[$index\]"]
-  set net [$lower getNet]
-  if {$net eq "NULL" || [scan_loads [$upper getNet] $index] ne [list [list partition [$lower getInst]]]} {
-    error "u_port1/scan_out\[$index\] does not drive u_port2/scan_in\[$index\]"
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set net [$port getNet]
+  set driver [scan_driver $net]
+  if {$driver ne [[$block findInst u_port3] findITerm "scan_out\[$index\]"]} {
+    error "scan_out\[$index\] is not driven from u_port3/scan_out\[$index\]"
   }
-  $lower disconnect
+  $port disconnect
+  $net rename "scan_band_in_$index"
   foreach inst $flops {
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} {
@@ -27,10 +31,24 @@ proc insert_segment {index flops} {
     $si connect $net
     set net [output_net $inst]
   }
-  $lower connect $net
+  $port connect $net
   set first [[lindex $flops 0] getName]
   set last [[lindex $flops end] getName]
   puts "scan chain $index: [llength $flops] band flops, from $first to $last"
+}
+
+# the pin that drives a net, looking back through buffers
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        return [scan_driver [[$inst findITerm A] getNet]]
+      }
+      return $iterm
+    }
+  }
+  return NULL
 }
 
 set core_chain_count 8
