@@ -137,14 +137,17 @@ exist yet.
        gated SRAM clock makes it worse.
      - serious
      - SRAM clock pins are clocked about 60 ps early, and the pin channels keep room for delay cells.
-     - Hold at the SRAM pins after the clock tree of ``bwr_port``, planned
+     - Sign-off's slack check of the routed partition (run port-4, hold +10.8 ps at FF), with the SRAM
+       clock pins 18 to 37 ps ahead of the registers at FF in the partition and 50 ps in the band
+       (run top-6)
    * - R17
      - At about 45 mW per partition (3.4 W/mm2 on the first outline), scaling the kit's 2.7% at
        1.6 W/mm2 with 50 um bumps gives about 5.7% at the top.
      - serious
      - The bump pitch is derived from the power density (drop grows with the square of the pitch). The
        split stays at 1.0% and 2.0%, because the two levels' drops add.
-     - IR runs of both levels, planned
+     - Sign-off's IR check of the partition (run port-4, 0.37%) and of the top fed at its bumps (run
+       top-6), and the project's sum over both levels (``make check-targets``)
    * - R18
      - With 100 to 150 ps of top tree and 260 to 300 ps inside the partition, an east output of
        ``u_port0`` would have 20 ps to spare or miss by 70 ps if its budget counted from the clock pin.
