@@ -112,6 +112,16 @@ typical view and are estimates.
      - 0
      - 104,446 in a 200.7 x 582.9 um die, 89% with the partitions
      - `bwr_top_route_2.rst`_
+   * - top-6
+     - bwr_top
+     - clock tree, detailed route, fill, GDS and a whole sign-off run
+     - +8.0
+     - 0
+     - +6.4 at FF
+     - 89 tracks on 89 edges
+     - 0 (890 in sign-off's routing check)
+     - 104,446 in a 200.7 x 582.9 um die, 89% with the partitions
+     - `bwr_top_route_3.rst`_
 
 .. _bwr_port_place_1.rst: bwr_port_place_1.rst
 .. _bwr_top_place_1.rst: bwr_top_place_1.rst
@@ -121,7 +131,8 @@ typical view and are estimates.
 .. _bwr_top_route_1.rst: bwr_top_route_1.rst
 .. _bwr_port_route_2.rst: bwr_port_route_2.rst
 .. _bwr_top_route_2.rst: bwr_top_route_2.rst
+.. _bwr_top_route_3.rst: bwr_top_route_3.rst
 
 The pictures are ``bwr_port_routed.png`` (the routed partition, run port-4) and ``bwr_top_routed.png``
-(the routed top, run top-5, with the partitions drawn from their abstract). ``make pictures`` draws them
+(the routed top, run top-6, with the partitions drawn from their abstract). ``make pictures`` draws them
 from the routed databases. At the top's scale the band's cells are too small to be drawn.

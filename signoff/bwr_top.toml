@@ -1,6 +1,9 @@
 include = ["signoff/bwr_top.limits.toml", "signoff/bwr_top.bumps.toml"]
 design = "designs/bwr_top.json"
 
+# the timing audit of the top with four partition views ran past 60 minutes at patience 3
+patience = 6
+
 [files]
 synth = "build/bwr_top/synth/bwr_top.v"
 def = "build/bwr_top/8_route.def"
