@@ -520,17 +520,27 @@ module meter
   assign read_word = x_word[2];
 
   // lane contract
+  // the assertions wait for a reset, since a random start can leave the
+  // synchronized reset low for the cycles before rst_n has passed the synchronizer
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (reset)
+      reset_seen <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (!reset && !ready)
-      assert (ingress_valid == '0);
-    if (!reset && ingress_valid == 2'b11)
-      assert (bank_of(ingress_bucket[0]) != bank_of(ingress_bucket[1]));
-    if (a_op[2] && a_op[0])
-      assert (bank_of(a_bucket[2]) != bank_of(a_bucket[0]));
-    if (a_op[2] && a_op[1])
-      assert (bank_of(a_bucket[2]) != bank_of(a_bucket[1]));
-    if (refresh_taken)
-      assert (refresh_turn[bank_of(a_bucket[2])] && word_of(a_bucket[2]) == refresh_word);
+    if (reset_seen && !reset) begin
+      if (!ready)
+        assert (ingress_valid == '0);
+      if (ingress_valid == 2'b11)
+        assert (bank_of(ingress_bucket[0]) != bank_of(ingress_bucket[1]));
+      if (a_op[2] && a_op[0])
+        assert (bank_of(a_bucket[2]) != bank_of(a_bucket[0]));
+      if (a_op[2] && a_op[1])
+        assert (bank_of(a_bucket[2]) != bank_of(a_bucket[1]));
+      if (refresh_taken)
+        assert (refresh_turn[bank_of(a_bucket[2])] && word_of(a_bucket[2]) == refresh_word);
+    end
   end
 
 endmodule
