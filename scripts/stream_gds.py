@@ -64,7 +64,10 @@ def main():
         if cell.cell_index() != top.cell_index():
             layout.prune_cell(cell.cell_index(), -1)
 
-    layout.write(args.out)
+    # no time stamps, so that the same DEF streams to the same bytes
+    options = kdb.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     instances = top.child_instances()
     print(f"{args.out}: top cell {top.name}, {instances} instances, {len(used)} cell kinds, "
           f"vias on {' '.join(sorted(via_layers))}")
