@@ -2,7 +2,7 @@ SYNTH := gatesyn
 PNR := laypnr
 SIM ?= poppy
 EQUIV := eqcheck
-THREADS ?= 4
+THREADS ?= 8
 
 # versions, hashed into the stamps of the stages that they run
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
