@@ -107,7 +107,7 @@ port-route-report: $(PORT_DIR)/10_report.txt
 # views of the routed partition for the top, each corner in a session of its own, from the report's extraction
 PORT_SPEF := $(PORT_DIR)/10_report/bwr_port.spef
 $(PORT_SPEF): $(PORT_DIR)/10_report.txt ;
-$(eval $(call layout_stage,bwr_port,views_slow,9_route,port_views,$(PORT_SPEF) tools/abstract.tcl $(PORT_SDC_FILES),$(PORT_ENV) CORNER=SS SPEF=$(PORT_SPEF),lib))
+$(eval $(call layout_stage,bwr_port,views_slow,9_route,port_views,$(PORT_SPEF) tools/abstract.tcl scripts/abstract_pins.py $(PORT_SDC_FILES),$(PORT_ENV) CORNER=SS SPEF=$(PORT_SPEF),lib))
 $(eval $(call layout_stage,bwr_port,views_fast,9_route,port_views,$(PORT_SPEF) $(PORT_SDC_FILES),$(PORT_ENV) CORNER=FF SPEF=$(PORT_SPEF),lib))
 $(eval $(call layout_stage,bwr_port,views_typical,9_route,port_views,$(PORT_SPEF) $(PORT_SDC_FILES),$(PORT_ENV) CORNER=TT SPEF=$(PORT_SPEF),lib))
 $(PORT_DIR)/views_slow.lef: $(PORT_DIR)/views_slow.lib ;

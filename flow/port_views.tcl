@@ -37,5 +37,9 @@ report_parasitic_annotation
 write_timing_model -library_name bwr_port_[string tolower $corner] $::env(OUT).lib
 if {$corner eq "SS"} {
   source [file join [file dirname [info script]] .. tools abstract.tcl]
-  write_block_abstract $::env(OUT).lef
+  write_block_abstract $::env(OUT).abstract.lef
+
+  # band-facing pins joined with the partition's metal on their tracks
+  exec python3 [file join [file dirname [info script]] .. scripts abstract_pins.py] \
+    --input $::env(OUT).abstract.lef --output $::env(OUT).lef --layer M5 >@ stdout
 }
