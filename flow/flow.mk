@@ -88,7 +88,7 @@ pictures: runs/bwr_port_routed.png runs/bwr_top_routed.png
 runs/bwr_port_routed.png: $(PORT_DIR)/9_route.png
 	convert $< -resize 60% -colors 64 $@
 
-runs/bwr_top_routed.png: $(TOP_DIR)/8_route.png
+runs/bwr_top_routed.png: $(TOP_DIR)/8_eco.png
 	convert $< -resize 60% -colors 64 $@
 
 # clock tree, routing and the routed report of the partition, after repair and legal placement

@@ -5,11 +5,12 @@ $(eval $(call layout_stage,bwr_top,6_repair,5_stitch,top_repair,$(TOP_INPUTS),$(
 $(eval $(call layout_stage,bwr_top,7_report,6_repair,report,$(TOP_INPUTS),$(TOP_ENV),txt))
 $(eval $(call layout_stage,bwr_top,7_cts,6_repair,top_cts,flow/corners.tcl flow/top_clocks.tcl flow/scan_chains.tcl $(TOP_INPUTS),$(TOP_ENV)))
 $(eval $(call layout_stage,bwr_top,8_route,7_cts,top_route,flow/corners.tcl $(TOP_INPUTS),$(TOP_ENV)))
-$(eval $(call layout_stage,bwr_top,9_report,8_route,top_route_report,flow/corners.tcl flow/top_clocks.tcl $(TOP_INPUTS),$(TOP_ENV),txt))
+$(eval $(call layout_stage,bwr_top,8_eco,8_route,top_eco,flow/corners.tcl flow/top_clocks.tcl $(TOP_INPUTS),$(TOP_ENV)))
+$(eval $(call layout_stage,bwr_top,9_report,8_eco,top_route_report,flow/corners.tcl flow/top_clocks.tcl $(TOP_INPUTS),$(TOP_ENV) ROUTE=$(TOP_DIR)/8_route,txt))
 
-TOP_ROUTED_DB := $(TOP_DIR)/8_route.odb
-TOP_ROUTED_DEF := $(TOP_DIR)/8_route.def
-TOP_ROUTED_NETLIST := $(TOP_DIR)/8_route.v
+TOP_ROUTED_DB := $(TOP_DIR)/8_eco.odb
+TOP_ROUTED_DEF := $(TOP_DIR)/8_eco.def
+TOP_ROUTED_NETLIST := $(TOP_DIR)/8_eco.v
 $(TOP_ROUTED_NETLIST): $(TOP_ROUTED_DB) ;
 
 # bump pitch from the placed top's power, with the routed partition at its own, and the drop at the bumps
@@ -21,13 +22,14 @@ bumps: $(TOP_DIR)/7_power.txt $(PORT_DIR)/power.txt
 	  --output signoff/bwr_top.bumps.toml
 
 TOP_IR_ENV := $(TOP_ENV) BUMPS=signoff/bwr_top.bumps.toml PARTITION_POWER=$(PORT_DIR)/power.txt
-$(eval $(call layout_stage,bwr_top,9_ir,8_route,top_ir,signoff/bwr_top.bumps.toml $(PORT_DIR)/power.txt $(TOP_INPUTS),$(TOP_IR_ENV),txt))
+$(eval $(call layout_stage,bwr_top,9_ir,8_eco,top_ir,signoff/bwr_top.bumps.toml $(PORT_DIR)/power.txt $(TOP_INPUTS),$(TOP_IR_ENV),txt))
 
-.PHONY: top-stitch top-repair top-report top-cts top-route top-route-report bumps top-ir
+.PHONY: top-stitch top-repair top-report top-cts top-route top-eco top-route-report bumps top-ir
 top-stitch: $(TOP_DIR)/5_stitch.odb
 top-repair: $(TOP_DIR)/6_repair.odb
 top-report: $(TOP_DIR)/7_report.txt
 top-cts: $(TOP_DIR)/7_cts.odb
-top-route: $(TOP_ROUTED_DB)
+top-route: $(TOP_DIR)/8_route.odb
+top-eco: $(TOP_ROUTED_DB)
 top-route-report: $(TOP_DIR)/9_report.txt
 top-ir: $(TOP_DIR)/9_ir.txt

@@ -74,11 +74,11 @@ foreach line [split [read $file] "\n"] {
 close $file
 puts $summary "router_violations $markers"
 
-# global route: tracks over capacity, before and after repair
+# global route: tracks over capacity, before and after repair, in the routing stage
 foreach suffix {congestion congestion_repaired} {
   set overflow 0
   set edges 0
-  set file [open [file rootname $::env(IN_DB)]_$suffix.rpt]
+  set file [open $::env(ROUTE)_$suffix.rpt]
   foreach line [split [read $file] "\n"] {
     if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
       incr edges

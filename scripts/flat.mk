@@ -4,7 +4,7 @@ FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
 
 # The route stages extract before their last hold repair, so the report stages' extractions are the ones
 # that match the routed netlists.
-TOP_ROUTED_NETLIST ?= $(BUILD)/bwr_top/8_route.v
+TOP_ROUTED_NETLIST ?= $(BUILD)/bwr_top/8_eco.v
 TOP_SPEF ?= $(BUILD)/bwr_top/9_report/bwr_top.spef
 PORT_ROUTED_NETLIST ?= $(BUILD)/bwr_port/9_route.v
 PORT_SPEF ?= $(BUILD)/bwr_port/10_report/bwr_port.spef

@@ -6,7 +6,7 @@ patience = 6
 
 [files]
 synth = "build/bwr_top/synth/bwr_top.v"
-def = "build/bwr_top/8_route.def"
+def = "build/bwr_top/8_eco.def"
 gds = "build/bwr_top/final.gds"
 
 [[macro]]
