@@ -437,16 +437,22 @@ Power and clock
 
 A partition routes on M1 to M6, and the top routes signals up to M7. The partition grid uses M1 and M2
 rails with M5 and M6 straps, and the partition's supply pins are its M6 straps. The top adds M8 and M9
-straps, and its grid uses M7 only in via stacks down to the partitions' M6 straps.
-The top is fed at bumps whose pitch is derived below. Sign-off adds 1.5 mW to each ``fakeregfile_64x64``
-and 2.5 mW to each ``fakeregfile_128x64`` on top of their Liberty power, and SRAM clocks are gated by
-their enables.
+straps, and its grid uses M7 only in via stacks down to the partitions' M6 straps. The top's view of a
+partition keeps its exact shapes within 2 um of each edge, and each band-facing pin takes in the
+partition's own metal that continues it on its track, so that a top wire that ends on the pin meets only
+its own net there. The top is fed at bumps whose pitch is derived below. Sign-off adds 1.5 mW to each
+``fakeregfile_64x64`` and 2.5 mW to each ``fakeregfile_128x64`` on top of their Liberty power, and SRAM
+clocks are gated by their enables.
 
-Each level builds a clock tree of its own. The top's tree balances the band's registers against the partitions'
-clock pins, using the insertion delay of the partitions' timing views. An SRAM's hold time exceeds a
-flip-flop's clock-to-output at FF, so SRAM clock pins are clocked about 60 ps ahead of the registers that
-drive them. RVT is the main threshold voltage. LVT and SLVT are used only by timing repair, and SLVT is at
-most 28% of cells, the specification's limit.
+Each level builds a clock tree of its own. The top's tree balances the band's registers against the
+partitions' clock pins, using the insertion delay of the partitions' timing views. The tree is built on
+placement estimates, and routing moves each partition's clock pin against the band's registers by up to
+about 12 ps. A scripted ECO on the routed top then measures, for each partition, hold at FF at its inputs,
+setup at SS at its inputs and hold at FF at the ports that it drives, and puts one buffer stage (about 13
+ps at FF and 21 ps at SS) in front of its clock pin where that raises the least of the three. An SRAM's
+hold time exceeds a flip-flop's clock-to-output at FF, so SRAM clock pins are clocked about 60 ps ahead of
+the registers that drive them. RVT is the main threshold voltage. LVT and SLVT are used only by timing
+repair, and SLVT is at most 28% of cells, the specification's limit.
 
 
 Scan
