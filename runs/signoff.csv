@@ -10,6 +10,7 @@ bwr_port,excepted_endpoints,610
 bwr_port,exceptions,9
 bwr_port,hold_slack_ns,0.010753
 bwr_port,max_delays_ns,11.111
+bwr_port,outline_aspect,1.59485
 bwr_port,period_ns,1.111
 bwr_port,power_mw,47.24
 bwr_port,setup_slack_ns,0.03264
