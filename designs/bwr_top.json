@@ -80,7 +80,8 @@
       "+test=resets",
       "+test=relaxed",
       "+test=buckets",
-      "+test=soak +seed=2"
+      "+test=soak +seed=2",
+      "+test=queues"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1414,11 +1414,11 @@ module bwr_top_tb;
 
   // second review, case 1: posted writes held behind posted writes that wait in the east FIFO, and
   // the same for the reads of one queue
-  task automatic held_behind_fifo(int port, int tlp_class);
+  task automatic held_behind_fifo(int port, int tlp_class, int destination = 6);
     transfer writes[$];
     east_hold[port] = 1;
     for (int i = 0; i < 14; i++)
-      writes.push_back(send(port, tlp_class, 5, 6, 64));
+      writes.push_back(send(port, tlp_class, 5, destination, 64));
     wait_accepted(writes[$]);
     core_cycles(80);
     foreach (writes[i])
@@ -1426,6 +1426,17 @@ module bwr_top_tb;
         fail($sformatf("%s left while the headers of its queue ahead of it waited in the east FIFO", writes[i].describe()));
     east_hold[port] = 0;
     wait_done(writes[$], 1000);
+  endtask
+
+  // the same for every queue of a port
+  task automatic every_queue_waits(int port);
+    int queue;
+    phase("every queue behind the east FIFO");
+    for (int step = 0; step < QUEUES; step++) begin
+      queue = (step + 8 * port) % QUEUES;
+      held_behind_fifo(port, queue < DESTINATIONS ? CLASS_POSTED : queue % 2 ? CLASS_COMPLETION : CLASS_NONPOSTED,
+                       queue % DESTINATIONS);
+    end
   endtask
 
   // second review, case 6: pairs on the two lanes, lane 0 older
@@ -2679,6 +2690,252 @@ module bwr_top_tb;
     wait_done(second, 100);
   endtask
 
+  // held queues and exact bucket words
+  task automatic test_queues();
+    set_allowance(16, 16);
+    start_up();
+    fork
+      every_queue_waits(0);
+      every_queue_waits(1);
+      every_queue_waits(2);
+      every_queue_waits(3);
+    join
+    fork
+      slow_queues(0);
+      slow_queues(1);
+      slow_queues(2);
+      slow_queues(3);
+    join
+    fork
+      unpaid_pairs(0, CLASS_POSTED, 6);
+      unpaid_pairs(1, CLASS_POSTED, 6);
+      unpaid_pairs(2, CLASS_NONPOSTED, 8);
+      unpaid_pairs(3, CLASS_NONPOSTED, 8);
+    join
+    fork
+      unpaid_pairs(0, CLASS_NONPOSTED, 8);
+      unpaid_pairs(1, CLASS_NONPOSTED, 8);
+      unpaid_pairs(2, CLASS_POSTED, 6);
+      unpaid_pairs(3, CLASS_POSTED, 6);
+    join
+    fork
+      remeter_rotation(0);
+      remeter_rotation(1);
+      remeter_rotation(2);
+      remeter_rotation(3);
+    join
+    fork
+      charge_time(0);
+      charge_time(1);
+      charge_time(2);
+      charge_time(3);
+    join
+    fork
+      retry_ledger(0);
+      retry_ledger(1);
+      retry_ledger(2);
+      retry_ledger(3);
+    join
+    drain();
+    check_counts();
+  endtask
+
+  // one slow bucket per destination holds a run of one queue unpaid, and the meter monitor checks at
+  // every exit that no header left before the refill paid for it
+  localparam int SLOW_SOURCE = 19;
+  localparam int SLOW_RATE = 128;
+  localparam int SLOW_BURST = 4;
+  localparam int SLOW_HEADERS = 7;
+
+  task automatic slow_queues(int port);
+    int buckets[$];
+    transfer item[DESTINATIONS];
+    phase("slow queues");
+    for (int destination = 0; destination < DESTINATIONS; destination++)
+      buckets.push_back(bucket_index(SLOW_SOURCE, destination));
+    configure_buckets(port, buckets, SLOW_RATE, SLOW_BURST);
+    for (int round = 0; round < SLOW_HEADERS; round++)
+      for (int destination = 0; destination < DESTINATIONS; destination++)
+        item[destination] = send(port, (port + destination) % 2 ? CLASS_NONPOSTED : CLASS_POSTED, SLOW_SOURCE, destination, 64);
+    foreach (item[destination])
+      wait_done(item[destination], 4000);
+  endtask
+
+  // long non-posted runs to destinations 8 and 14 keep failing their charges, and the re-meter must still
+  // come round to a posted head whose bucket allows it
+  task automatic remeter_rotation(int port);
+    transfer item;
+    transfer head;
+    bucket_model model;
+    longint bound;
+    phase("re-meter rotation");
+    configure_bucket(port, bucket_index(22, 8), 16, 16);
+    configure_bucket(port, bucket_index(23, 14), 16, 16);
+    configure_bucket(port, bucket_index(24, 2), 4096, 16);
+    for (int i = 0; i < 8; i++) begin
+      void'(send(port, CLASS_NONPOSTED, 22, 8, 256));
+      item = send(port, CLASS_NONPOSTED, 23, 14, 256);
+    end
+    wait_accepted(item);
+    core_cycles(20);
+    void'(send(port, CLASS_POSTED, 24, 2, 256));
+    head = send(port, CLASS_POSTED, 24, 2, 256);
+    wait_accepted(head);
+    model = new();
+    model.configure(4096, 16, 0);
+    void'(model.access(256, 0, 1));
+    bound = model.wait_cycles(256, 1) + 300;
+    wait_done(head, 3000);
+    if (head.done && head.left - head.accepted > bound)
+      fail($sformatf("%s waited %0d cycles for the re-meter beside two failing runs, more than %0d", head.describe(),
+                     head.left - head.accepted, bound));
+    else if (head.done)
+      $display("re-meter rotation: the head of port %0d left %0d cycles after it was taken, within %0d", port,
+               head.left - head.accepted, bound);
+    configure_bucket(port, bucket_index(22, 8), 65535, 4095);
+    configure_bucket(port, bucket_index(23, 14), 65535, 4095);
+    wait_done(item, 3000);
+  endtask
+
+  // at one token a cycle and below its cap, a bucket gains exactly the cycles between two of its
+  // timestamps and loses what was charged in between
+  localparam int EXACT_RATE = 16;
+  localparam int TIMESTAMP_RANGE = 16384;
+
+  function automatic longint since(longint later, longint earlier);
+    return ((later - earlier) % TIMESTAMP_RANGE + TIMESTAMP_RANGE) % TIMESTAMP_RANGE;
+  endfunction
+
+  // pairs of one queue on two banks join its unpaid run in every cycle while the re-meter pays the run,
+  // and each of the two buckets must be charged once for each of its headers
+  localparam int PAIR_ROUNDS = 3;
+  localparam int PAIRS = 28;
+
+  task automatic unpaid_pairs(int port, int tlp_class, int destination);
+    transfer item;
+    int buckets[2];
+    bucket_word_t first[2];
+    bucket_word_t last[2];
+    longint expected;
+    phase($sformatf("unpaid %s pairs", class_name(tlp_class)));
+    foreach (buckets[lane])
+      buckets[lane] = bucket_index(21 + lane, destination);
+    configure_bucket(port, bucket_index(20, destination), 4096, 4);
+
+    // the buckets of the pairs are taken well below their cap by a header of the other class
+    foreach (buckets[lane]) begin
+      configure_bucket(port, buckets[lane], EXACT_RATE, 4095);
+      item = send(port, is_posted(tlp_class) ? CLASS_NONPOSTED : CLASS_POSTED, 21 + lane, destination, 8191);
+      expected_lane[item.tag] = 1;
+    end
+    wait_done(item, 200);
+    foreach (buckets[lane])
+      read_bucket(port, buckets[lane], first[lane]);
+
+    // the second header of a split pair finds its bucket short, and the pairs behind it are held unpaid
+    for (int round = 0; round < PAIR_ROUNDS; round++) begin
+      item = send(port, tlp_class, 20, destination, 64);
+      expected_lane[item.tag] = 1;
+      item = send(port, tlp_class, 20, destination, 64);
+      expected_lane[item.tag] = 2;
+      for (int i = 0; i < PAIRS; i++) begin
+        void'(send(port, tlp_class, 21, destination, 64));
+        item = send(port, tlp_class, 22, destination, 64);
+      end
+      wait_done(item, 3000);
+    end
+
+    foreach (buckets[lane]) begin
+      read_bucket(port, buckets[lane], last[lane]);
+      expected = longint'(first[lane].tokens) + since(last[lane].timestamp, first[lane].timestamp) - PAIR_ROUNDS * PAIRS * 64 * 16;
+      if (longint'(last[lane].tokens) != expected)
+        fail($sformatf("bucket %0d of port %0d holds %0d tokens after %0d held headers of 64 B, expected %0d", buckets[lane], port,
+                       last[lane].tokens, PAIR_ROUNDS * PAIRS, expected));
+    end
+  endtask
+
+  // a read is charged as it is taken, even while the posted queue of its destination holds an unpaid
+  // write, and a probe on another bucket first measures how many cycles after its header a charge lies
+  task automatic charge_time(int port);
+    transfer probe;
+    transfer write;
+    transfer read;
+    bucket_word_t word;
+    longint cap;
+    longint offset;
+    longint expected;
+    phase("charge time");
+    cap = 512 * 256;
+    configure_bucket(port, bucket_index(13, 10), EXACT_RATE, 512);
+    configure_bucket(port, bucket_index(12, 9), EXACT_RATE, 512);
+    configure_bucket(port, bucket_index(14, 9), EXACT_RATE, 1);
+
+    probe = send(port, CLASS_POSTED, 13, 10, 4096);
+    expected_lane[probe.tag] = 1;
+    wait_done(probe, 200);
+    read_bucket(port, bucket_index(13, 10), word);
+    offset = since(longint'(word.timestamp) - (longint'(word.tokens) - cap + 4096 * 16), probe.accepted);
+
+    // a write longer than its burst waits for a full bucket
+    write = send(port, CLASS_POSTED, 14, 9, 64);
+    expected_lane[write.tag] = 1;
+    write = send(port, CLASS_POSTED, 14, 9, 64);
+    expected_lane[write.tag] = 2;
+    wait_accepted(write);
+    core_cycles(20);
+    read = send(port, CLASS_NONPOSTED, 12, 9, 4096);
+    wait_accepted(read);
+    core_cycles(20);
+    read_bucket(port, bucket_index(12, 9), word);
+    expected = cap - 4096 * 16 + since(word.timestamp, read.accepted + offset);
+    if (longint'(word.tokens) != expected)
+      fail($sformatf("%s was charged out of time: its bucket holds %0d tokens at timestamp %0d, expected %0d",
+                     read.describe(), word.tokens, word.timestamp, expected));
+    configure_bucket(port, bucket_index(14, 9), 65535, 4095);
+    wait_done(read, 1000);
+  endtask
+
+  // the re-meter retries a held read that needs a full bucket, while posted writes of that bucket are
+  // charged on lane 0 at every distance from its retries
+  localparam int LEDGER_WRITES = 48;
+
+  task automatic retry_ledger(int port);
+    transfer head;
+    transfer write;
+    bucket_word_t first;
+    bucket_word_t last;
+    int bucket;
+    longint expected;
+    phase("re-meter retries beside charges");
+    bucket = bucket_index(15, 11);
+    configure_bucket(port, bucket, EXACT_RATE, 256);
+    for (int i = 0; i < 8; i++) begin
+      write = send(port, CLASS_POSTED, 15, 11, 64);
+      expected_lane[write.tag] = 1;
+    end
+    wait_done(write, 200);
+    head = send(port, CLASS_NONPOSTED, 15, 11, 8191);
+    expected_lane[head.tag] = 2;
+    wait_accepted(head);
+    core_cycles(20);
+    read_bucket(port, bucket, first);
+
+    for (int i = 0; i < LEDGER_WRITES; i++) begin
+      write = send(port, CLASS_POSTED, 15, 11, 64);
+      expected_lane[write.tag] = 1;
+      core_cycles(random_range(2, 9));
+    end
+    wait_done(write, 200);
+    core_cycles(20);
+    read_bucket(port, bucket, last);
+    expected = longint'(first.tokens) + since(last.timestamp, first.timestamp) - LEDGER_WRITES * 64 * 16;
+    if (longint'(last.tokens) != expected)
+      fail($sformatf("bucket %0d of port %0d holds %0d tokens after %0d writes of 64 B, expected %0d from %0d tokens %0d cycles before",
+                     bucket, port, last.tokens, LEDGER_WRITES, expected, first.tokens, since(last.timestamp, first.timestamp)));
+    configure_bucket(port, bucket, 65535, 4095);
+    wait_done(head, 1000);
+  endtask
+
   // random soak with its own seed
   task automatic test_soak();
     set_allowance(12, 6);
@@ -2815,6 +3072,7 @@ module bwr_top_tb;
       "relaxed": test_relaxed();
       "soak": test_soak();
       "buckets": test_buckets();
+      "queues": test_queues();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     print_figure("cycles", cycle);
