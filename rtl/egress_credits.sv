@@ -12,6 +12,14 @@ module egress_credits
   output logic [1:0][DESTINATIONS-1:0][CREDIT_BITS-1:0] credit_count
 );
 
+  // the assertions wait for a reset, since a random start can leave the reset low
+  // in the first cycles
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (reset)
+      reset_seen <= 1'b1;
+
   for (genvar c = 0; c < 2; c++) begin : g_class
     for (genvar d = 0; d < DESTINATIONS; d++) begin : g_destination
       logic increment;
@@ -48,10 +56,10 @@ module egress_credits
       assign credit_count[c][d] = count;
       assign credit_available[c][d] = available;
 
-      overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      overflow: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
         !(increment && !decrement && count == {CREDIT_BITS{1'b1}}));
 
-      underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      underflow: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
         !(decrement && !available));
     end
   end

@@ -31,6 +31,14 @@ module scheduler
   output logic                                ready
 );
 
+  // the assertions wait for a reset, since a random start can leave the reset low
+  // in the first cycles
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (reset)
+      reset_seen <= 1'b1;
+
   localparam int COUNT_BITS = 8;
 
   // releasable counts, kept with a nonzero flag so the pick reads flops only
@@ -91,7 +99,7 @@ module scheduler
 
     assign waiting[q] = nonzero[q] && credit_available[CLASS][DESTINATION];
 
-    count_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    count_overflow: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
       !(increment && !grant[q] && count == {COUNT_BITS{1'b1}}));
   end
 
@@ -204,10 +212,10 @@ module scheduler
       grants_in_flight <= grants_in_flight + 5'(grant_any) - 5'(debit_valid);
   end
 
-  grants_before_debit: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  grants_before_debit: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     grants_in_flight + 5'(grant_any) <= 5'(GRANTS_BEFORE_DEBIT));
 
-  quantum_minimum: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  quantum_minimum: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     !(command_accept && !command_read && command_quantum < QUANTUM_BITS'(QUANTUM_MINIMUM)));
 
 endmodule

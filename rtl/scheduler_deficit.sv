@@ -28,6 +28,14 @@ module scheduler_deficit
   output logic                                  ready
 );
 
+  // the assertions wait for a reset, since a random start can leave the reset low
+  // in the first cycles
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (reset)
+      reset_seen <= 1'b1;
+
   localparam int FIFO_DEPTH = 4;
   localparam logic [1:0] OPERATION_DEBIT = 2'd0;
   localparam logic [1:0] OPERATION_QUANTUM = 2'd1;
@@ -71,7 +79,7 @@ module scheduler_deficit
     assign head_queue[p] = entry_queue[read_pointer];
     assign head_length[p] = entry_length[read_pointer];
 
-    fifo_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    fifo_overflow: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
       !(length_valid[p] && !fifo_pop[p] && fill == 3'(FIFO_DEPTH)));
   end
 
