@@ -485,15 +485,17 @@ netlists and compares each output with the delayed input.
 RTL freeze
 ==========
 
-The RTL of both levels is frozen at commit 425fdec, its last change, once the first full pass had
-routed and streamed both levels. From the freeze on, an RTL change needs a reason from a report, a review
-finding or a failing test, and its commit names that reason. The top's whole sign-off run (run top-6)
-gives the first such reason: the lane assertions of the meter fire from a random start before the reset
-has passed its synchronizer, so they are to be held off until a reset has been seen. That change is not
-made yet. Coverage of both levels runs in CI from the freeze on, and the outlines join the
-targets as goals of the sign-off configurations (the partition's 1.6:1 within 2% and a die of at most
-25,300 um2, the top's die of at most 117,100 um2). The ECO leaves the frozen RTL as it is and comes as a
-patch that the build applies to a copy.
+The RTL of both levels is frozen at commit 425fdec, its last change, once the first full pass had routed
+and streamed both levels. From the freeze on, an RTL change needs a reason from a report, a review finding
+or a failing test, and its commit names that reason. Two such changes have been made. Both touch only
+assertions, and synthesis drops the flag that they add. The meter's lane assertions wait for a reset to
+have been seen (commit f0da881), because the top's whole sign-off run (run top-6) saw them fire from a
+random start before the reset had passed its synchronizer. The scheduler's, the deficit FIFO's and the
+egress credits' assertions wait in the same way (commit f455f0f), because testbench runs from random
+values failed on them at 1 ns. Coverage of both levels runs in CI from the freeze on, and the outlines
+join the targets as goals of the sign-off configurations (the partition's 1.6:1 within 2% and a die of at
+most 25,300 um2, the top's die of at most 117,100 um2). The ECO leaves the frozen RTL as it is and comes
+as a patch that the build applies to a copy.
 
 
 ECO readiness
