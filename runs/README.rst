@@ -122,6 +122,56 @@ typical view and are estimates.
      - 0 (890 in sign-off's routing check)
      - 104,446 in a 200.7 x 582.9 um die, 89% with the partitions
      - `bwr_top_route_3.rst`_
+   * - port-5
+     - bwr_port
+     - rebuilt on a new machine: clock tree, detailed route, fill, GDS and a whole sign-off run
+     - +25.3
+     - 0
+     - +10.9 at FF
+     - 18 tracks on 18 edges
+     - 0
+     - 13,357 in a 200.7 x 125.8 um die, 54%
+     - `bwr_port_route_3.rst`_
+   * - port-6
+     - bwr_port
+     - run port-5's layout, a whole sign-off run with the queue tests (SIGNOFF PASS)
+     - +25.3
+     - 0
+     - +10.9 at FF
+     - 18 tracks on 18 edges
+     - 0
+     - 13,357 in a 200.7 x 125.8 um die, 54%
+     - `bwr_port_route_3.rst`_
+   * - top-7
+     - bwr_top
+     - rebuilt on a new machine: clock tree, detailed route, fill and GDS
+     - +8.0
+     - 0
+     - +6.4 at FF
+     - not read
+     - 0 (746 in sign-off's routing check)
+     - not read
+     - `bwr_top_route_4.rst`_
+   * - top-8
+     - bwr_top
+     - clock tree, detailed route, fill and GDS, on the abstract with joined pins
+     - -9.8 (1 endpoint)
+     - -9.8
+     - +10.2 at FF
+     - 89 tracks on 89 edges
+     - 0 (0 in sign-off's routing check)
+     - not read
+     - `bwr_top_route_4.rst`_
+   * - top-9
+     - bwr_top
+     - top-8 with the clock-stage ECO, GDS and a whole sign-off run
+     - +10.1
+     - 0
+     - +10.2 at FF
+     - 89 tracks on 89 edges
+     - 0
+     - 104,424 in a 200.7 x 582.9 um die, 89% with the partitions
+     - `bwr_top_route_4.rst`_
 
 .. _bwr_port_place_1.rst: bwr_port_place_1.rst
 .. _bwr_top_place_1.rst: bwr_top_place_1.rst
@@ -132,7 +182,9 @@ typical view and are estimates.
 .. _bwr_port_route_2.rst: bwr_port_route_2.rst
 .. _bwr_top_route_2.rst: bwr_top_route_2.rst
 .. _bwr_top_route_3.rst: bwr_top_route_3.rst
+.. _bwr_port_route_3.rst: bwr_port_route_3.rst
+.. _bwr_top_route_4.rst: bwr_top_route_4.rst
 
-The pictures are ``bwr_port_routed.png`` (the routed partition, run port-4) and ``bwr_top_routed.png``
-(the routed top, run top-6, with the partitions drawn from their abstract). ``make pictures`` draws them
+The pictures are ``bwr_port_routed.png`` (the routed partition, run port-5) and ``bwr_top_routed.png``
+(the routed top, run top-9, with the partitions drawn from their abstract). ``make pictures`` draws them
 from the routed databases. At the top's scale the band's cells are too small to be drawn.
