@@ -14,11 +14,11 @@ centre and the six hold-buffer macros east of it, in facing pairs along the nort
 
 ## Status
 
-The partition is signed off: its whole run of the sign-off command (run port-6, commit c600d39) ended
-SIGNOFF PASS with 28 checks passed. The top is not signed off. Both levels are routed and streamed to
-GDS on their designed floorplans at 900 MHz, rebuilt from the committed sources on an empty build
-folder, and each has had a whole sign-off run. The RTL is frozen at commit 425fdec, with two later
-changes that touch only assertions (see the RTL freeze section of [doc/plan.rst](doc/plan.rst)), and
+The design is not signed off. The partition's whole run of the sign-off command (run port-6, commit
+c600d39) ended SIGNOFF PASS with 28 checks passed, the first at either level; the top's run has open
+items, listed below. Both levels are routed and streamed to GDS on their designed floorplans at 900 MHz,
+rebuilt from the committed sources on an empty build folder. The RTL is frozen at commit 425fdec, with two
+later changes that touch only assertions (see the RTL freeze section of [doc/plan.rst](doc/plan.rst)), and
 coverage runs in CI.
 
 The top's whole run (run top-9, commit f141606) passed 20 checks, among them slack in both modes at
