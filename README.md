@@ -36,8 +36,8 @@ equivalence, power, the netlist simulations, coverage and mutants. Its open item
   the partitions' pins by design, are faults of the command ('tool:' rows); the project's abutment
   check stands in for the latter two.
 - The levels check read the partition's report of run port-5, which had failed on its record, and the
-  record check found no top rows, since no top run has been made with `--record`. Both are for the next
-  whole run; the partition's report there now passes.
+  record check found no top rows, since no top run has been made with `--record`. Both are listed and
+  are for the next whole run; the partition's report there now passes.
 
 The project's own checks pass on both levels: the scan shift simulation through every chain, the
 four-state reset simulation, flat timing across the hierarchy in both modes at SS and FF, and the
