@@ -92,14 +92,3 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
-
-# the outline, fixed at RTL freeze: 1.6:1 within 2%, and the die of the routed partition
-[[goal]]
-figure = "outline_aspect"
-value = "die_width_um / die_height_um"
-min = 1.568
-max = 1.632
-
-[[goal]]
-figure = "die_area_um2"
-max = 25300.0

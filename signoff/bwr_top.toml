@@ -63,8 +63,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
-
-# the outline, fixed at RTL freeze: the column of four partitions and the band
-[[goal]]
-figure = "die_area_um2"
-max = 117100.0
