@@ -477,16 +477,22 @@ takes a transfer while the logic behind it is in reset.
 ECO revision
 ============
 
-The ECO revision stores CONTROL bit 0, which resets to 0 and reads back as written. While it is 1, a
-held completion (class 2 or 3) whose header has bit 109 set is releasable once it is paid and at the head
-of its non-posted/completion queue, ahead of earlier posted writes to its destination wherever they are.
-Non-posted requests, completions without the attribute and the pass rule on the west keep the base
-rules, so a completion that arrives while a posted write to its destination is held is still held.
+The ECO revision stores CONTROL bit 0 in the core domain. The core reset (``rst_n``) clears it to 0, and
+the ring reset (``ring_rst_n``) leaves it as it is, since it resets only the ring side of each node. A
+ring read of CONTROL returns the stored bit in bit 0 and zeros above it, and writes to bits 31:1 are
+ignored. While it is 1, a held completion (class 2 or 3) whose header has bit 109 set is releasable once
+it is paid and at the head of its non-posted/completion queue, ahead of earlier posted writes to its
+destination wherever they are. Non-posted requests, completions without the attribute and the pass rule
+on the west keep the base rules, so a completion that arrives while a posted write to its destination is
+held is still held.
 
 A write to the bit takes effect from the first release decision after the write reaches the core domain,
 and it is in effect when the write response leaves the node. Setting the bit reports a completion that
 was already waiting at the head. Clearing it withdraws no entry already reported releasable, and later
-decisions follow the base rule.
+decisions follow the base rule. An entry reported releasable under the bit may therefore still leave
+ahead of earlier posted writes after the bit has cleared, and an entry not yet reported waits for them
+again. Non-posted requests that carry the attribute never gain a right from the bit. With the bit at 0,
+the ECO revision behaves exactly as the base revision.
 
 
 Requirements on the neighbours
