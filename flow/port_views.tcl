@@ -39,7 +39,10 @@ if {$corner eq "SS"} {
   source [file join [file dirname [info script]] .. tools abstract.tcl]
   write_block_abstract $::env(OUT).abstract.lef
 
-  # band-facing pins joined with the partition's metal on their tracks
+  # band-facing pins joined with the partition's metal on their tracks, and the partition's V4 and V5
+  # cuts beside them drawn, so that the top keeps its own cuts at spacing from them
   exec python3 [file join [file dirname [info script]] .. scripts abstract_pins.py] \
-    --input $::env(OUT).abstract.lef --output $::env(OUT).lef --layer M5 >@ stdout
+    --input $::env(OUT).abstract.lef --output $::env(OUT).lef --layer M5 \
+    --def [file rootname $::env(IN_DB)].def --tech-lef $platform/lef/asap7_tech_1x_201209.lef \
+    --cut-layer V4 --cut-layer V5 >@ stdout
 }
