@@ -21,8 +21,11 @@ bumps: $(TOP_DIR)/7_power.txt $(PORT_DIR)/power.txt
 	python3 scripts/bumps.py --top $(TOP_DIR)/7_power.txt --partition $(PORT_DIR)/power.txt \
 	  --output signoff/bwr_top.bumps.toml
 
-TOP_IR_ENV := $(TOP_ENV) BUMPS=signoff/bwr_top.bumps.toml PARTITION_POWER=$(PORT_DIR)/power.txt
-$(eval $(call layout_stage,bwr_top,9_ir,8_eco,top_ir,signoff/bwr_top.bumps.toml $(PORT_DIR)/power.txt $(TOP_INPUTS),$(TOP_IR_ENV),txt))
+# the drop at the partitions' supply pins under sign-off's loads, from the sign-off reports of both levels
+TOP_IR_REPORTS := $(BUILD)/signoff/bwr_port/report.json $(BUILD)/signoff/bwr_top/report.json
+TOP_IR_ENV := $(TOP_ENV) BUMPS=signoff/bwr_top.bumps.toml PARTITION_POWER=$(PORT_DIR)/power.txt \
+  PORT_REPORT=$(word 1,$(TOP_IR_REPORTS)) TOP_REPORT=$(word 2,$(TOP_IR_REPORTS)) TOP_LIMITS=signoff/bwr_top.limits.toml
+$(eval $(call layout_stage,bwr_top,9_ir,8_eco,top_ir,signoff/bwr_top.bumps.toml signoff/bwr_top.limits.toml $(PORT_DIR)/power.txt $(wildcard $(TOP_IR_REPORTS)) $(TOP_INPUTS),$(TOP_IR_ENV),txt))
 
 .PHONY: top-stitch top-repair top-report top-cts top-route top-eco top-route-report bumps top-ir
 top-stitch: $(TOP_DIR)/5_stitch.odb

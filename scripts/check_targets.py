@@ -2,6 +2,7 @@
 """Hold the finished layout of both levels to the specification's targets that sign-off does not measure."""
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -38,6 +39,7 @@ BLOCK_CELLS = 110000
 # static drop, as a share of the supply
 IR_SUM = 3.0
 IR_SHARES = {"port": 1.0, "top": 2.0}
+OWN_IR_RAILS = ("VDD", "VSS")
 
 KIT_LEFS = ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
             "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_64x64.lef", "fakeregfile_128x64.lef")
@@ -593,6 +595,71 @@ def judge_ir(results, inputs):
                     "PASS" if total <= IR_SUM else "FAIL")
 
 
+# own stand-in: the top grid's drop at the partitions' pins, from the top's own IR stage
+
+def read_own_ir(path, layout):
+    """Drop in percent at the partitions' pins on each rail, under sign-off's loads and the sizing load."""
+    if not path:
+        raise Unmeasured("no own IR summary given")
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unmeasured("cannot read %s (%s)" % (path, error.strerror))
+    digest = None
+    drops = {}
+    for line in lines:
+        words = line.split()
+        if len(words) == 2 and words[0] == "layout_sha256":
+            digest = words[1]
+        elif len(words) > 3 and words[0] == "ir":
+            drop = re.search(r"\bpin_drop_pct (\S+)", line)
+            pin = re.search(r"\bworst_pin (\S+) at (\S+) (\S+)", line)
+            try:
+                value = float(drop.group(1))
+            except (AttributeError, ValueError):
+                raise Unmeasured("unparsed own IR line in %s: %s" % (path, line))
+            drops[(words[1], words[2])] = (value, pin.group(1) if pin else "?")
+    if layout:
+        if digest is None:
+            raise Unmeasured("%s names no layout" % path)
+        try:
+            with open(layout, "rb") as file:
+                actual = hashlib.sha256(file.read()).hexdigest()
+        except OSError as error:
+            raise Unmeasured("cannot read %s (%s)" % (layout, error.strerror))
+        if actual != digest:
+            raise Unmeasured("%s is of another layout than %s" % (path, layout))
+    return drops
+
+
+def judge_own_ir(results, inputs):
+    arguments = inputs.arguments
+    try:
+        port = rail_drops(inputs.report("port_report"), arguments.port_report)
+        own = read_own_ir(arguments.top_ir, arguments.top_db)
+    except Unmeasured as fault:
+        results.add("ir_own", "%.1f%% per rail" % IR_SUM, "not measured: %s" % fault, "FAIL")
+        return
+    for rail in OWN_IR_RAILS:
+        name = "ir_own_%s" % rail
+        if rail not in port and "*" not in port:
+            results.add(name, "%.1f%%" % IR_SUM, "not measured: no figure for %s at bwr_port" % rail, "FAIL")
+            continue
+        if (rail, "signoff") not in own:
+            results.add(name, "%.1f%%" % IR_SUM, "not measured: no sign-off load figure for %s in %s" % (
+                rail, arguments.top_ir), "FAIL")
+            continue
+        first = port[rail] if rail in port else port["*"]
+        second, pin = own[(rail, "signoff")]
+        total = first + second
+        measured = "%.3f%% (%.3f partition + %.3f top at %s pins)" % (total, first, second, pin)
+        results.add(name, "%.1f%%" % IR_SUM, measured, "PASS" if total <= IR_SUM else "FAIL")
+        if (rail, "sizing") in own:
+            sizing = own[(rail, "sizing")][0]
+            results.add(name + "_sizing", "not judged", "%.3f%% top at the sizing load, %.3f%% above sign-off's" % (
+                sizing, sizing - second), "INFO")
+
+
 def main():
     flow_home = os.environ.get("FLOW_HOME")
     parser = argparse.ArgumentParser(description=__doc__)
@@ -603,6 +670,8 @@ def main():
     parser.add_argument("--top-def", default=None, help="routed top")
     parser.add_argument("--port-report", default="build/signoff/bwr_port/report.json")
     parser.add_argument("--top-report", default="build/signoff/bwr_top/report.json")
+    parser.add_argument("--top-ir", default="build/bwr_top/9_ir.txt", help="summary of the top's own IR stage")
+    parser.add_argument("--top-db", default=None, help="the layout that the own IR stage must have read")
     parser.add_argument("--lef-dir", default=flow_home and os.path.join(flow_home, "platforms", "asap7", "lef"))
     parser.add_argument("--only", default=",".join(TARGETS))
     arguments = parser.parse_args()
@@ -633,6 +702,7 @@ def main():
         results.judge("slvt_block", limit, lambda: slvt_share(block_counts(inputs)))
     if "ir" in chosen:
         judge_ir(results, inputs)
+        judge_own_ir(results, inputs)
     if "macros" in chosen:
         results.judge("macros_port", "%d" % PORT_MACROS[1],
                       lambda: measure_macros(inputs, "port_def", *PORT_MACROS))

@@ -7,13 +7,16 @@ TARGETS_PORT_LEF = $(BUILD)/bwr_port/views_slow.lef
 TARGETS_TOP_DEF = $(TOP_ROUTED_DEF)
 TARGETS_PORT_REPORT = $(BUILD)/signoff/bwr_port/report.json
 TARGETS_TOP_REPORT = $(BUILD)/signoff/bwr_top/report.json
+TARGETS_TOP_IR = $(BUILD)/bwr_top/9_ir.txt
+TARGETS_TOP_DB = $(or $(TOP_ROUTED_DB),$(BUILD)/bwr_top/8_eco.odb)
 
 .PHONY: check-targets check-targets-bad check-abutment check-abutment-bad
 
 check-targets:
 	python3 -B scripts/check_targets.py --port-def '$(TARGETS_PORT_DEF)' --port-placed-def '$(TARGETS_PORT_PLACED_DEF)' \
 	  --port-lef '$(TARGETS_PORT_LEF)' --top-def '$(TARGETS_TOP_DEF)' \
-	  --port-report '$(TARGETS_PORT_REPORT)' --top-report '$(TARGETS_TOP_REPORT)'
+	  --port-report '$(TARGETS_PORT_REPORT)' --top-report '$(TARGETS_TOP_REPORT)' \
+	  --top-ir '$(TARGETS_TOP_IR)' --top-db '$(TARGETS_TOP_DB)'
 
 # small hand-written inputs: the good set passes, and each bad one must fail on its own target
 TARGETS_CASES := tests/cases
@@ -21,7 +24,8 @@ TARGETS_LOGS := $(BUILD)/targets
 TARGETS_GOOD := --port-lef $(TARGETS_CASES)/bwr_port_abstract.lef \
   --port-def $(TARGETS_CASES)/bwr_port_small.def --port-placed-def $(TARGETS_CASES)/bwr_port_small.def \
   --top-def $(TARGETS_CASES)/bwr_top_column.def \
-  --port-report $(TARGETS_CASES)/bwr_port_ir_0p8.json --top-report $(TARGETS_CASES)/bwr_top_ir_1p9.json
+  --port-report $(TARGETS_CASES)/bwr_port_ir_0p8.json --top-report $(TARGETS_CASES)/bwr_top_ir_1p9.json \
+  --top-ir $(TARGETS_CASES)/bwr_top_own_ir_1p4.txt
 
 # $(call bad_targets,LOG,TARGET,PATTERN,OPTIONS)
 define bad_targets
@@ -41,6 +45,10 @@ check-targets-bad:
 	$(call bad_targets,ir_sum,ir_sum_VDD,3\.400%,--only ir --port-report $(TARGETS_CASES)/bwr_port_ir_1p4.json --top-report $(TARGETS_CASES)/bwr_top_ir_2p0.json)
 	$(call bad_targets,ir_unparsed,ir_sum,unparsed ir item,--only ir --top-report $(TARGETS_CASES)/bwr_top_ir_unparsed.json)
 	$(call bad_targets,ir_missing,ir_sum,cannot read,--only ir --top-report $(TARGETS_LOGS)/no_report.json)
+	$(call bad_targets,own_ir_sum,ir_own_VSS,3\.120%,--only ir --top-ir $(TARGETS_CASES)/bwr_top_own_ir_2p5.txt)
+	$(call bad_targets,own_ir_rail,ir_own_VSS,no sign-off load figure,--only ir --top-ir $(TARGETS_CASES)/bwr_top_own_ir_no_vss.txt)
+	$(call bad_targets,own_ir_missing,ir_own,cannot read,--only ir --top-ir $(TARGETS_LOGS)/no_own_ir.txt)
+	$(call bad_targets,own_ir_stale,ir_own,another layout,--only ir --top-db $(TARGETS_CASES)/bwr_top_column.def)
 	$(call bad_targets,macros,macros_port,13 fakeregfile_64x64,--only macros --port-def $(TARGETS_CASES)/bwr_port_13_macros.def)
 	@echo "every bad input failed on its own target"
 
