@@ -9,19 +9,15 @@ passed=0
 failed=0
 listed=0
 failures=()
+begin=$SECONDS
 
 # an own check whose name stands as a key in the pending list is a listed miss
 is_listed() {
   grep -qE "^$1[[:space:]]" signoff/pending 2>/dev/null
 }
 
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  "$@" > "$log/$name.log" 2>&1
-  local status=$?
-  local seconds=$((SECONDS - start))
+verdict() {
+  local name=$1 status=$2 seconds=$3
   if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "PASS  $name ($seconds s)"
@@ -36,14 +32,37 @@ step() {
   fi
 }
 
-# the partition first, since the top reads its views, its GDS and its sign-off run
-step build-port make port-gds port-views
-step signoff-port "${SIGNOFF:-signoff}" run signoff/bwr_port.toml -j "${SIGNOFF_CORES:-4}"
-grep -E '^SIGNOFF' "$log/signoff-port.log"
-step build-top make top-gds top-route-report
-step signoff-top "${SIGNOFF:-signoff}" run signoff/bwr_top.toml -j "${SIGNOFF_CORES:-4}"
-grep -E '^SIGNOFF' "$log/signoff-top.log"
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" > "$log/$name.log" 2>&1
+  verdict "$name" $? $((SECONDS - start))
+}
 
+# a step in the background, waited for by name
+declare -A started pids
+background() {
+  local name=$1
+  shift
+  started[$name]=$SECONDS
+  ( "$@" > "$log/$name.log" 2>&1 ) &
+  pids[$name]=$!
+}
+
+finish() {
+  local name=$1
+  wait "${pids[$name]}"
+  verdict "$name" $? $((SECONDS - ${started[$name]}))
+}
+
+# The partition is built first, since the top reads its views and its GDS. Its sign-off runs beside the
+# top's layout, and the top's sign-off waits for it, because the top's levels check reads that run.
+step build-port make port-gds port-views
+background signoff-port "${SIGNOFF:-signoff}" run signoff/bwr_port.toml -j "${PORT_SIGNOFF_CORES:-6}" --record
+step build-top make top-gds top-route-report
+
+# own checks that read only the layouts run beside the partition's sign-off
 step scan-port make scan-port
 step scan-port-fails-on-bad-input make scan-port-bad
 step scan-top make scan-top
@@ -52,10 +71,18 @@ step four-state make four-state
 step four-state-fails-on-bad-input make four-state-bad
 step flat-timing make flat-timing
 step flat-timing-fails-on-bad-input make flat-timing-bad
-step targets make check-targets
-step targets-fail-on-bad-input make check-targets-bad
 step abutment make check-abutment
 step abutment-fails-on-bad-input make check-abutment-bad
+
+finish signoff-port
+grep -E '^SIGNOFF' "$log/signoff-port.log"
+step signoff-top "${SIGNOFF:-signoff}" run signoff/bwr_top.toml -j "${TOP_SIGNOFF_CORES:-12}" --record
+grep -E '^SIGNOFF' "$log/signoff-top.log"
+
+# the drop at the partitions' pins under sign-off's loads, then every target
+step top-ir make top-ir
+step targets make check-targets
+step targets-fail-on-bad-input make check-targets-bad
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
@@ -63,5 +90,5 @@ fi
 if [ "$listed" -gt 0 ]; then
   echo "$listed listed misses, see signoff/pending"
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $((SECONDS - begin)) s in all"
 [ "$failed" -eq 0 ]
