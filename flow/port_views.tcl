@@ -5,9 +5,11 @@ set_thread_count 4
 
 # one corner a session: with two loaded, the fast view takes the slow clock-to-output
 read_db $::env(IN_DB)
+# The kit ships two FF releases of the SIMPLE cells, so each corner's files are named from the slow ones,
+# as the flow's corners are, rather than found by pattern.
 foreach vt {RVT LVT SLVT} {
-  foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_${corner}_nldm_*.lib*]] {
-    read_liberty $file
+  foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_SS_nldm_*.lib*]] {
+    read_liberty [string map [list _SS_ _${corner}_] $file]
   }
 }
 read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
