@@ -25,6 +25,7 @@ PORT_EQUIV := $(BUILD)/bwr_port/equiv
 
 # the layout flow names its own stages; without it the partition is judged on its synthesized netlist
 -include flow/flow.mk
+include scripts/handoff.mk
 PORT_PLACE_TARGET ?=
 PORT_PLACED_DEF ?=
 PORT_PLACED_DB ?=
