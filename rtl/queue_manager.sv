@@ -147,11 +147,17 @@ module queue_manager
   logic [ENTRY_BITS-1:0] paid_entry;
   logic [ENTRY_BITS-1:0] paid_successor;
 
+  // an entry index can pass the end of the entry arrays in states that reset never reaches, so such a read
+  // gives zero rather than an unknown that synthesis is free to fill
+  function automatic logic within_depth(input logic [ENTRY_BITS-1:0] entry);
+    return int'(entry) < HOLD_DEPTH;
+  endfunction
+
   assign dequeue_entry = queue_head[dequeue_queue];
-  assign dequeue_successor = entry_next[dequeue_entry];
+  assign dequeue_successor = within_depth(dequeue_entry) ? entry_next[dequeue_entry] : '0;
   assign paid_entry = queue_first_unpaid[paid_queue];
-  assign paid_successor = entry_next[paid_entry];
-  assign walk_successor = entry_next[walk_entry];
+  assign paid_successor = within_depth(paid_entry) ? entry_next[paid_entry] : '0;
+  assign walk_successor = within_depth(walk_entry) ? entry_next[walk_entry] : '0;
 
   // a counter moves by a small step, chosen late among sums formed from the register alone
   function automatic logic [COUNT_BITS-1:0] stepped(input logic [COUNT_BITS-1:0] value, input logic [1:0] up, input logic down);
@@ -485,8 +491,8 @@ module queue_manager
         head_completion[destination] <= 1'b0;
         head_relaxed[destination] <= 1'b0;
       end else if (reload_valid && reload_destination == DESTINATION_BITS'(destination) && queue_length[queue] != '0) begin
-        head_completion[destination] <= entry_completion[reload_entry];
-        head_relaxed[destination] <= entry_relaxed[reload_entry];
+        head_completion[destination] <= within_depth(reload_entry) && entry_completion[reload_entry];
+        head_relaxed[destination] <= within_depth(reload_entry) && entry_relaxed[reload_entry];
       end
     end
   end
