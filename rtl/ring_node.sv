@@ -23,11 +23,13 @@ module ring_node
   input  logic [31:0] response_data
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     RING_IDLE,
     RING_HOLD,
     RING_REQUEST,
-    RING_RELEASE
+    RING_RELEASE,
+    RING_CLEAR,
+    RING_CONFIRM
   } ring_state_t;
 
   typedef enum logic [1:0] {
@@ -38,6 +40,7 @@ module ring_node
 
   ring_state_t ring_state;
   logic        ring_request;
+  logic        ring_request_clear;
   logic        response_pending;
   logic [2:0]  response_operation;
   logic [31:0] response_word_data;
@@ -49,14 +52,17 @@ module ring_node
 
   core_state_t core_state;
   logic        core_acknowledge;
+  logic        core_acknowledge_clear;
   logic        core_accepting_stage;
   logic        core_aborted;
   logic        core_response_error;
   logic [31:0] core_response_data;
 
   logic        acknowledge_ring;
+  logic        acknowledge_clear_ring;
   logic        accepting_ring;
   logic        request_core;
+  logic        request_clear_core;
 
   // crossings
   sync_cell u_request_sync (
@@ -69,6 +75,18 @@ module ring_node
     .clk(ring_clk),
     .data_in(core_acknowledge),
     .data_out(acknowledge_ring)
+  );
+
+  sync_cell u_request_clear_sync (
+    .clk(clk),
+    .data_in(ring_request_clear),
+    .data_out(request_clear_core)
+  );
+
+  sync_cell u_acknowledge_clear_sync (
+    .clk(ring_clk),
+    .data_in(core_acknowledge_clear),
+    .data_out(acknowledge_clear_ring)
   );
 
   sync_cell u_accepting_sync (
@@ -128,8 +146,9 @@ module ring_node
   // ring side of the handover
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
-      ring_state <= RING_IDLE;
+      ring_state <= RING_CLEAR;
       ring_request <= 1'b0;
+      ring_request_clear <= 1'b0;
       response_pending <= 1'b0;
     end else begin
       if (!ring_in_valid && response_pending)
@@ -142,8 +161,7 @@ module ring_node
         end
 
         // the request rises a ring cycle after the held word, so the word has settled before the
-        // core samples it, and an acknowledge left over from a handover cut by a ring reset has
-        // passed the synchronizer before the request looks for one
+        // core samples it
         RING_HOLD: begin
           ring_state <= RING_REQUEST;
           ring_request <= 1'b1;
@@ -157,9 +175,27 @@ module ring_node
           end
         end
 
-        default: begin
+        RING_RELEASE: begin
           if (!acknowledge_ring)
             ring_state <= RING_IDLE;
+        end
+
+        // a ring reset can cut a request that the core still serves or acknowledges, or whose rise is
+        // still in the core's synchronizer and so not yet seen here, so after a reset no word is taken
+        // until the core, asked anew, answers that it is idle and sees no request (an answer left from
+        // an earlier ask falls first)
+        RING_CLEAR: begin
+          if (!acknowledge_clear_ring) begin
+            ring_state <= RING_CONFIRM;
+            ring_request_clear <= 1'b1;
+          end
+        end
+
+        default: begin
+          if (acknowledge_clear_ring && !acknowledge_ring) begin
+            ring_state <= RING_IDLE;
+            ring_request_clear <= 1'b0;
+          end
         end
       endcase
     end
@@ -229,6 +265,14 @@ module ring_node
         end
       endcase
     end
+  end
+
+  // answer to the ring after its reset
+  always_ff @(posedge clk) begin
+    if (reset)
+      core_acknowledge_clear <= 1'b0;
+    else
+      core_acknowledge_clear <= request_clear_core && core_state == CORE_IDLE && !request_core;
   end
 
   always_ff @(posedge clk) begin
