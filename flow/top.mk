@@ -36,3 +36,20 @@ top-route: $(TOP_DIR)/8_route.odb
 top-eco: $(TOP_ROUTED_DB)
 top-route-report: $(TOP_DIR)/9_report.txt
 top-ir: $(TOP_DIR)/9_ir.txt
+
+# the kit's deck on every window of the top, for the layers from V3 to V9, with the rules that the
+# command found at the top in run top-9 held to no marker; and the same run seen failing on two close cuts
+TOP_DRC_RULES := M7.W.2 V6.S.1-2-3 V4.S.1-2-3 V5.S.1-2-3 V7.S.1-2-3 V8.S.1-2
+TOP_DRC_THREADS ?= 4
+.PHONY: top-drc-upper top-drc-upper-bad
+top-drc-upper: $(TOP_DIR)/final.gds
+	python3 scripts/drc_beol.py --gds $< --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
+	  --out $(TOP_DIR)/drc_upper --threads $(TOP_DRC_THREADS) $(TOP_DRC_RULES:%=--zero %)
+
+top-drc-upper-bad:
+	mkdir -p $(BUILD)/drc_upper_bad
+	$(PYTHON_EXE) scripts/drc_bad_case.py $(BUILD)/drc_upper_bad/bad_case.gds
+	! python3 scripts/drc_beol.py --gds $(BUILD)/drc_upper_bad/bad_case.gds \
+	  --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --out $(BUILD)/drc_upper_bad --threads 1 \
+	  $(TOP_DRC_RULES:%=--zero %) > $(BUILD)/drc_upper_bad/run.log 2>&1
+	grep -q "FAIL V4.S.1-2-3" $(BUILD)/drc_upper_bad/run.log
