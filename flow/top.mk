@@ -41,9 +41,13 @@ top-ir: $(TOP_DIR)/9_ir.txt
 # command found at the top in run top-9 held to no marker; and the same run seen failing on two close cuts
 TOP_DRC_RULES := M7.W.2 V6.S.1-2-3 V4.S.1-2-3 V5.S.1-2-3 V7.S.1-2-3 V8.S.1-2
 TOP_DRC_THREADS ?= 4
-.PHONY: top-drc-upper top-drc-upper-bad
+# top-drc-upper-run takes the GDS as it stands, for a run beside other make runs on a built tree
+.PHONY: top-drc-upper top-drc-upper-run top-drc-upper-bad
 top-drc-upper: $(TOP_DIR)/final.gds
-	python3 scripts/drc_beol.py --gds $< --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
+	$(MAKE) top-drc-upper-run
+
+top-drc-upper-run:
+	python3 scripts/drc_beol.py --gds $(TOP_DIR)/final.gds --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
 	  --out $(TOP_DIR)/drc_upper --threads $(TOP_DRC_THREADS) $(TOP_DRC_RULES:%=--zero %)
 
 top-drc-upper-bad:

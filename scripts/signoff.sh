@@ -61,6 +61,8 @@ finish() {
 step build-port make port-gds port-views
 background signoff-port "${SIGNOFF:-signoff}" run signoff/bwr_port.toml -j "${PORT_SIGNOFF_CORES:-6}" --record
 step build-top make top-gds top-route-report
+# the upper-layer DRC of the whole top takes the GDS just built, without make's stage checks
+background drc-upper make top-drc-upper-run
 
 # own checks that read only the layouts run beside the partition's sign-off
 step scan-port make scan-port
@@ -73,11 +75,13 @@ step flat-timing make flat-timing
 step flat-timing-fails-on-bad-input make flat-timing-bad
 step abutment make check-abutment
 step abutment-fails-on-bad-input make check-abutment-bad
+step drc-upper-fails-on-bad-input make top-drc-upper-bad
 
 finish signoff-port
 grep -E '^SIGNOFF' "$log/signoff-port.log"
-step signoff-top "${SIGNOFF:-signoff}" run signoff/bwr_top.toml -j "${TOP_SIGNOFF_CORES:-12}" --record
+step signoff-top "${SIGNOFF:-signoff}" run signoff/bwr_top.toml -j "${TOP_SIGNOFF_CORES:-10}" --record
 grep -E '^SIGNOFF' "$log/signoff-top.log"
+finish drc-upper
 
 # the drop at the partitions' pins under sign-off's loads, then every target
 step top-ir make top-ir
