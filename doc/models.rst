@@ -329,68 +329,80 @@ and the checker then failed as the table shows.
 Tests
 -----
 
-Each counterexample is a directed test of the top-level testbench. Buckets
-are set with burst 1024 bytes and rate 1 byte per cycle unless stated, and
-cycles count from the first header on the west pins.
+Each counterexample is a directed run of the top-level testbench, named in
+the Run column, except the ECO revision's, which the base revision's bench
+cannot run. Buckets are set with burst 1024 bytes and rate 1 byte per cycle
+unless stated, and cycles count from the first header on the west pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 20 40 26 14
 
    * - Test
      - Stimulus
      - Expected
+     - Run
    * - ``request_behind_east_fifo``
      - ``east_ready`` low from cycle 0 to 1500. Two 1024-byte non-posted
        requests of one source to one destination, from a full bucket, on
        lanes 0 and 1 in cycle 0. Non-posted credits available.
      - Lane 1 is held and released only after lane 0 has left on the east
        pins. The same with two completions.
+     - ``test=request_behind_east_fifo``
    * - ``posted_behind_east_fifo``
      - As above with two posted writes.
      - The second write leaves after the first.
+     - ``test=posted_behind_east_fifo``
    * - ``r11_dependency``
      - No non-posted credit for destination 5. A 64-byte read to 5, then a
        64-byte completion to 5, from an empty bucket so that both are held.
        Credits withheld for 1000 cycles, then one credit, then another.
      - Nothing is released while credits are withheld. Then the read leaves,
        then the completion.
+     - ``test=r11_dependency``
    * - ``nonposted_limit_clamp``
      - ``NONPOSTED_LIMIT`` written to ``HOLD_DEPTH``. Non-posted credits held
        at zero. Requests until ``west_nonposted_ready`` falls, then posted
        writes.
      - The register reads back the clamped value and posted writes keep
        leaving.
+     - ``test=nonposted_limit_clamp``
    * - ``relaxed_clear_after_report``
      - ECO revision. A posted write to destination 3 from an empty bucket
        (held unpaid), then a relaxed completion to 3 from a full bucket. Set
        the enable, wait for the release report, clear the enable, then grant.
      - The completion is released ahead of the write and the scheduler's
        count stays consistent.
+     - none
    * - ``same_bucket_distance``
      - Two 1024-byte headers of one bucket at distance 1 to 8 cycles at stage
        A, starting from a full bucket.
      - The first passes and the second is held in every case.
+     - ``test=same_bucket_distance``
    * - ``newest_bypass``
      - Burst 128 bytes. Three 64-byte headers of one bucket at stage A in
        cycles 1, 2 and 5.
      - The first two pass and the third is held.
+     - ``test=newest_bypass``
    * - ``bypass_address``
      - Buckets 0x000 and 0x011 (same bank, words 0 and 1), both full. A
        1024-byte header of 0x000, then one of 0x011 three and four cycles
        later.
      - Both pass.
+     - ``test=bypass_address``
    * - ``unpaid_in_flight``
      - A 1024-byte posted write from source 1 to destination 2 whose bucket
        holds 1000 bytes, and one cycle later a 16-byte posted write from
        source 2 (full bucket) to destination 2.
      - Both are held and the second stays unpaid until the first is paid.
        They are released in order.
+     - ``test=unpaid_in_flight``
    * - ``skid_full``
      - Pairs of 1024-byte headers of one emptied bucket on every cycle that
        ``west_ready`` allows, with no grants.
      - No header is lost, the held count never exceeds ``HOLD_DEPTH``, and
        ``west_ready`` stays low while the buffer is full.
+     - ``test=skid_full``
 
 Running
 -------

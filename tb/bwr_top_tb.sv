@@ -164,6 +164,8 @@ module bwr_top_tb;
   longint ring_abandoned_until;
   int ring_in_reset;
   int ring_retries;
+  longint ring_quiet_until;
+  int ring_slowdown;
 
   // clocks
   task automatic core_clock();
@@ -726,6 +728,10 @@ module bwr_top_tb;
     while (ring_busy[node])
       @(posedge ring_clk);
     ring_busy[node] = 1;
+
+    // no word goes out during a ring reset or in the seven ring cycles after it
+    while (!ring_rst_n || ring_cycle < ring_quiet_until)
+      @(posedge ring_clk);
     word = {3'(operation), 3'(node), 10'(register), data};
     answer = -1;
     answer_data = '0;
@@ -736,7 +742,7 @@ module bwr_top_tb;
       ring_arrived[node] = 0;
       ring_waiting[node] = 1;
       ring_inject.push_back(word);
-      while (!ring_arrived[node] && epoch == ring_epoch && waited < RING_ANSWER_WITHIN) begin
+      while (!ring_arrived[node] && epoch == ring_epoch && waited < RING_ANSWER_WITHIN * ring_slowdown) begin
         @(posedge ring_clk);
         waited++;
       end
@@ -751,6 +757,10 @@ module bwr_top_tb;
       answer = -1;
       ring_cycles(3);
       waited += 3;
+
+      // a resend after a ring reset would break the quiet time, and the access is cut anyway
+      if (epoch != ring_epoch)
+        break;
     end
     ring_busy[node] = 0;
   endtask
@@ -780,7 +790,7 @@ module bwr_top_tb;
     do begin
       ring_read(node, register, value);
       tries++;
-    end while (value[0] !== 1'b0 && tries < 40 && !finished);
+    end while (value[0] !== 1'b0 && tries < 40 * ring_slowdown && !finished);
     if (value[0] !== 1'b0)
       fail($sformatf("the command register %h of node %0d still reads busy after %0d reads", register, node, tries));
   endtask
@@ -2368,6 +2378,10 @@ module bwr_top_tb;
   endtask
 
   task automatic ring_reset(int length);
+    ring_quiet_until = 64'h7fff_ffff_ffff;
+
+    // answers to the cut requests can still leave before the reset has passed the synchronizer
+    ring_abandoned_until = 64'h7fff_ffff_ffff;
     ring_epoch++;
     for (int node = 0; node < 8; node++)
       if (ring_waiting[node])
@@ -2377,8 +2391,9 @@ module bwr_top_tb;
     ring_rst_n = 1'b0;
     ring_cycles(length);
     ring_rst_n = 1'b1;
+    ring_quiet_until = ring_cycle + 7;
     ring_cycles(7);
-    ring_abandoned_until = ring_cycle + 100;
+    ring_abandoned_until = ring_cycle + 100 * ring_slowdown;
     fork
       begin
         logic [31:0] value;
@@ -2967,6 +2982,579 @@ module bwr_top_tb;
     check_counts();
   endtask
 
+  // register ring at other clock ratios
+  localparam int RATIO_ROUNDS = 16;
+  localparam logic [31:0] QUANTUM_RESET = 32'd98304;
+
+  bit ratio_loops_on;
+  int ratio_loops_running;
+  int core_cuts;
+  int ring_cuts;
+  bit core_cut_open;
+  bit ring_cut_open;
+
+  task automatic test_ring_ratio();
+    logic [31:0] value;
+    logic [31:0] config_value[PORTS];
+    longint baseline[PORTS];
+    set_allowance(16, 8);
+    start_up();
+    all_ports(80, 90);
+    start_feeding(0, 16, 256);
+    core_cycles(100);
+
+    phase("ring accesses in mid-traffic");
+    fork
+      ratio_rounds(0);
+      ratio_rounds(1);
+      ratio_rounds(2);
+      ratio_rounds(3);
+      ratio_rounds(4);
+    join
+
+    // core reset alone while every node keeps writing and reading back
+    phase("core reset in mid-access");
+    for (int port = 0; port < PORTS; port++) begin
+      config_value[port] = 32'h0123_4567 + 32'h0111_1111 * port;
+      ring_write(port + 1, PORT_REG_BUCKET_CONFIG, config_value[port]);
+    end
+    ring_write(3, PORT_REG_NONPOSTED_LIMIT, 32'(hold_depth[2] - 40));
+    nonposted_limit[2] = hold_depth[2] - 40;
+    ring_write(0, TOP_REG_QUANTUM, 32'h0002_0000);
+    ratio_loops_start();
+    ring_cycles(60);
+    core_cut_open = 1;
+    core_cuts++;
+    rst_n = 1'b0;
+    core_cycles(24);
+    rst_n = 1'b1;
+    core_cycles(2);
+    wait_core_ready();
+    core_cut_open = 0;
+    core_cycles(50);
+    ratio_loops_stop();
+    for (int port = 0; port < PORTS; port++) begin
+      ring_read(port + 1, PORT_REG_BUCKET_CONFIG, value);
+      if (value != 32'd0)
+        fail($sformatf("BUCKET_CONFIG of port %0d reads %h after a core reset, expected 0", port, value));
+    end
+    ring_read(3, PORT_REG_NONPOSTED_LIMIT, value);
+    if (value != 32'(hold_depth[2] - 32))
+      fail($sformatf("NONPOSTED_LIMIT of port 2 reads %0d after a core reset, expected %0d", value, hold_depth[2] - 32));
+    for (int port = 0; port < PORTS; port++)
+      nonposted_limit[port] = hold_depth[port] - 32;
+    ring_read(0, TOP_REG_QUANTUM, value);
+    if (value != QUANTUM_RESET)
+      fail($sformatf("QUANTUM reads %0d after a core reset, expected %0d", value, QUANTUM_RESET));
+
+    // ring reset alone: the core keeps its registers and its traffic
+    phase("ring reset in mid-access");
+    for (int port = 0; port < PORTS; port++)
+      ring_write(port + 1, PORT_REG_BUCKET_CONFIG, config_value[port]);
+    for (int port = 0; port < PORTS; port++)
+      baseline[port] = accepted_count[port];
+    ratio_loops_start();
+    ring_cycles(60);
+    ring_cut_open = 1;
+    ring_cuts++;
+    ring_reset(8);
+    ring_cycles(20);
+    ring_cut_open = 0;
+    ring_cycles(60);
+    ratio_loops_stop();
+    for (int port = 0; port < PORTS; port++) begin
+      ring_read(port + 1, PORT_REG_BUCKET_CONFIG, value);
+      if (value != config_value[port])
+        fail($sformatf("BUCKET_CONFIG of port %0d reads %h after a ring reset, %h was written before it", port, value, config_value[port]));
+      if (accepted_count[port] == baseline[port])
+        fail($sformatf("port %0d took no header across the ring reset", port));
+    end
+
+    phase("ring accesses after both resets");
+    fork
+      ratio_rounds(0);
+      ratio_rounds(1);
+      ratio_rounds(2);
+      ratio_rounds(3);
+      ratio_rounds(4);
+    join
+    stop_feeding();
+    all_ports(100, 100);
+    drain();
+    check_counts();
+  endtask
+
+  // writes with read-backs on one node, each straight after the answer of the one before
+  task automatic ratio_rounds(int node);
+    logic [31:0] value;
+    logic [31:0] id;
+    id = node == 0 ? TOP_ID_VALUE : PORT_ID_VALUE;
+    for (int round = 0; round < RATIO_ROUNDS && !finished; round++) begin
+      if (node == 0) begin
+        ratio_write_read(0, TOP_REG_QUEUE_SELECT, $urandom & 32'h7f, 32'h7f);
+        ratio_write_read(0, TOP_REG_QUANTUM, QUANTUM_RESET + ($urandom % (32'h0100_0000 - QUANTUM_RESET)), 32'h00ff_ffff);
+      end
+      else begin
+        ratio_write_read(node, PORT_REG_BUCKET_SELECT, $urandom & 32'h1ff, 32'h1ff);
+        ratio_write_read(node, PORT_REG_BUCKET_CONFIG, $urandom & 32'h0fff_ffff, 32'h0fff_ffff);
+      end
+      ring_read(node, 0, value);
+      if (value != id)
+        fail($sformatf("ID of node %0d reads %h between register accesses", node, value));
+    end
+  endtask
+
+  task automatic ratio_write_read(int node, logic [9:0] register, logic [31:0] written, logic [31:0] mask);
+    logic [31:0] value;
+    ring_write(node, register, written);
+    ring_read(node, register, value);
+    if (value != (written & mask))
+      fail($sformatf("register %h of node %0d reads %h after a write of %h", register, node, value, written & mask));
+  endtask
+
+  // one register per node written and read back until stopped; an access that a reset cut may leave
+  // the value before the write, and after a core reset the reset value
+  task automatic ratio_loop(int node);
+    logic [9:0] register;
+    logic [31:0] mask;
+    logic [31:0] written;
+    logic [31:0] value;
+    logic [31:0] possible[$];
+    int write_answer;
+    int read_answer;
+    int core_before;
+    int ring_before;
+    bit core_cut;
+    bit ring_cut;
+    register = node == 0 ? TOP_REG_QUEUE_SELECT : PORT_REG_BUCKET_SELECT;
+    mask = node == 0 ? 32'h7f : 32'h1ff;
+    ring_read(node, register, value);
+    possible.push_back(value);
+    while (ratio_loops_on && !finished) begin
+      written = $urandom & mask;
+      core_before = core_cuts;
+      ring_before = ring_cuts;
+      core_cut = core_cut_open;
+      ring_cut = ring_cut_open;
+      ring_access(node, RING_WRITE, register, written, write_answer, value);
+      ring_access(node, RING_READ, register, 32'h5a5a_a5a5, read_answer, value);
+      core_cut |= core_cut_open || core_cuts != core_before;
+      ring_cut |= ring_cut_open || ring_cuts != ring_before;
+
+      if (!ring_cut && write_answer != RING_WRITE_RESPONSE)
+        fail($sformatf("ring write of node %0d register %h gave %s", node, register,
+                       write_answer < 0 ? "no answer" : $sformatf("operation %0d", write_answer)));
+      if (!ring_cut && read_answer != RING_READ_RESPONSE)
+        fail($sformatf("ring read of node %0d register %h gave %s", node, register,
+                       read_answer < 0 ? "no answer" : $sformatf("operation %0d", read_answer)));
+      if (write_answer >= 0 && write_answer != RING_WRITE_RESPONSE)
+        fail($sformatf("ring write of node %0d register %h gave operation %0d", node, register, write_answer));
+      if (read_answer >= 0 && read_answer != RING_READ_RESPONSE)
+        fail($sformatf("ring read of node %0d register %h gave operation %0d", node, register, read_answer));
+
+      if (ring_cut && write_answer < 0)
+        possible.push_back(written);
+      else
+        possible = '{written};
+      if (core_cut)
+        possible.push_back(32'd0);
+      if (read_answer == RING_READ_RESPONSE) begin
+        if (!one_of(value, possible))
+          fail($sformatf("register %h of node %0d reads %h after a write of %h%s", register, node, value, written,
+                         core_cut ? " across a core reset" : ring_cut ? " across a ring reset" : ""));
+        possible = '{value};
+      end
+    end
+    ratio_loops_running--;
+  endtask
+
+  function automatic bit one_of(logic [31:0] value, logic [31:0] choices[$]);
+    foreach (choices[i])
+      if (value === choices[i])
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic ratio_loops_start();
+    ratio_loops_on = 1;
+    ratio_loops_running = 5;
+    for (int node = 0; node < 5; node++) begin
+      automatic int which = node;
+      fork
+        ratio_loop(which);
+      join_none
+    end
+  endtask
+
+  task automatic ratio_loops_stop();
+    ratio_loops_on = 0;
+    while (ratio_loops_running != 0)
+      @(posedge ring_clk);
+  endtask
+
+  // counterexamples of the protocol models, each under its name in the models' table; headers are
+  // sent from a core clock edge, so the cycles between them at stage A are exact
+  localparam int MODEL_RATE = 256;
+  localparam int MODEL_BURST = 64;
+
+  function automatic void expect_pass(transfer item, bit passes);
+    expected_lane[item.tag] = passes ? 1 : 2;
+  endfunction
+
+  task automatic expect_after(transfer earlier, transfer later);
+    if (earlier.done && later.done && later.left <= earlier.left)
+      fail($sformatf("%s left in cycle %0d, not after %s in cycle %0d", later.describe(), later.left, earlier.describe(), earlier.left));
+  endtask
+
+  // lets one credit through a class and destination whose returns are held
+  task automatic credit_one(int kind, int destination);
+    longint returned;
+    returned = credit_returned[kind][destination];
+    credit_give(kind, destination, 1);
+    credit_hold[kind][destination] = 0;
+    while (credit_returned[kind][destination] == returned)
+      @(posedge clk);
+    credit_hold[kind][destination] = 1;
+  endtask
+
+  // two headers of one full bucket as a pair with east_ready low: lane 0 waits in the east FIFO and
+  // lane 1 is held, and it must not leave before lane 0
+  task automatic test_behind_east_fifo(bit posted);
+    set_allowance(16, 16);
+    start_up();
+    if (posted)
+      behind_east_fifo(0, CLASS_POSTED);
+    else
+      fork
+        behind_east_fifo(0, CLASS_NONPOSTED);
+        behind_east_fifo(1, CLASS_COMPLETION);
+      join
+    drain();
+    check_counts();
+  endtask
+
+  task automatic behind_east_fifo(int port, int tlp_class);
+    transfer first;
+    transfer second;
+    configure_bucket(port, bucket_index(3, 4), MODEL_RATE, MODEL_BURST);
+    east_hold[port] = 1;
+    @(posedge clk);
+    first = send(port, tlp_class, 3, 4, 1024);
+    second = send(port, tlp_class, 3, 4, 1024);
+    expect_pass(first, 1);
+    expect_pass(second, 0);
+    wait_accepted(second, 100);
+    core_cycles(1500);
+    if (first.done || second.done)
+      fail($sformatf("a %s header of port %0d left while east_ready was low", class_name(tlp_class), port));
+    east_hold[port] = 0;
+    wait_done(first, 100);
+    wait_done(second, 200);
+    expect_after(first, second);
+  endtask
+
+  // R11: a read and a completion to one destination wait for its non-posted credits, one each, in order
+  task automatic test_r11_dependency();
+    transfer opener;
+    transfer read;
+    transfer completion;
+    set_allowance(16, 16);
+    credit_allowance[CLASS_NP][5] = 0;
+    start_up();
+    credit_hold[CLASS_NP][5] = 1;
+    configure_bucket(0, bucket_index(6, 5), MODEL_RATE, 4);
+    opener = send(0, CLASS_POSTED, 6, 5, 64);
+    expect_pass(opener, 1);
+    wait_done(opener, 100);
+    read = send(0, CLASS_NONPOSTED, 6, 5, 64);
+    completion = send(0, CLASS_COMPLETION, 6, 5, 64);
+    expect_pass(read, 0);
+    expect_pass(completion, 0);
+    wait_accepted(completion, 100);
+    core_cycles(1000);
+    if (read.done || completion.done)
+      fail("R11: a header to destination 5 left without a non-posted credit");
+    credit_one(CLASS_NP, 5);
+    wait_done(read, 100);
+    core_cycles(200);
+    if (completion.done && !read.done)
+      fail("R11: the completion left ahead of the read");
+    else if (completion.done)
+      fail("R11: the read and the completion left on one non-posted credit");
+    credit_one(CLASS_NP, 5);
+    wait_done(completion, 100);
+    expect_after(read, completion);
+    credit_hold[CLASS_NP][5] = 0;
+    drain();
+    check_counts();
+  endtask
+
+  // a limit written above HOLD_DEPTH - 16 is stored as HOLD_DEPTH - 16, which leaves posted writes
+  // the entries they need while the non-posted headers fill their share without credits
+  task automatic test_nonposted_limit_clamp();
+    set_allowance(16, 0);
+    start_up();
+    for (int destination = 0; destination < DESTINATIONS; destination++)
+      credit_hold[CLASS_NP][destination] = 1;
+    fork
+      limit_clamp(0);
+      limit_clamp(1);
+      limit_clamp(2);
+      limit_clamp(3);
+    join
+    for (int destination = 0; destination < DESTINATIONS; destination++)
+      credit_hold[CLASS_NP][destination] = 0;
+    credit_give(CLASS_NP, 5, 32);
+    drain();
+    check_counts();
+  endtask
+
+  task automatic limit_clamp(int port);
+    transfer item;
+    logic [31:0] value;
+    int written[4];
+    int waited;
+    longint passed_before;
+    int clamp;
+    clamp = hold_depth[port] - 16;
+    written = '{clamp, clamp + 1, 255, hold_depth[port]};
+    foreach (written[i]) begin
+      ring_write(port + 1, PORT_REG_NONPOSTED_LIMIT, 32'(written[i]));
+      ring_read(port + 1, PORT_REG_NONPOSTED_LIMIT, value);
+      if (value != 32'(clamp))
+        fail($sformatf("NONPOSTED_LIMIT of port %0d reads %0d after a write of %0d, expected the clamp %0d", port, value, written[i], clamp));
+    end
+    nonposted_limit[port] = clamp;
+
+    configure_bucket(port, bucket_index(4, 5), MODEL_RATE, 4);
+    for (int i = 0; i < hold_depth[port]; i++)
+      item = send(port, CLASS_NONPOSTED, 4, 5, 64);
+    waited = 0;
+    while (west_nonposted_ready[port] !== 1'b0 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (west_nonposted_ready[port] !== 1'b0)
+      fail($sformatf("west_nonposted_ready of port %0d never fell with %0d requests held and no credits", port, outstanding_other[port]));
+    if (outstanding_other[port] > clamp)
+      fail($sformatf("port %0d holds %0d non-posted headers, more than the clamp %0d", port, outstanding_other[port], clamp));
+
+    bucket_feed_on[port] = 1;
+    fork
+      feed_bucket(port, 6, 9, 64, 16);
+    join_none
+    core_cycles(50);
+    passed_before = passed_count[port];
+    core_cycles(300);
+    if (passed_count[port] - passed_before < 100)
+      fail($sformatf("only %0d posted writes of port %0d left in 300 cycles with the non-posted share full", passed_count[port] - passed_before,
+                     port));
+    if (west_nonposted_ready[port] !== 1'b0)
+      fail($sformatf("west_nonposted_ready of port %0d rose with no non-posted credit returned", port));
+    bucket_feed_on[port] = 0;
+    configure_bucket(port, bucket_index(4, 5), 65535, 4095);
+    ring_write(port + 1, PORT_REG_NONPOSTED_LIMIT, 32'(hold_depth[port] - 32));
+    nonposted_limit[port] = hold_depth[port] - 32;
+  endtask
+
+  // two 1024 B headers of one full bucket, 1 to 8 cycles apart at stage A
+  task automatic test_same_bucket_distance();
+    set_allowance(16, 16);
+    start_up();
+    fork
+      distance_rounds(0, 1, 2);
+      distance_rounds(1, 3, 4);
+      distance_rounds(2, 5, 6);
+      distance_rounds(3, 7, 8);
+    join
+    drain();
+    check_counts();
+  endtask
+
+  task automatic distance_rounds(int port, int first_distance, int last_distance);
+    transfer first;
+    transfer second;
+    for (int distance = first_distance; distance <= last_distance; distance++)
+      configure_bucket(port, bucket_index(10, distance), MODEL_RATE, MODEL_BURST);
+    for (int distance = first_distance; distance <= last_distance; distance++) begin
+      @(posedge clk);
+      first = send(port, CLASS_POSTED, 10, distance, 1024);
+      expect_pass(first, 1);
+      core_cycles(distance);
+      second = send(port, CLASS_POSTED, 10, distance, 1024);
+      expect_pass(second, 0);
+      wait_accepted(second, 100);
+      if (second.accepted - first.accepted != distance)
+        fail($sformatf("the headers of distance %0d were taken %0d cycles apart", distance, second.accepted - first.accepted));
+      core_cycles(20);
+    end
+    wait_done(second, 2000);
+  endtask
+
+  // burst 128 B: 64 B headers at stage A in cycles 1, 2 and 5
+  task automatic test_newest_bypass();
+    set_allowance(16, 16);
+    start_up();
+    fork
+      newest_bypass(0);
+      newest_bypass(1);
+      newest_bypass(2);
+      newest_bypass(3);
+    join
+    drain();
+    check_counts();
+  endtask
+
+  task automatic newest_bypass(int port);
+    transfer item[3];
+    configure_bucket(port, bucket_index(11, port), MODEL_RATE, 8);
+    @(posedge clk);
+    item[0] = send(port, CLASS_POSTED, 11, port, 64);
+    core_cycles(1);
+    item[1] = send(port, CLASS_POSTED, 11, port, 64);
+    core_cycles(3);
+    item[2] = send(port, CLASS_POSTED, 11, port, 64);
+    expect_pass(item[0], 1);
+    expect_pass(item[1], 1);
+    expect_pass(item[2], 0);
+    wait_accepted(item[2], 100);
+    if (item[1].accepted - item[0].accepted != 1 || item[2].accepted - item[0].accepted != 4)
+      fail($sformatf("the three headers of port %0d were taken in cycles %0d, %0d and %0d", port, item[0].accepted, item[1].accepted,
+                     item[2].accepted));
+    wait_done(item[2], 200);
+  endtask
+
+  // buckets 0x000 and 0x011 share bank 0 at words 0 and 1
+  task automatic test_bypass_address();
+    set_allowance(16, 16);
+    start_up();
+    fork
+      bypass_address(0);
+      bypass_address(1);
+      bypass_address(2);
+      bypass_address(3);
+    join
+    drain();
+    check_counts();
+  endtask
+
+  task automatic bypass_address(int port);
+    transfer first;
+    transfer second;
+    for (int distance = 3; distance <= 4; distance++) begin
+      configure_bucket(port, 9'h000, MODEL_RATE, MODEL_BURST);
+      configure_bucket(port, 9'h011, MODEL_RATE, MODEL_BURST);
+      @(posedge clk);
+      first = send(port, CLASS_POSTED, 0, 0, 1024);
+      core_cycles(distance);
+      second = send(port, CLASS_POSTED, 1, 1, 1024);
+      expect_pass(first, 1);
+      expect_pass(second, 1);
+      wait_done(second, 100);
+      if (second.done && second.accepted - first.accepted != distance)
+        fail($sformatf("the headers of buckets 000 and 011 were taken %0d cycles apart, not %0d", second.accepted - first.accepted, distance));
+    end
+  endtask
+
+  // a write that finds 1000 B in its bucket holds the 16 B write behind it unpaid
+  task automatic test_unpaid_in_flight();
+    set_allowance(16, 16);
+    start_up();
+    fork
+      unpaid_in_flight(0);
+      unpaid_in_flight(1);
+      unpaid_in_flight(2);
+      unpaid_in_flight(3);
+    join
+    drain();
+    check_counts();
+  endtask
+
+  // the opener takes 28 B four cycles ahead, so 1000 B are left at the long write's stage A
+  task automatic unpaid_in_flight(int port);
+    transfer opener;
+    transfer long_write;
+    transfer short_write;
+    configure_bucket(port, bucket_index(1, 2), MODEL_RATE, MODEL_BURST);
+    configure_bucket(port, bucket_index(2, 2), MODEL_RATE, MODEL_BURST);
+    @(posedge clk);
+    opener = send(port, CLASS_POSTED, 1, 2, 28);
+    expect_pass(opener, 1);
+    core_cycles(4);
+    long_write = send(port, CLASS_POSTED, 1, 2, 1024);
+    core_cycles(1);
+    short_write = send(port, CLASS_POSTED, 2, 2, 16);
+    expect_pass(long_write, 0);
+    expect_pass(short_write, 0);
+    wait_done(short_write, 300);
+    expect_after(long_write, short_write);
+  endtask
+
+  // pairs of one emptied bucket with no grants fill the hold buffer, and west_ready stays low
+  task automatic test_skid_full();
+    set_allowance(16, 16);
+    credit_allowance[CLASS_P][7] = 0;
+    start_up();
+    credit_hold[CLASS_P][7] = 1;
+    fork
+      skid_full(0);
+      skid_full(1);
+      skid_full(2);
+      skid_full(3);
+    join
+    credit_hold[CLASS_P][7] = 0;
+    credit_give(CLASS_P, 7, 32);
+    drain();
+    check_counts();
+  endtask
+
+  task automatic skid_full(int port);
+    transfer item;
+    logic [31:0] value;
+    longint taken;
+    int waited;
+    int low;
+    int high_cycles;
+    configure_bucket(port, bucket_index(12, 7), MODEL_RATE, MODEL_BURST);
+    inside_watch[port] = 1;
+    fork
+      watch_inside(port);
+    join_none
+    for (int i = 0; i < hold_depth[port] + 40; i++)
+      item = send(port, CLASS_POSTED, 12, 7, 1024);
+    waited = 0;
+    low = 0;
+    while (low < 16 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+      low = west_ready[2 * port] === 1'b0 ? low + 1 : 0;
+    end
+    if (low < 16)
+      fail($sformatf("west_ready of port %0d never stayed low while the hold buffer filled without grants", port));
+    if (outstanding_port[port] < hold_depth[port] - 1 || outstanding_port[port] > hold_depth[port])
+      fail($sformatf("%0d headers inside port %0d with its %0d-entry hold buffer full", outstanding_port[port], port, hold_depth[port]));
+
+    // full and no grant: nothing may be taken
+    taken = accepted_count[port];
+    high_cycles = 0;
+    for (int i = 0; i < 400; i++) begin
+      @(posedge clk);
+      if (west_ready[2 * port] !== 1'b0)
+        high_cycles++;
+    end
+    if (high_cycles != 0 || accepted_count[port] != taken)
+      fail($sformatf("west_ready of port %0d was high in %0d of 400 cycles with the hold buffer full, and %0d headers were taken",
+                     port, high_cycles, accepted_count[port] - taken));
+    ring_read(port + 1, PORT_REG_STATUS, value);
+    if (value[7:0] > 1)
+      fail($sformatf("STATUS of port %0d reads %0d free entries with the hold buffer full", port, value[7:0]));
+    inside_watch[port] = 0;
+    if (most_inside[port] > hold_depth[port])
+      fail($sformatf("port %0d held %0d headers, more than its %0d entries", port, most_inside[port], hold_depth[port]));
+    configure_bucket(port, bucket_index(12, 7), 65535, 4095);
+  endtask
+
+
   initial begin : main
     errors = 0;
     finished = 0;
@@ -2985,6 +3573,7 @@ module bwr_top_tb;
     ring_epoch = 0;
     ring_retries = 0;
     ring_abandoned_until = -1;
+    ring_quiet_until = 0;
     ring_in_reset = 0;
     credit_noise = 0;
     credit_delay_low = 2;
@@ -3044,6 +3633,19 @@ module bwr_top_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period))
       period = 1.111;
+    // the ring master's next request reaches a node seven ring cycles after the last handover let go
+    // of its request, and the core takes two to three core cycles to drop its acknowledge, so only a
+    // ring clock below about 0.45 ns finds an acknowledge that has not yet fallen
+    if (test_name == "ring_fastest")
+      ring_period = 0.3;
+    else if (test_name == "ring_fast")
+      ring_period = 0.8;
+    else if (test_name == "ring_near")
+      ring_period = 1.123;
+    void'($value$plusargs("ring_period_ns=%f", ring_period));
+
+    // ring waits are counted in ring cycles, so a faster ring clock gets more of them
+    ring_slowdown = ring_period < 10.0 ? int'($ceil(10.0 / ring_period)) : 1;
     void'($urandom(seed));
     $display("test %s seed %0d core period %0.3f ns ring period %0.3f ns", test_name, seed, period, ring_period);
     clk = 1'b0;
@@ -3073,6 +3675,16 @@ module bwr_top_tb;
       "soak": test_soak();
       "buckets": test_buckets();
       "queues": test_queues();
+      "ring_fastest", "ring_fast", "ring_near", "ring_ratio": test_ring_ratio();
+      "request_behind_east_fifo": test_behind_east_fifo(0);
+      "posted_behind_east_fifo": test_behind_east_fifo(1);
+      "r11_dependency": test_r11_dependency();
+      "nonposted_limit_clamp": test_nonposted_limit_clamp();
+      "same_bucket_distance": test_same_bucket_distance();
+      "newest_bypass": test_newest_bypass();
+      "bypass_address": test_bypass_address();
+      "unpaid_in_flight": test_unpaid_in_flight();
+      "skid_full": test_skid_full();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     print_figure("cycles", cycle);
