@@ -4,8 +4,8 @@ Tulameen-BWR design review
 
 The plan of Tulameen-BWR was reviewed against the customer's specification by reviewers who had no part
 in it. Each finding below was shown with a concrete failing case. Findings R1 to R18 come from the review
-of the plan, S1 to S6 from a second review of the fixed plan, and B1 to B4 were found while the design
-was built. The fixes are part of the Tulameen-BWR specification and the Tulameen-BWR interface.
+of the plan, S1 to S6 from a second review of the fixed plan, B1 to B4 were found while the design
+was built, and C1 to C6 come from reading the closed design and its runs. The fixes are part of the Tulameen-BWR specification and the Tulameen-BWR interface.
 
 Bench runs are named by their test (``test=meter`` and so on). ``make model`` runs the ordering and
 pipeline models. Layout runs are named by stage and level. "Planned" marks a test or run that does not
@@ -225,7 +225,59 @@ exist yet.
        writes for good (the ordering model at 3 of 4 entries).
      - serious
      - A write of NONPOSTED_LIMIT above HOLD_DEPTH - 16 stores HOLD_DEPTH - 16.
-     - Ordering model of ``make model``; a bench read-back of the clamp is planned
+     - Ordering model of ``make model``, ``test=nonposted_limit_clamp``
+
+   * - C1
+     - At a hold depth of 96 a 7-bit entry index can point past ``entry_next``, ``entry_completion`` and
+       ``entry_relaxed`` in states that reset never reaches. The reference then reads an unknown, and the
+       partition's equivalence passed only because it let the netlist match any value there. With the
+       strict setting the proof ends undecided on the hold buffer's read address.
+     - minor
+     - Every read of those arrays gives 0 for an index at or past the depth, and the equivalence is back
+       on its strict setting.
+     - The partition's equivalence in CI (``make equiv-port``) and the command's ``equiv`` and ``rtl``
+   * - C2
+     - A ring reset in the middle of a handover sent the ring node back to idle, and with a ring clock
+       near or above the core clock it took a new word while the core still served or acknowledged the
+       cut request, or still saw it through its synchronizer. The stale acknowledge completed the next
+       access with the old response. The 9:1 ratio of the clocks hid it, and the mutant that removes the
+       wait for the acknowledge to fall survived.
+     - serious
+     - After a ring reset the node asks the core for a clear round trip (``ring_request_clear``,
+       ``core_acknowledge_clear``, each through a ``sync_cell``) before it takes a word. A normal handover
+       stays guarded by the wait for the acknowledge to fall alone.
+     - ``test=ring_fastest`` (ring 0.3 ns), ``test=ring_fast`` (0.8 ns) and ``test=ring_near`` (1.123 ns),
+       each with ring accesses in mid-traffic and across a ring reset and a core reset alone
+   * - C3
+     - The protocol models' counterexamples had no bench test of their name, so a later change could
+       reopen one unseen.
+     - minor
+     - Each counterexample of the Tests table of the protocol models is a bench run of that name.
+     - ``test=nonposted_limit_clamp``, ``test=newest_bypass``, ``test=bypass_address`` and the other
+       runs named in the specification's section Protocol models
+   * - C4
+     - The specification's outline section ended at the depth-128 placement, and its planned size was
+       less than half the measured count.
+     - minor
+     - The section gives the measured depth-96 area, outline and utilization, and the count by unit.
+     - Run port-6 and the whole runs of the release
+   * - C5
+     - CI took 24 to 28 minutes against an aim of 20.
+     - minor
+     - Open. The mutant checks of both levels are the long pole, and their time goes mostly into building
+       each mutant's simulation, not into the bench runs, which take under a second each.
+     - CI's own timing in each landing, printed per step
+   * - C6
+     - The bump pitch and the own drop stage took 195 mW a partition while sign-off reads 47.2 mW, and
+       the own stage read 6.14% on VSS against the command's 1.15%. The stage loaded four times the
+       workload's power, set no supply voltage for a VSS-only analysis, and the old grid had no M8
+       over the partitions, so the VSS straps without a bump were fed sideways through the partitions'
+       M6 pins.
+     - minor
+     - The specification states that the placed figure sizes the grid and the bumps, with the margin
+       over the workload. The own stage loads sign-off's power spread over each partition's supply pins
+       and reports the sizing load apart, and the grid has M7 and M8 straps over every partition.
+     - ``make top-ir`` and the target check in ``make signoff``
 
 The ordering model of ``make model`` also covers R2, S1, S3 and S6, and the pipeline model covers R1
 and S5.

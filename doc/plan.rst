@@ -21,18 +21,24 @@ in the Tulameen-BWR design review.
 Levels and instances
 ====================
 
-=========  ============  ==========================  =============  ==================  ==========================
-Level      Module        Instances                   Planned cells  First synthesis     SRAM macros
-=========  ============  ==========================  =============  ==================  ==========================
-Partition  ``bwr_port``  ``u_port0`` to ``u_port3``  24,000 each    63,870 each         14 ``fakeregfile_64x64``
-Top        ``bwr_top``   one                         14,000 (band)  18,278 (band)       2 ``fakeregfile_128x64``
-=========  ============  ==========================  =============  ==================  ==========================
+=========  ============  ==========================  =============  ==============  ==============  ==========================
+Level      Module        Instances                   Planned cells  Synthesis       Placed          SRAM macros
+=========  ============  ==========================  =============  ==============  ==============  ==========================
+Partition  ``bwr_port``  ``u_port0`` to ``u_port3``  24,000 each    61,830 each     68,863 each     14 ``fakeregfile_64x64``
+Top        ``bwr_top``   one                         14,000 (band)  18,272 (band)   21,045 (band)   2 ``fakeregfile_128x64``
+=========  ============  ==========================  =============  ==============  ==============  ==========================
 
-The plan counted about 110,000 cells for the block. The first synthesis gives about 274,000, because
-the partition came out about 2.7 times its planned size (section Hold-buffer depth). The block has 58
-macros. The partition's 14 macros are the eight bucket banks and the six macros of the hold buffer. The
-top's two macros hold the scheduler's deficits and quanta, and its served-byte counters. Port ``p`` of the block is ``u_port<p>``, its ring node number is ``p + 1``, and
-lane ``l`` of port ``p`` has index ``2p + l`` in the top-level buses.
+Planned cells are the plan's estimate, about 110,000 for the block, and stay as its figure. The
+measured counts are those of the signed-off partition (run port-6) and of the top's whole sign-off run
+(run top-9). Synthesis counts leave out the macros, and placed counts are taken after the scan swap,
+repair, hold fixing and taps. The block comes to 265,592 cells from synthesis and 296,497 placed,
+because the partition came out 2.6 times its planned size (section Hold-buffer depth). The band
+exceeds its plan by 30%.
+
+The block has 58 macros. The partition's 14 macros are the eight bucket banks and the six macros of
+the hold buffer. The top's two macros hold the scheduler's deficits and quanta, and its served-byte
+counters. Port ``p`` of the block is ``u_port<p>``, its ring node number is ``p + 1``, and lane ``l`` of
+port ``p`` has index ``2p + l`` in the top-level buses.
 
 SRAMs are reached only through ``sram_64x64`` and ``sram_128x64``, clock gates through ``clock_gate``,
 synchronizers through ``sync_cell`` and resets through ``reset_sync``.
@@ -375,18 +381,152 @@ Protocol models
 ===============
 
 The ordering rules and the meter's pipeline are model-checked by ``make model``, outside CI, at the
-smallest size at which requests collide.
+smallest size at which requests collide. The model checker explores every reachable state, and a model
+passes when the run ends within five minutes without an error. The models, their checks and the rule
+changes that each check was seen to catch are described in the document Protocol models.
 
-* The ordering model covers the messages between port logic, partition, band and crossbar. A message that
-  a state does not expect is an error. It checks ordering per destination, the credit loop and deadlock,
-  and it runs with and without the crossbar condition of the known limitation below.
-* The pipeline model steps the meter cycle by cycle, with its stage registers, bypass table and the
-  forwarding of this specification and no other stall or bypass. It checks that each bucket word equals
-  the result of applying the accesses one at a time in pipeline order.
+Ordering model
+--------------
 
-Each counterexample becomes a bench test. The decisions taken while writing the models, what each model
-leaves out to stay within five minutes, and the findings are to be recorded in this section once the
-models have run.
+The ordering model is a message model of one partition. Each event is one rule (a header arrives, a
+decision is made, a grant is sent, a header leaves), and every interleaving of events is explored, so
+cycle timing is replaced by arbitrary delay. The decision computes paid, queue empty, FIFO room and the
+posted rule as this specification states them, with the decided headers ahead counted as in flight,
+while conformance is chosen freely. Hold entries form a symmetric set, so the first free entry stands
+for any. Egress credits are not counted. The crossbar returns a credit whenever a grant wants one, and
+a start choice gives a crossbar that never returns non-posted credits, against which posted writes must
+still flow. A variant (``make -C model ordering-r11``) adds peers that return non-posted credits only
+while no completion to them waits behind a request, which is the case of the known limitation. The
+relaxed-ordering enable is set and cleared freely, but only while a relaxed completion is inside the
+block, which keeps its value out of every other state.
+
+================================  ======================================  ==============================
+Quantity                          Model                                   Design
+================================  ======================================  ==============================
+Destinations                      2                                       16
+Hold entries                      4                                       96
+``NONPOSTED_LIMIT``               2                                       64 (reset value)
+East output FIFO                  2 headers                               4 lane pairs
+Headers inside the block at once  4                                       96 entries, skid and FIFO
+Header kinds                      posted, non-posted, relaxed completion  all classes
+================================  ======================================  ==============================
+
+Four headers inside the block are the limit, because five took more than ten minutes. To stay within
+the time the model also leaves out the token arithmetic, cycle timing, the SRAM row of an entry, the
+release pipeline beyond the grant message, the deficit and round-robin state of the scheduler, the ring
+and the plain completion. A relaxed completion with the enable clear stands for a plain one.
+
+Pipeline model
+--------------
+
+The pipeline model is a cycle model of one bucket bank. Each rule is one clock cycle, and the rule's
+parameters are that cycle's inputs (the west headers, ``east_ready``, a grant and a re-meter request).
+The stages follow the edges of section Partition pipeline, with the west skid, the hold-buffer count,
+one queue and the east output FIFO around them. A reference bucket is refilled every cycle and charged
+when stage C charges, and the refilled tokens at stage C must equal it.
+
+A bucket word is reduced to its tokens (0 to 5) and the distance to its timestamp (0 to 5, saturated
+where the refill reaches the burst). Rate 1 per cycle and a burst of 5 are fixed, and the two buckets
+carry headers of 5 and 2 units. A charge must outlast four cycles of refill, or a stale word at the
+forwarding and bypass distances would refill to the same value and go unseen. The model writes the bank
+at the end of stage C, one cycle before the design's stage X, so its bypass table holds the write-backs
+of two cycles where the design's holds three ages.
+
+=====================  ======  ==============================
+Quantity               Model   Design
+=====================  ======  ==============================
+Buckets                2       512, 64 per bank
+Bucket banks           1       8
+Hold entries           5       96
+West skid              4       two entries per lane
+East output FIFO       2       4 lane pairs
+=====================  ======  ==============================
+
+With one bank a pair is always split, so two lanes never read in one cycle. The model leaves out
+configuration writes, the refresh, unregulated buckets, debt below zero tokens and the timestamp wrap,
+and it leaves ordering, classes and destinations to the ordering model.
+
+Findings
+--------
+
+The counterexamples below were found while the models were written, or when a rule of this
+specification was removed from a model. Finding names in brackets are those of the Tulameen-BWR design
+review. Bench runs are named by their test (``test=`` and the name).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 38 18
+
+   * - Counterexample
+     - Model
+     - Rule that prevents it
+     - Bench run
+   * - A held request passes a header of its own queue that waits in the east output FIFO (B3)
+     - ordering
+     - A held entry of either queue waits while an earlier header of its own queue is in the east
+       output FIFO.
+     - ``request_behind_east_fifo``, ``posted_behind_east_fifo``
+   * - A request and a completion to one destination deadlock in the non-posted/completion queue
+       (R11)
+     - ordering, R11 variant
+     - None in the design. The crossbar must return non-posted credits without waiting for this
+       block's traffic (section Known limitation).
+     - ``r11_dependency``
+   * - A non-posted limit of 3 of 4 entries stops posted writes for good without non-posted credits
+       (B4)
+     - ordering
+     - Writes of ``NONPOSTED_LIMIT`` above ``HOLD_DEPTH - 16`` store ``HOLD_DEPTH - 16``.
+     - ``nonposted_limit_clamp``
+   * - A relaxed completion reported under the enable is withdrawn when the enable clears
+     - ordering
+     - Releasability is latched per entry when it is reported, and a clear withdraws no report.
+     - none in the base revision, which never releases a completion early
+   * - A second access to a bucket refills the forwarded word again (S5)
+     - pipeline
+     - Elapsed time is taken to stage C, and the whole word is forwarded at distances 1 and 2 with
+       one and two times the rate.
+     - ``same_bucket_distance``
+   * - An older bypass entry is taken ahead of a newer one
+     - pipeline
+     - The newest matching word wins.
+     - ``newest_bypass``
+   * - The write-back of another word of the same bank is taken
+     - pipeline
+     - Bypass entries match on the whole bucket index.
+     - ``bypass_address``
+   * - The read data of a collision is used
+     - pipeline
+     - A match at distance 5 always drops the bank's data.
+     - ``same_bucket_distance``
+   * - A header is paid behind an unpaid one still in flight
+     - pipeline
+     - Later headers of a queue with an unpaid entry, queued or at stage X, are held unpaid.
+     - ``unpaid_in_flight``
+   * - The hold buffer is full at stage A
+     - pipeline
+     - ``west_ready`` counts the skid, the pin registers and the headers in flight.
+     - ``skid_full``
+   * - The east output FIFO overflows
+     - pipeline
+     - A passed header at stage X counts against the FIFO's room.
+     - none
+
+The relaxed case can arise only in the ECO revision, and the east output FIFO's room has no directed
+bench run.
+
+Running
+-------
+
+``make model`` runs both models. ``make -C model ordering-r11`` runs the R11 variant, which passes
+only when the checker finds the deadlock. Each run uses two threads.
+
+=================  ==========  ======  ======================================
+Run                States      Time    Result
+=================  ==========  ======  ======================================
+ordering           912,386     93 s    no error
+pipeline           4,473,850   99 s    no error
+ordering, R11      912,362     96 s    "every header leaves" violated
+=================  ==========  ======  ======================================
 
 
 Floorplan
@@ -576,7 +716,43 @@ Core at 52%                                    13,673 / 0.52                    
 
 Width and height are rounded up to whole sites and rows, so the placed core is 205.20 um by 128.52 um
 against the first estimate of 151 um by 94 um. Utilization reached 53% after the scan swap and global
-placement. The outline at the chosen depth of 96 will come from the next placement.
+placement.
+
+The placement at the chosen depth of 96 (run port-2) took the outline from its own scan-mapped area in
+the same way (the run record Partition placement at depth 96, section Outline).
+
+=============================================  ==========================================  ============
+Item                                           Basis                                       Area (um2)
+=============================================  ==========================================  ============
+Macros                                         14 x 8.36 um x 28.0 um                      3,277
+Cells, every register as its scan twin         61,715 cells, 12,047 registers              9,380
+Taps                                                                                       about 219
+Total placed                                                                               12,876
+Core at 52%                                    12,876 / 0.52                               24,761
+=============================================  ==========================================  ============
+
+::
+
+    width  = sqrt(1.6 x 24,761 um2) = 199.0 um    ->  199.15 um
+    height = 199.0 um / 1.6         = 124.4 um    ->  124.74 um
+
+The die around that core was 200.23 um by 125.82 um. From run port-3 on, the layout build takes a core
+of 199.58 um by 124.74 um, and the signed-off partition (run port-6) has the figures below.
+
+=====================================  ===============  ===============  ===============
+Figure                                 Depth 128        Depth 96         Signed off
+                                       (run port-1)     (run port-2)     (run port-6)
+=====================================  ===============  ===============  ===============
+Cells from synthesis                   67,374           61,715           61,830
+Placed cells                           not read         not read         68,863
+Die (um)                               206.28 x 129.60  200.23 x 125.82  200.66 x 125.82
+Die area (um2)                         26,733           25,193           25,248
+Outline aspect                         1.59             1.59             1.595
+Utilization                            53%              54%              53.7%
+=====================================  ===============  ===============  ===============
+
+The signed-off die is 78% larger than the first estimate of 151 um by 94 um, and within the sign-off
+goals of 1.6:1 within 2% and at most 25,300 um2 (section RTL freeze).
 
 The pin stretches below were derived on the first estimate, and the larger placed outline only gives
 them more room. The west pins fit between the macro rows, 325 pins over about 36 um, one per 0.11 um or
@@ -606,6 +782,12 @@ by 454 um (estimate).
 The first placement of the top, around the partition placed at depth 128, took a band 57.78 um tall,
 sized for the band's measured scan-mapped cells and its SRAMs, channels of 10.8 um and a die of
 206.28 um by 597.78 um (the run record Top placement, first full netlists, section Floorplan).
+
+Around the depth-96 partition the band keeps its 57.78 um, which the height of its SRAMs with two
+channels sets, since its 2,523 um2 of scan-mapped cells at 50% would need less. The partitions stand
+where their M4 pins fall on the top's tracks, which widens the channels to 10.836 um. The die of
+the signed-off layout (run top-9) is 200.66 um by 582.93 um, 116,973 um2 against the goal of 117,100 um2
+and the estimate of 151 um by 454 um.
 
 Channels
 --------
@@ -700,24 +882,36 @@ IR drop
 -------
 
 The specification allows 3% static IR drop per rail. The top's sign-off reads a hardened partition by its
-pins, so the drop inside a partition adds to the drop at the top between the bumps and the partition's
-pins. The limit is therefore shared out as 1.0% inside the partition and 2.0% at the top.
+pins, so the drop inside a partition, from its supply pins to its cells, adds to the drop at the top,
+from the bumps to the partition's pins. The limit is shared out as 1.0% inside the partition and 2.0% at
+the top.
+
+The top's grid and its bumps are sized for the placed power at the typical corner with half of the
+input bits toggling in every cycle (input activity 0.5), 195.0 mW a partition. Sign-off reads the power
+of the sustained workload of the testbench, 47.2 mW a partition (run port-6), 27.1 mW of it in the 14
+SRAMs. The sizing figure is used because the pitch and the grid are fixed before the top is routed,
+when no workload figure exists, and a pitch found too wide later could only be mended by moving the
+bumps. The workload is also one traffic mix of many, and the sizing figure covers traffic that toggles
+more than the testbench drives. The partition's sizing figure comes from its own routed database, as its
+timing view carries no power. Each SRAM adds the specification's figure to its Liberty power, and the
+SRAMs rest on typical-only models, so all these figures are estimates.
+
+==========================================  ================================  ===================
+Item                                        Sizing load (activity 0.5)        Workload (sign-off)
+==========================================  ================================  ===================
+Partition                                   174.0 + 14 x 1.5 = 195.0 mW       47.2 mW (port-6)
+Band                                        26.6 + 2 x 2.5 = 31.6 mW          12.7 mW (top-9)
+Block                                       4 x 195.0 + 31.6 = 811.8 mW       201.7 mW (top-9)
+Density over the die of 0.1170 mm2          6.94 W/mm2                        1.72 W/mm2
+==========================================  ================================  ===================
+
+The band's workload figure is the block's less four partitions. The sizing load is 4.0 times the
+workload over the block and 4.1 times over a partition.
 
 The top is fed at bumps on its M9 straps. Its drop grows with the power density and with the square of
 the bump pitch. On the thin M9 of the ASAP7 PDK, a grid at 1.6 W/mm2 whose rails each have a bump every
-50 um, fed at points on the straps under a 16 um pad, drops 1.3% of the supply. The pitch is derived from
-the first placed power estimate of both levels at the typical corner, with half of the input bits
-toggling in every cycle, as in the sustained workload. The partition's figure comes from its own routed
-database, because its timing view carries no power. Each SRAM adds the specification's figure to its
-Liberty power, and the SRAMs' share rests on their typical-only models, so the figures are estimates.
-
-==========================================  ==========================================  ==========
-Item                                        Basis                                       Power
-==========================================  ==========================================  ==========
-Partition                                   174.0 mW + 14 x 1.5 mW                      195.0 mW
-Band, placed                                26.6 mW + 2 x 2.5 mW                        31.6 mW
-Block                                       4 x 195.0 mW + 31.6 mW                      811.8 mW
-==========================================  ==========================================  ==========
+50 um, fed at points on the straps under a 16 um pad, drops 1.3% of the supply. The pitch aims at 1.5%,
+three quarters of the top's 2.0%, because the scaling from the reference grid is approximate.
 
 ::
 
@@ -725,16 +919,35 @@ Block                                       4 x 195.0 mW + 31.6 mW              
     drop at 50 um = 1.3% x 6.94 / 1.6                                         = 5.64%
     pitch         = 50 um x sqrt(1.5 / 5.64)                                  = 25.8 um
 
-The pitch aims at 1.5%, three quarters of the top's 2.0%, because the scaling from the reference grid is
-approximate and the power is a placed estimate. The power is about four times the 45 mW per partition
-that the design review assumed (the Tulameen-BWR design review, R17), so the pitch is tighter than the
-30 um derived from that figure. VDD bumps stand
-on a square grid of 25.8 um centred on the die, and VSS bumps at the centres between them. Each bump
-feeds the M9 straps of its rail under its pad at three points, and these points are given to sign-off as
-the top's supply sources. ``scripts/bumps.py`` derives the pitch and writes the points into
-``signoff/bwr_top.bumps.toml`` from the two power reports (``make bumps``). The layout flow's own
-analysis of the routed top with these sources reads 1.3% on VDD and 6.1% on VSS, both at the partitions'
-supply terminals. The ground side is not yet understood, and sign-off's IR check decides.
+By the same scaling the workload's 1.72 W/mm2 drops 0.37% at this pitch, so the bumps keep a margin of
+four times the workload's current at the top. Sized for the workload alone the pitch would be about 52
+um.
+
+VDD bumps stand on a square grid of 25.8 um centred on the die, and VSS bumps at the centres between
+them, 176 and 147 bumps. Each bump feeds the M9 straps of its rail under its pad at three points, and
+these points are given to sign-off as the top's supply sources. ``scripts/bumps.py`` derives the pitch
+and writes the points into ``signoff/bwr_top.bumps.toml`` from the two power reports (``make bumps``).
+
+The layout flow's own analysis of the routed top loads each partition with its sign-off power and reads
+the drop at the partitions' supply pins. Sign-off's IR check draws each partition's whole current at
+one terminal on M1 at its centre, while the partition's supply pins are its M6 straps across it, so its
+top figure is the drop to that one point.
+
+=========================================  ========  ==========================  ==========================
+Level                                      Share     VDD                         VSS
+=========================================  ========  ==========================  ==========================
+Partition, supply pins to cells            1.0%      0.36% (sign-off, port-6)    0.37% (sign-off, port-6)
+Top, bumps to the partitions' pins         2.0%      0.28% (own, top-10)         0.61% (own, top-10)
+Top, bumps to each partition's centre      2.0%      2.80% (sign-off, top-9)     1.15% (sign-off, top-9)
+Sum with the own top figure                3.0%      0.64%                       0.97%
+Sum with sign-off's top figure             3.0%      3.16%                       1.52%
+=========================================  ========  ==========================  ==========================
+
+The sum with sign-off's top figure exceeds 3% on VDD by 0.16%, because that figure is the drop to one
+point at each partition's centre. The own figure at the partitions' pins stands in for it in the target
+check. At the sizing load the own analysis reads 1.15% on VDD and 2.47% on VSS at the pins. VSS reads
+higher than VDD because the VSS bumps, at the centres between the VDD bumps, leave no bump within about
+23 um of the die's sides, so the VSS straps there are fed through the M8 straps from their neighbours.
 
 
 Hold-buffer depth
@@ -766,22 +979,37 @@ only flip-flops. The depth is chosen from the first synthesis counts of ``bwr_po
 The chosen depth is 96, the nearer of the two to the planned 24,000 cells. ``NONPOSTED_LIMIT`` resets to
 ``HOLD_DEPTH - 32``, which is 64.
 
-Neither count is near the plan. The partition is about 2.7 times the plan's estimate, and the top's own
-logic is 18,278 cells (3,113 registers) against the planned 14,000. A synthesis run of the partition at
-depth 96 with the hierarchy kept gives the breakdown below.
+Neither count is near the plan. The signed-off partition has 61,830 cells and 12,047 registers (run
+port-6), 2.6 times the plan's 24,000 cells and 1.6 times the 7,600 flip-flops of the first outline
+estimate (the Tulameen-BWR design review, R15). The band has 18,272 cells and 3,113 registers against
+its planned 14,000 cells. The table gives the cells of each unit from a synthesis run of the partition
+at depth 96 with the hierarchy kept, and the registers of each unit as named in the signed-off netlist.
+The flat netlist names only its registers, so its logic cannot be assigned to units by name.
 
-==================  ==========  ================================================
-Unit                Cells       Note
-==================  ==========  ================================================
-``queue_manager``   25.2k
-``meter``           16.0k
-``admit``           10.2k       most of it the east output FIFO
-``queue_status``    2.6k
-``ingress``         2.6k
-``hold_buffer``     1.6k
-``remeter``         1.3k
-``port_registers``  1.1k
-==================  ==========  ================================================
+==================  ==========  =========  ==========================================================
+Unit                Cells       Registers  Largest register groups
+==================  ==========  =========  ==========================================================
+``queue_manager``   25.2k       3,480      ordering barriers (960), next pointers (672), head, tail,
+                                           length and unpaid state of the 32 queues (1,120)
+``meter``           16.0k       2,572      refill and charge of the three lanes (780), registers
+                                           beside the eight banks (576), write-back words (192)
+``admit``           10.2k       3,544      headers carried from stage A to X (1,680), east output
+                                           FIFO (1,438)
+``queue_status``    2.6k        561
+``ingress``         2.6k        692        west registers and skid
+``hold_buffer``     1.6k        326
+``remeter``         1.3k        146
+``port_registers``  1.1k        281
+the rest            about 1.2k  445        ``ring_node`` (219), release lane (212), resets and others
+==================  ==========  =========  ==========================================================
+
+The rest is the flat count less the units above, and ``release_rule`` holds 542 of its cells. Most of
+the excess over the plan lies in three places. Every header is carried whole in flip-flops from stage A
+to stage X and again in the east output FIFO, which takes 3,118 registers of ``admit`` before any logic.
+The queue manager keeps its next pointers, per-queue state and ordering barriers in flip-flops, because
+release follows the next pointers from one cycle to the next and several lanes update queues in the same
+cycle, and the logic that selects and updates this state is most of its 25.2k cells. The meter has
+a refill product, forwarding and compare for each of its three lanes.
 
 The sign-off limit on size is 1.5 times the locked cell count of the partition (48,000), which is 72,000
 cells, and both depths are below it.
