@@ -127,3 +127,4 @@ coverage-top:
 .PHONY: signoff
 signoff:
 	SIGNOFF=$(SIGNOFF) BUILD=$(BUILD) bash scripts/signoff.sh
+include eco/eco.mk

@@ -1,0 +1,68 @@
+include = ["signoff/bwr_top.limits.toml", "signoff/bwr_top.bumps.toml"]
+design = "designs/bwr_top_eco.json"
+
+# the timing audit of the top with four partition views ran past 60 minutes at patience 3
+patience = 6
+
+# The ECO changes no source of the top, whose synthesized netlist and routed database are the base ones,
+# around the ECO partition's views and GDS. The database is the base file itself, which [frozen] does not
+# compare with itself, so the top has no such table.
+[files]
+synth = "build/bwr_top/synth/bwr_top.v"
+def = "build/bwr_top_eco/8_eco.def"
+gds = "build/bwr_top_eco/final.gds"
+
+[[macro]]
+name = "bwr_port"
+lef = "build/bwr_port_eco/views_slow.lef"
+gds = "build/bwr_port_eco/final.gds"
+lib = { slow = "build/bwr_port_eco/views_slow.lib", fast = "build/bwr_port_eco/views_fast.lib", typical = "build/bwr_port_eco/views_typical.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "build/bwr_top/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bwr_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bwr_top.shift.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*ring_request*", "*core_acknowledge*", "*core_accepting_stage*"]
+reason = "the register ring hands a request to the core domain and back by a four-phase request and acknowledge, each through a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*held_write*", "*held_register*", "*held_data*", "*core_response_data*", "*core_response_error*"]
+reason = "the request word and the response stay still while the synchronized request or acknowledge that qualifies them is up"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_port*.rst_n", "u_port*.ring_rst_n"]
+modes = ["func"]
+reason = "each partition takes both resets at its pins and synchronizes them in reset_sync cells of its own, which the partition's own run checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asynchronous at its pin and is taken in by a reset_sync of its own domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
