@@ -73,12 +73,14 @@ step four-state make four-state
 step four-state-fails-on-bad-input make four-state-bad
 step flat-timing make flat-timing
 step flat-timing-fails-on-bad-input make flat-timing-bad
-step abutment make check-abutment
 step abutment-fails-on-bad-input make check-abutment-bad
 step drc-upper-fails-on-bad-input make top-drc-upper-bad
 
 finish signoff-port
 grep -E '^SIGNOFF' "$log/signoff-port.log"
+
+# the abutment check reads the partition's port buffers from its sign-off run
+step abutment make check-abutment
 step signoff-top "${SIGNOFF:-signoff}" run signoff/bwr_top.toml -j "${TOP_SIGNOFF_CORES:-10}" --record
 grep -E '^SIGNOFF' "$log/signoff-top.log"
 finish drc-upper
