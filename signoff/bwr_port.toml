@@ -92,3 +92,23 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
+
+# The main bench holds twelve runs at most. The ring node at three ring periods (review finding C2) and
+# the protocol models' counterexamples by name (C3) run here, from the same testbench.
+[[extra_bench]]
+top = "bwr_top_tb"
+files = ["rtl/egress_credits.sv", "rtl/sram_128x64.sv", "rtl/scheduler_deficit.sv", "rtl/scheduler_pick.sv", "rtl/scheduler.sv", "rtl/top_registers.sv", "rtl/bwr_top.sv", "tb/bwr_reference.sv", "tb/bwr_top_tb.sv"]
+plusargs = [
+  "+test=ring_fastest +ring_period_ns=0.3",
+  "+test=ring_fast +ring_period_ns=0.8",
+  "+test=ring_near +ring_period_ns=1.123",
+  "+test=request_behind_east_fifo",
+  "+test=posted_behind_east_fifo",
+  "+test=r11_dependency",
+  "+test=nonposted_limit_clamp",
+  "+test=same_bucket_distance",
+  "+test=newest_bypass",
+  "+test=bypass_address",
+  "+test=unpaid_in_flight",
+  "+test=skid_full",
+]
