@@ -1,5 +1,6 @@
 # four-state reset runs of both levels
 FOUR_STATE_DIR ?= $(BUILD)/four_state
+FOUR_STATE_RTL ?= rtl
 FOUR_STATE_SEED ?= 1
 FOUR_STATE_LEVELS := port top
 FOUR_STATE_BENCH := tb/reset_tb.sv
@@ -35,7 +36,7 @@ four-state: $(addprefix four-state-,$(FOUR_STATE_LEVELS))
 four-state-bad: $(addprefix four-state-bad-,$(FOUR_STATE_LEVELS))
 
 $(addprefix four-state-,$(FOUR_STATE_LEVELS)): four-state-%:
-	$(call four_state_run,$*,$(FOUR_STATE_DIR)/$*,rtl)
+	$(call four_state_run,$*,$(FOUR_STATE_DIR)/$*,$(FOUR_STATE_RTL))
 	@sed -n '/^edges count/,$$p' $(FOUR_STATE_DIR)/$*/run.log
 	@test "$$(cat $(FOUR_STATE_DIR)/$*/exit)" = 0 && grep -q '^FOUR-STATE PASS bwr_$*:' $(FOUR_STATE_DIR)/$*/run.log \
 		|| { echo "bwr_$*: four-state run failed, see $(FOUR_STATE_DIR)/$*/run.log"; tail -n 5 $(FOUR_STATE_DIR)/$*/run.log; exit 1; }
@@ -44,8 +45,8 @@ $(addprefix four-state-,$(FOUR_STATE_LEVELS)): four-state-%:
 four-state-bad-copy:
 	rm -rf $(FOUR_STATE_DIR)/bad/rtl
 	mkdir -p $(FOUR_STATE_DIR)/bad/rtl
-	cp rtl/*.sv $(FOUR_STATE_DIR)/bad/rtl/
-	test "$$(grep -c -F "$(FOUR_STATE_BAD_LINE)" rtl/$(FOUR_STATE_BAD_FILE))" = 1
+	cp $(FOUR_STATE_RTL)/*.sv $(FOUR_STATE_DIR)/bad/rtl/
+	test "$$(grep -c -F "$(FOUR_STATE_BAD_LINE)" $(FOUR_STATE_RTL)/$(FOUR_STATE_BAD_FILE))" = 1
 	sed -i "\|$(FOUR_STATE_BAD_LINE)|d" $(FOUR_STATE_DIR)/bad/rtl/$(FOUR_STATE_BAD_FILE)
 	! grep -q -F "$(FOUR_STATE_BAD_LINE)" $(FOUR_STATE_DIR)/bad/rtl/$(FOUR_STATE_BAD_FILE)
 
