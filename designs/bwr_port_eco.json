@@ -82,26 +82,7 @@
       "+test=relaxed",
       "+test=buckets",
       "+test=soak +seed=2",
-      "+test=queues",
-      "+test=ring_fastest +ring_period_ns=0.3",
-      "+test=ring_fast +ring_period_ns=0.8",
-      "+test=ring_near +ring_period_ns=1.123",
-      "+test=request_behind_east_fifo",
-      "+test=posted_behind_east_fifo",
-      "+test=r11_dependency",
-      "+test=nonposted_limit_clamp",
-      "+test=same_bucket_distance",
-      "+test=newest_bypass",
-      "+test=bypass_address",
-      "+test=unpaid_in_flight",
-      "+test=skid_full",
-      "+test=relaxed_enable",
-      "+test=relaxed_attribute_only",
-      "+test=relaxed_nonposted",
-      "+test=relaxed_toggle",
-      "+test=relaxed_toggle +seed=2",
-      "+test=relaxed_clear_after_report",
-      "+test=relaxed_resets"
+      "+test=queues"
     ]
   },
   "spec": "doc/plan.rst",

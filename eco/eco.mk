@@ -34,8 +34,8 @@ $(ECO_RTL_FILES) $(ECO_TB_FILES) &: $(ECO_SOURCES)/inputs.sha256
 # the descriptions of both levels on the patched copy, generated from the base ones
 eco-designs: $(ECO_DESIGNS)
 
-$(ECO_DESIGNS) &: designs/bwr_port.json designs/bwr_top.json eco/designs.py eco/bench_runs.txt
-	python3 -B eco/designs.py --sources $(ECO_SOURCES) --runs eco/bench_runs.txt
+$(ECO_DESIGNS) &: designs/bwr_port.json designs/bwr_top.json eco/designs.py
+	python3 -B eco/designs.py --sources $(ECO_SOURCES)
 
 # synthesis of the partition
 synth-port-eco: $(ECO_NETLIST)
@@ -119,3 +119,65 @@ ECO_TOP_ENV := NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) BLOCK_LEF=$(ECO_PORT_DIR)/v
 $(eval $(call layout_stage,bwr_top_eco,9_report,8_eco,top_route_report,$(ECO_TOP_DIR)/8_eco_drc.rpt flow/corners.tcl flow/top_clocks.tcl $(TOP_SDC_FILES) $(ECO_PORT_VIEWS),$(ECO_TOP_ENV) ROUTE=$(TOP_DIR)/8_route,txt))
 top-eco-gds: $(ECO_TOP_DIR)/final.gds
 top-eco-report: $(ECO_TOP_DIR)/9_report.txt
+
+# the own drop at the partitions' pins, from the ECO runs' sign-off reports and the ECO partition's power
+ECO_PORT_REPORT ?= $(BUILD)/signoff/bwr_port_eco/report.json
+ECO_TOP_REPORT ?= $(BUILD)/signoff/bwr_top_eco/report.json
+$(eval $(call layout_stage,bwr_port_eco,power,9_route,top_power,$(PORT_SDC_FILES),$(PORT_ENV),txt))
+ECO_TOP_IR_ENV := $(ECO_TOP_ENV) BUMPS=signoff/bwr_top.bumps.toml PARTITION_POWER=$(ECO_PORT_DIR)/power.txt \
+  PORT_REPORT=$(ECO_PORT_REPORT) TOP_REPORT=$(ECO_TOP_REPORT) TOP_LIMITS=signoff/bwr_top.limits.toml
+$(eval $(call layout_stage,bwr_top_eco,9_ir,8_eco,top_ir,signoff/bwr_top.bumps.toml signoff/bwr_top.limits.toml $(ECO_PORT_DIR)/power.txt $(wildcard $(ECO_PORT_REPORT) $(ECO_TOP_REPORT)) $(TOP_SDC_FILES) $(ECO_PORT_VIEWS),$(ECO_TOP_IR_ENV),txt))
+.PHONY: top-eco-ir
+top-eco-ir: $(ECO_TOP_DIR)/9_ir.txt
+
+# the project's own checks on the ECO revision: each base target, run again on the ECO's files
+ECO_CHECKS_DIR := $(BUILD)/eco_checks
+ECO_CHECKS_THREADS ?= 4
+ECO_CHECK = $(MAKE) --no-print-directory THREADS=$(ECO_CHECKS_THREADS)
+ECO_TOP_ROUTED_NETLIST := $(ECO_TOP_DIR)/8_eco.v
+ECO_TOP_SPEF := $(ECO_TOP_DIR)/9_report/bwr_top.spef
+$(ECO_TOP_SPEF): $(ECO_TOP_DIR)/9_report.txt ;
+ECO_TOP_IR ?= $(ECO_TOP_DIR)/9_ir.txt
+
+# $(call eco_logged,NAME,COMMAND): keeps the output of a check that writes none of its own
+define eco_logged
+	@mkdir -p $(ECO_CHECKS_DIR)
+	$(2) > $(ECO_CHECKS_DIR)/$(1).log 2>&1; status=$$?; cat $(ECO_CHECKS_DIR)/$(1).log; exit $$status
+endef
+
+.PHONY: eco-checks eco-scan-port eco-scan-top eco-four-state eco-flat-timing eco-targets eco-abutment
+eco-checks: eco-scan-port eco-scan-top eco-four-state eco-flat-timing eco-abutment eco-targets
+
+# scan shift through every chain
+eco-scan-port: $(ECO_PORT_ROUTED_NETLIST)
+	$(ECO_CHECK) scan-port SCAN_DIR=$(ECO_CHECKS_DIR)/scan SCAN_PORT_NETLIST=$(ECO_PORT_ROUTED_NETLIST)
+
+eco-scan-top: $(ECO_TOP_ROUTED_NETLIST) $(ECO_PORT_ROUTED_NETLIST)
+	$(ECO_CHECK) scan-top SCAN_DIR=$(ECO_CHECKS_DIR)/scan SCAN_TOP_NETLIST=$(ECO_TOP_ROUTED_NETLIST) \
+	  SCAN_PORT_NETLIST=$(ECO_PORT_ROUTED_NETLIST)
+
+# four-state reset runs on the patched copy
+eco-four-state: $(ECO_RTL_FILES)
+	$(ECO_CHECK) four-state FOUR_STATE_DIR=$(ECO_CHECKS_DIR)/four_state FOUR_STATE_RTL=$(ECO_SOURCES)/rtl
+
+# flat timing of both modes at SS and FF, the base top around the ECO partition
+# The flat timing target takes its inputs from the command line alone, where they replace the flow's own
+# names of the base files, so no other target is given to that make.
+eco-flat-timing: $(ECO_TOP_ROUTED_NETLIST) $(ECO_TOP_SPEF) $(ECO_PORT_ROUTED_NETLIST) $(ECO_PORT_SPEF)
+	$(ECO_CHECK) flat-timing FLAT_DIR=$(ECO_CHECKS_DIR)/flat_timing \
+	  TOP_ROUTED_NETLIST=$(ECO_TOP_ROUTED_NETLIST) TOP_SPEF=$(ECO_TOP_SPEF) \
+	  PORT_ROUTED_NETLIST=$(ECO_PORT_ROUTED_NETLIST) PORT_SPEF=$(ECO_PORT_SPEF)
+
+# abutment, and the targets that sign-off does not measure
+# The ECO has no placed stage of its own, so the utilization is read off its routed DEF, clock tree and
+# hold buffers included.
+ECO_TARGETS_FILES := TARGETS_PORT_DEF=$(ECO_PORT_DEF) TARGETS_PORT_PLACED_DEF=$(ECO_PORT_DEF) \
+  TARGETS_PORT_LEF=$(ECO_PORT_DIR)/views_slow.lef TARGETS_TOP_DEF=$(ECO_TOP_DIR)/8_eco.def \
+  TARGETS_PORT_REPORT=$(ECO_PORT_REPORT) TARGETS_TOP_REPORT=$(ECO_TOP_REPORT) \
+  TARGETS_TOP_IR=$(ECO_TOP_IR) TARGETS_TOP_DB=$(ECO_TOP_DIR)/8_eco.odb
+
+eco-abutment: $(ECO_TOP_DIR)/8_eco.def $(ECO_PORT_DIR)/views_slow.lef
+	$(call eco_logged,abutment,$(ECO_CHECK) check-abutment $(ECO_TARGETS_FILES))
+
+eco-targets: $(ECO_PORT_DEF) $(ECO_PORT_DIR)/views_slow.lef $(ECO_TOP_DIR)/8_eco.def $(ECO_TOP_DIR)/8_eco.odb
+	$(call eco_logged,targets,$(ECO_CHECK) check-targets $(ECO_TARGETS_FILES))

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# every level from its sources to GDS, the sign-off command on each, then the project's own checks
+# every level of both revisions from its sources to GDS, the sign-off command on each, then the project's
+# own checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -56,39 +57,79 @@ finish() {
   verdict "$name" $? $((SECONDS - ${started[$name]}))
 }
 
+# Core counts are pinned so that the runs that overlap take about the machine's 15 cores: the partition's
+# sign-off (6) with the upper-layer DRC (4) and the make steps in the foreground (4), then the top's
+# sign-off (9) with the ECO partition's (6), then the ECO top's (14) alone.
+signoff=${SIGNOFF:-signoff}
+threads=${CHECK_THREADS:-4}
+
+# REVISIONS=base leaves the ECO revision out, for a run that must end sooner
+revisions=${REVISIONS:-base eco}
+eco() {
+  [[ " $revisions " == *" eco "* ]]
+}
+
 # The partition is built first, since the top reads its views and its GDS. Its sign-off runs beside the
 # top's layout, and the top's sign-off waits for it, because the top's levels check reads that run.
 step build-port make port-gds port-views
-background signoff-port "${SIGNOFF:-signoff}" run signoff/bwr_port.toml -j "${PORT_SIGNOFF_CORES:-6}" --record
+background signoff-port "$signoff" run signoff/bwr_port.toml -j "${PORT_SIGNOFF_CORES:-6}" --record
 step build-top make top-gds top-route-report
 # the upper-layer DRC of the whole top takes the GDS just built, without make's stage checks
 background drc-upper make top-drc-upper-run
 
+# the ECO revision, edited into the routed partition and placed in the base top
+if eco; then
+  step build-eco make THREADS="$threads" port-eco port-eco-views port-eco-gds top-eco-gds top-eco-report
+  step equiv-port-eco make THREADS="$threads" equiv-port-eco
+fi
+
 # own checks that read only the layouts run beside the partition's sign-off
-step scan-port make scan-port
-step scan-port-fails-on-bad-input make scan-port-bad
-step scan-top make scan-top
-step scan-top-fails-on-bad-input make scan-top-bad
-step four-state make four-state
-step four-state-fails-on-bad-input make four-state-bad
-step flat-timing make flat-timing
-step flat-timing-fails-on-bad-input make flat-timing-bad
+step scan-port make THREADS="$threads" scan-port
+step scan-port-fails-on-bad-input make THREADS="$threads" scan-port-bad
+step scan-top make THREADS="$threads" scan-top
+step scan-top-fails-on-bad-input make THREADS="$threads" scan-top-bad
+step four-state make THREADS="$threads" four-state
+step four-state-fails-on-bad-input make THREADS="$threads" four-state-bad
+step flat-timing make THREADS="$threads" flat-timing
+step flat-timing-fails-on-bad-input make THREADS="$threads" flat-timing-bad
 step abutment-fails-on-bad-input make check-abutment-bad
 step drc-upper-fails-on-bad-input make top-drc-upper-bad
+if eco; then
+  step scan-port-eco make ECO_CHECKS_THREADS="$threads" eco-scan-port
+  step scan-top-eco make ECO_CHECKS_THREADS="$threads" eco-scan-top
+  step four-state-eco make ECO_CHECKS_THREADS="$threads" eco-four-state
+  step flat-timing-eco make ECO_CHECKS_THREADS="$threads" eco-flat-timing
+fi
 
 finish signoff-port
 grep -E '^SIGNOFF' "$log/signoff-port.log"
 
 # the abutment check reads the partition's port buffers from its sign-off run
 step abutment make check-abutment
-step signoff-top "${SIGNOFF:-signoff}" run signoff/bwr_top.toml -j "${TOP_SIGNOFF_CORES:-10}" --record
-grep -E '^SIGNOFF' "$log/signoff-top.log"
+background signoff-top "$signoff" run signoff/bwr_top.toml -j "${TOP_SIGNOFF_CORES:-9}" --record
 finish drc-upper
+if eco; then
+  background signoff-port-eco "$signoff" run signoff/bwr_port_eco.toml -j "${PORT_ECO_SIGNOFF_CORES:-6}" --record
+fi
+finish signoff-top
+grep -E '^SIGNOFF' "$log/signoff-top.log"
 
 # the drop at the partitions' pins under sign-off's loads, then every target
 step top-ir make top-ir
 step targets make check-targets
 step targets-fail-on-bad-input make check-targets-bad
+
+# The ECO top's sign-off reads the ECO partition's run, as the base top's reads the base one, and waits
+# for the base top's run too, so that two top runs never share the memory.
+if eco; then
+  finish signoff-port-eco
+  grep -E '^SIGNOFF' "$log/signoff-port-eco.log"
+  step abutment-eco make eco-abutment
+  step signoff-top-eco "$signoff" run signoff/bwr_top_eco.toml -j "${TOP_ECO_SIGNOFF_CORES:-14}" --record
+  grep -E '^SIGNOFF' "$log/signoff-top-eco.log"
+  step top-ir-eco make top-eco-ir
+  step targets-eco make eco-targets
+fi
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
@@ -96,5 +137,6 @@ fi
 if [ "$listed" -gt 0 ]; then
   echo "$listed listed misses, see signoff/pending"
 fi
-echo "$passed passed, $failed failed, $((SECONDS - begin)) s in all"
+elapsed=$((SECONDS - begin))
+echo "$passed passed, $failed failed, wall time $((elapsed / 3600)) h $((elapsed / 60 % 60)) min ($elapsed s)"
 [ "$failed" -eq 0 ]

@@ -107,3 +107,36 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
+
+# The main bench holds twelve runs at most. The base revision's ring and counterexample runs, and the
+# ECO's own runs, stand here as extra benches of the same patched testbench.
+[[extra_bench]]
+top = "bwr_top_tb"
+files = ["build/eco/src/rtl/egress_credits.sv", "build/eco/src/rtl/sram_128x64.sv", "build/eco/src/rtl/scheduler_deficit.sv", "build/eco/src/rtl/scheduler_pick.sv", "build/eco/src/rtl/scheduler.sv", "build/eco/src/rtl/top_registers.sv", "build/eco/src/rtl/bwr_top.sv", "build/eco/src/tb/bwr_reference.sv", "build/eco/src/tb/bwr_top_tb.sv"]
+plusargs = [
+  "+test=ring_fastest +ring_period_ns=0.3",
+  "+test=ring_fast +ring_period_ns=0.8",
+  "+test=ring_near +ring_period_ns=1.123",
+  "+test=request_behind_east_fifo",
+  "+test=posted_behind_east_fifo",
+  "+test=r11_dependency",
+  "+test=nonposted_limit_clamp",
+  "+test=same_bucket_distance",
+  "+test=newest_bypass",
+  "+test=bypass_address",
+  "+test=unpaid_in_flight",
+  "+test=skid_full",
+]
+
+[[extra_bench]]
+top = "bwr_top_tb"
+files = ["build/eco/src/rtl/egress_credits.sv", "build/eco/src/rtl/sram_128x64.sv", "build/eco/src/rtl/scheduler_deficit.sv", "build/eco/src/rtl/scheduler_pick.sv", "build/eco/src/rtl/scheduler.sv", "build/eco/src/rtl/top_registers.sv", "build/eco/src/rtl/bwr_top.sv", "build/eco/src/tb/bwr_reference.sv", "build/eco/src/tb/bwr_top_tb.sv"]
+plusargs = [
+  "+test=relaxed_enable",
+  "+test=relaxed_attribute_only",
+  "+test=relaxed_nonposted",
+  "+test=relaxed_toggle",
+  "+test=relaxed_toggle +seed=2",
+  "+test=relaxed_clear_after_report",
+  "+test=relaxed_resets",
+]
