@@ -627,15 +627,19 @@ RTL freeze
 
 The RTL of both levels is frozen at commit 425fdec, its last change, once the first full pass had routed
 and streamed both levels. From the freeze on, an RTL change needs a reason from a report, a review finding
-or a failing test, and its commit names that reason. Two such changes have been made. Both touch only
-assertions, and synthesis drops the flag that they add. The meter's lane assertions wait for a reset to
+or a failing test, and its commit names that reason. Four such changes have been made. The first two
+touch only assertions, and synthesis drops the flag that they add. The meter's lane assertions wait for a reset to
 have been seen (commit f0da881), because the top's whole sign-off run (run top-6) saw them fire from a
 random start before the reset had passed its synchronizer. The scheduler's, the deficit FIFO's and the
 egress credits' assertions wait in the same way (commit f455f0f), because testbench runs from random
-values failed on them at 1 ns. Coverage of both levels runs in CI from the freeze on, and the outlines
-join the targets as goals of the sign-off configurations (the partition's 1.6:1 within 2% and a die of at
-most 25,300 um2, the top's die of at most 117,100 um2). The ECO leaves the frozen RTL as it is and comes
-as a patch that the build applies to a copy.
+values failed on them at 1 ns. Two later changes answer review findings of the Tulameen-BWR design
+review. The queue manager bounds the entry index at every read of the 96-entry arrays (C1, commit
+bcd686c), so that the partition's equivalence runs with the reference's unknowns held strictly. The ring
+node's handover after a ring reset waits for a clear round trip with the core (C2, commit 62984e5), so
+that it holds at any ratio of the clocks. Coverage of both levels runs in CI from the freeze on, and the
+outlines join the targets as locked limits (the partition's 1.6:1 within 2% and a die of at most 25,300
+um2, the top's die of at most 117,100 um2). The ECO leaves the frozen RTL as it is and comes as a patch
+that the build applies to a copy.
 
 
 ECO readiness
@@ -661,6 +665,47 @@ The ECO applies to the head of a non-posted/completion queue. The releasable pre
 it grows, for any reason, so a completion already waiting at the head when the bit is set is reported.
 Clearing the bit withdraws no entry already reported releasable. The frozen set is the macros, the pins,
 the top and the clock tree, and at most 150 partition cells may be added or moved.
+
+
+ECO implementation
+==================
+
+The ECO revision is built from the frozen base sources with one patch applied to a copy
+(``eco/rtl.patch``). It changes three modules.
+
+==================  ======================================================================================
+Module              Change
+==================  ======================================================================================
+``release_rule``    Stores CONTROL bit 0 in ``relaxed_enable``, loaded from ``control_data`` when
+                    ``control_write`` is high and cleared by the core reset. While the bit is set, a
+                    destination whose ordered count is 0 and whose queue head is a completion with the
+                    attribute is given an ordered count of 1, so the paid head alone is releasable.
+``port_registers``  Returns ``relaxed_enable`` in bit 0 of a CONTROL read.
+``bwr_port``        Connects ``relaxed_enable`` from ``release_rule`` to ``port_registers``.
+==================  ======================================================================================
+
+The queue status holds each count that it has reported until the grant, so an entry reported under the
+bit stays releasable after the bit clears, and a grant of a waiting head lowers the count of its first
+barrier as in the base.
+
+On the layout the ECO is a scripted stage on the routed base partition (``flow/port_eco.tcl``). It
+follows the new flip-flop's fan-out to the first gate whose output equals an old input while the
+flip-flop is at reset, copies those cones (one per destination) and the read-data bit's cone from the ECO
+netlist, and sweeps the gates left without a load. The new cells are placed beside ``release_rule`` with
+every other cell locked, the flip-flop is swapped for its scan twin, joined to an existing ``clk`` leaf
+(``clkbuf_leaf_129_clk``) and inserted into scan chain 3, which becomes one stage longer. Only the
+touched nets are routed again. The stage compares the edited block with the ECO netlist at every
+register, macro and output pin before it writes the database.
+
+==================================  ==========  ==========
+Item                                Base        ECO
+==================================  ==========  ==========
+Cells added by the stage            none        91
+Cells moved                         none        0
+Cells removed (no load left)        none        10
+Flip-flops of the partition         12,054      12,055
+Scan chain 3                        1,489       1,490
+==================================  ==========  ==========
 
 
 Sizes and margins
