@@ -3,15 +3,15 @@ Tulameen-BWR integration notes
 ==============================
 
 ``bwr_top`` is one block of the switch's peer-to-peer bandwidth regulator and serves four x16 ports. It
-is placed as a single hard macro of 200.66 um by 582.93 um on ASAP7 (run top-9), runs its core at
+is placed as a single hard macro of 200.66 um by 582.93 um on ASAP7 (run top-10), runs its core at
 900 MHz and its register ring at 100 MHz, and is fed from bumps on its own M9 straps. Inside it four
 copies of the hardened partition ``bwr_port`` stand in a column around a central band that holds the
 scheduler. Ports, registers and behaviour are specified in the Tulameen-BWR interface document, and
 the design and its derivations in the Tulameen-BWR specification.
 
-The design is not signed off. The partition passed its whole sign-off run (run port-6), and the top's
-whole run (run top-9) left the open items listed under Open items. Figures below come from those two
-runs unless another run is named.
+The design is not yet signed off at the top. The partition passed its whole sign-off run (run port-7),
+and the top's whole run (run top-10) was stopped before its last checks ended, with the open items
+listed under Open items. Figures below name their run.
 
 
 Outline and pins
@@ -56,7 +56,8 @@ of bucket banks, and their east pins take the whole edge.
 
 The block routes signals on M2 to M7 and uses M8 and M9 for supply only. The partitions route on M2 to
 M6, and the block's M7 carries the nets of ``u_port0`` and ``u_port3`` over their neighbours to the band.
-Supply straps on M8 and M9 cover the whole block.
+Supply straps on M7 (0.544 um, under the M9 straps), M8 and M9 (1.6 um, 10.8 um pitch for a pair) cover
+the whole block, and the M9 straps are the block's supply pins.
 
 
 Clocks and resets
@@ -159,11 +160,11 @@ block.
 =====================================================  ==================  =====================
 Check                                                  Slack               Run
 =====================================================  ==================  =====================
-Setup at SS, partition, both modes                     +32.6 ps            port-6, sign-off
-Hold at FF, partition                                  +10.8 ps            port-6, sign-off
-Setup at SS, top, both modes                           +17.3 ps            top-9, sign-off
-Hold at FF, top                                        +9.6 ps             top-9, sign-off
-Setup at SS (func) and hold at FF, flat                +10.1 ps, +10.2 ps  top-9, flat timing
+Setup at SS, partition, both modes                     +57.7 ps            port-7, sign-off
+Hold at FF, partition                                  +10.2 ps            port-7, sign-off
+Setup at SS, top, both modes                           +46.1 ps            top-10, sign-off
+Hold at FF, top                                        +10.5 ps            top-10, sign-off
+Setup at SS (func) and hold at FF, flat                +43.1 ps, +10.5 ps  top-10, flat timing
 =====================================================  ==================  =====================
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at FF, with 5% OCV on cells and nets and extracted
@@ -214,13 +215,15 @@ to its cells and 2.0% from the bumps to the partitions' pins, because the two le
 =========================================  =====  ========================  ========================
 Level                                      Share  VDD                       VSS
 =========================================  =====  ========================  ========================
-Partition, supply pins to cells            1.0%   0.37% (run port-6)        0.37% (run port-6)
-Top, bumps to each partition's centre      2.0%   2.80% (run top-9), open   1.15% (run top-9)
-Sum over both levels                       3.0%   3.16%, open               1.52%
+Partition, supply pins to cells            1.0%   0.40% (run port-7)        0.36% (run port-7)
+Top, bumps to the partitions' pins (own)   2.0%   0.28% (run top-10)        0.61% (run top-10)
+Sum over both levels                       3.0%   0.68%                     0.97%
 =========================================  =====  ========================  ========================
 
-The top's figure is read by the sign-off command at one terminal at each partition's centre, where it
-draws the partition's whole current, while the partition's supply pins are 14 M6 straps across it.
+The top's figure is the project's own analysis (``make top-ir``), with each partition's sign-off current
+spread over its M6 supply pins. The sign-off command reads 3.16% on VDD in run top-10 at one terminal at
+a partition's centre, where it draws the partition's whole current, and that figure stands as a fault of
+the command in the pending list.
 
 
 Scan
@@ -253,9 +256,16 @@ leave ahead of earlier posted writes to its destination while CONTROL bit 0 is s
 revision, and in the base revision writes to the bit are taken and the bit reads 0 (Tulameen-BWR
 interface document, section ECO revision).
 
-The change sits in each partition's release condition. Macros, pins, the top and the clock tree are
-frozen, and at most 150 partition cells may be added or moved, so the block keeps the base revision's
-outline, pins and bumps (Tulameen-BWR block implementation specification, section ECO). Its views are built into folders of their own, beside those of the base revision.
+To enable the ECO, write 1 to CONTROL of each partition after ``credit_ready`` has risen; a ring read of
+CONTROL returns the bit. Clearing it withdraws no completion already reported releasable.
+
+The change sits in each partition's release condition: one flip-flop and 90 gates added by a scripted
+stage on the routed base partition, with none of the base cells moved (Tulameen-BWR specification,
+section ECO implementation). Macros, pins, the top and the clock tree are frozen, so the block keeps the
+base revision's outline, pins, timing budgets and bumps. The new flip-flop is on an existing ``clk``
+leaf and in scan chain 3, which is one stage longer in each partition (1,490 flip-flops), so a pattern
+tool must take the ECO revision's chain lengths and inversions from its own netlist. Its views are built
+into folders of their own, beside those of the base revision.
 
 
 Known limitations
@@ -279,28 +289,27 @@ Known limitations
 Open items
 ==========
 
-These items stand in the sign-off pending list with the figures of run top-9 and run port-6. Every
-sign-off item is the top's, since the partition's whole run passed.
+These items stand in the sign-off pending list with the figures of runs port-7 and top-10, or are
+work left. Each pending row is a fault of the sign-off command ('tool:' rows) with an own check standing
+in, a limit that misstates the requirements, or the top's record.
 
 =========================================  ==========================================================
 Item                                       Figure and cause
 =========================================  ==========================================================
-DRC, M7 width (M7.W.2)                     699 markers in 248 of 1,239 windows, at the grid's M6-to-M9
-                                           via stacks, whose M7 pads take the straps' 1.6 um width
-DRC, V6 spacing (V6.S.1-2-3)               7,600 markers in the same stacks' V6 arrays
-DRC, V4 spacing (V4.S.1-2-3)               40 markers at the partitions' band-facing edges, where the
-                                           top's vias meet the partitions' own V4 cuts
-Static drop on VDD at the top              2.80% against 2.0%, read at one terminal at each
-                                           partition's centre (a fault of the command)
-Static drop summed over both levels        3.16% on VDD against 3% (0.37% and 2.80%)
+Static drop on VDD at the top              3.16% against 2.0% in run top-10, read at one terminal at a
+                                           partition's centre (a fault of the command); the own drop at
+                                           the partitions' pins, 0.28%, stands in
 Top parasitics at SS, TT and FF            3,236 abutted ports without top-level wire (a fault of the
                                            command, the abutment check stands in)
 Port buffers at the top                    the same ports, which the partition buffers inside (a fault
                                            of the command, the abutment check stands in)
-Levels                                     run top-9 read the partition's failed report of run port-5
-Run record                                 no top run recorded yet
-Planned cells                              61,715 a partition and 18,278 in the band from synthesis,
-                                           about 2.7 and 1.3 times the specification's estimates
+Planned cells                              61,893 a partition and 18,424 in the band from synthesis,
+                                           about 2.6 and 1.3 times the specification's estimates, which
+                                           the locked planned sizes double
+Top sign-off                               the whole run of the closing make signoff (run top-10) was
+                                           stopped before its timing audit, levels and record ended
+ECO revision                               built, routed and its own checks pass; its sign-off runs
+                                           are not complete
 =========================================  ==========================================================
 
 

@@ -172,6 +172,36 @@ typical view and are estimates.
      - 0
      - 104,424 in a 200.7 x 582.9 um die, 89% with the partitions
      - `bwr_top_route_4.rst`_
+   * - port-7
+     - bwr_port
+     - C1 and C2 in the RTL, the views' cuts beside the pins; make signoff from a fresh clone, whole sign-off run
+     - +86.4
+     - 0
+     - +10.5 at FF
+     - 13 tracks on 13 edges
+     - 0
+     - 13,439 in a 200.7 x 125.8 um die, 54%
+     - `bwr_top_route_5.rst`_
+   * - top-10
+     - bwr_top
+     - M7 straps, partition cuts in the abstract; the same make signoff, whole sign-off run
+     - +44.0
+     - 0
+     - +10.7 at FF
+     - 2 tracks on 2 edges (1 after repair)
+     - 0
+     - 104,558 in a 200.7 x 582.9 um die, 89% with the partitions
+     - `bwr_top_route_5.rst`_
+   * - port-eco-1
+     - bwr_port (ECO)
+     - relaxed-ordering ECO on run port-7's routed database, whole sign-off run
+     - +86.4
+     - 0
+     - +10.5 at FF
+     - incremental
+     - 0
+     - 91 cells added, 0 moved, 10 removed
+     - `bwr_top_route_5.rst`_
 
 .. _bwr_port_place_1.rst: bwr_port_place_1.rst
 .. _bwr_top_place_1.rst: bwr_top_place_1.rst
@@ -184,6 +214,7 @@ typical view and are estimates.
 .. _bwr_top_route_3.rst: bwr_top_route_3.rst
 .. _bwr_port_route_3.rst: bwr_port_route_3.rst
 .. _bwr_top_route_4.rst: bwr_top_route_4.rst
+.. _bwr_top_route_5.rst: bwr_top_route_5.rst
 
 The pictures are ``bwr_port_routed.png`` (the routed partition, run port-5) and ``bwr_top_routed.png``
 (the routed top, run top-9, with the partitions drawn from their abstract). ``make pictures`` draws them

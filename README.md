@@ -14,65 +14,79 @@ centre and the six hold-buffer macros east of it, in facing pairs along the nort
 
 ## Status
 
-The design is not signed off. The partition's whole run of the sign-off command (run port-6, commit
-c600d39) ended SIGNOFF PASS with 28 checks passed, the first at either level; the top's run has open
-items, listed below. Both levels are routed and streamed to GDS on their designed floorplans at 900 MHz,
-rebuilt from the committed sources on an empty build folder. The RTL is frozen at commit 425fdec, with two
-later changes that touch only assertions (see the RTL freeze section of [doc/plan.rst](doc/plan.rst)), and
-coverage runs in CI.
+The design is not yet signed off at the top. One `make signoff REVISIONS=base` ran from a fresh clone of
+commit efa1c02 with an empty build folder (runs port-7 and top-10, on 15 cores). The partition's whole
+run of the sign-off command ended SIGNOFF PASS with 28 checks passed, 62 minutes after the make began.
+The top's whole run was stopped at the session's end after 95 minutes, with its timing audit (sdc,
+exceptions, constrained, clocks) and its levels, goals and record checks still running, so it has no
+verdict. Of its finished checks, 19 passed (slack in both modes at every corner, LVS, routing, mutants,
+gate-level simulations, coverage, power, equivalence and the rest), and parasitics, port_buffers and
+the drop on VDD stand as true 'tool:' rows of [signoff/pending](signoff/pending). DRC failed only
+because the pending list of that commit still held the three rules of run top-9 (M7.W.2, V6.S.1-2-3,
+V4.S.1-2-3): no judged marker is left, the command asked for the rows' removal, and they are removed.
+The next whole top run, with `--record`, is the first thing left to do.
+Every project check of that run that finished passed: the scan shift simulation through every chain of both levels,
+the four-state reset simulation, flat timing across the hierarchy in both modes at SS and FF, the
+abutment check, the own drop stage with the target check, and the upper-layer DRC of the whole top,
+each with its bad input failing.
 
-The top's whole run (run top-9, commit f141606) passed 20 checks, among them slack in both modes at
-every corner, the timing audit (sdc, exceptions, constrained and clocks), routing, LVS, crossings,
-equivalence, power, the netlist simulations, coverage and mutants. Its open items, each in
-[signoff/pending](signoff/pending) with its figure:
+The RTL is frozen at commit 425fdec; four later changes answer a report or a review finding (see the RTL
+freeze section of [doc/plan.rst](doc/plan.rst)). The review findings C1 to C6 of
+[doc/design_review.rst](doc/design_review.rst) are fixed but for C5, the CI time.
 
-- DRC, run on the top for the first time (248 of 1,239 windows): 699 M7 width and 7,600 V6 spacing
-  markers in the grid's via stacks from M6 to M9, whose M7 pads are as wide as the M8 and M9 straps, and
-  40 V4 spacing markers at the partitions' band-facing edges. The grid needs narrow M7 straps under the
-  M8 straps; none of the three is mended yet.
-- The static drop on VDD reads 2.80% against the top's 2.0%, at the one terminal on M1 at each
-  partition's centre where the command draws the partition's whole current; the band's own cells drop
-  at most 0.35%. This and the parasitics and port-buffer checks, which fail on the 3,236 ports that abut
-  the partitions' pins by design, are faults of the command ('tool:' rows); the project's abutment
-  check stands in for the latter two.
-- The levels check read the partition's report of run port-5, which had failed on its record, and the
-  record check found no top rows, since no top run has been made with `--record`. Both are listed and
-  are for the next whole run; the partition's report there now passes.
+Static drop: the command loads each partition's whole current at one terminal on M1 at its centre and
+reads the top's drop there. The figure that stands in for it is the project's own (`make top-ir`): the
+top grid's drop at each partition's M6 supply pins with the partition's sign-off current spread over
+them, plus the partition's own drop from its sign-off run, held to 3% a rail by the target check.
 
-The project's own checks pass on both levels: the scan shift simulation through every chain, the
-four-state reset simulation, flat timing across the hierarchy in both modes at SS and FF, and the
-abutment check. The target checks pass but for the static drop summed over both levels, which reads
-3.16% on VDD from the top's figure above. `make signoff` has not yet been run end to end; its steps
-were run one by one on the same build.
+The ECO revision (below) is built, routed, streamed and passes its own checks; its sign-off runs are
+not complete, so the release 1.0 of both revisions is not yet made.
 
 | Target (the specification's) | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, partition | 900 MHz, slack >= 0 | +32.6 ps (sign-off, both modes) | run port-6 |
-| Core clock, SS 0.63 V 100 C, top | 900 MHz, slack >= 0 | +17.3 ps (sign-off, both modes); +10.1 ps at SS in the flow's report | run top-9 |
-| Core clock, flat across both levels | slack >= 0 | +10.1 ps at SS, func mode | flat timing, run top-9 |
-| Ring clock, 100 MHz, asynchronous | slack >= 0 | +5.20 ns (partition), +4.96 ns (top, flow's report) | runs port-6, top-9 |
-| Hold at FF, partition | slack >= 0 | +10.8 ps (sign-off) | run port-6 |
-| Hold at FF, top | slack >= 0 | +9.6 ps (sign-off); +10.2 ps at FF in the flow's report | run top-9 |
-| Hold at FF, flat across both levels | slack >= 0 | +10.2 ps, both modes | flat timing, run top-9 |
-| Port budgets (west 445 ps, east and credits 555 ps, ring 4 ns) | in the constraints | sign-off's sdc check passes at both levels | runs port-6, top-9 |
-| Partition outline | 1.6:1, 52% at the start | 1.595:1 (200.66 x 125.82 um), 52.8% after repair, 53.7% routed | run port-6, target checks |
-| Routing layers | M1-M6 partition, M7 top, M8-M9 power | routed on M2-M6 and M2-M7; sign-off's routing check passes at both levels; M8 and M9 carry only supply | runs port-6, top-9 |
-| Channels between partitions | at most 12 um | 10.84 um | run top-9, target checks |
-| SLVT share | at most 28% of cells | 4.3% partition, 8.5% band, 4.6% block | target checks, runs port-6 and top-9 |
-| Static IR drop | at most 3% per rail | 0.37% in the partition (sign-off); 2.80% on VDD and 1.15% on VSS at the top (sign-off, partitions loaded at one node each); 3.16% summed on VDD, open | sign-off ir, target checks |
+| Core clock, SS 0.63 V 100 C, partition | 900 MHz, slack >= 0 | +57.7 ps (sign-off, both modes); +86.4 ps in the flow's report | run port-7 |
+| Core clock, SS 0.63 V 100 C, top | 900 MHz, slack >= 0 | +46.1 ps (sign-off, both modes); +44.0 ps in the flow's report | run top-10 |
+| Core clock, flat across both levels | slack >= 0 | +43.1 ps at SS, func mode | flat timing, run top-10 |
+| Hold at FF, partition | slack >= 0 | +10.2 ps (sign-off); +10.5 ps in the flow's report | run port-7 |
+| Hold at FF, top | slack >= 0 | +10.5 ps (sign-off); +10.7 ps in the flow's report | run top-10 |
+| Hold at FF, flat across both levels | slack >= 0 | +10.5 ps, both modes | flat timing, run top-10 |
+| Port budgets (west 445 ps, east and credits 555 ps, ring 4 ns) | in the constraints | sign-off's sdc check at both levels | runs port-7, top-10 |
+| Partition outline | 1.6:1, 52% at the start, at most 25,300 um2 | 1.595:1 (200.66 x 125.82 um, 25,248 um2), 53% after repair, 54% routed | run port-7, target checks |
+| Top outline | at most 117,100 um2 | 116,970 um2 (200.66 x 582.93 um) | run top-10 |
+| Routing layers | M1-M6 partition, M7 top, M8-M9 power | routed on M2-M6 and M2-M7; M7 also carries 0.544 um supply straps under the M9 straps, and M8 and M9 carry only supply | runs port-7, top-10 |
+| Channels between partitions | at most 12 um | 10.84 um | run top-10, target checks |
+| SLVT share | at most 28% of cells | 6.3% partition, 6.9% band | target checks, run top-10 |
+| Static IR drop | at most 3% per rail | 0.40% on VDD and 0.36% on VSS in the partition (sign-off, run port-7); at the top 0.28% and 0.61% at the partitions' pins (own stage), 0.68% and 0.97% summed; the command reads 3.16% on VDD at one point at a partition's centre ('tool:' row) | sign-off ir, `make top-ir`, target checks |
 | Headers passed per port | 2 per cycle (2000 per 1000 cycles) | 2000 | testbench `test=workload` |
 | Releases per block | 1 per cycle (1000 per 1000 cycles) | 1000 | testbench `test=workload` |
 | West-to-east latency, no contention | at most 9 cycles | 8 | testbench `test=workload` |
-| Cells | about 110,000 in all (24,000 a partition, 14,000 the top's own) | 61,830 a partition and 18,272 the band's after synthesis; 296,497 placed in all | sign-off size, target checks |
+| Cells | about 110,000 in all (24,000 a partition, 14,000 the top's own) | 61,893 a partition and 18,424 the band's after synthesis | sign-off size, target checks |
 | Macros | 58 | 14 in each partition, 2 at the top | target checks |
-| Testbench error injection | 85% of 30, 70% of 20 | partition 86.7% and 85% (run port-6); top 86.7% and 95% (run top-9), 86.7% and 100% with the queue tests | sign-off mutants |
-| Coverage | 90% of lines and branches | passes at both levels | CI |
+| Testbench error injection | 85% of 30, 70% of 20 | partition 86.7% and 85% (run port-7); top 86.7% and 100% (run top-10) | sign-off mutants |
+| Coverage | 90% of lines and branches | passes at both levels | sign-off coverage |
 
-The layout figures come from runs port-6 (commit c600d39) and top-9 (commit f141606), on the same build;
-later commits change only documents, the pending list, the testbench and assertions, which leave the
-netlists as they are. Every figure that involves an SRAM rests on its typical view and is an estimate. The
-partition is about 2.7 times the specification's size estimate; the hold-buffer depth was set to 96, the
-nearest to that estimate within the accepted range, and the counts are in the specification.
+The figures come from runs port-7 and top-10 of commit efa1c02 ([runs/](runs/README.rst)), one
+`make signoff` on a fresh clone; later commits change only documents and the records. Every figure that
+involves an SRAM rests on its typical view and is an estimate. The partition is about 2.6 times the
+specification's size estimate; the hold-buffer depth was set to 96, the nearest to that estimate within
+the accepted range, and the counts by unit are in the specification.
+
+### ECO revision
+
+The customer's relaxed-ordering ECO (CONTROL bit 0; the interface document's section ECO revision) is
+built from the frozen base by `eco/rtl.patch`, applied by make to a copy of the RTL, and edited into the
+routed base partition by a scripted stage (`flow/port_eco.tcl`). The top's ECO revision is the base top
+with the ECO partition's views and GDS.
+
+| Figure | Required | ECO revision | Source |
+|---|---|---|---|
+| Partition cells added and moved | at most 150 | 91 added, 0 moved, 10 removed | ECO stage, sign-off frozen |
+| Clock tree, macros, pins, outline | unchanged | unchanged, one flip-flop on an existing leaf | sign-off frozen |
+| Scan chains | the new flip-flop in an existing chain | chain 3 is one longer (1,490); shift passes on all 9 chains | `make eco-checks` |
+| Setup at SS, partition and top | slack >= 0 | +86.4 ps and +44.3 ps in the flow's reports; flat +43.3 ps | ECO stage, `make eco-checks` |
+| Hold at FF, partition and top | slack >= 0 | +10.5 ps and +10.7 ps in the flow's reports; flat +10.5 ps | ECO stage, `make eco-checks` |
+| Equivalence | the ECO netlist against the patched RTL | equivalent | `make equiv-port-eco` |
+| Sign-off | SIGNOFF PASS on both ECO configurations | not yet: a whole run of the ECO partition passed frozen, equiv, LVS, crossings, design, placement, grid, size and structure before it was stopped to give the base top's run the machine; the ECO top has not been run | signoff/bwr_port_eco.toml, signoff/bwr_top_eco.toml |
 
 ## Documents
 
@@ -84,6 +98,7 @@ nearest to that estimate within the accepted range, and the counts are in the sp
   or runs that cover them.
 - [doc/models.rst](doc/models.rst): the protocol models.
 - [runs/README.rst](runs/README.rst): the table of layout runs and their records.
+- [doc/integration.rst](doc/integration.rst): notes for chip integration, with the hand-off files.
 - [tools/README.rst](tools/README.rst): the tools, their versions and which one runs each step.
 
 ## Building and testing
@@ -106,7 +121,11 @@ targets:
 
 | Command | What it does |
 |---|---|
-| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, then the project's own checks (outside CI) |
+| `make signoff` | both levels of both revisions rebuilt to GDS, the sign-off command on each, then the project's own checks (outside CI); `REVISIONS=base` leaves the ECO revision out |
+| `make handoff`, `make handoff REVISION=eco` | the hand-off views of each level under build/handoff/: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and the SDC of each mode (listed in [doc/integration.rst](doc/integration.rst)) |
+| `make top-drc-upper` | the kit's DRC rules of V3 to V9 on every window of the top |
+| `make top-ir` | the top grid's drop at the partitions' supply pins under sign-off's loads |
+| `make port-eco`, `make eco-checks`, `make equiv-port-eco` | the ECO stage on the routed partition, the own checks on the ECO revision, and its equivalence with the patched RTL |
 | `make synth-port`, `make synth-top` | synthesis of each level |
 | `make port-route-report`, `make top-route-report` | each level through routing, with its timing report |
 | `make port-views`, `make port-gds`, `make top-gds` | the partition's LEF and Liberty at each corner, and the GDS of each level |
