@@ -146,7 +146,7 @@ define eco_logged
 endef
 
 .PHONY: eco-checks eco-scan-port eco-scan-top eco-four-state eco-flat-timing eco-targets eco-abutment
-eco-checks: eco-scan-port eco-scan-top eco-four-state eco-flat-timing eco-abutment eco-targets
+eco-checks: eco-scan-port eco-scan-top eco-four-state eco-flat-timing eco-abutment eco-targets eco-top-frozen
 
 # scan shift through every chain
 eco-scan-port: $(ECO_PORT_ROUTED_NETLIST)
@@ -181,3 +181,27 @@ eco-abutment: $(ECO_TOP_DIR)/8_eco.def $(ECO_PORT_DIR)/views_slow.lef
 
 eco-targets: $(ECO_PORT_DEF) $(ECO_PORT_DIR)/views_slow.lef $(ECO_TOP_DIR)/8_eco.def $(ECO_TOP_DIR)/8_eco.odb
 	$(call eco_logged,targets,$(ECO_CHECK) check-targets $(ECO_TARGETS_FILES))
+
+# The ECO top's database is the base top's; the command refuses a [frozen] start equal to the final
+# layout, so this compares the ECO top's DEF and its GDS outside the partition with the base top's.
+.PHONY: eco-top-frozen eco-top-frozen-bad
+TOP_FROZEN_ARGS = --base-def $(TOP_DIR)/8_eco.def --base-gds $(TOP_DIR)/final.gds
+eco-top-frozen: $(ECO_TOP_DIR)/8_eco.def $(ECO_TOP_DIR)/final.gds $(TOP_DIR)/final.gds
+	$(call eco_logged,top_frozen,$(PYTHON_EXE) -B scripts/check_top_frozen.py $(TOP_FROZEN_ARGS) \
+	  --eco-def $(ECO_TOP_DIR)/8_eco.def --eco-gds $(ECO_TOP_DIR)/final.gds)
+
+# fails once on a moved component and once on a removed shape of the top cell
+eco-top-frozen-bad: $(ECO_TOP_DIR)/8_eco.def $(ECO_TOP_DIR)/final.gds $(TOP_DIR)/final.gds
+	@mkdir -p $(ECO_CHECKS_DIR)/top_frozen_bad
+	$(PYTHON_EXE) -B scripts/top_frozen_bad_case.py --def-in $(ECO_TOP_DIR)/8_eco.def \
+	  --def-out $(ECO_CHECKS_DIR)/top_frozen_bad/moved.def \
+	  --gds-in $(ECO_TOP_DIR)/final.gds --gds-out $(ECO_CHECKS_DIR)/top_frozen_bad/removed.gds
+	! $(PYTHON_EXE) -B scripts/check_top_frozen.py $(TOP_FROZEN_ARGS) \
+	  --eco-def $(ECO_CHECKS_DIR)/top_frozen_bad/moved.def --eco-gds $(ECO_TOP_DIR)/final.gds \
+	  > $(ECO_CHECKS_DIR)/top_frozen_bad/moved.log 2>&1
+	grep -q "FAIL: DEF section COMPONENTS differs" $(ECO_CHECKS_DIR)/top_frozen_bad/moved.log
+	! $(PYTHON_EXE) -B scripts/check_top_frozen.py $(TOP_FROZEN_ARGS) \
+	  --eco-def $(ECO_TOP_DIR)/8_eco.def --eco-gds $(ECO_CHECKS_DIR)/top_frozen_bad/removed.gds \
+	  > $(ECO_CHECKS_DIR)/top_frozen_bad/removed.log 2>&1
+	grep -q "FAIL: GDS cell bwr_top differs" $(ECO_CHECKS_DIR)/top_frozen_bad/removed.log
+	@echo "the frozen check fails on a moved component and on a removed shape"

@@ -58,8 +58,9 @@ finish() {
 }
 
 # Core counts are pinned so that the runs that overlap take about the machine's 15 cores: the partition's
-# sign-off (6) with the upper-layer DRC (4) and the make steps in the foreground (4), then the top's
-# sign-off (9) with the ECO partition's (6), then the ECO top's (14) alone.
+# sign-off (5) and the ECO partition's (5) with the upper-layer DRC (3) and the make steps in the
+# foreground (4), then the top's sign-off (8) beside the ECO top's (7). A sign-off run is busy on all its
+# cores only in its first half, so the early overlap is taken as it comes.
 signoff=${SIGNOFF:-signoff}
 threads=${CHECK_THREADS:-4}
 
@@ -72,15 +73,17 @@ eco() {
 # The partition is built first, since the top reads its views and its GDS. Its sign-off runs beside the
 # top's layout, and the top's sign-off waits for it, because the top's levels check reads that run.
 step build-port make port-gds port-views
-background signoff-port "$signoff" run signoff/bwr_port.toml -j "${PORT_SIGNOFF_CORES:-6}" --record
+background signoff-port "$signoff" run signoff/bwr_port.toml -j "${PORT_SIGNOFF_CORES:-5}" --record
 step build-top make top-gds top-route-report
 # the upper-layer DRC of the whole top takes the GDS just built, without make's stage checks
-background drc-upper make top-drc-upper-run
+background drc-upper make TOP_DRC_THREADS=3 top-drc-upper-run
 
 # the ECO revision, edited into the routed partition and placed in the base top
 if eco; then
   step build-eco make THREADS="$threads" port-eco port-eco-views port-eco-gds top-eco-gds top-eco-report
   step equiv-port-eco make THREADS="$threads" equiv-port-eco
+  # the ECO partition's run reads only its own layout and the base database, so it starts here
+  background signoff-port-eco "$signoff" run signoff/bwr_port_eco.toml -j "${PORT_ECO_SIGNOFF_CORES:-5}" --record
 fi
 
 # own checks that read only the layouts run beside the partition's sign-off
@@ -99,6 +102,8 @@ if eco; then
   step scan-top-eco make ECO_CHECKS_THREADS="$threads" eco-scan-top
   step four-state-eco make ECO_CHECKS_THREADS="$threads" eco-four-state
   step flat-timing-eco make ECO_CHECKS_THREADS="$threads" eco-flat-timing
+  step top-frozen-eco make eco-top-frozen
+  step top-frozen-eco-fails-on-bad-input make eco-top-frozen-bad
 fi
 
 finish signoff-port
@@ -106,11 +111,17 @@ grep -E '^SIGNOFF' "$log/signoff-port.log"
 
 # the abutment check reads the partition's port buffers from its sign-off run
 step abutment make check-abutment
-background signoff-top "$signoff" run signoff/bwr_top.toml -j "${TOP_SIGNOFF_CORES:-9}" --record
-finish drc-upper
+background signoff-top "$signoff" run signoff/bwr_top.toml -j "${TOP_SIGNOFF_CORES:-8}" --record
+
+# The ECO top's sign-off reads the ECO partition's run, as the base top's reads the base one, and runs
+# beside the base top's.
 if eco; then
-  background signoff-port-eco "$signoff" run signoff/bwr_port_eco.toml -j "${PORT_ECO_SIGNOFF_CORES:-6}" --record
+  finish signoff-port-eco
+  grep -E '^SIGNOFF' "$log/signoff-port-eco.log"
+  step abutment-eco make eco-abutment
+  background signoff-top-eco "$signoff" run signoff/bwr_top_eco.toml -j "${TOP_ECO_SIGNOFF_CORES:-7}" --record
 fi
+finish drc-upper
 finish signoff-top
 grep -E '^SIGNOFF' "$log/signoff-top.log"
 
@@ -119,13 +130,8 @@ step top-ir make top-ir
 step targets make check-targets
 step targets-fail-on-bad-input make check-targets-bad
 
-# The ECO top's sign-off reads the ECO partition's run, as the base top's reads the base one, and waits
-# for the base top's run too, so that two top runs never share the memory.
 if eco; then
-  finish signoff-port-eco
-  grep -E '^SIGNOFF' "$log/signoff-port-eco.log"
-  step abutment-eco make eco-abutment
-  step signoff-top-eco "$signoff" run signoff/bwr_top_eco.toml -j "${TOP_ECO_SIGNOFF_CORES:-14}" --record
+  finish signoff-top-eco
   grep -E '^SIGNOFF' "$log/signoff-top-eco.log"
   step top-ir-eco make top-eco-ir
   step targets-eco make eco-targets

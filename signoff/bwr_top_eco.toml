@@ -5,8 +5,9 @@ design = "designs/bwr_top_eco.json"
 patience = 6
 
 # The ECO changes no source of the top, whose synthesized netlist and routed database are the base ones,
-# around the ECO partition's views and GDS. The database is the base file itself, which [frozen] does not
-# compare with itself, so the top has no such table.
+# around the ECO partition's views and GDS. The database is the base file itself, and the command refuses
+# a [frozen] start that equals the final layout ("frozen.start is the final layout itself"), so the top has
+# no such table: make eco-top-frozen compares the ECO top's database and GDS with the base top's instead.
 [files]
 synth = "build/bwr_top/synth/bwr_top.v"
 def = "build/bwr_top_eco/8_eco.def"
@@ -17,6 +18,8 @@ name = "bwr_port"
 lef = "build/bwr_port_eco/views_slow.lef"
 gds = "build/bwr_port_eco/final.gds"
 lib = { slow = "build/bwr_port_eco/views_slow.lib", fast = "build/bwr_port_eco/views_fast.lib", typical = "build/bwr_port_eco/views_typical.lib" }
+# the levels check reads the ECO partition's own run, not the base partition's
+report = "build/signoff/bwr_port_eco/report.json"
 
 [[macro]]
 name = "fakeregfile_128x64"
