@@ -264,8 +264,16 @@ exist yet.
    * - C5
      - CI took 24 to 28 minutes against an aim of 20.
      - minor
-     - Open. The mutant checks of both levels are the long pole, and their time goes mostly into building
-       each mutant's simulation, not into the bench runs, which take under a second each.
+     - Open, unchanged in the release: CI took 2,405 s at the landing before the release, further from
+       the aim than when the finding was written. The time goes into building simulation models, not into the
+       bench runs, which take about a second each. A sign-off run builds the design's model once for
+       the main bench and once for each extra bench, once more for each bench with coverage, once for
+       the mutants and twice for the gate-level runs; CI repeats the function and coverage part at both
+       levels. In run port-8, beside three other runs, the main bench's model took 10 minutes to convert
+       and 37 minutes to compile. The command fixes the compiler's options and turns its object cache
+       off, so the project's levers are the number of benches (the extra benches of C2 and C3 added one
+       model to each check that simulates) and how CI shares the cores; neither was changed before the
+       release, whose bench had to stay as signed off.
      - CI's own timing in each landing, printed per step
    * - C6
      - The bump pitch and the own drop stage took 195 mW a partition while sign-off reads 47.2 mW, and

@@ -262,7 +262,10 @@ CONTROL returns the bit. Clearing it withdraws no completion already reported re
 The change sits in each partition's release condition: one flip-flop and 90 gates added by a scripted
 stage on the routed base partition, with none of the base cells moved (Tulameen-BWR specification,
 section ECO implementation). Macros, pins, the top and the clock tree are frozen, so the block keeps the
-base revision's outline, pins, timing budgets and bumps. The new flip-flop is on an existing ``clk``
+base revision's outline, pins, timing budgets and bumps. The partition's frozen items are judged by the
+sign-off command against the base partition's routed database; the top's, whose database is the base
+top's own, by the project's ``make eco-top-frozen``, since the command refuses a start that equals the
+final layout. The new flip-flop is on an existing ``clk``
 leaf and in scan chain 3, which is one stage longer in each partition (1,490 flip-flops), so a pattern
 tool must take the ECO revision's chain lengths and inversions from its own netlist. Its views are built
 into folders of their own, beside those of the base revision.

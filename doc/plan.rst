@@ -707,6 +707,13 @@ Flip-flops of the partition         12,054      12,055
 Scan chain 3                        1,489       1,490
 ==================================  ==========  ==========
 
+The top's ECO revision is the base top's routed database as it is, around the ECO partition's views and
+GDS. The sign-off command's frozen check refuses a start that equals the final layout, so the ECO top's
+configuration has no such table, and ``make eco-top-frozen`` compares the ECO top's DEF with the base
+top's section by section (die, rows, components, pins, supply and signal nets) and the two merged GDS
+files cell by cell outside the partition; it fails on a moved component and on a removed shape of the
+top cell (``make eco-top-frozen-bad``).
+
 
 Sizes and margins
 =================
