@@ -5,7 +5,8 @@ Tulameen-BWR design review
 The plan of Tulameen-BWR was reviewed against the customer's specification by reviewers who had no part
 in it. Each finding below was shown with a concrete failing case. Findings R1 to R18 come from the review
 of the plan, S1 to S6 from a second review of the fixed plan, B1 to B4 were found while the design
-was built, and C1 to C6 come from reading the closed design and its runs. The fixes are part of the Tulameen-BWR specification and the Tulameen-BWR interface.
+was built, C1 to C6 come from reading the closed design and its runs, and C7 from the release run of the ECO
+revision. The fixes are part of the Tulameen-BWR specification and the Tulameen-BWR interface.
 
 Bench runs are named by their test (``test=meter`` and so on). ``make model`` runs the ordering and
 pipeline models. Layout runs are named by stage and level. "Planned" marks a test or run that does not
@@ -286,6 +287,27 @@ exist yet.
        over the workload. The own stage loads sign-off's power spread over each partition's supply pins
        and reports the sizing load apart, and the grid has M7 and M8 straps over every partition.
      - ``make top-ir`` and the target check in ``make signoff``
+   * - C7
+     - ECO revision: with the enable set, ``test=relaxed_toggle`` let a completion without the attribute
+       pass an earlier posted write (first seen in the coverage check of run port-eco-2, at seed 2; the
+       bench's model of that run failed at 9 of seeds 1 to 20, 3 and 6 first). A grant of a relaxed head
+       that waits lowers the waiting count of the destination's first barrier. Once relaxed completions
+       had drained the first barrier, whose posted write was still held, the next relaxed head waited in
+       a later barrier, and its grant took the drained count below zero; when that posted write left,
+       the ordered count wrapped and let every paid entry go. The ordering model does not model the
+       barrier counts and could not see it.
+     - serious
+     - The ECO patch lets a relaxed head leave only while its queue has at most one barrier
+       (``one_barrier`` from the queue manager), where every held entry waits in the first barrier.
+       A precise rule (the first barrier still counting a waiting entry) selects and tests one of four
+       counts a destination, estimated by hand at about 120 more cells against the ECO's limit of 150,
+       and the ECO stage found no substitution point in its synthesized netlist; it was not pursued.
+     - ``test=relaxed_toggle`` at seeds 3 and 6, added to the ECO's extra benches. On the fixed patch,
+       in the bench's own model, no run of seeds 1 to 20 breaks an ordering rule, and the relaxed and
+       base runs pass, but at seeds 4, 12, 15 and 16 no relaxed completion passes in the whole run, which
+       the test requires: with mixed traffic the queue rarely has one barrier only. Seed 4 stands in the
+       ECO's extra benches as a listed miss, which the precise rule is to mend. The ECO revision's
+       sign-off runs are to be made again.
 
 The ordering model of ``make model`` also covers R2, S1, S3 and S6, and the pipeline model covers R1
 and S5.

@@ -482,7 +482,10 @@ the ring reset (``ring_rst_n``) leaves it as it is, since it resets only the rin
 ring read of CONTROL returns the stored bit in bit 0 and zeros above it, and writes to bits 31:1 are
 ignored. While it is 1, a held completion (class 2 or 3) whose header has bit 109 set is releasable once
 it is paid and at the head of its non-posted/completion queue, ahead of earlier posted writes to its
-destination wherever they are. Non-posted requests, completions without the attribute and the pass rule
+destination wherever they are, provided that the held entries of its queue wait for one posted write
+only. The queue keeps a barrier for each posted write that a group of its entries waits for, and a
+barrier stays until its posted write leaves, even once relaxed completions have left ahead of it; while
+the queue has two or more barriers, its head waits as in the base revision. Non-posted requests, completions without the attribute and the pass rule
 on the west keep the base rules, so a completion that arrives while a posted write to its destination is
 held is still held.
 

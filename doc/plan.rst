@@ -671,18 +671,28 @@ ECO implementation
 ==================
 
 The ECO revision is built from the frozen base sources with one patch applied to a copy
-(``eco/rtl.patch``). It changes three modules.
+(``eco/rtl.patch``). It changes four modules.
 
 ==================  ======================================================================================
 Module              Change
 ==================  ======================================================================================
 ``release_rule``    Stores CONTROL bit 0 in ``relaxed_enable``, loaded from ``control_data`` when
                     ``control_write`` is high and cleared by the core reset. While the bit is set, a
-                    destination whose ordered count is 0 and whose queue head is a completion with the
-                    attribute is given an ordered count of 1, so the paid head alone is releasable.
+                    destination whose ordered count is 0, whose queue has at most one barrier and whose
+                    queue head is a completion with the attribute is given an ordered count of 1, so the
+                    paid head alone is releasable.
+``queue_manager``   Reports for each destination whether its non-posted/completion queue waits behind at
+                    most one barrier (``one_barrier``). A grant of a head that waits lowers the first
+                    barrier's count, so a head that waits in a later barrier, behind a first barrier that
+                    relaxed completions have drained, must not leave (review finding C7).
 ``port_registers``  Returns ``relaxed_enable`` in bit 0 of a CONTROL read.
-``bwr_port``        Connects ``relaxed_enable`` from ``release_rule`` to ``port_registers``.
+``bwr_port``        Connects ``relaxed_enable`` from ``release_rule`` to ``port_registers``, and
+                    ``one_barrier`` from ``queue_manager`` to ``release_rule``.
 ==================  ======================================================================================
+
+The one-barrier condition is safe but narrow: with mixed traffic a queue often waits behind two or more
+barriers, and ``test=relaxed_toggle`` at seed 4 sees no relaxed pass in a whole run (review finding C7).
+The precise condition, that the first barrier still counts a waiting entry, is left to a later patch.
 
 The queue status holds each count that it has reported until the grant, so an entry reported under the
 bit stays releasable after the bit clears, and a grant of a waiting head lowers the count of its first
@@ -693,14 +703,14 @@ follows the new flip-flop's fan-out to the first gate whose output equals an old
 flip-flop is at reset, copies those cones (one per destination) and the read-data bit's cone from the ECO
 netlist, and sweeps the gates left without a load. The new cells are placed beside ``release_rule`` with
 every other cell locked, the flip-flop is swapped for its scan twin, joined to an existing ``clk`` leaf
-(``clkbuf_leaf_129_clk``) and inserted into scan chain 3, which becomes one stage longer. Only the
+(``clkbuf_leaf_123_clk``) and inserted into scan chain 3, which becomes one stage longer. Only the
 touched nets are routed again. The stage compares the edited block with the ECO netlist at every
 register, macro and output pin before it writes the database.
 
 ==================================  ==========  ==========
 Item                                Base        ECO
 ==================================  ==========  ==========
-Cells added by the stage            none        91
+Cells added by the stage            none        104
 Cells moved                         none        0
 Cells removed (no load left)        none        10
 Flip-flops of the partition         12,054      12,055

@@ -60,7 +60,9 @@ equiv-port-eco: $(ECO_EQUIV)/passed
 $(ECO_EQUIV)/inputs.sha256: $(ECO_EQUIV_NETLIST) FORCE
 	$(call refresh_stamp,$@,$(ECO_RTL_FILES) $(ECO_EQUIV_NETLIST) $(ECO_SYNTH)/inputs.sha256 tools/equiv/bwr_port.yaml scripts/remove_outputs.py,$(SYNTH_VERSION) $(EQUIV_VERSION))
 
-$(ECO_EQUIV)/passed: RTL_FILES := $(ECO_RTL_FILES)
+# private: a target-specific value is otherwise inherited by every prerequisite, and the base synthesis
+# stamp would then be computed over the patched sources
+$(ECO_EQUIV)/passed: private RTL_FILES := $(ECO_RTL_FILES)
 $(ECO_EQUIV)/passed: $(ECO_EQUIV)/inputs.sha256 $(ECO_EQUIV_NETLIST) $(ECO_NETLIST)
 	rm -rf $(ECO_EQUIV)/in $@
 	mkdir -p $(ECO_EQUIV)/in

@@ -506,7 +506,7 @@ proc next_scan_net {net} {
         if {$pin eq "SI"} {
           return [[$inst findITerm QN] getNet]
         }
-        if {$pin eq "A" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        if {$pin eq "A" && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
           lappend next [[$inst findITerm Y] getNet]
         }
       }
