@@ -292,16 +292,16 @@ Known limitations
 Open items
 ==========
 
-These items stand in the sign-off pending list with the figures of runs port-7 and top-10, or are
+These items stand in the sign-off pending list with the figures of runs port-8 and top-11, or are
 work left. Each pending row is a fault of the sign-off command ('tool:' rows) with an own check standing
-in, a limit that misstates the requirements, or the top's record.
+in, or a limit that misstates the requirements.
 
 =========================================  ==========================================================
 Item                                       Figure and cause
 =========================================  ==========================================================
-Static drop on VDD at the top              3.16% against 2.0% in run top-10, read at one terminal at a
-                                           partition's centre (a fault of the command); the own drop at
-                                           the partitions' pins, 0.28%, stands in
+Static drop on VDD at the top              3.16% against 2.0% in run top-11, read at one
+                                           terminal at a partition's centre (a fault of the command);
+                                           the own drop at the partitions' pins, 0.28%, stands in
 Top parasitics at SS, TT and FF            3,236 abutted ports without top-level wire (a fault of the
                                            command, the abutment check stands in)
 Port buffers at the top                    the same ports, which the partition buffers inside (a fault
@@ -309,10 +309,11 @@ Port buffers at the top                    the same ports, which the partition b
 Planned cells                              61,893 a partition and 18,424 in the band from synthesis,
                                            about 2.6 and 1.3 times the specification's estimates, which
                                            the locked planned sizes double
-Top sign-off                               the whole run of the closing make signoff (run top-10) was
-                                           stopped before its timing audit, levels and record ended
-ECO revision                               built, routed and its own checks pass; its sign-off runs
-                                           are not complete
+Top sign-off                               the whole run of the make (run top-11) was in its timing
+                                           audit at the landing, with no verdict or record yet
+ECO revision                               the first patch failed sign-off on review finding C7; the
+                                           fixed patch is routed and passes its own checks, and its
+                                           sign-off runs are to be made
 =========================================  ==========================================================
 
 

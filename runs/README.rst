@@ -202,6 +202,56 @@ typical view and are estimates.
      - 0
      - 91 cells added, 0 moved, 10 removed
      - `bwr_top_route_5.rst`_
+   * - port-8
+     - bwr_port
+     - release 1.0: one make signoff of both revisions on a fresh clone, whole sign-off run (the layout of port-7)
+     - +86.4
+     - 0
+     - +10.5 at FF
+     - 13 tracks on 13 edges
+     - 0
+     - 13,439 in a 200.7 x 125.8 um die, 54%
+     - `bwr_release_1.rst`_
+   * - port-eco-2
+     - bwr_port (ECO)
+     - the same make, the first ECO patch on run port-8's database, whole sign-off run: failed coverage (review finding C7)
+     - +86.4
+     - 0
+     - +10.5 at FF
+     - incremental
+     - 0
+     - 91 cells added, 0 moved, 10 removed
+     - `bwr_release_1.rst`_
+   * - top-11
+     - bwr_top
+     - the same make, whole sign-off run with --record (the layout of top-10); in its timing audit at the landing, no verdict
+     - +44.0
+     - 0
+     - +10.7 at FF
+     - 2 tracks on 2 edges (1 after repair)
+     - 0
+     - 104,558 in a 200.7 x 582.9 um die, 89% with the partitions
+     - `bwr_release_1.rst`_
+   * - top-eco-1
+     - bwr_top (ECO)
+     - the same make, the base top's database around run port-eco-2's partition; stopped after its grid check once port-eco-2 had failed
+     - +44.3
+     - 0
+     - +10.7 at FF
+     - as top-11
+     - 0
+     - as top-11
+     - `bwr_release_1.rst`_
+   * - port-eco-3
+     - bwr_port (ECO)
+     - the ECO patch fixed for review finding C7, on run port-8's database, with its own checks; no sign-off run
+     - +86.4
+     - 0
+     - +10.5 at FF
+     - incremental
+     - 0
+     - 104 cells added, 0 moved, 10 removed
+     - `bwr_release_1.rst`_
 
 .. _bwr_port_place_1.rst: bwr_port_place_1.rst
 .. _bwr_top_place_1.rst: bwr_top_place_1.rst
@@ -215,7 +265,9 @@ typical view and are estimates.
 .. _bwr_port_route_3.rst: bwr_port_route_3.rst
 .. _bwr_top_route_4.rst: bwr_top_route_4.rst
 .. _bwr_top_route_5.rst: bwr_top_route_5.rst
+.. _bwr_release_1.rst: bwr_release_1.rst
 
-The pictures are ``bwr_port_routed.png`` (the routed partition, run port-5) and ``bwr_top_routed.png``
-(the routed top, run top-9, with the partitions drawn from their abstract). ``make pictures`` draws them
+The pictures are ``bwr_port_routed.png`` (the routed partition, the layout of runs port-7 and port-8)
+and ``bwr_top_routed.png`` (the routed top, the layout of runs top-10 and top-11, with the partitions
+drawn from their abstract). ``make pictures`` draws them
 from the routed databases. At the top's scale the band's cells are too small to be drawn.
