@@ -86,8 +86,11 @@ The ECO revision is not signed off. Its first patch failed the coverage check of
 port-eco-2) on a real fault: with the enable set, a completion without the attribute could pass an
 earlier posted write once relaxed completions had drained a barrier whose posted write was still held
 (review finding C7 of [doc/design_review.rst](doc/design_review.rst)). The patch is fixed, and the fixed
-ECO is routed and passes its stage, equivalence and own checks (run port-eco-3); its sign-off runs are
-the first thing left to do. CI's time (finding C5) is also open.
+ECO is routed and passes its stage, equivalence and own checks (run port-eco-3); its sign-off runs come
+next. The fixed rule lets a relaxed completion pass only while its queue waits behind one barrier, which
+is safe but narrow: `test=relaxed_toggle` at seed 4 sees no relaxed pass in a whole run and fails, and
+stands in the ECO's extra benches as a listed miss until the precise rule is made to fit the ECO's
+limit. CI's time (finding C5) is also open.
 
 The RTL is frozen at commit 425fdec; four later changes answer a report or a review finding (see the RTL
 freeze section of [doc/plan.rst](doc/plan.rst)).
