@@ -19,7 +19,6 @@ two partitions, 3 for the upper-layer DRC, 4 for the make steps, then 8 and 7 fo
 
 .. code-block:: text
 
-   SIGNOFF=signoff BUILD=build bash scripts/signoff.sh
    PASS  build-port (392 s)
    PASS  build-top (227 s)
    PASS  build-eco (361 s)
@@ -44,21 +43,9 @@ two partitions, 3 for the upper-layer DRC, 4 for the make steps, then 8 and 7 fo
    SIGNOFF PASS bwr_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    PASS  abutment (8 s)
    FAIL  signoff-port-eco (10410 s)
-           note: 28933 markers lie in 12 rules that stock blocks break too, and are not judged
-   PASS  ir           2 of 2 items passed, 9768 s
-           note: static, with ideal supplies: VDD over its 14 pin shapes on M6; VSS over its 15 pin shapes on M6
-   PASS  gatesim      24 of 24 items passed, 9838 s
-   PASS  mutants      2 of 2 items passed, 10391 s
-           note: all: 86.7% by the design's own bench alone, which is what binds at a release
-           note: survivor 0 (all): ../../var/cache/tulameen-bwr/release/eco/src/rtl/meter_refresh.sv:57: bit 1 of a constant inverted in 'if (reset || !enable) begin', in the logic of u_meter.u_refresh.next_word (Yosys's $mux, pin B, bit 1 of 6)
-           note: survivor 15 (all): ../../var/cache/tulameen-bwr/release/eco/src/rtl/first_one.sv:26: u_queue_manager.g_row[1].u_first.level_found[46] stuck at 0 in 'level_found[level-1][2*node] ? level_index[level-1][2*node] : level_index[level-1][2*node+1]', in the logic of u_queue_manager.g_row[1].u_first.level_index
-           note: survivor 22 (all): ../../var/cache/tulameen-bwr/release/eco/src/rtl/sram_64x64.sv:29: u_meter.g_bank[3].u_bank.address_valid stuck at 1 at pin ren_in of u_meter.g_bank[3].u_bank.u_sram.u_macro
-           note: survivor 26 (all): ../../var/cache/tulameen-bwr/release/eco/src/rtl/clock_gate.sv:8: u_hold_buffer.g_row[0].g_column[0].u_sram.u_read_gate.test_enable stuck at 1 at pin SE of u_hold_buffer.g_row[1].g_column[1].u_sram.u_write_gate.u_cell
-           note: control: 85.0% by the design's own bench alone, which is what binds at a release
-           note: survivor 91 (control): ../../var/cache/tulameen-bwr/release/eco/src/rtl/admit.sv:174: the value after 'if (prepared[lane].same_queue_ahead[ahead] && x_lane[ahead].valid && !x_lane[ahead].pass) begin' stuck at 0 in 'unpaid_ahead[lane] = 1'b1;', in the logic of u_admit.unpaid_ahead
-           note: survivor 92 (control): ../../var/cache/tulameen-bwr/release/eco/src/rtl/meter.sv:249: u_meter.g_bank[0].u_bank.reset stuck at 0 as the condition of 'if (reset) begin', in the logic of u_meter.x_readout
-           note: survivor 102 (control): ../../var/cache/tulameen-bwr/release/eco/src/rtl/ring_node.sv:238: 'request_core && core_accepting_stage' inverted as the condition of 'if (request_core && core_accepting_stage) begin', in the logic of u_ring_node.core_aborted
-   N/A   levels       no macro is a hardened block with a gds and no netlist
+   SIGNOFF FAIL bwr_port_eco (not signed off): 28 passed; failed: coverage; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  abutment-eco (23 s)
+   PASS  drc-upper (10849 s)
 
 At the landing the make was still running: the partition's sign-off had ended after 2 h 4 min, the ECO
 partition's after 2 h 32 min (with the failure below), and the top's run had been in its timing audit
