@@ -300,14 +300,18 @@ exist yet.
      - The ECO patch lets a relaxed head leave only while its queue has at most one barrier
        (``one_barrier`` from the queue manager), where every held entry waits in the first barrier.
        A precise rule (the first barrier still counting a waiting entry) selects and tests one of four
-       counts a destination, estimated by hand at about 120 more cells against the ECO's limit of 150,
-       and the ECO stage found no substitution point in its synthesized netlist; it was not pursued.
+       seven-bit counts a destination. It was written and run through the ECO stage in the working
+       tree, not committed: with the condition inside the ordered count the stage found no substitution
+       point and copied 752 cells; with the relaxed term added to bit 0 of the releasable count
+       (the same function) it copied 442 cells, most of them the selection of the first barrier's count,
+       for which the routed base has no net to reuse (its count is merged into the ordered count's
+       adder). Both are far over the ECO's limit of 150 added or moved cells, so the narrow rule stays.
      - ``test=relaxed_toggle`` at seeds 3 and 6, added to the ECO's extra benches. On the fixed patch,
        in the bench's own model, no run of seeds 1 to 20 breaks an ordering rule, and the relaxed and
        base runs pass, but at seeds 4, 12, 15 and 16 no relaxed completion passes in the whole run, which
        the test requires: with mixed traffic the queue rarely has one barrier only. Seed 4 stands in the
-       ECO's extra benches as a listed miss, which the precise rule is to mend. The ECO revision's
-       sign-off runs are to be made again.
+       ECO's extra benches as a listed miss (the pending rows ``bwr_port_eco:coverage:run`` and
+       ``bwr_top_eco:coverage:run``), which only a rule that does not fit the ECO's limit would mend.
 
 The ordering model of ``make model`` also covers R2, S1, S3 and S6, and the pipeline model covers R1
 and S5.
