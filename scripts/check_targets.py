@@ -529,7 +529,8 @@ def rail_drops(report, path):
     check = report["checks"].get("ir")
     if "ir" in report.get("not_run", []) or check is None:
         raise Unmeasured("the ir check was not run in %s" % path)
-    if check.get("status") not in ("pass", "fail"):
+    # an open check has run and is measured: its failing items stand on the pending list
+    if check.get("status") not in ("pass", "fail", "open"):
         notes = "; ".join(check.get("notes", []))
         raise Unmeasured("the ir check is %s in %s%s" % (check.get("status"), path, ": " + notes if notes else ""))
     rails = {}
@@ -594,10 +595,20 @@ def judge_ir(results, inputs):
         # where the pending list holds a 'tool:' row for the command's drop on this rail, the own figure
         # (ir_own) stands in and the command's sum is shown only
         status = "PASS" if total <= IR_SUM else "FAIL"
-        if status == "FAIL" and rail in tool_rows(inputs.arguments.pending):
+        excused = tool_rows(inputs.arguments.pending) | tool_items(inputs.report("top_report"))
+        if status == "FAIL" and rail in excused:
             status = "INFO"
             measured += ", the command's figure, which ir_own stands in for (tool: row in the pending list)"
         results.add("ir_sum_%s" % rail.replace("*", "worst"), "%.1f%%" % IR_SUM, measured, status)
+
+
+def tool_items(report):
+    """rails whose top-level drop the command itself reports as open on a 'tool:' row of the pending list"""
+    rails = set()
+    for item in report["checks"]["ir"].get("items", []):
+        if item.get("status") == "fail" and str(item.get("pending", "")).startswith("tool:"):
+            rails.add(item.get("name", "").split("/")[-1])
+    return rails
 
 
 def tool_rows(path):

@@ -43,6 +43,7 @@ check-targets-bad:
 	$(call bad_targets,signal_m8,power_layers,ring_clk on M8,--only power_layers --top-def $(TARGETS_CASES)/bwr_top_signal_on_m8.def)
 	$(call bad_targets,slvt,slvt_port,40\.0%,--only slvt --port-def $(TARGETS_CASES)/bwr_port_slvt_40.def)
 	$(call bad_targets,ir_sum,ir_sum_VDD,3\.400%,--only ir --pending /dev/null --port-report $(TARGETS_CASES)/bwr_port_ir_1p4.json --top-report $(TARGETS_CASES)/bwr_top_ir_2p0.json)
+	$(call bad_targets,ir_sum_open,ir_sum_VDD,3\.400%,--only ir --pending /dev/null --port-report $(TARGETS_CASES)/bwr_port_ir_1p4.json --top-report $(TARGETS_CASES)/bwr_top_ir_2p0_open.json)
 	$(call bad_targets,ir_unparsed,ir_sum,unparsed ir item,--only ir --top-report $(TARGETS_CASES)/bwr_top_ir_unparsed.json)
 	$(call bad_targets,ir_missing,ir_sum,cannot read,--only ir --top-report $(TARGETS_LOGS)/no_report.json)
 	$(call bad_targets,own_ir_sum,ir_own_VSS,3\.120%,--only ir --top-ir $(TARGETS_CASES)/bwr_top_own_ir_2p5.txt)
