@@ -265,9 +265,12 @@ exist yet.
    * - C5
      - CI took 24 to 28 minutes against an aim of 20.
      - minor
-     - Open, unchanged in the release: CI took 2,405 s at the landing before the release, further from
-       the aim than when the finding was written. The time goes into building simulation models, not into the
-       bench runs, which take about a second each. A sign-off run builds the design's model once for
+     - Open: CI took 2,405 s at the landing before the release and 2,851 s at the release's landing,
+       further from the aim than when the finding was written. The time goes into building simulation
+       models, not into the bench runs, which take about a second each. In CI's last whole run on this
+       machine (the four sign-off runs of CI beside its flow) each model's conversion took 12 to 15
+       minutes on one thread (the main bench's 919 s, a mutant model's 718 s) before its compilation, and
+       the top's function checks ended after 2,754 s, the mutants last. A sign-off run builds the design's model once for
        the main bench and once for each extra bench, once more for each bench with coverage, once for
        the mutants and twice for the gate-level runs; CI repeats the function and coverage part at both
        levels. In run port-8, beside three other runs, the main bench's model took 10 minutes to convert
@@ -310,8 +313,10 @@ exist yet.
        in the bench's own model, no run of seeds 1 to 20 breaks an ordering rule, and the relaxed and
        base runs pass, but at seeds 4, 12, 15 and 16 no relaxed completion passes in the whole run, which
        the test requires: with mixed traffic the queue rarely has one barrier only. Seed 4 stands in the
-       ECO's extra benches as a listed miss (the pending rows ``bwr_port_eco:coverage:run`` and
-       ``bwr_top_eco:coverage:run``), which only a rule that does not fit the ECO's limit would mend.
+       ECO's extra benches as a listed miss, which only a rule that does not fit the ECO's limit would
+       mend. In the ECO partition's sign-off run (port-eco-4) it leaves the coverage check open and the
+       mutant check without a score, since that check needs every bench run to pass first (the pending
+       rows ``coverage:run`` and ``mutants:run`` of both ECO configurations); the other 27 checks pass.
 
 The ordering model of ``make model`` also covers R2, S1, S3 and S6, and the pipeline model covers R1
 and S5.

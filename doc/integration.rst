@@ -257,9 +257,13 @@ revision, and in the base revision writes to the bit are taken and the bit reads
 interface document, section ECO revision).
 
 To enable the ECO, write 1 to CONTROL of each partition after ``credit_ready`` has risen; a ring read of
-CONTROL returns the bit. Clearing it withdraws no completion already reported releasable.
+CONTROL returns the bit. Clearing it withdraws no completion already reported releasable. A relaxed
+completion at the head of its destination's queue leaves ahead only while that queue waits behind at
+most one posted write barrier (review finding C7), so under mixed traffic relaxed passes are rare: the
+ECO never breaks an ordering rule, but it may give no gain, and in one of the ECO's test runs it gives
+none (see open items).
 
-The change sits in each partition's release condition: one flip-flop and 90 gates added by a scripted
+The change sits in each partition's release condition: one flip-flop and 103 gates added by a scripted
 stage on the routed base partition, with none of the base cells moved (Tulameen-BWR specification,
 section ECO implementation). Macros, pins, the top and the clock tree are frozen, so the block keeps the
 base revision's outline, pins, timing budgets and bumps. The partition's frozen items are judged by the
@@ -292,14 +296,15 @@ Known limitations
 Open items
 ==========
 
-These items stand in the sign-off pending list with the figures of runs port-8 and top-11, or are
-work left. Each pending row is a fault of the sign-off command ('tool:' rows) with an own check standing
-in, or a limit that misstates the requirements.
+These items stand in the sign-off pending list with the figures of runs port-9, top-12 and port-eco-4,
+or are work left. Each pending row of the base revision is a fault of the sign-off command ('tool:'
+rows) with an own check standing in, or a limit that misstates the requirements; the ECO revision's own
+rows are a real miss of its rule.
 
 =========================================  ==========================================================
 Item                                       Figure and cause
 =========================================  ==========================================================
-Static drop on VDD at the top              3.16% against 2.0% in run top-11, read at one
+Static drop on VDD at the top              3.16% against 2.0% in run top-12, read at one
                                            terminal at a partition's centre (a fault of the command);
                                            the own drop at the partitions' pins, 0.28%, stands in
 Top parasitics at SS, TT and FF            3,236 abutted ports without top-level wire (a fault of the
@@ -309,11 +314,11 @@ Port buffers at the top                    the same ports, which the partition b
 Planned cells                              61,893 a partition and 18,424 in the band from synthesis,
                                            about 2.6 and 1.3 times the specification's estimates, which
                                            the locked planned sizes double
-Top sign-off                               the whole run of the make (run top-11) was in its timing
-                                           audit at the landing, with no verdict or record yet
-ECO revision                               the first patch failed sign-off on review finding C7; the
-                                           fixed patch is routed and passes its own checks, and its
-                                           sign-off runs are to be made
+ECO coverage and mutants                   at seed 4 ``test=relaxed_toggle`` sees no relaxed pass,
+                                           which the test requires, so the coverage check is open and
+                                           the mutant check scores no mutant (run port-eco-4); the
+                                           precise rule does not fit the ECO's 150-cell limit
+ECO top sign-off                           not run on the fixed patch
 =========================================  ==========================================================
 
 

@@ -11,95 +11,98 @@ attribute ahead of earlier posted writes (CONTROL bit 0).
 
 ![bwr_port after routing](runs/bwr_port_routed.png)
 
-The partition after routing (the layout of runs port-8 and port-7 in [runs/](runs/README.rst)): the
+The partition after routing (the layout of runs port-7, port-8 and port-9 in [runs/](runs/README.rst)): the
 eight bucket banks west of centre and the six hold-buffer macros east of it, in facing pairs along the
 north and south edges.
 
 ## Targets
 
-| Target (the specification's) | Required | Base revision (sign-off runs port-8 and top-11) | ECO revision (stage run port-eco-3, not signed off) | Source |
+| Target (the specification's) | Required | Base revision (sign-off runs port-9 and top-12) | ECO revision (partition: sign-off run port-eco-4; top: not signed off) | Source |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, partition | 900 MHz, slack >= 0 | +57.7 ps | +86.4 ps in the flow's report | sign-off slack; the ECO stage's report |
-| Core clock, SS 0.63 V 100 C, top | 900 MHz, slack >= 0 | +46.1 ps (read from the command's timing reports, both modes) | +44.6 ps in the flow's report | sign-off slack; the ECO top's report |
+| Core clock, SS 0.63 V 100 C, partition | 900 MHz, slack >= 0 | +57.7 ps | +56.6 ps | sign-off slack |
+| Core clock, SS 0.63 V 100 C, top | 900 MHz, slack >= 0 | +46.1 ps, both modes | +44.6 ps in the flow's report | sign-off slack; the ECO top's flow report |
 | Core clock, flat across both levels | slack >= 0 | +43.1 ps, func mode | +43.6 ps | own flat timing |
-| Hold at FF, partition | slack >= 0 | +10.2 ps | +10.5 ps in the flow's report | sign-off slack; the ECO stage's report |
-| Hold at FF, top | slack >= 0 | +10.5 ps (the same) | +10.7 ps in the flow's report | sign-off slack; the ECO top's report |
+| Hold at FF, partition | slack >= 0 | +10.2 ps | +10.2 ps | sign-off slack |
+| Hold at FF, top | slack >= 0 | +10.5 ps, both modes | +10.7 ps in the flow's report | sign-off slack; the ECO top's flow report |
 | Hold at FF, flat across both levels | slack >= 0 | +10.5 ps, both modes | +10.5 ps | own flat timing |
-| Port budgets (west 445 ps, east and credits 555 ps, ring 4 ns) | in the constraints | sign-off's sdc check passes at both levels | the same constraints | runs port-8, top-11 |
-| Partition outline | 1.6:1, 52% at the start, at most 25,300 um2 | 1.595:1 (200.66 x 125.82 um, 25,248 um2), 53% after repair, 54% routed | unchanged | run port-8, target checks |
-| Top outline | at most 117,100 um2 | 116,970 um2 (200.66 x 582.93 um) | unchanged | run top-11 |
-| Routing layers | M1-M6 partition, M7 top, M8-M9 power | routed on M2-M6 and M2-M7; M7 also carries 0.544 um supply straps under the M9 straps, and M8 and M9 carry only supply | unchanged | runs port-8, top-11 |
+| Port budgets (west 445 ps, east and credits 555 ps, ring 4 ns) | in the constraints | sign-off's sdc check passes at both levels | the same constraints; sdc passes in the partition | runs port-9, top-12, port-eco-4 |
+| Partition outline | 1.6:1, 52% at the start, at most 25,300 um2 | 1.595:1 (200.66 x 125.82 um, 25,248 um2), 53% after repair, 54% routed | unchanged (sign-off's frozen check) | run port-9, target checks |
+| Top outline | at most 117,100 um2 | 116,973 um2 (200.66 x 582.93 um) | unchanged | run top-12 |
+| Routing layers | M1-M6 partition, M7 top, M8-M9 power | routed on M2-M6 and M2-M7; M7 also carries 0.544 um supply straps under the M9 straps, and M8 and M9 carry only supply | unchanged | runs port-9, top-12 |
 | Channels between partitions | at most 12 um | 10.84 um | unchanged | target checks |
 | SLVT share | at most 28% of cells | 6.3% partition, 6.9% band | not measured | target checks |
-| Static IR drop | at most 3% per rail | partition 0.40% VDD, 0.36% VSS (sign-off); at the top 0.28% VDD and 0.61% VSS at the partitions' pins (own stage on this layout, with run top-10's loads), 0.68% and 0.97% with the partition's own; the command reads 3.16% on VDD at one point at a partition's centre ('tool:' row) | not measured | sign-off ir, `make top-ir`, target checks |
-| Headers passed per port | 2 per cycle (2000 per 1000 cycles) | 2000 | 2000 (release run's bench, before finding C7) | testbench `test=workload` |
-| Releases per block | 1 per cycle (1000 per 1000 cycles) | 1000 | 1000 (the same) | testbench `test=workload` |
-| West-to-east latency, no contention | at most 9 cycles | 8 | 8 (the same) | testbench `test=workload` |
-| Cells | about 110,000 in all (24,000 a partition, 14,000 the top's own) | 61,879 a partition in the synthesized netlist and 61,792 logic cells after layout; 18,424 in the band from synthesis | 104 cells added and 10 removed by the ECO stage | sign-off size |
+| Static IR drop | at most 3% per rail | partition 0.40% VDD, 0.36% VSS (sign-off); at the top 0.28% VDD and 0.61% VSS at the partitions' pins (own stage, sign-off's loads), 0.68% and 0.97% with the partition's own; the command reads 3.16% on VDD at one point at a partition's centre ('tool:' row) and 1.14% on VSS | partition 0.40% VDD (sign-off); the top not measured | sign-off ir, `make top-ir`, target checks |
+| Headers passed per port | 2 per cycle (2000 per 1000 cycles) | 2000 | 2000 | testbench `test=workload` |
+| Releases per block | 1 per cycle (1000 per 1000 cycles) | 1000 | 1000 | testbench `test=workload` |
+| West-to-east latency, no contention | at most 9 cycles | 8 | 8 | testbench `test=workload` |
+| Cells | about 110,000 in all (24,000 a partition, 14,000 the top's own) | 61,879 a partition in the synthesized netlist and 61,792 logic cells after layout; 18,418 in the band from synthesis; 265,584 over all levels | 104 cells added and 10 removed by the ECO stage (61,816 in the resynthesized netlist) | sign-off size, levels |
 | Macros | 58 | 14 in each partition, 2 at the top | unchanged | target checks |
-| Power | none given | 47.5 mW a partition on the workload (27.1 mW in SRAMs); the top's power check passes (each partition counted with its own run's 47.51 mW) | not measured | sign-off power |
-| Testbench error injection | 85% of 30, 70% of 20 | partition 86.7% and 85%; top 86.7% (26 of 30) and 100% (20 of 20) | not measured | sign-off mutants |
-| Coverage | 90% of lines and branches | partition 99.8% and 98.3%; the top's coverage check passes (99.5% of lines and 97.8% of branches by the main bench alone) | not measured | sign-off coverage |
+| Power | none given | 47.5 mW a partition on the workload (27.1 mW in SRAMs); 203.1 mW for the block, each partition counted with its own run's 47.5 mW | 47.5 mW a partition | sign-off power |
+| Testbench error injection | 85% of 30, 70% of 20 | partition 86.7% and 85%; top 86.7% (26 of 30) and 100% (20 of 20) | not scored: the check needs every bench run to pass first, and `test=relaxed_toggle` at seed 4 fails (listed) | sign-off mutants |
+| Coverage | 90% of lines and branches | partition 99.8% and 98.3%; top 99.7% and 98.3% | open: the run at seed 4 fails (listed), so no figure | sign-off coverage |
 
-The base revision's figures come from one `make signoff` of commit 5ce0f58 on a fresh clone with an
-empty build folder (runs port-8 and top-11, recorded in [runs/bwr_release_1.rst](runs/bwr_release_1.rst);
-top-11 had not ended at the landing, and its figures are read from its finished checks' reports); later
-commits change no source of the base revision. The ECO revision's figures come from its stage and
-own checks on the fixed patch of review finding C7 (run port-eco-3, same record); the ECO runs of that
-make (port-eco-2 and top-eco-1) were of the first patch, which failed. Every figure that involves an SRAM
-rests on its typical view and is an estimate. The partition is about 2.6 times the specification's size
+The base revision's figures come from one `make signoff REVISIONS=base` of commit ada19a9 on a fresh
+clone with an empty build folder (runs port-9 and top-12, recorded in
+[runs/bwr_release_2.rst](runs/bwr_release_2.rst)); the base sources and layouts are those of the first
+release run of commit 5ce0f58 (runs port-8 and top-11, [runs/bwr_release_1.rst](runs/bwr_release_1.rst)),
+and later commits change no source of the base revision. The ECO partition's figures come from its
+whole sign-off run on the fixed patch of review finding C7 in the working tree at commit e987252 (run
+port-eco-4, same record); the ECO top's come from the flow's report and the own checks on that layout,
+since the ECO top has had no sign-off run of the fixed patch. Every figure that involves an SRAM rests on
+its typical view and is an estimate. The partition is about 2.6 times the specification's size
 estimate; the hold-buffer depth was set to 96, the nearest to that estimate within the accepted range,
 and the counts by unit are in the specification.
 
 ## Status
 
-The base revision is not yet signed off at the top, though no fault of its own is known. One `make
-signoff` of commit 5ce0f58 on a fresh clone with an empty build folder rebuilt both levels to GDS and ran
-the sign-off command on each. The partition's run (port-8) ended SIGNOFF PASS with 28 checks passed. The
-top's run (top-11) was still in its timing audit of func mode at SS (sdc, exceptions, constrained,
-clocks), followed by its levels, goals and record checks, when this landing was made, 3 h 10 min after
-it started, so it has no verdict and wrote no record: of its finished checks 20 passed (slack in both
-modes at every corner, LVS, routing, DRC, mutants, gate-level simulations, coverage, power, equivalence
-and the rest), and three stand open on the 'tool:' rows of [signoff/pending](signoff/pending), tried
-again in this run, each with the project's own check standing in:
+The base revision is closed to the 'tool:' rows. One `make signoff REVISIONS=base` of commit ada19a9 on a
+fresh clone with an empty build folder rebuilt both levels to GDS in 12 minutes and ran the sign-off
+command on each with `--record`, in 4 h 38 min in all. The partition's run (port-9) ended SIGNOFF PASS
+with 28 checks passed. The top's run (top-12) ended SIGNOFF OPEN: 26 checks passed, among them slack in
+both modes at every corner, the timing audit (sdc, exceptions, constrained, clocks), LVS, routing, DRC in
+the 248 windows that the command draws, mutants, gate-level runs, coverage, power, equivalence, levels
+on run port-9's report and goals, and its record rows are now in `runs/signoff.csv`. Open are only the
+three 'tool:' rows of [signoff/pending](signoff/pending), tried again in this run with the same result,
+each with the project's own check standing in and passing:
 
 - parasitics at SS, TT and FF, and port_buffers: 3,236 top ports lie on the partition pins that they
   meet, as the specification places the partitions' west and east edges on the block's edges, so their
   nets have no wire of the top's, and the partition buffers each port inside; `make check-abutment`
   stands in (every such net is one top pin on one partition pin, and the partition's own run passes
-  port_buffers), and passed in the same make.
+  port_buffers).
 - the drop on VDD: the command loads each partition's whole current at one terminal on M1 at its centre
   and reads 3.16% (22.1 mV) there. The project's own stage (`make top-ir`) stands in: the top grid's drop
-  at each partition's M6 supply pins with the partition's sign-off current spread over them (0.28% on
-  VDD and 0.61% on VSS on this layout in the previous session's run), plus the partition's own drop,
-  held to 3% a rail by the target check. In this make the stage and the target check run after the
-  top's sign-off run, so they had not run at the landing.
+  at each partition's M6 supply pins with the partition's sign-off current spread over them, 0.28% on
+  VDD and 0.61% on VSS, and with the partition's own drop 0.68% and 0.97%, held to 3% a rail by the
+  target check.
 
-The project's other checks of that make passed, each failing on its bad input: the scan shift through
-every chain of both levels, the four-state reset simulation, flat timing across the hierarchy in both
-modes at SS and FF, the abutment check and the upper-layer DRC of the whole top. The top's audit alone
-took 87 minutes in run top-9; here, beside the other runs, it took over two and a half hours, which is
-the long pole of the make. A whole top run with `--record`, and then the make with the fixed ECO, is the
-first thing left to do.
+Every other own check of that make passed, each failing on its bad input (scan shift through every
+chain, the four-state reset simulation, flat timing across the hierarchy in both modes at SS and FF, the
+abutment check, the upper-layer DRC of the whole top, the own drop stage), except the target check,
+which failed on a fault of its own: it took the command's open ir check as unmeasured. It is fixed
+(commit b4a682c, with a new bad input), and the fixed check passes all 22 targets on that make's build;
+a whole make with the fixed check has not been run. CI's time (review finding C5) is also still open.
 
-The ECO revision is not signed off. Its first patch failed the coverage check of the same make (run
-port-eco-2) on a real fault: with the enable set, a completion without the attribute could pass an
-earlier posted write once relaxed completions had drained a barrier whose posted write was still held
-(review finding C7 of [doc/design_review.rst](doc/design_review.rst)). The patch is fixed, and the fixed
-ECO is routed and passes its stage, equivalence and own checks (run port-eco-3); its sign-off runs come
-next. The fixed rule lets a relaxed completion pass only while its queue waits behind one barrier, which
-is safe but narrow: `test=relaxed_toggle` at seed 4 sees no relaxed pass in a whole run and fails, and
-stands in the ECO's extra benches as a listed miss until the precise rule is made to fit the ECO's
-limit. CI's time (finding C5) is also open.
+The ECO revision is not signed off, and cannot be with its present rule. The fixed patch of review
+finding C7 lets a relaxed completion pass only while its destination's queue waits behind one barrier.
+Its partition's sign-off run (port-eco-4) passed 27 checks, the frozen check (104 cells added, 0 moved),
+equivalence, LVS, slack and the relaxed runs that the first patch failed among them, but at seed 4
+`test=relaxed_toggle` sees no relaxed pass in a whole run, which the test requires. That run stays in as
+a listed miss: it leaves the coverage check open, and the mutant check, which needs every bench run to
+pass first, scores no mutant (its pending rows were added after the run, whose verdict is FAIL). The
+precise rule (the head still in the first barrier) was measured through the ECO stage at 442 copied
+cells against the ECO's limit of 150, since the routed base has no net for the first barrier's count;
+it needs a new synthesis of the partition rather than an ECO. The ECO top's sign-off run was not made.
 
 The RTL is frozen at commit 425fdec; four later changes answer a report or a review finding (see the RTL
 freeze section of [doc/plan.rst](doc/plan.rst)).
 
 ## Release 1.0
 
-Release 1.0 is not made yet: it is to name both revisions, and waits for the base top's verdict and the
-ECO revision's sign-off. Its base figures are those above, from commit 5ce0f58 (runs port-8 and top-11),
-and the hand-off views of both revisions build with `make handoff`.
+Release 1.0 is not made. It is to name one `make signoff` of both revisions, and the ECO revision is
+open on a real miss of its rule (above), not on a 'tool:' row; the base revision's figures for it would
+be those of commit ada19a9 (runs port-9 and top-12). The hand-off views of both revisions build with
+`make handoff`.
 
 ### ECO revision
 
@@ -110,12 +113,12 @@ with the ECO partition's views and GDS.
 
 | Figure | Required | ECO revision | Source |
 |---|---|---|---|
-| Partition cells added and moved | at most 150 | 104 added, 0 moved, 10 removed | ECO stage (run port-eco-3) |
-| Clock tree, macros, pins, outline of the partition | unchanged | unchanged, one flip-flop on an existing leaf (`clkbuf_leaf_123_clk`); sign-off's frozen check passed on the first patch (run port-eco-2) and is to be run on this one | ECO stage, sign-off frozen |
-| The top's own database | unchanged | equal to the base top's, DEF and GDS outside the partition | `make eco-top-frozen` on run port-eco-3 (the command refuses a start equal to the final layout) |
+| Partition cells added and moved | at most 150 | 104 added, 0 moved, 10 removed | ECO stage, sign-off frozen (run port-eco-4) |
+| Clock tree, macros, pins, outline of the partition | unchanged | unchanged, one flip-flop on an existing leaf (`clkbuf_leaf_123_clk`) | sign-off frozen (run port-eco-4) |
+| The top's own database | unchanged | equal to the base top's, DEF and GDS outside the partition | `make eco-top-frozen` (the command refuses a start equal to the final layout) |
 | Scan chains | the new flip-flop in an existing chain | chain 3 is one longer (1,490); shift passes on all 9 chains | `make eco-checks` |
-| Equivalence | the ECO netlist against the patched RTL | equivalent | `make equiv-port-eco` on run port-eco-3 |
-| Sign-off | SIGNOFF PASS on both ECO configurations | not yet for the fixed patch. Run port-eco-2 (the first patch) passed 28 checks, frozen, equiv and LVS among them, and failed coverage on `test=relaxed_toggle` at seed 2, which found review finding C7; run top-eco-1 was stopped once that was seen, since its levels check could not pass | runs port-eco-2 and top-eco-1 |
+| Equivalence | the ECO netlist against the patched RTL | equivalent; sign-off's equiv passes | `make equiv-port-eco`, run port-eco-4 |
+| Sign-off | SIGNOFF PASS on both ECO configurations | partition: 27 checks passed, coverage open and mutants failed on the listed miss at seed 4 (run port-eco-4); top: no run of the fixed patch | run port-eco-4 |
 
 ## Documents
 
