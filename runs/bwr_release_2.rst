@@ -7,7 +7,9 @@ from synthesis to GDS on eight threads, the sign-off command on each with ``--re
 own checks. The ECO revision was left out of the make so that the base top's run, whose timing audit is
 the make's long pole, could end inside the session. Core counts were pinned: 8 for the partition's
 sign-off, 3 for the upper-layer DRC, 4 for the make steps, then 11 for the top's sign-off. The sources of
-the base revision are those of the first release run (commit 5ce0f58), and so are its layouts.
+the base revision are those of the first release run (commit 5ce0f58), and so are its layouts: the
+routed DEFs and merged GDS files of both levels have the same SHA-256 as those built in the working
+tree, whose routed partition is the base that run port-eco-4's frozen check compared against.
 
 Run port-eco-4 is the ECO partition's whole sign-off run with ``--record`` on the fixed patch of review
 finding C7, in the working tree at commit e987252, beside the make above at a lower priority and on four
