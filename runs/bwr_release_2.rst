@@ -20,7 +20,6 @@ Order and wall time
 
 .. code-block:: text
 
-   SIGNOFF=signoff BUILD=build bash scripts/signoff.sh
    PASS  build-port (436 s)
    PASS  build-top (255 s)
    PASS  scan-port (17 s)
@@ -150,8 +149,8 @@ here with the same result as in runs top-10 and top-11: 3,236 abutted port nets 
 buffer of the top's own (parasitics at SS, TT and FF, and port_buffers), and 3.16% (22.1 mV) on VDD at
 the one terminal at ``u_port3``'s centre where the command loads the partition's whole current. The
 levels check passed on run port-9's report, on the same GDS and RTL, and the record check wrote the
-top's figures to ``runs/signoff.csv`` for the first time, so the pending list's old levels and record
-rows are gone for good.
+top's figures to ``runs/signoff.csv`` for the first time, so the pending list needs no levels or
+record row.
 
 Figures: setup slack +46.1 ps at SS and hold slack +10.5 ps at FF in both modes; power 203.1 mW on the
 workload, each partition counted with its own run's 47.5 mW; line coverage 99.7% and branch coverage
