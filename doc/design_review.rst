@@ -270,7 +270,8 @@ exist yet.
        models, not into the bench runs, which take about a second each. In CI's last whole run on this
        machine (the four sign-off runs of CI beside its flow) each model's conversion took 12 to 15
        minutes on one thread (the main bench's 919 s, a mutant model's 718 s) before its compilation, and
-       the top's function checks ended after 2,754 s, the mutants last. A sign-off run builds the design's model once for
+       the top's function checks ended after 2,754 s, the mutants last. A whole local run of CI's script
+       on a clean clone of commit db511b6 with an empty HOME took 2,597 s (17 passed, 0 failed). A sign-off run builds the design's model once for
        the main bench and once for each extra bench, once more for each bench with coverage, once for
        the mutants and twice for the gate-level runs; CI repeats the function and coverage part at both
        levels. In run port-8, beside three other runs, the main bench's model took 10 minutes to convert
