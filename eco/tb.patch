@@ -144,7 +144,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
      ring_write(node, PORT_REG_ID, 32'h0);
      ring_read(node, PORT_REG_ID, value);
      if (value != PORT_ID_VALUE)
-@@ -2402,7 +2430,7 @@
+@@ -2405,7 +2433,7 @@
      ring_cycles(1);
    endtask
  
@@ -153,7 +153,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
    task automatic test_relaxed();
      transfer item;
      transfer read;
-@@ -2413,8 +2441,8 @@
+@@ -2416,8 +2444,8 @@
      credit_allowance[CLASS_NP][12] = 0;
      credit_allowance[CLASS_NP][13] = 0;
      start_up();
@@ -164,7 +164,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
  
      // relaxed-ordering completions still wait behind posted writes
      for (int port = 0; port < PORTS; port++) begin
-@@ -2466,6 +2494,415 @@
+@@ -2469,6 +2497,415 @@
      check_counts();
    endtask
  
@@ -580,7 +580,75 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
    // every bank, lane and queue of every port, and the refresh across a timestamp wrap
    longint wrap_drained[PORTS];
    localparam int CHARGES[2] = '{200, 5300};
-@@ -3597,6 +4034,8 @@
+@@ -3573,6 +4010,12 @@
+       "ring",
+       "resets",
+       "relaxed",
++      "relaxed_enable",
++      "relaxed_attribute_only",
++      "relaxed_nonposted",
++      "relaxed_toggle",
++      "relaxed_clear_after_report",
++      "relaxed_resets",
+       "soak",
+       "buckets",
+       "queues",
+@@ -3664,6 +4107,54 @@
+     end
+   end
+ 
++  initial begin : run_relaxed_enable
++    wait (test_start);
++    if (test_name == "relaxed_enable") begin
++      test_relaxed_enable();
++      test_done = 1'b1;
++    end
++  end
++
++  initial begin : run_relaxed_attribute_only
++    wait (test_start);
++    if (test_name == "relaxed_attribute_only") begin
++      test_relaxed_attribute_only();
++      test_done = 1'b1;
++    end
++  end
++
++  initial begin : run_relaxed_nonposted
++    wait (test_start);
++    if (test_name == "relaxed_nonposted") begin
++      test_relaxed_nonposted();
++      test_done = 1'b1;
++    end
++  end
++
++  initial begin : run_relaxed_toggle
++    wait (test_start);
++    if (test_name == "relaxed_toggle") begin
++      test_relaxed_toggle();
++      test_done = 1'b1;
++    end
++  end
++
++  initial begin : run_relaxed_clear_after_report
++    wait (test_start);
++    if (test_name == "relaxed_clear_after_report") begin
++      test_relaxed_clear_after_report();
++      test_done = 1'b1;
++    end
++  end
++
++  initial begin : run_relaxed_resets
++    wait (test_start);
++    if (test_name == "relaxed_resets") begin
++      test_relaxed_resets();
++      test_done = 1'b1;
++    end
++  end
++
+   initial begin : run_soak
+     wait (test_start);
+     if (test_name == "soak") begin
+@@ -3813,6 +4304,8 @@
        west_ready_seen[port] = 0;
        west_low_cycles[port] = 0;
        accepted_posted_while_np_low[port] = 0;
@@ -589,16 +657,3 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
        inside_watch[port] = 0;
        most_inside[port] = 0;
        bank_feed_on[port] = 0;
-@@ -3666,6 +4105,12 @@
-       "ring": test_ring();
-       "resets": test_resets();
-       "relaxed": test_relaxed();
-+      "relaxed_enable": test_relaxed_enable();
-+      "relaxed_attribute_only": test_relaxed_attribute_only();
-+      "relaxed_nonposted": test_relaxed_nonposted();
-+      "relaxed_toggle": test_relaxed_toggle();
-+      "relaxed_clear_after_report": test_relaxed_clear_after_report();
-+      "relaxed_resets": test_relaxed_resets();
-       "soak": test_soak();
-       "buckets": test_buckets();
-       "queues": test_queues();

@@ -3555,6 +3555,219 @@ module bwr_top_tb;
   endtask
 
 
+  // Each test runs in a process of its own, which the main process starts once the clocks and the
+  // bench's loops run. Called from the one main process, every test was built into it, and the
+  // simulator's build of the bench grew with the square of its size: about 12 minutes a model,
+  // against about one minute this way (review finding C5).
+  bit test_start;
+  bit test_done;
+
+  function automatic bit known_test(string name);
+    return name inside {
+      "workload",
+      "ordering",
+      "meter",
+      "banks",
+      "scheduler",
+      "credits",
+      "ring",
+      "resets",
+      "relaxed",
+      "soak",
+      "buckets",
+      "queues",
+      "ring_fastest",
+      "ring_fast",
+      "ring_near",
+      "ring_ratio",
+      "request_behind_east_fifo",
+      "posted_behind_east_fifo",
+      "r11_dependency",
+      "nonposted_limit_clamp",
+      "same_bucket_distance",
+      "newest_bypass",
+      "bypass_address",
+      "unpaid_in_flight",
+      "skid_full"
+    };
+  endfunction
+
+  initial begin : run_workload
+    wait (test_start);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_ordering
+    wait (test_start);
+    if (test_name == "ordering") begin
+      test_ordering();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_meter
+    wait (test_start);
+    if (test_name == "meter") begin
+      test_meter();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_banks
+    wait (test_start);
+    if (test_name == "banks") begin
+      test_banks();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_scheduler
+    wait (test_start);
+    if (test_name == "scheduler") begin
+      test_scheduler();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_credits
+    wait (test_start);
+    if (test_name == "credits") begin
+      test_credits();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_ring
+    wait (test_start);
+    if (test_name == "ring") begin
+      test_ring();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_resets
+    wait (test_start);
+    if (test_name == "resets") begin
+      test_resets();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_relaxed
+    wait (test_start);
+    if (test_name == "relaxed") begin
+      test_relaxed();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_soak
+    wait (test_start);
+    if (test_name == "soak") begin
+      test_soak();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_buckets
+    wait (test_start);
+    if (test_name == "buckets") begin
+      test_buckets();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_queues
+    wait (test_start);
+    if (test_name == "queues") begin
+      test_queues();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_ring_fastest
+    wait (test_start);
+    if (test_name == "ring_fastest" || test_name == "ring_fast" || test_name == "ring_near" || test_name == "ring_ratio") begin
+      test_ring_ratio();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_request_behind_east_fifo
+    wait (test_start);
+    if (test_name == "request_behind_east_fifo") begin
+      test_behind_east_fifo(0);
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_posted_behind_east_fifo
+    wait (test_start);
+    if (test_name == "posted_behind_east_fifo") begin
+      test_behind_east_fifo(1);
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_r11_dependency
+    wait (test_start);
+    if (test_name == "r11_dependency") begin
+      test_r11_dependency();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_nonposted_limit_clamp
+    wait (test_start);
+    if (test_name == "nonposted_limit_clamp") begin
+      test_nonposted_limit_clamp();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_same_bucket_distance
+    wait (test_start);
+    if (test_name == "same_bucket_distance") begin
+      test_same_bucket_distance();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_newest_bypass
+    wait (test_start);
+    if (test_name == "newest_bypass") begin
+      test_newest_bypass();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_bypass_address
+    wait (test_start);
+    if (test_name == "bypass_address") begin
+      test_bypass_address();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_unpaid_in_flight
+    wait (test_start);
+    if (test_name == "unpaid_in_flight") begin
+      test_unpaid_in_flight();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_skid_full
+    wait (test_start);
+    if (test_name == "skid_full") begin
+      test_skid_full();
+      test_done = 1'b1;
+    end
+  end
+
   initial begin : main
     errors = 0;
     finished = 0;
@@ -3662,31 +3875,12 @@ module bwr_top_tb;
       watchdog();
     join_none
 
-    case (test_name)
-      "workload": test_workload();
-      "ordering": test_ordering();
-      "meter": test_meter();
-      "banks": test_banks();
-      "scheduler": test_scheduler();
-      "credits": test_credits();
-      "ring": test_ring();
-      "resets": test_resets();
-      "relaxed": test_relaxed();
-      "soak": test_soak();
-      "buckets": test_buckets();
-      "queues": test_queues();
-      "ring_fastest", "ring_fast", "ring_near", "ring_ratio": test_ring_ratio();
-      "request_behind_east_fifo": test_behind_east_fifo(0);
-      "posted_behind_east_fifo": test_behind_east_fifo(1);
-      "r11_dependency": test_r11_dependency();
-      "nonposted_limit_clamp": test_nonposted_limit_clamp();
-      "same_bucket_distance": test_same_bucket_distance();
-      "newest_bypass": test_newest_bypass();
-      "bypass_address": test_bypass_address();
-      "unpaid_in_flight": test_unpaid_in_flight();
-      "skid_full": test_skid_full();
-      default: fail($sformatf("no test named %s", test_name));
-    endcase
+    if (known_test(test_name)) begin
+      test_start = 1'b1;
+      wait (test_done);
+    end
+    else
+      fail($sformatf("no test named %s", test_name));
     print_figure("cycles", cycle);
     finish();
   end
