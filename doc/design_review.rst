@@ -263,23 +263,26 @@ exist yet.
      - The section gives the measured depth-96 area, outline and utilization, and the count by unit.
      - Run port-6 and the whole runs of the release
    * - C5
-     - CI took 24 to 28 minutes against an aim of 20.
+     - CI took 24 to 28 minutes against an aim of 20. The time went into building simulation models,
+       not into the bench runs, which take about a second each: the bench called every test from its
+       one main process, so every test and every task that a test calls was built into that process,
+       and the simulator's conversion of the bench grew with the square of its size (720 s of a
+       12-minute conversion went into one optimization pass over that process; the design alone
+       converts in 12 s). A sign-off run builds such a model for the main bench and for each extra
+       bench, again for each bench with coverage and for the mutants, and CI runs the function and
+       coverage checks at both levels. The top's mutant check was then CI's longest step, on 3 of
+       the 15 cores while the rest stood idle.
      - minor
-     - Open: CI took 2,405 s at the landing before the release and 2,851 s at the release's landing,
-       further from the aim than when the finding was written. The time goes into building simulation
-       models, not into the bench runs, which take about a second each. In CI's last whole run on this
-       machine (the four sign-off runs of CI beside its flow) each model's conversion took 12 to 15
-       minutes on one thread (the main bench's 919 s, a mutant model's 718 s) before its compilation, and
-       the top's function checks ended after 2,754 s, the mutants last. A whole local run of CI's script
-       on a clean clone of commit db511b6 with an empty HOME took 2,597 s (17 passed, 0 failed). A sign-off run builds the design's model once for
-       the main bench and once for each extra bench, once more for each bench with coverage, once for
-       the mutants and twice for the gate-level runs; CI repeats the function and coverage part at both
-       levels. In run port-8, beside three other runs, the main bench's model took 10 minutes to convert
-       and 37 minutes to compile. The command fixes the compiler's options and turns its object cache
-       off, so the project's levers are the number of benches (the extra benches of C2 and C3 added one
-       model to each check that simulates) and how CI shares the cores; neither was changed before the
-       release, whose bench had to stay as signed off.
-     - CI's own timing in each landing, printed per step
+     - Each test runs in an initial block of its own, started by the main process once the clocks and
+       loops run; the main process still fails an unknown test name. A bench model converts in 58 s
+       instead of 720 s. All 24 runs of the main and extra benches print the same lines as before, word
+       for word, and so do the ECO's 34 runs. CI's four sign-off runs now take 4, 5, 2 and 2 cores and
+       the flow 2 (before: 4, 3, 2, 2 and 4). No check was dropped: CI runs the same 17 steps.
+     - Local runs of CI's script on clean clones with an empty HOME: 2,597 s at commit db511b6, 1,573 s
+       after the bench change (commit 605f5d8) and 984 s with the new core shares (commit 23f4d91), the
+       last two beside a sign-off run's two-thread timing audit (the third release run's record,
+       section Local CI runs). CI's own time at
+       each landing is printed per step.
    * - C6
      - The bump pitch and the own drop stage took 195 mW a partition while sign-off reads 47.2 mW, and
        the own stage read 6.14% on VSS against the command's 1.15%. The stage loaded four times the

@@ -296,7 +296,7 @@ Known limitations
 Open items
 ==========
 
-These items stand in the sign-off pending list with the figures of runs port-9, top-12 and port-eco-4,
+These items stand in the sign-off pending list with the figures of runs port-10, top-13 and port-eco-4,
 or are work left. Each pending row of the base revision is a fault of the sign-off command ('tool:'
 rows) with an own check standing in, or a limit that misstates the requirements; the ECO revision's own
 rows are a real miss of its rule.
@@ -304,13 +304,17 @@ rows are a real miss of its rule.
 =========================================  ==========================================================
 Item                                       Figure and cause
 =========================================  ==========================================================
-Static drop on VDD at the top              3.16% against 2.0% in run top-12, read at one
+Static drop on VDD at the top              3.16% against 2.0% in run top-13, read at one
                                            terminal at a partition's centre (a fault of the command);
                                            the own drop at the partitions' pins, 0.28%, stands in
 Top parasitics at SS, TT and FF            3,236 abutted ports without top-level wire (a fault of the
                                            command, the abutment check stands in)
 Port buffers at the top                    the same ports, which the partition buffers inside (a fault
                                            of the command, the abutment check stands in)
+DRC of the cells' layers                   checked by the sign-off command in a fifth of the windows
+                                           (248 of the top's 1,239, 55 of the partition's 273); the
+                                           own DRC covers every window of the top from V3 up only, and
+                                           a run of the whole deck on the top was stopped for memory
 Planned cells                              61,893 a partition and 18,424 in the band from synthesis,
                                            about 2.6 and 1.3 times the specification's estimates, which
                                            the locked planned sizes double

@@ -282,6 +282,26 @@ typical view and are estimates.
      - 0
      - 104 cells added, 0 moved, 10 removed
      - `bwr_release_2.rst`_
+   * - port-10
+     - bwr_port
+     - one make signoff of the base revision on a fresh clone of commit 605f5d8, whole sign-off run with --record (the layout of port-7)
+     - +86.4
+     - 0
+     - +10.5 at FF
+     - 13 tracks on 13 edges
+     - 0
+     - 13,439 in a 200.7 x 125.8 um die, 54%
+     - `bwr_release_3.rst`_
+   * - top-13
+     - bwr_top
+     - the same make, whole sign-off run with --record (the layout of top-10)
+     - +44.0
+     - 0
+     - +10.7 at FF
+     - 2 tracks on 2 edges (1 after repair)
+     - 0
+     - 104,558 in a 200.7 x 582.9 um die, 89% with the partitions
+     - `bwr_release_3.rst`_
 
 .. _bwr_port_place_1.rst: bwr_port_place_1.rst
 .. _bwr_top_place_1.rst: bwr_top_place_1.rst
@@ -297,6 +317,7 @@ typical view and are estimates.
 .. _bwr_top_route_5.rst: bwr_top_route_5.rst
 .. _bwr_release_1.rst: bwr_release_1.rst
 .. _bwr_release_2.rst: bwr_release_2.rst
+.. _bwr_release_3.rst: bwr_release_3.rst
 
 The pictures are ``bwr_port_routed.png`` (the routed partition, the layout of runs port-7 and port-8)
 and ``bwr_top_routed.png`` (the routed top, the layout of runs top-10 and top-11, with the partitions

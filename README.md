@@ -17,7 +17,7 @@ north and south edges.
 
 ## Targets
 
-| Target (the specification's) | Required | Base revision (sign-off runs port-9 and top-12) | ECO revision (partition: sign-off run port-eco-4; top: not signed off) | Source |
+| Target (the specification's) | Required | Base revision (sign-off runs port-10 and top-13) | ECO revision (partition: sign-off run port-eco-4; top: not signed off) | Source |
 |---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C, partition | 900 MHz, slack >= 0 | +57.7 ps | +56.6 ps | sign-off slack |
 | Core clock, SS 0.63 V 100 C, top | 900 MHz, slack >= 0 | +46.1 ps, both modes | +44.6 ps in the flow's report | sign-off slack; the ECO top's flow report |
@@ -25,10 +25,10 @@ north and south edges.
 | Hold at FF, partition | slack >= 0 | +10.2 ps | +10.2 ps | sign-off slack |
 | Hold at FF, top | slack >= 0 | +10.5 ps, both modes | +10.7 ps in the flow's report | sign-off slack; the ECO top's flow report |
 | Hold at FF, flat across both levels | slack >= 0 | +10.5 ps, both modes | +10.5 ps | own flat timing |
-| Port budgets (west 445 ps, east and credits 555 ps, ring 4 ns) | in the constraints | sign-off's sdc check passes at both levels | the same constraints; sdc passes in the partition | runs port-9, top-12, port-eco-4 |
-| Partition outline | 1.6:1, 52% at the start, at most 25,300 um2 | 1.595:1 (200.66 x 125.82 um, 25,248 um2), 53% after repair, 54% routed | unchanged (sign-off's frozen check) | run port-9, target checks |
-| Top outline | at most 117,100 um2 | 116,973 um2 (200.66 x 582.93 um) | unchanged | run top-12 |
-| Routing layers | M1-M6 partition, M7 top, M8-M9 power | routed on M2-M6 and M2-M7; M7 also carries 0.544 um supply straps under the M9 straps, and M8 and M9 carry only supply | unchanged | runs port-9, top-12 |
+| Port budgets (west 445 ps, east and credits 555 ps, ring 4 ns) | in the constraints | sign-off's sdc check passes at both levels | the same constraints; sdc passes in the partition | runs port-10, top-13, port-eco-4 |
+| Partition outline | 1.6:1, 52% at the start, at most 25,300 um2 | 1.595:1 (200.66 x 125.82 um, 25,248 um2), 53% after repair, 54% routed | unchanged (sign-off's frozen check) | run port-10, target checks |
+| Top outline | at most 117,100 um2 | 116,973 um2 (200.66 x 582.93 um) | unchanged | run top-13 |
+| Routing layers | M1-M6 partition, M7 top, M8-M9 power | routed on M2-M6 and M2-M7; M7 also carries 0.544 um supply straps under the M9 straps, and M8 and M9 carry only supply | unchanged | runs port-10, top-13 |
 | Channels between partitions | at most 12 um | 10.84 um | unchanged | target checks |
 | SLVT share | at most 28% of cells | 6.3% partition, 6.9% band | not measured | target checks |
 | Static IR drop | at most 3% per rail | partition 0.40% VDD, 0.36% VSS (sign-off); at the top 0.28% VDD and 0.61% VSS at the partitions' pins (own stage, sign-off's loads), 0.68% and 0.97% with the partition's own; the command reads 3.16% on VDD at one point at a partition's centre ('tool:' row) and 1.14% on VSS | partition 0.40% VDD (sign-off); the top not measured | sign-off ir, `make top-ir`, target checks |
@@ -41,29 +41,31 @@ north and south edges.
 | Testbench error injection | 85% of 30, 70% of 20 | partition 86.7% and 85%; top 86.7% (26 of 30) and 100% (20 of 20) | not scored: the check needs every bench run to pass first, and `test=relaxed_toggle` at seed 4 fails (listed) | sign-off mutants |
 | Coverage | 90% of lines and branches | partition 99.8% and 98.3%; top 99.7% and 98.3% | open: the run at seed 4 fails (listed), so no figure | sign-off coverage |
 
-The base revision's figures come from one `make signoff REVISIONS=base` of commit ada19a9 on a fresh
-clone with an empty build folder (runs port-9 and top-12, recorded in
-[runs/bwr_release_2.rst](runs/bwr_release_2.rst)); the base sources and layouts are those of the first
-release run of commit 5ce0f58 (runs port-8 and top-11, [runs/bwr_release_1.rst](runs/bwr_release_1.rst)),
-and later commits change no source of the base revision. The ECO partition's figures come from its
-whole sign-off run on the fixed patch of review finding C7 in the working tree at commit e987252 (run
-port-eco-4, same record); the ECO top's come from the flow's report and the own checks on that layout,
-since the ECO top has had no sign-off run of the fixed patch. Every figure that involves an SRAM rests on
-its typical view and is an estimate. The partition is about 2.6 times the specification's size
-estimate; the hold-buffer depth was set to 96, the nearest to that estimate within the accepted range,
-and the counts by unit are in the specification.
+The base revision's figures come from one `make signoff REVISIONS=base` of commit 605f5d8 on a fresh
+clone with an empty build folder (runs port-10 and top-13, recorded in
+[runs/bwr_release_3.rst](runs/bwr_release_3.rst)). They equal those of the second release run of commit
+ada19a9 (runs port-9 and top-12, [runs/bwr_release_2.rst](runs/bwr_release_2.rst)), whose base sources
+and layouts are those of the first release run of commit 5ce0f58 (runs port-8 and top-11,
+[runs/bwr_release_1.rst](runs/bwr_release_1.rst)); later commits change no source of the base revision's
+design, and the bench's change for review finding C5 leaves every run's output as it was. The ECO
+partition's figures come from its whole sign-off run on the fixed patch of review finding C7 in the
+working tree at commit e987252 (run port-eco-4, in the second run's record); the ECO top's come from the
+flow's report and the own checks on that layout, since the ECO top has had no sign-off run of the fixed
+patch. Every figure that involves an SRAM rests on its typical view and is an estimate. The partition is
+about 2.6 times the specification's size estimate; the hold-buffer depth was set to 96, the nearest to
+that estimate within the accepted range, and the counts by unit are in the specification.
 
 ## Status
 
-The base revision is closed to the 'tool:' rows. One `make signoff REVISIONS=base` of commit ada19a9 on a
-fresh clone with an empty build folder rebuilt both levels to GDS in 12 minutes and ran the sign-off
-command on each with `--record`, in 4 h 38 min in all. The partition's run (port-9) ended SIGNOFF PASS
-with 28 checks passed. The top's run (top-12) ended SIGNOFF OPEN: 26 checks passed, among them slack in
-both modes at every corner, the timing audit (sdc, exceptions, constrained, clocks), LVS, routing, DRC in
-the 248 windows that the command draws, mutants, gate-level runs, coverage, power, equivalence, levels
-on run port-9's report and goals, and its record rows are now in `runs/signoff.csv`. Open are only the
-three 'tool:' rows of [signoff/pending](signoff/pending), tried again in this run with the same result,
-each with the project's own check standing in and passing:
+The base revision is closed to the 'tool:' rows. One `make signoff REVISIONS=base` of commit 605f5d8 on a
+fresh clone with an empty build folder rebuilt both levels to GDS in 8 minutes, ran the sign-off command
+on each with `--record` and then every own check, in 2 h 34 min in all, with 19 steps passed and none
+failed. The partition's run (port-10) ended SIGNOFF PASS with 28 checks passed. The top's run (top-13)
+ended SIGNOFF OPEN: 26 checks passed, among them slack in both modes at every corner, the timing audit
+(sdc, exceptions, constrained, clocks), LVS, routing, DRC in the 248 windows that the command draws,
+mutants, gate-level runs, coverage, power, equivalence, levels on run port-10's report, and goals. Open
+are only the three 'tool:' rows of [signoff/pending](signoff/pending), tried again in this run with the
+same result, each with the project's own check standing in and passing:
 
 - parasitics at SS, TT and FF, and port_buffers: 3,236 top ports lie on the partition pins that they
   meet, as the specification places the partitions' west and east edges on the block's edges, so their
@@ -76,12 +78,21 @@ each with the project's own check standing in and passing:
   VDD and 0.61% on VSS, and with the partition's own drop 0.68% and 0.97%, held to 3% a rail by the
   target check.
 
-Every other own check of that make passed, each failing on its bad input (scan shift through every
-chain, the four-state reset simulation, flat timing across the hierarchy in both modes at SS and FF, the
-abutment check, the upper-layer DRC of the whole top, the own drop stage), except the target check,
-which failed on a fault of its own: it took the command's open ir check as unmeasured. It is fixed
-(commit b4a682c, with a new bad input), and the fixed check passes all 22 targets on that make's build;
-a whole make with the fixed check has not been run. CI's time (review finding C5) is also still open.
+Every own check of that make passed, each also failing on its bad input: scan shift through every chain,
+the four-state reset simulation, flat timing across the hierarchy in both modes at SS and FF, the
+abutment check, the upper-layer DRC of the whole top, the own drop stage and the target check (22
+targets, the check fixed after the second release run).
+
+Still open on the base revision, beside the 'tool:' rows:
+
+- DRC of the cells' layers on every window. The command checks a fifth of the windows (248 of the top's
+  1,239, 55 of the partition's 273), and the upper-layer DRC covers every window of the top only from V3
+  up. A run of the kit's whole deck on the top's GDS was stopped by the kernel for memory after 2 h 8 min
+  in the latch-up rule, with no report, so the band's cells on M1 to M3 are checked in the sampled
+  windows only.
+- CI's time (review finding C5): local runs of CI's script on clean clones took 984 s after this session's
+  changes (1,573 s with the bench change alone, 2,597 s before), inside the aim of 20 minutes; the time
+  that CI takes at the landing is yet to be seen.
 
 The ECO revision is not signed off, and cannot be with its present rule. The fixed patch of review
 finding C7 lets a relaxed completion pass only while its destination's queue waits behind one barrier.
@@ -101,7 +112,7 @@ freeze section of [doc/plan.rst](doc/plan.rst)).
 
 Release 1.0 is not made. It is to name one `make signoff` of both revisions, and the ECO revision is
 open on a real miss of its rule (above), not on a 'tool:' row; the base revision's figures for it would
-be those of commit ada19a9 (runs port-9 and top-12). The hand-off views of both revisions build with
+be those of commit 605f5d8 (runs port-10 and top-13). The hand-off views of both revisions build with
 `make handoff`.
 
 ### ECO revision
