@@ -47,13 +47,38 @@ top-drc-upper: $(TOP_DIR)/final.gds
 	$(MAKE) top-drc-upper-run
 
 top-drc-upper-run:
-	python3 scripts/drc_beol.py --gds $(TOP_DIR)/final.gds --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
+	python3 scripts/drc_deck.py --gds $(TOP_DIR)/final.gds --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
 	  --out $(TOP_DIR)/drc_upper --threads $(TOP_DRC_THREADS) $(TOP_DRC_RULES:%=--zero %)
+
+# The kit's whole deck but its latch-up rule, on every window: the partition in its own GDS, and the top
+# without its partitions (its own cells and wires, and its grid over the partitions). Each run lists
+# every rule's markers and fails only when the deck cannot finish or its report cannot be read.
+# ACTIVE.LUP.1 is left out: its 30 um sizing of the active layer was still running after 30 minutes on
+# the partition's GDS and 40 on the top's without its partitions, and on the whole top the kernel stopped
+# it for memory after 48 minutes in that rule.
+DRC_ALL_ARGS = --layers all --leave-out ACTIVE.LUP.1 --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
+  --threads $(TOP_DRC_THREADS)
+.PHONY: port-drc-all top-drc-band drc-all-bad
+port-drc-all: $(PORT_DIR)/final.gds
+	python3 scripts/drc_deck.py $(DRC_ALL_ARGS) --gds $(PORT_DIR)/final.gds --out $(PORT_DIR)/drc_all
+
+top-drc-band: $(TOP_DIR)/final.gds
+	mkdir -p $(TOP_DIR)/drc_band
+	$(PYTHON_EXE) scripts/gds_without_cell.py --gds $(TOP_DIR)/final.gds --cell bwr_port --out $(TOP_DIR)/drc_band/band.gds
+	python3 scripts/drc_deck.py $(DRC_ALL_ARGS) --gds $(TOP_DIR)/drc_band/band.gds --out $(TOP_DIR)/drc_band
+
+# the whole deck on the two close cuts, held to no V4 marker, must fail
+drc-all-bad:
+	mkdir -p $(BUILD)/drc_all_bad
+	$(PYTHON_EXE) scripts/drc_bad_case.py $(BUILD)/drc_all_bad/bad_case.gds
+	! python3 scripts/drc_deck.py $(DRC_ALL_ARGS) --gds $(BUILD)/drc_all_bad/bad_case.gds \
+	  --out $(BUILD)/drc_all_bad --zero V4.S.1-2-3 > $(BUILD)/drc_all_bad/run.log 2>&1
+	grep -q "FAIL V4.S.1-2-3" $(BUILD)/drc_all_bad/run.log
 
 top-drc-upper-bad:
 	mkdir -p $(BUILD)/drc_upper_bad
 	$(PYTHON_EXE) scripts/drc_bad_case.py $(BUILD)/drc_upper_bad/bad_case.gds
-	! python3 scripts/drc_beol.py --gds $(BUILD)/drc_upper_bad/bad_case.gds \
+	! python3 scripts/drc_deck.py --gds $(BUILD)/drc_upper_bad/bad_case.gds \
 	  --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --out $(BUILD)/drc_upper_bad --threads 1 \
 	  $(TOP_DRC_RULES:%=--zero %) > $(BUILD)/drc_upper_bad/run.log 2>&1
 	grep -q "FAIL V4.S.1-2-3" $(BUILD)/drc_upper_bad/run.log

@@ -167,6 +167,7 @@ targets:
 | `make signoff` | both levels of both revisions rebuilt to GDS, the sign-off command on each, then the project's own checks (outside CI); `REVISIONS=base` leaves the ECO revision out |
 | `make handoff`, `make handoff REVISION=eco` | the hand-off views of each level under build/handoff/: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and the SDC of each mode (listed in [doc/integration.rst](doc/integration.rst)) |
 | `make top-drc-upper` | the kit's DRC rules of V3 to V9 on every window of the top |
+| `make port-drc-all`, `make top-drc-band` | the kit's whole DRC deck but its latch-up rule on every window, of the partition and of the top without its partitions; each lists every rule's markers (outside the make: not yet seen to finish) |
 | `make top-ir` | the top grid's drop at the partitions' supply pins under sign-off's loads |
 | `make port-eco`, `make eco-checks`, `make equiv-port-eco` | the ECO stage on the routed partition, the own checks on the ECO revision (scan, four-state, flat timing, abutment, targets, and `make eco-top-frozen`, the ECO top against the base top), and its equivalence with the patched RTL |
 | `make synth-port`, `make synth-top` | synthesis of each level |
