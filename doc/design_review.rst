@@ -318,9 +318,11 @@ exist yet.
        base runs pass, but at seeds 4, 12, 15 and 16 no relaxed completion passes in the whole run, which
        the test requires: with mixed traffic the queue rarely has one barrier only. Seed 4 stands in the
        ECO's extra benches as a listed miss, which only a rule that does not fit the ECO's limit would
-       mend. In the ECO partition's sign-off run (port-eco-4) it leaves the coverage check open and the
-       mutant check without a score, since that check needs every bench run to pass first (the pending
-       rows ``coverage:run`` and ``mutants:run`` of both ECO configurations); the other 27 checks pass.
+       mend. In the ECO partition's sign-off runs (port-eco-4 and port-eco-5) it leaves the coverage check
+       open and the mutant check without a score, since that check needs every bench run to pass first
+       (the pending rows ``coverage:run`` and ``mutants:run`` of both ECO configurations); the other 27
+       checks pass. The ECO top's run (top-eco-2) is open on the same two rows, the base top's 'tool:'
+       rows and its levels check, which reads the open partition run.
 
 The ordering model of ``make model`` also covers R2, S1, S3 and S6, and the pipeline model covers R1
 and S5.

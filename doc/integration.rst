@@ -296,8 +296,8 @@ Known limitations
 Open items
 ==========
 
-These items stand in the sign-off pending list with the figures of runs port-10, top-13 and port-eco-4,
-or are work left. Each pending row of the base revision is a fault of the sign-off command ('tool:'
+These items stand in the sign-off pending list with the figures of runs port-10, top-13,
+port-eco-5 and top-eco-2, or are work left. Each pending row of the base revision is a fault of the sign-off command ('tool:'
 rows) with an own check standing in, or a limit that misstates the requirements; the ECO revision's own
 rows are a real miss of its rule.
 
@@ -320,7 +320,7 @@ Planned cells                              61,893 a partition and 18,424 in the 
                                            the locked planned sizes double
 ECO coverage and mutants                   at seed 4 ``test=relaxed_toggle`` sees no relaxed pass,
                                            which the test requires, so the coverage check is open and
-                                           the mutant check scores no mutant (run port-eco-4); the
+                                           the mutant check scores no mutant (run port-eco-5); the
                                            precise rule does not fit the ECO's 150-cell limit
 ECO top sign-off                           not run on the fixed patch
 =========================================  ==========================================================

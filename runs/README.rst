@@ -302,6 +302,26 @@ typical view and are estimates.
      - 0
      - 104,558 in a 200.7 x 582.9 um die, 89% with the partitions
      - `bwr_release_3.rst`_
+   * - port-eco-5
+     - bwr_port (ECO)
+     - the ECO stage on run port-10's database in the same clone after the make, whole sign-off run with --record: open on the listed miss
+     - +86.4
+     - 0
+     - +10.5 at FF
+     - incremental
+     - 0
+     - 104 cells added, 0 moved, 10 removed
+     - `bwr_release_3.rst`_
+   * - top-eco-2
+     - bwr_top (ECO)
+     - the base top's database around run port-eco-5's partition, whole sign-off run with --record: open on the listed miss, the 'tool:' rows and levels
+     - +44.6
+     - 0
+     - +10.7 at FF
+     - as top-13
+     - 0
+     - as top-13
+     - `bwr_release_3.rst`_
 
 .. _bwr_port_place_1.rst: bwr_port_place_1.rst
 .. _bwr_top_place_1.rst: bwr_top_place_1.rst

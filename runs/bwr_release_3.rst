@@ -188,17 +188,104 @@ stage at the partitions' pins, and the fixed target check, which passed all 22 t
 The other targets: outline 1.595:1, utilization 52.9%, channels 10.84 um, band edges, supply-only M8
 and M9, SLVT 6.3% (partition), 6.9% (band) and 6.3% (block), and 58 macros.
 
+ECO revision, runs port-eco-5 and top-eco-2
+------------------------------------------
+
+After the make, the ECO half of ``make signoff`` was run by hand in the same clone, on its base build:
+the ECO stage and views, equivalence, the ECO partition's whole sign-off run with ``--record`` on 14
+cores, then the ECO top's whole run with ``--record`` on 13 cores beside the ECO's own checks. The ECO
+stage copied the same 104 cells and removed the same 10 as in run port-eco-4.
+
+.. code-block:: text
+
+   PASS  build-eco (230 s)
+   PASS  equiv-port-eco (19 s)
+   PASS  signoff-port-eco (2053 s)
+   SIGNOFF OPEN bwr_port_eco (not signed off): 27 passed; open: coverage, mutants; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  abutment-eco (6 s)
+   PASS  scan-port-eco (8 s)
+   PASS  scan-top-eco (14 s)
+   PASS  four-state-eco (1 s)
+   PASS  flat-timing-eco (86 s)
+   PASS  top-frozen-eco (22 s)
+   PASS  top-frozen-eco-fails-on-bad-input (43 s)
+
+Run port-eco-5 is the first run of the ECO partition on the pending list that holds both of its rows,
+and on the bench of review finding C5. It ends SIGNOFF OPEN on those two rows only, where run port-eco-4
+ended FAIL on the mutant check, whose row was added after it:
+
+.. code-block:: text
+
+   OPEN  coverage     1 of 2 items passed, 858 s
+           error run: run test=relaxed_toggle,seed=4 of bwr_top_tb does not pass: BENCH FAIL: 1 errors in test relaxed_toggle, after: ERROR cycle 8166 (9081.148 ns) test relaxed_toggle: no completion with the attribute left [...]
+   OPEN  mutants      0 of 1 items passed, 1096 s
+           error run: with no mutant on, run test=relaxed_toggle,seed=4 of bwr_top_tb does not pass on the RTL as Yosys reads it: BENCH FAIL: 1 errors in test relaxed_toggle [...]
+
+The other 27 checks pass with the figures of run port-eco-4: the frozen check (104 cells changed
+against the goal of 150, the clock tree's one allowed change and the placement's ten), equivalence,
+LVS, DRC, slack (setup +56.6 ps at SS, hold +10.2 ps at FF in both modes), the main bench's runs and the
+extra runs, the gate-level runs, power (47.5 mW) and drop (0.40% on VDD); the record check left
+``runs/signoff.csv`` unchanged.
+
+Run top-eco-2 is the ECO top's first whole run on the fixed patch (run top-eco-1, on the first patch,
+was stopped after its grid check), on 13 cores beside the ECO's own checks; it took about 1 h 31 min,
+its timing audit again the long pole (5,455 s). Abridged, the passed checks on one line:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, grid, equiv, crossings, design, rtl, slack, corners, macros,
+         power, lvs, bench, routing, gatesim, drc, clocks, exceptions, constrained, sdc, goals (23)
+   OPEN  parasitics   0 of 3 items passed, 187 s    [the base top's 'tool:' rows]
+   OPEN  electrical   12 of 13 items passed, 188 s  [port_buffers, the base top's 'tool:' row]
+   OPEN  coverage     1 of 2 items passed, 964 s
+           error run: run test=relaxed_toggle,seed=4 of bwr_top_tb does not pass [...]
+   OPEN  ir           1 of 2 items passed, 1023 s
+           fail drop/VDD: 3.1581 % (at most 2), 22.1 mV at u_port3 (100.332, 62.652) [open: tool: [...]
+   OPEN  mutants      0 of 1 items passed, 1086 s
+           error run: with no mutant on, run test=relaxed_toggle,seed=4 of bwr_top_tb does not pass [...]
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail bwr_port: build/signoff/bwr_port_eco/report.json says OPEN [open: listed at the block's level]
+   N/A   frozen       the configuration freezes nothing
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN bwr_top_eco (not signed off): 23 passed; open: coverage, mutants, ir, parasitics, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup slack +46.7 ps at SS and hold slack +10.5 ps at FF in both modes, power 203.1 mW,
+VSS drop 1.14%, die 116,973 um2, DRC without a judged marker in the command's 248 windows. The levels
+check is open because the ECO partition's run is open, on rows listed at the partition's level. Its
+record rows are the first of ``bwr_top_eco`` in ``runs/signoff.csv``.
+
+The ECO's own checks pass: scan shift through every chain, the four-state reset simulation, flat timing
+(func setup +43.6 ps at SS, hold +10.5 ps at FF), the abutment check on run port-eco-5's report, the ECO
+top's frozen check against the base top (which also fails on its bad input), the own drop stage, and
+the target check on run top-eco-2's report (22 targets; the own drop 0.68% on VDD and 0.97% on VSS with
+the partition's, SLVT 6.3% in the partition and 6.9% in the band):
+
+.. code-block:: text
+
+   PASS  top-ir-eco (11 s)
+   PASS  targets-eco (15 s)
+   wall 7795 s
+
 DRC of the cells' layers on every window: tried, not finished
 ------------------------------------------------------------
 
-The command checks a fifth of the top's windows, and the upper-layer DRC covers every window only for the
-layers from V3 up. The kit's whole deck (every section but the off-grid one, three threads) was run on
-this make's top GDS beside the top's sign-off run, to cover the cells' layers on every window too. The
-kernel stopped it for memory after 2 h 8 min, at 19.7 GB, in the latch-up rule ACTIVE.LUP.1 (a 30 um
-sizing of the active layer), while a local CI run shared the machine; it wrote no report. No figure comes
-from it, and the cells' layers of the top (the band's cells, M1 to M3 and the vias up to V2) stay
-checked in the command's sampled windows only; in the partition they are checked by the partition's own
-sign-off run, in 55 of its 273 windows.
+The command checks a fifth of each die's windows (248 of the top's 1,239, 55 of the partition's 273),
+and the upper-layer DRC covers every window of the top only for the layers from V3 up. Three runs of the
+kit's whole deck (every section but the off-grid one) were made on this make's GDS files to cover the
+cells' layers on every window too; none finished, and no figure comes from them:
+
+- on the whole top, three threads, beside the top's sign-off run and a local CI run: the kernel stopped
+  it for memory after 2 h 8 min, at 19.7 GB, 48 minutes into the latch-up rule ACTIVE.LUP.1 (a 30 um
+  sizing of the active layer); it wrote no report;
+- on the partition's GDS, and on the top's GDS without its four partitions (``make port-drc-all`` and
+  ``make top-drc-band``, commit d38040b, which leave ACTIVE.LUP.1 out, since that rule had run 30 and 40
+  minutes on those two GDS files without ending in a first attempt), three threads each at a lower
+  priority, beside run top-eco-2: stopped after 1 h 17 min to keep the machine for the landing's CI
+  run, the partition's in the LIG section (rule LIG.LISD.S.9B) and the top's in the V0 section (rule
+  V0.LISD.EN.2), before M1.
+
+So the band's cells on M1 to M3 and the lower vias, and the partition's, are checked in the command's
+sampled windows only. ``make drc-all-bad`` shows the whole-deck run failing on two close V4 cuts.
 
 Local CI runs
 -------------

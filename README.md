@@ -17,27 +17,27 @@ north and south edges.
 
 ## Targets
 
-| Target (the specification's) | Required | Base revision (sign-off runs port-10 and top-13) | ECO revision (partition: sign-off run port-eco-4; top: not signed off) | Source |
+| Target (the specification's) | Required | Base revision (sign-off runs port-10 and top-13) | ECO revision (sign-off runs port-eco-5 and top-eco-2, both open on the listed miss) | Source |
 |---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C, partition | 900 MHz, slack >= 0 | +57.7 ps | +56.6 ps | sign-off slack |
-| Core clock, SS 0.63 V 100 C, top | 900 MHz, slack >= 0 | +46.1 ps, both modes | +44.6 ps in the flow's report | sign-off slack; the ECO top's flow report |
+| Core clock, SS 0.63 V 100 C, top | 900 MHz, slack >= 0 | +46.1 ps, both modes | +46.7 ps, both modes | sign-off slack |
 | Core clock, flat across both levels | slack >= 0 | +43.1 ps, func mode | +43.6 ps | own flat timing |
 | Hold at FF, partition | slack >= 0 | +10.2 ps | +10.2 ps | sign-off slack |
-| Hold at FF, top | slack >= 0 | +10.5 ps, both modes | +10.7 ps in the flow's report | sign-off slack; the ECO top's flow report |
+| Hold at FF, top | slack >= 0 | +10.5 ps, both modes | +10.5 ps, both modes | sign-off slack |
 | Hold at FF, flat across both levels | slack >= 0 | +10.5 ps, both modes | +10.5 ps | own flat timing |
-| Port budgets (west 445 ps, east and credits 555 ps, ring 4 ns) | in the constraints | sign-off's sdc check passes at both levels | the same constraints; sdc passes in the partition | runs port-10, top-13, port-eco-4 |
+| Port budgets (west 445 ps, east and credits 555 ps, ring 4 ns) | in the constraints | sign-off's sdc check passes at both levels | the same constraints; sdc passes at both levels | runs port-10, top-13, port-eco-5, top-eco-2 |
 | Partition outline | 1.6:1, 52% at the start, at most 25,300 um2 | 1.595:1 (200.66 x 125.82 um, 25,248 um2), 53% after repair, 54% routed | unchanged (sign-off's frozen check) | run port-10, target checks |
 | Top outline | at most 117,100 um2 | 116,973 um2 (200.66 x 582.93 um) | unchanged | run top-13 |
 | Routing layers | M1-M6 partition, M7 top, M8-M9 power | routed on M2-M6 and M2-M7; M7 also carries 0.544 um supply straps under the M9 straps, and M8 and M9 carry only supply | unchanged | runs port-10, top-13 |
 | Channels between partitions | at most 12 um | 10.84 um | unchanged | target checks |
-| SLVT share | at most 28% of cells | 6.3% partition, 6.9% band | not measured | target checks |
-| Static IR drop | at most 3% per rail | partition 0.40% VDD, 0.36% VSS (sign-off); at the top 0.28% VDD and 0.61% VSS at the partitions' pins (own stage, sign-off's loads), 0.68% and 0.97% with the partition's own; the command reads 3.16% on VDD at one point at a partition's centre ('tool:' row) and 1.14% on VSS | partition 0.40% VDD (sign-off); the top not measured | sign-off ir, `make top-ir`, target checks |
+| SLVT share | at most 28% of cells | 6.3% partition, 6.9% band | 6.3% partition, 6.9% band | target checks |
+| Static IR drop | at most 3% per rail | partition 0.40% VDD, 0.36% VSS (sign-off); at the top 0.28% VDD and 0.61% VSS at the partitions' pins (own stage, sign-off's loads), 0.68% and 0.97% with the partition's own; the command reads 3.16% on VDD at one point at a partition's centre ('tool:' row) and 1.14% on VSS | partition 0.40% VDD (sign-off); at the top as the base: own stage 0.68% VDD and 0.97% VSS with the partition's, the command 3.16% on VDD ('tool:' row) and 1.14% on VSS | sign-off ir, `make top-ir`, target checks |
 | Headers passed per port | 2 per cycle (2000 per 1000 cycles) | 2000 | 2000 | testbench `test=workload` |
 | Releases per block | 1 per cycle (1000 per 1000 cycles) | 1000 | 1000 | testbench `test=workload` |
 | West-to-east latency, no contention | at most 9 cycles | 8 | 8 | testbench `test=workload` |
 | Cells | about 110,000 in all (24,000 a partition, 14,000 the top's own) | 61,879 a partition in the synthesized netlist and 61,792 logic cells after layout; 18,418 in the band from synthesis; 265,584 over all levels | 104 cells added and 10 removed by the ECO stage (61,816 in the resynthesized netlist) | sign-off size, levels |
 | Macros | 58 | 14 in each partition, 2 at the top | unchanged | target checks |
-| Power | none given | 47.5 mW a partition on the workload (27.1 mW in SRAMs); 203.1 mW for the block, each partition counted with its own run's 47.5 mW | 47.5 mW a partition | sign-off power |
+| Power | none given | 47.5 mW a partition on the workload (27.1 mW in SRAMs); 203.1 mW for the block, each partition counted with its own run's 47.5 mW | 47.5 mW a partition; 203.1 mW for the block | sign-off power |
 | Testbench error injection | 85% of 30, 70% of 20 | partition 86.7% and 85%; top 86.7% (26 of 30) and 100% (20 of 20) | not scored: the check needs every bench run to pass first, and `test=relaxed_toggle` at seed 4 fails (listed) | sign-off mutants |
 | Coverage | 90% of lines and branches | partition 99.8% and 98.3%; top 99.7% and 98.3% | open: the run at seed 4 fails (listed), so no figure | sign-off coverage |
 
@@ -48,11 +48,9 @@ ada19a9 (runs port-9 and top-12, [runs/bwr_release_2.rst](runs/bwr_release_2.rst
 and layouts are those of the first release run of commit 5ce0f58 (runs port-8 and top-11,
 [runs/bwr_release_1.rst](runs/bwr_release_1.rst)); later commits change no source of the base revision's
 design, and the bench's change for review finding C5 leaves every run's output as it was. The ECO
-partition's figures come from its whole sign-off run on the fixed patch of review finding C7 in the
-working tree at commit e987252 (run port-eco-4, in the second run's record); the ECO top's come from the
-flow's report and the own checks on that layout, since the ECO top has had no sign-off run of the fixed
-patch. Every figure that involves an SRAM rests on its typical view and is an estimate. The partition is
-about 2.6 times the specification's size estimate; the hold-buffer depth was set to 96, the nearest to
+revision's figures come from its partition's and top's whole sign-off runs (port-eco-5 and top-eco-2),
+run after that make in the same clone on its base build, with the ECO's own checks (same record). Every figure that involves an SRAM rests on its typical
+view and is an estimate. The partition is about 2.6 times the specification's size estimate; the hold-buffer depth was set to 96, the nearest to
 that estimate within the accepted range, and the counts by unit are in the specification.
 
 ## Status
@@ -87,23 +85,28 @@ Still open on the base revision, beside the 'tool:' rows:
 
 - DRC of the cells' layers on every window. The command checks a fifth of the windows (248 of the top's
   1,239, 55 of the partition's 273), and the upper-layer DRC covers every window of the top only from V3
-  up. A run of the kit's whole deck on the top's GDS was stopped by the kernel for memory after 2 h 8 min
-  in the latch-up rule, with no report, so the band's cells on M1 to M3 are checked in the sampled
-  windows only.
+  up. Runs of the kit's whole deck did not finish: on the whole top the kernel stopped it for memory in
+  the latch-up rule, and `make port-drc-all` and `make top-drc-band` (the partition, and the top without
+  its partitions, without that rule) were stopped after 1 h 17 min before M1, so the cells' layers are
+  checked in the sampled windows only.
 - CI's time (review finding C5): local runs of CI's script on clean clones took 984 s after this session's
   changes (1,573 s with the bench change alone, 2,597 s before), inside the aim of 20 minutes; the time
   that CI takes at the landing is yet to be seen.
 
 The ECO revision is not signed off, and cannot be with its present rule. The fixed patch of review
 finding C7 lets a relaxed completion pass only while its destination's queue waits behind one barrier.
-Its partition's sign-off run (port-eco-4) passed 27 checks, the frozen check (104 cells added, 0 moved),
+Its partition's sign-off run (port-eco-5) passed 27 checks, the frozen check (104 cells added, 0 moved),
 equivalence, LVS, slack and the relaxed runs that the first patch failed among them, but at seed 4
 `test=relaxed_toggle` sees no relaxed pass in a whole run, which the test requires. That run stays in as
 a listed miss: it leaves the coverage check open, and the mutant check, which needs every bench run to
-pass first, scores no mutant (its pending rows were added after the run, whose verdict is FAIL). The
-precise rule (the head still in the first barrier) was measured through the ECO stage at 442 copied
-cells against the ECO's limit of 150, since the routed base has no net for the first barrier's count;
-it needs a new synthesis of the partition rather than an ECO. The ECO top's sign-off run was not made.
+pass first, scores no mutant; the run ends SIGNOFF OPEN on those two pending rows. The ECO top's first
+whole run on the fixed patch (top-eco-2) ends SIGNOFF OPEN with 23 checks passed, slack among them
+(setup +46.7 ps at SS, hold +10.5 ps at FF, both modes): open are the base top's three 'tool:' rows, the
+same two rows of the listed miss, and the levels check, since the ECO partition's run is open. Every
+own check of the ECO revision passed, the target check among them (22 targets). The precise rule (the
+head still in the first barrier) was measured through the ECO stage at 442 copied cells against the
+ECO's limit of 150, since the routed base has no net for the first barrier's count; it needs a new
+synthesis of the partition rather than an ECO.
 
 The RTL is frozen at commit 425fdec; four later changes answer a report or a review finding (see the RTL
 freeze section of [doc/plan.rst](doc/plan.rst)).
@@ -124,12 +127,12 @@ with the ECO partition's views and GDS.
 
 | Figure | Required | ECO revision | Source |
 |---|---|---|---|
-| Partition cells added and moved | at most 150 | 104 added, 0 moved, 10 removed | ECO stage, sign-off frozen (run port-eco-4) |
-| Clock tree, macros, pins, outline of the partition | unchanged | unchanged, one flip-flop on an existing leaf (`clkbuf_leaf_123_clk`) | sign-off frozen (run port-eco-4) |
+| Partition cells added and moved | at most 150 | 104 added, 0 moved, 10 removed | ECO stage, sign-off frozen (runs port-eco-4 and port-eco-5) |
+| Clock tree, macros, pins, outline of the partition | unchanged | unchanged, one flip-flop on an existing leaf (`clkbuf_leaf_123_clk`) | sign-off frozen (runs port-eco-4 and port-eco-5) |
 | The top's own database | unchanged | equal to the base top's, DEF and GDS outside the partition | `make eco-top-frozen` (the command refuses a start equal to the final layout) |
 | Scan chains | the new flip-flop in an existing chain | chain 3 is one longer (1,490); shift passes on all 9 chains | `make eco-checks` |
-| Equivalence | the ECO netlist against the patched RTL | equivalent; sign-off's equiv passes | `make equiv-port-eco`, run port-eco-4 |
-| Sign-off | SIGNOFF PASS on both ECO configurations | partition: 27 checks passed, coverage open and mutants failed on the listed miss at seed 4 (run port-eco-4); top: no run of the fixed patch | run port-eco-4 |
+| Equivalence | the ECO netlist against the patched RTL | equivalent; sign-off's equiv passes | `make equiv-port-eco`, run port-eco-5 |
+| Sign-off | SIGNOFF PASS on both ECO configurations | partition: SIGNOFF OPEN, 27 checks passed, coverage and mutants open on the listed miss at seed 4; top: SIGNOFF OPEN, 23 passed, open on the same two rows, the base's three 'tool:' rows and levels | runs port-eco-5 and top-eco-2 |
 
 ## Documents
 
