@@ -78,8 +78,9 @@ same result, each with the project's own check standing in and passing:
 
 Every own check of that make passed, each also failing on its bad input: scan shift through every chain,
 the four-state reset simulation, flat timing across the hierarchy in both modes at SS and FF, the
-abutment check, the upper-layer DRC of the whole top, the own drop stage and the target check (22
-targets, the check fixed after the second release run).
+abutment check, the upper-layer DRC of the whole top, and the target check (22 targets, the check fixed
+after the second release run), which judges the own drop stage's figures and fails on an own drop over
+3% and on a missing rail.
 
 Still open on the base revision, beside the 'tool:' rows:
 
