@@ -279,8 +279,9 @@ exist yet.
        for word, and so do the ECO's 34 runs. CI's four sign-off runs now take 4, 5, 2 and 2 cores and
        the flow 2 (before: 4, 3, 2, 2 and 4). No check was dropped: CI runs the same 17 steps.
      - Local runs of CI's script on clean clones with an empty HOME: 2,597 s at commit db511b6, 1,573 s
-       after the bench change (commit 605f5d8) and 984 s with the new core shares (commit 23f4d91), the
-       last two beside a sign-off run's two-thread timing audit (the third release run's record,
+       after the bench change (commit 605f5d8), 984 s with the new core shares (commit 23f4d91), both
+       beside a sign-off run's two-thread timing audit, and 889 s at commit bfeb120 with the machine to
+       itself (the third release run's record,
        section Local CI runs). CI's own time at
        each landing is printed per step.
    * - C6

@@ -290,7 +290,8 @@ sampled windows only. ``make drc-all-bad`` shows the whole-deck run failing on t
 Local CI runs
 -------------
 
-CI's script was run on clean clones with an empty HOME, beside the top's timing audit (two threads):
+CI's script was run on clean clones with an empty HOME, the first two beside a timing audit (two
+threads):
 
 .. code-block:: text
 
@@ -310,5 +311,13 @@ CI's script was run on clean clones with an empty HOME, beside the top's timing 
    17 passed, 0 failed
    wall 983.99 s
 
+   commit bfeb120 (the same cores, the machine to itself)
+   PASS  function-port (889 s)
+   PASS  function-top (889 s)
+   PASS  coverage-port (889 s)
+   PASS  coverage-top (889 s)
+   17 passed, 0 failed
+   wall 888.84 s
+
 The coverage lines are the times at which CI waited for each check, not the checks' own times (800 and
-806 s in the first run, 785 and 803 s in the second).
+806 s in the first run, 785 and 803 s in the second, 680 and 701 s in the third).

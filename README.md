@@ -90,9 +90,9 @@ Still open on the base revision, beside the 'tool:' rows:
   the latch-up rule, and `make port-drc-all` and `make top-drc-band` (the partition, and the top without
   its partitions, without that rule) were stopped after 1 h 17 min before M1, so the cells' layers are
   checked in the sampled windows only.
-- CI's time (review finding C5): local runs of CI's script on clean clones took 984 s after this session's
-  changes (1,573 s with the bench change alone, 2,597 s before), inside the aim of 20 minutes; the time
-  that CI takes at the landing is yet to be seen.
+- CI's time (review finding C5): local runs of CI's script on clean clones took 889 s at commit bfeb120
+  with the machine to itself (984 s beside a timing audit; 1,573 s with the bench change alone, 2,597 s
+  before), inside the aim of 20 minutes; the time that CI takes at the landing is yet to be seen.
 
 The ECO revision is not signed off, and cannot be with its present rule. The fixed patch of review
 finding C7 lets a relaxed completion pass only while its destination's queue waits behind one barrier.
