@@ -51,7 +51,7 @@ module bucket_bank
   );
 
   // read data register
-  // the elapsed time is taken here, against the time the reading lane will have in stage C,
+  // the elapsed time is taken here in whole ticks, against the time the reading lane will have in stage C,
   // so that stage E1 can start the refill product at once
   assign stored = macro_data;
 
@@ -60,7 +60,7 @@ module bucket_bank
       read_tokens <= stored.tokens;
       read_rate <= stored.rate;
       read_burst <= stored.burst;
-      read_elapsed <= read_time - stored.timestamp;
+      read_elapsed <= {read_time[TIMESTAMP_BITS-1:TICK_BITS] - stored.timestamp[TIMESTAMP_BITS-1:TICK_BITS], TICK_BITS'(0)};
     end
   end
 

@@ -42,6 +42,9 @@ package bwr_pkg;
   localparam int RATE_FRACTION_BITS = 8;
   localparam int BURST_BITS = 12;
   localparam int BURST_UNIT_SHIFT = 4;
+  localparam int TICK_BITS = 4;
+  localparam int OPERATION_WAIT = 16;
+  localparam int OPERATION_WAIT_BITS = 4;
 
   typedef struct packed {
     logic signed [TOKEN_BITS-1:0] tokens;
@@ -60,6 +63,7 @@ package bwr_pkg;
   localparam int QUANTUM_BITS = 24;
   localparam int QUANTUM_MINIMUM = 98304;
   localparam int GRANTS_BEFORE_DEBIT = 11;
+  localparam int CHARGE_MINIMUM = 64;
   localparam int CREDIT_BITS = 8;
 
   // register ring word: {operation, node, register, data}

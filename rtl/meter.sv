@@ -42,12 +42,25 @@ module meter
   logic [TIMESTAMP_BITS-1:0]               now;
   logic [TIMESTAMP_BITS-1:0]               read_time;
 
-  logic [BANKS-1:0]                        refresh_turn;
-  logic                                    refresh_due;
-  logic                                    refresh_claimed;
-  logic [BANK_ADDRESS_BITS-1:0]            refresh_word;
+  logic [BANKS-1:0]                        refresh_due;
+  logic [BANKS-1:0]                        refresh_claimed;
+  logic [BANKS-1:0]                        refresh_claim_next;
+  logic [BANKS-1:0][BANK_ADDRESS_BITS-1:0] refresh_word;
   logic                                    refresh_taken;
-  logic [BUCKET_BITS-1:0]                  refresh_bucket;
+  logic [BANKS-1:0]                        refresh_pick;
+  logic [BANKS-1:0]                        refresh_met;
+  logic                                    refresh_shared;
+  logic [BUCKET_BITS-1:0]                  refresh_shared_bucket;
+  logic                                    s_shared;
+  logic [BUCKET_BITS-1:0]                  s_shared_bucket;
+  logic                                    refresh_cancel;
+  logic [1:0]                              ingress_chained;
+  logic                                    operation_waiting;
+  logic [BANKS-1:0]                        operation_bank;
+  logic [OPERATION_WAIT_BITS-1:0]          operation_wait;
+  logic [BANKS-1:0]                        operation_claim;
+  logic [TICK_BITS-1:0]                    e1_phase;
+  logic [TICK_BITS-1:0]                    e2_phase;
   logic                                    command_taken;
   logic                                    remeter_taken;
   logic                                    command_busy;
@@ -174,6 +187,12 @@ module meter
     end
   end
 
+  // low bits of the time that the lanes in E1 and E2 will have in stage C, for the refill of forwarded words
+  always_ff @(posedge clk) begin
+    e1_phase <= read_time[TICK_BITS-1:0];
+    e2_phase <= e1_phase;
+  end
+
   // initialization sweep
   meter_sweep u_sweep (
     .clk(clk),
@@ -190,23 +209,69 @@ module meter
     .clk(clk),
     .reset(reset),
     .enable(ready),
-    .taken(refresh_taken),
-    .turn(refresh_turn),
+    .taken(refresh_pick),
+    .met(refresh_met),
+    .cancel(refresh_cancel),
     .due(refresh_due),
     .claim(refresh_claimed),
+    .claim_next(refresh_claim_next),
     .word(refresh_word)
   );
 
-  assign refresh_claim = refresh_claimed ? refresh_turn : '0;
+  // an ingress header of the bucket that ingress took one cycle earlier
+  always_comb begin
+    for (int l = 0; l < 2; l++)
+      ingress_chained[l] = (s_op[0] && ingress_bucket[l] == s_ingress_bucket[0])
+                           || (s_op[1] && ingress_bucket[l] == s_ingress_bucket[1]);
+  end
+
+  // A refresh that shares its bank with a chained ingress header drops that header's write-back, which is
+  // safe only while the next header of the same bucket follows in the next cycle and writes the bucket
+  // later. Without it the refresh is cancelled in stage S.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s_shared <= 1'b0;
+    end else begin
+      s_shared <= refresh_shared;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s_shared_bucket <= refresh_shared_bucket;
+  end
+
+  assign refresh_cancel = s_shared && !((a_op[0] && ingress_bucket[0] == s_shared_bucket)
+                                        || (a_op[1] && ingress_bucket[1] == s_shared_bucket));
+
+  // A command or re-meter operation that has waited OPERATION_WAIT cycles claims its bank from the ingress
+  // lanes for the next cycle, which the refresh leaves to it. Claims of the refresh go first.
+  assign operation_waiting = ((command_valid && !command_busy) || remeter_valid) && !command_taken && !remeter_taken;
+  assign operation_bank = (command_valid && !command_busy) ? BANKS'(1) << bank_of(command_bucket)
+                                                            : BANKS'(1) << bank_of(remeter_bucket);
+
+  always_ff @(posedge clk) begin
+    if (reset || !operation_waiting || operation_claim != '0) begin
+      operation_wait <= '0;
+      operation_claim <= '0;
+    end else if (operation_wait != OPERATION_WAIT_BITS'(OPERATION_WAIT - 1)) begin
+      operation_wait <= operation_wait + 1'b1;
+    end else if (refresh_claim_next == '0) begin
+      operation_claim <= operation_bank;
+    end
+  end
+
+  assign refresh_claim = refresh_claimed | operation_claim;
 
   // stage A
   meter_arbiter u_arbiter (
     .open(open),
     .ingress_valid(ingress_valid),
     .ingress_bucket(ingress_bucket),
-    .refresh_turn(refresh_turn),
+    .ingress_chained(ingress_chained),
     .refresh_due(refresh_due),
+    .refresh_claim(refresh_claimed),
     .refresh_word(refresh_word),
+    .operation_claim(operation_claim != '0),
     .command_valid(command_valid && !command_busy),
     .command_bucket(command_bucket),
     .remeter_valid(remeter_valid),
@@ -214,7 +279,10 @@ module meter
     .lane_valid(a_op),
     .lane_bucket(a_bucket),
     .refresh_taken(refresh_taken),
-    .refresh_bucket(refresh_bucket),
+    .refresh_pick(refresh_pick),
+    .refresh_met(refresh_met),
+    .refresh_shared(refresh_shared),
+    .refresh_shared_bucket(refresh_shared_bucket),
     .command_taken(command_taken),
     .remeter_taken(remeter_taken),
     .bank_read(bank_read),
@@ -279,7 +347,7 @@ module meter
       s_header <= a_header;
       s_readout <= a_readout;
       s_configure <= a_configure;
-      r_op <= s_op;
+      r_op <= {s_op[2] && !refresh_cancel, s_op[1:0]};
       r_header <= s_header;
       r_readout <= s_readout;
       r_configure <= s_configure;
@@ -315,7 +383,7 @@ module meter
         s_ingress_length[l] <= ingress_length[l];
       end
     end
-    s_refresh_bucket <= refresh_bucket;
+    s_refresh_bucket <= a_bucket[2];
     s_command_bucket <= command_bucket;
     s_remeter_bucket <= remeter_bucket;
     s_remeter_length <= remeter_length;
@@ -355,7 +423,7 @@ module meter
         x_bucket[l] <= c_bucket[l];
         x_bank[l] <= BANKS'(1) << bank_of(c_bucket[l]);
         x_word[l].tokens <= c_tokens_next[l];
-        x_word[l].timestamp <= now;
+        x_word[l].timestamp <= {now[TIMESTAMP_BITS-1:TICK_BITS], TICK_BITS'(0)};
         x_word[l].rate <= c_rate[l];
         x_word[l].burst <= c_burst[l];
       end
@@ -473,6 +541,8 @@ module meter
       .e2_op(e2_op[l]),
       .e2_length(e2_length[l]),
       .e2_configure(l == 2 && e2_configure),
+      .e1_phase(e1_phase),
+      .e2_phase(e2_phase),
       .e2_near(e2_near[l]),
       .e2_far(e2_far[l]),
       .near_rate(c_rate),
@@ -534,12 +604,19 @@ module meter
         assert (ingress_valid == '0);
       if (ingress_valid == 2'b11)
         assert (bank_of(ingress_bucket[0]) != bank_of(ingress_bucket[1]));
-      if (a_op[2] && a_op[0])
+      if (a_op[2] && a_op[0] && !(refresh_shared && ingress_chained[0]))
         assert (bank_of(a_bucket[2]) != bank_of(a_bucket[0]));
-      if (a_op[2] && a_op[1])
+      if (a_op[2] && a_op[1] && !(refresh_shared && ingress_chained[1]))
         assert (bank_of(a_bucket[2]) != bank_of(a_bucket[1]));
+      if (a_op[2] && a_op[0])
+        assert (a_bucket[2] != a_bucket[0]);
+      if (a_op[2] && a_op[1])
+        assert (a_bucket[2] != a_bucket[1]);
       if (refresh_taken)
-        assert (refresh_turn[bank_of(a_bucket[2])] && word_of(a_bucket[2]) == refresh_word);
+        assert (refresh_pick[bank_of(a_bucket[2])] && word_of(a_bucket[2]) == refresh_word[bank_of(a_bucket[2])]);
+      for (int l = 0; l < 2; l++)
+        if (a_op[l])
+          assert (!refresh_claim[bank_of(a_bucket[l])]);
     end
   end
 

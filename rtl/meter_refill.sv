@@ -19,6 +19,8 @@ module meter_refill
   input  logic                           e2_op,
   input  logic [LENGTH_BITS-1:0]         e2_length,
   input  logic                           e2_configure,
+  input  logic [TICK_BITS-1:0]           e1_phase,
+  input  logic [TICK_BITS-1:0]           e2_phase,
   input  logic [2:0]                     e2_near,
   input  logic [2:0]                     e2_far,
   input  logic [2:0][RATE_BITS-1:0]      near_rate,
@@ -52,7 +54,8 @@ module meter_refill
   logic [BURST_BITS-1:0]          e2_burst;
   logic [3:0][SLICE_BITS-1:0]     e2_slice;
 
-  logic [RATE_BITS+2:0]           bypass_product;
+  logic                           bypass_tick;
+  logic                           forward_tick;
 
   logic                           near;
   logic                           far;
@@ -87,9 +90,10 @@ module meter_refill
   logic signed [TOKEN_BITS:0]     refill_less_cap;
 
   // refill product, the rate of a bank word split in four slices
-  // a bypassed word was stamped 3, 4 or 5 cycles before this lane reaches stage C, so its product is a shift and add
-  assign bypass_product = (RATE_BITS + 3)'(e1_bypass_rate & {RATE_BITS{e1_bypass_age[0] || e1_bypass_age[2]}})
-                        + ((RATE_BITS + 3)'(e1_bypass_rate) << (e1_bypass_age[0] ? 1 : 2));
+  // a bypassed word was stamped 3, 4 or 5 cycles before this lane reaches stage C, so it has gained one tick
+  // when a tick began in those cycles, and none otherwise
+  assign bypass_tick = e1_bypass_age[0] ? e1_phase < TICK_BITS'(3)
+                     : e1_bypass_age[1] ? e1_phase < TICK_BITS'(4) : e1_phase < TICK_BITS'(5);
 
   always_ff @(posedge clk) begin
     if (e1_op) begin
@@ -97,10 +101,8 @@ module meter_refill
         e2_tokens <= e1_bypass_tokens;
         e2_rate <= e1_bypass_rate;
         e2_burst <= e1_bypass_burst;
-        e2_slice[0] <= SLICE_BITS'(bypass_product);
-        e2_slice[1] <= '0;
-        e2_slice[2] <= '0;
-        e2_slice[3] <= '0;
+        for (int k = 0; k < 4; k++)
+          e2_slice[k] <= bypass_tick ? SLICE_BITS'(e1_bypass_rate[4*k +: 4]) << TICK_BITS : '0;
       end else begin
         e2_tokens <= e1_bank_tokens;
         e2_rate <= e1_bank_rate;
@@ -133,7 +135,7 @@ module meter_refill
   assign own_refill_less_length = saturated ? refill_limit - length_tokens : (TOKEN_BITS + 1)'(product_less_length >>> TOKEN_FRACTION_BITS);
   assign own_refill_less_cap = saturated ? refill_limit - own_cap : (TOKEN_BITS + 1)'(product_less_cap >>> TOKEN_FRACTION_BITS);
 
-  // words forwarded from one or two cycles ahead, whose refill is one or two cycles of their rate
+  // words forwarded from one or two cycles ahead, which have gained one tick when a tick began since
   always_comb begin
     near_rate_picked = '0;
     near_burst_picked = '0;
@@ -154,7 +156,8 @@ module meter_refill
   assign forward_rate = near ? near_rate_picked : far_rate_picked;
   assign forward_burst = near ? near_burst_picked : far_burst_picked;
   assign forward_cap = (TOKEN_BITS + 1)'(forward_burst) <<< CAP_SHIFT;
-  assign forward_refill = near ? (TOKEN_BITS + 1)'(forward_rate >> 4) : (TOKEN_BITS + 1)'(forward_rate >> 3);
+  assign forward_tick = near ? e2_phase == '0 : e2_phase < TICK_BITS'(2);
+  assign forward_refill = forward_tick ? (TOKEN_BITS + 1)'(forward_rate) : '0;
 
   // operands of stage C
   always_comb begin

@@ -1,37 +1,37 @@
 module meter_refresh
   import bwr_pkg::*;
 (
-  input  logic                         clk,
-  input  logic                         reset,
-  input  logic                         enable,
-  input  logic                         taken,
-  output logic [BANKS-1:0]             turn,
-  output logic                         due,
-  output logic                         claim,
-  output logic [BANK_ADDRESS_BITS-1:0] word
+  input  logic                                    clk,
+  input  logic                                    reset,
+  input  logic                                    enable,
+  input  logic [BANKS-1:0]                        taken,
+  input  logic [BANKS-1:0]                        met,
+  input  logic                                    cancel,
+  output logic [BANKS-1:0]                        due,
+  output logic [BANKS-1:0]                        claim,
+  output logic [BANKS-1:0]                        claim_next,
+  output logic [BANKS-1:0][BANK_ADDRESS_BITS-1:0] word
 );
 
-  // a bank falls due every 48 cycles, the banks six cycles apart, so a pass over all 512 buckets
-  // takes 3072 cycles and a quarter of the 4096-cycle bound is left for banks held by the ingress lanes
-  localparam int SPACING = 6;
+  // a bank falls due every 192 cycles, the banks 24 cycles apart, so a pass over its 64 buckets takes
+  // 12,288 cycles and a bank held by ingress for good is claimed once a period
+  localparam int SPACING = 24;
   localparam int PERIOD = SPACING * BANKS;
-  localparam int OWED_BITS = 6;
+  localparam int PACE_BITS = $clog2(PERIOD);
+  localparam int OWED_BITS = 3;
 
-  logic [5:0]                                pace;
-  logic [BANKS-1:0]                          tick;
-  logic [BANKS-1:0][OWED_BITS-1:0]           owed;
-  logic [BANKS-1:0][BANK_ADDRESS_BITS-1:0]   next_word;
-  logic [BANKS-1:0]                          next_turn;
-  logic                                      next_due;
-  logic                                      next_claim;
-  logic [BANKS-1:0]                          served;
-  logic [BANK_ADDRESS_BITS-1:0]              next_candidate;
+  logic [PACE_BITS-1:0]              pace;
+  logic [BANKS-1:0]                  tick;
+  logic [BANKS-1:0][OWED_BITS-1:0]   owed;
+  logic [BANKS-1:0]                  lane_pending;
+  logic [BANKS-1:0]                  met_pending;
+  logic [BANKS-1:0]                  booked;
 
   // pace
   always_ff @(posedge clk) begin
     if (reset || !enable)
       pace <= '0;
-    else if (pace == 6'(PERIOD - 1))
+    else if (pace == PACE_BITS'(PERIOD - 1))
       pace <= '0;
     else
       pace <= pace + 1'b1;
@@ -39,65 +39,67 @@ module meter_refresh
 
   always_comb begin
     for (int b = 0; b < BANKS; b++)
-      tick[b] = pace == 6'(SPACING * b);
+      tick[b] = pace == PACE_BITS'(SPACING * b);
   end
 
-  // debt and word of each bank
-  // a refresh is booked one cycle after it was taken, which is early enough because its bank has the
-  // next turn seven cycles later
+  // A refresh on the re-meter lane is booked in the cycle after it was taken, when the meter knows whether
+  // it was cancelled, and an ingress access to the bucket due is booked the same way. The bank is not due
+  // in that cycle, so that its word is not taken twice.
   always_ff @(posedge clk) begin
-    if (reset || !enable)
-      served <= '0;
-    else
-      served <= taken ? turn : '0;
+    if (reset || !enable) begin
+      lane_pending <= '0;
+      met_pending <= '0;
+    end else begin
+      lane_pending <= taken;
+      met_pending <= met;
+    end
   end
+
+  assign booked = met_pending | (lane_pending & {BANKS{!cancel}});
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (reset || !enable) begin
         owed[b] <= '0;
-        next_word[b] <= '0;
+        word[b] <= '0;
       end else begin
-        if (tick[b] && !served[b] && owed[b] != '1)
+        if (tick[b] && !booked[b] && owed[b] != '1)
           owed[b] <= owed[b] + 1'b1;
-        else if (!tick[b] && served[b])
+        else if (!tick[b] && booked[b])
           owed[b] <= owed[b] - 1'b1;
-        if (served[b])
-          next_word[b] <= next_word[b] + 1'b1;
+        if (booked[b])
+          word[b] <= word[b] + 1'b1;
       end
     end
   end
 
-  // the banks take turns, one a cycle, and the candidate of the next turn is registered
-  // a bank that has missed a whole period is claimed from the ingress lanes, so that a stream that holds one
-  // bank every cycle can't starve its other buckets until their timestamps wrap
-  assign next_turn = {turn[BANKS-2:0], turn[BANKS-1]};
+  logic [BANKS-1:0] owed_any;
+  logic [BANKS-1:0] behind;
 
   always_comb begin
-    next_due = 1'b0;
-    next_claim = 1'b0;
-    next_candidate = '0;
     for (int b = 0; b < BANKS; b++) begin
-      if (next_turn[b]) begin
-        next_due = owed[b] != '0 || tick[b];
-        next_claim = owed[b][OWED_BITS-1:1] != '0;
-        next_candidate = next_word[b];
-      end
+      owed_any[b] = owed[b] != '0;
+      behind[b] = owed[b][OWED_BITS-1:1] != '0;
     end
+  end
+
+  assign due = owed_any & ~lane_pending & ~met_pending;
+
+  // a bank that has missed a whole period is claimed from the ingress lanes for one cycle, the lowest first,
+  // so that a stream that reads one bank in every cycle can't hold its other buckets until their
+  // timestamps wrap
+  always_comb begin
+    claim_next = '0;
+    for (int b = BANKS - 1; b >= 0; b--)
+      if (behind[b] && !lane_pending[b] && !met_pending[b] && !claim[b])
+        claim_next = BANKS'(1) << b;
   end
 
   always_ff @(posedge clk) begin
-    if (reset || !enable) begin
-      turn <= BANKS'(1);
-      due <= 1'b0;
-      claim <= 1'b0;
-      word <= '0;
-    end else begin
-      turn <= next_turn;
-      due <= next_due;
-      claim <= next_claim;
-      word <= next_candidate;
-    end
+    if (reset || !enable)
+      claim <= '0;
+    else
+      claim <= claim_next;
   end
 
 endmodule

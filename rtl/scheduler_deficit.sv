@@ -108,7 +108,8 @@ module scheduler_deficit
   assign command_accept = ready && command_valid && !(|fifo_filled);
   assign select_valid = ready && (command_valid || |fifo_filled);
 
-  // stage R
+  // stage R, where a release is charged at least CHARGE_MINIMUM bytes, so that every release brings its
+  // queue nearer the end of its round
   logic                        r_valid;
   logic [1:0]                  r_operation;
   logic [BLOCK_QUEUE_BITS-1:0] r_queue;
@@ -125,7 +126,7 @@ module scheduler_deficit
   always_ff @(posedge clk) begin
     r_operation <= select_operation;
     r_queue <= select_queue;
-    r_length <= select_length;
+    r_length <= select_length < LENGTH_BITS'(CHARGE_MINIMUM) ? LENGTH_BITS'(CHARGE_MINIMUM) : select_length;
     r_quantum <= command_quantum;
   end
 
