@@ -306,9 +306,9 @@ Index    Name                 Access  Reset               Fields
 
 The bucket word has tokens at [63:42], timestamp at [41:28], rate at [27:12] and burst at [11:0], in the
 units of the Tulameen-BWR specification (section Meter). A bucket read returns the word after its
-refill, with the timestamp set to the cycle of the read. STATUS reads ``0x8000_0000 + HOLD_DEPTH`` once
-the sweep has ended and no header is held. Each header taken counts once in PASSED_COUNT or HELD_COUNT,
-and each release once in RELEASED_COUNT.
+refill, with the timestamp set to the cycle of the read with bits 3:0 cleared. STATUS reads
+``0x8000_0000 + HOLD_DEPTH`` once the sweep has ended and no header is held. Each header taken counts
+once in PASSED_COUNT or HELD_COUNT, and each release once in RELEASED_COUNT.
 
 A bucket command takes the selected bucket and configuration as they are when the command is written.
 BUCKET_COMMAND reads busy from that write until the meter has taken a write, or until the word of a read
@@ -352,7 +352,7 @@ One bucket
 Ingress lanes, re-meter operations, the refresh and bucket configuration writes and reads all act on a
 bucket in the order in which they enter stage A. At any distance in cycles, each access sees the result
 of all earlier ones, as if the accesses were applied one at a time with ``now`` equal to their
-cycle of stage A. Two accesses to one bucket never share a cycle, because they share its bank.
+cycle of stage C, 5 cycles after stage A. Two accesses to one bucket never enter stage A in one cycle.
 
 * A header taken after BUCKET_COMMAND has read not busy following a configuration write is metered with
   the new rate and burst. A header of that bucket that reached stage A before the command uses the old

@@ -84,7 +84,7 @@ Edge   Stage  Work
 2      A      Bucket index, bank select, bank arbitration of the three lanes, hold-buffer reservation.
               The SRAM address is registered beside its bank.
 3      SRAM   The macro samples the read address.
-4      R      Read data and its elapsed time are registered beside the bank and returned to its lane.
+4      R      Read data and its elapsed ticks are registered beside the bank and returned to its lane.
               Accesses to the same bucket further down the pipeline are matched.
 5      E1     Newest matching word from the bypass table. The rate is multiplied by the elapsed time in
               four 4-bit slices.
@@ -137,7 +137,8 @@ of several sources to one destination, spreads over the banks.
 Field        Bits    Type         Unit
 ===========  ======  ===========  =======================================================================
 tokens       63:42   signed 22    1/16 byte
-timestamp    41:28   unsigned 14  core cycle count at the last access
+timestamp    41:28   unsigned 14  core cycle count at the start of the tick of the last access, bits 3:0
+                                  always 0
 rate         27:12   unsigned 16  1/256 byte per cycle
 burst        11:0    unsigned 12  16 bytes (burst bytes = 16 x burst)
 ===========  ======  ===========  =======================================================================
@@ -148,15 +149,26 @@ together give back the bucket.
 Charge rule
 -----------
 
-An access at core cycle ``now`` computes, in this order:
+The meter counts time in ticks of 16 core cycles. ``now`` counts core cycles modulo 2^14 from 0 in the
+first cycle of the initialization sweep, 65 cycles before ``west_ready`` rises, and a tick begins in
+each cycle in which ``now[3:0]`` is 0. An access at core cycle ``now`` computes, in this order:
 
-#. ``elapsed = (now - timestamp) mod 2^14``
-#. ``refill = (rate x elapsed) >> 4``, in token units
+#. ``elapsed = (now[13:4] - timestamp[13:4]) mod 2^10``, in ticks
+#. ``refill = rate x elapsed``, in token units
 #. ``refilled = min(tokens + refill, 16 x burst bytes)``, computed without overflow
 #. A header conforms when ``rate`` is 0 or ``refilled >= 16 x min(length, burst bytes)``.
 #. A paid header of a bucket whose rate is not 0 leaves ``tokens = refilled - 16 x length``. Any other
    access leaves ``tokens = refilled``.
-#. ``timestamp = now`` on any access.
+#. ``timestamp = now`` with bits 3:0 cleared, on any access.
+
+Each unit of rate, 1/256 byte per cycle, is one token of 1/16 byte per tick, so the refill is exact and
+a bucket gains ``rate`` tokens in every tick however often it is accessed. The refill arrives at the start of
+each tick, so a header may wait up to 15 cycles longer than under a continuous refill. In any window of
+``L`` cycles a bucket lets through at most this many bytes:
+
+::
+
+    burst bytes + debt of one header longer than the burst + rate x (L + 15) / 256
 
 A rate of 0 marks the bucket unregulated. Its headers always conform and are not charged. Because a
 header is charged its full length, tokens can go negative and the debt is repaid at the rate before the
@@ -164,12 +176,14 @@ next header of that bucket conforms. A header longer than the burst therefore co
 bucket and still pays its full length, and a burst of 0 admits a header only when the tokens are at least
 zero. Tokens stay between -131,056 and 1,048,320 units, so the 22-bit field cannot overflow.
 
-``now`` is taken at stage C for every kind of access. The bank computes the elapsed time as it registers
-the read data at edge 4, against the time that the access will have at stage C. The elapsed time between
-two accesses to one bucket therefore equals the distance in cycles between their entries into stage A.
+``now`` is taken at stage C for every kind of access, 5 cycles after the access entered stage A. The
+bank computes the elapsed ticks as it registers the read data at edge 4, against the time that the
+access will have at stage C. The elapsed time between two accesses to one bucket is therefore the number
+of ticks that begin after the stage C cycle of the first and up to that of the second.
 
-A configuration write sets rate and burst, sets ``tokens = 16 x burst bytes`` and ``timestamp = now``. A
-configuration read returns the word after its refill, with ``timestamp = now``.
+A configuration write sets rate and burst, sets ``tokens = 16 x burst bytes`` and sets the timestamp to
+``now`` with bits 3:0 cleared. A configuration read returns the word after its refill, with its timestamp
+set the same way.
 
 Forwarding and bypass
 ---------------------
@@ -182,10 +196,9 @@ A.
 ==========  ========================================================================================
 Distance    Source of the word
 ==========  ========================================================================================
-1           the whole word of the earlier access, with ``refill = (rate x 1) >> 4``. Rate and burst
-            are taken at E2 from its stage C operands, and tokens at C from its new word.
-2           the whole word of the earlier access from its stage X register at E2, with
-            ``refill = (rate x 2) >> 4``
+1           the whole word of the earlier access. Rate and burst are taken at E2 from its stage C
+            operands, and tokens at C from its new word.
+2           the whole word of the earlier access from its stage X register at E2
 3, 4 and 5  the bypass table, substituted at E1
 6 or more   the SRAM
 ==========  ========================================================================================
@@ -195,8 +208,12 @@ newest match wins, and the bank's data is dropped whenever a word matches. At di
 in the cycle of the write, and the macro returns undefined data. A same-address collision always comes
 with a match at that distance, so its read data is always discarded. Forwarding carries rate and burst
 along with tokens and timestamp, so a configuration write one cycle ahead takes effect for the next
-access. The refill at distances 1 to 5 is 1 to 5 times the forwarded rate, a shift or a shift and an
-add, and needs no multiplier.
+access.
+
+At a distance ``d`` of 1 to 5 at most one tick can begin between the two accesses. The forwarded word
+gains ``refill = rate`` if a tick began in the ``d`` cycles up to the later access's stage C (when that
+access has ``now[3:0] < d``), and 0 otherwise, so no multiplier is needed. A word read from the SRAM is
+refilled by the charge rule.
 
 Refill cap, compare, subtract and the forwarding at distance 1 form one loop that must close in one cycle
 whatever register cuts are added elsewhere.
@@ -206,7 +223,8 @@ Refill product
 
 A 16 by 14 bit product does not fit one cycle at SS, so it spans two stages. E1 multiplies the rate in
 four 4-bit slices by the elapsed time, and E2 sums the slices, saturates the sum and applies the
-forwarding.
+forwarding. The bank gives the elapsed time as a count of cycles whose bits 3:0 are zero, so the product
+shifted right by four is exactly ``rate x elapsed`` in ticks and nothing is dropped.
 
 A refill of 1,179,376 tokens takes the lowest tokens (-131,056) to the largest cap (1,048,320), and any
 larger refill gives the same word. The refill is therefore replaced by ``2^21 - 1`` as soon as either of
@@ -484,7 +502,7 @@ review. Bench runs are named by their test (``test=`` and the name).
    * - A second access to a bucket refills the forwarded word again (S5)
      - pipeline
      - Elapsed time is taken to stage C, and the whole word is forwarded at distances 1 and 2 with
-       one and two times the rate.
+       the refill of the time between.
      - ``same_bucket_distance``
    * - An older bypass entry is taken ahead of a newer one
      - pipeline
