@@ -312,7 +312,9 @@ once in PASSED_COUNT or HELD_COUNT, and each release once in RELEASED_COUNT.
 
 A bucket command takes the selected bucket and configuration as they are when the command is written.
 BUCKET_COMMAND reads busy from that write until the meter has taken a write, or until the word of a read
-has reached BUCKET_WORD. A command written while busy is ignored, and so is a value other than 1 or 2.
+has reached BUCKET_WORD. The meter takes a command within 17 core cycles, or 18 when a refresh claim
+meets it, and a read reaches BUCKET_WORD 6 cycles later, so busy lasts at most about 23 core cycles
+plus the ring's time. A command written while busy is ignored, and so is a value other than 1 or 2.
 
 Top registers
 -------------
@@ -368,16 +370,27 @@ One bank
 Requests in one cycle                       Outcome
 ==========================================  ===========================================================
 Both ingress lanes on one bank              lane 0 enters stage A first and lane 1 in the next cycle
-Ingress lane and re-meter lane on one bank  the ingress lane wins, and the re-meter lane tries again
-Ingress lane and a refresh claim            the refresh wins, the header waits a cycle, and lane 1 of a
+Ingress lane and a command or re-meter      the ingress lane wins until the command or operation has
+operation on one bank                       waited 16 cycles, and then the claim below takes the bank
+Ingress lane and a claim of its bank        the claim wins, the header waits a cycle, and lane 1 of a
                                             pair does not go ahead of lane 0
+Ingress header of the bucket due for        the header refreshes the bucket, and the re-meter lane
+refresh                                     stays free
+Ingress header that forwards its word and   both enter stage A, and the refresh writes back in place of
+a refresh of another word of its bank       the header, or is cancelled if no header of that bucket
+                                            follows in the next cycle
 Refresh, command and re-meter operation     one of them uses the re-meter lane, in that order of
                                             priority
 ==========================================  ===========================================================
 
-A refresh claims a bank only after the bank has missed a whole refresh period, which holds every bucket
-within 4,096 cycles of its last refill whatever the traffic (Tulameen-BWR specification, section Refresh
-and sweep).
+A header forwards its word when its bucket is that of an ingress header one cycle ahead. A command or
+re-meter operation claims its bank for one cycle after it has waited 16 cycles, so it is taken within 17
+cycles, or 18 when a refresh claim meets it. While one waits, ingress gives up at most one cycle in 17
+of that bank. The refresh claims a bank for one cycle only after the bank has missed a whole refresh
+period, which happens only while ingress reads the bank in every cycle for a bucket other than the one
+it took in the previous cycle, and then takes one cycle in 192 of that bank. With no claim, no cycle is
+taken from ingress. Every bucket is refreshed or accessed within about 12,700 cycles whatever the
+traffic (Tulameen-BWR specification, section Refresh and sweep).
 
 One queue
 ---------

@@ -81,9 +81,10 @@ edge 2. The other stages are named the same way.
 Edge   Stage  Work
 =====  =====  ===========================================================================================
 1      W      West pin registers with a two-entry skid per lane. ``west_ready`` comes from one register.
-2      A      Bucket index, bank select, bank arbitration of the three lanes, hold-buffer reservation.
-              The SRAM address is registered beside its bank.
-3      SRAM   The macro samples the read address.
+2      A      Bucket index, bank select, bank arbitration of the three lanes and bank claims,
+              hold-buffer reservation. The SRAM address is registered beside its bank.
+3      SRAM   The macro samples the read address. A refresh beside a chained header is cancelled here
+              when no header of that bucket follows.
 4      R      Read data and its elapsed ticks are registered beside the bank and returned to its lane.
               Accesses to the same bucket further down the pipeline are matched.
 5      E1     Newest matching word from the bypass table. The rate is multiplied by the elapsed time in
@@ -234,24 +235,42 @@ are not replaced stay below ``2^22 - 2^20``, so tokens plus refill fit the 23-bi
 Refresh and sweep
 -----------------
 
-The refresh walks the 512 buckets on the re-meter lane and goes ahead of configuration commands and the
-re-meter unit. The banks take turns, one per cycle. Each bank falls due every 48 cycles, the banks 6
-cycles apart, and a due bank has its next word refreshed. A pass over all buckets therefore takes 3,072
-cycles, and the remaining 1,024 cycles of the 4,096-cycle bound are left for refreshes held up by the
-ingress lanes. Each bucket is refilled at least once per 4,096 cycles, a quarter of the 16,384-cycle
-range of the timestamp, and the elapsed time cannot wrap unseen.
+The refresh keeps the elapsed time of every bucket from wrapping unseen. Each bank falls due every 192
+cycles, the banks 24 cycles apart, and a due bank has its next word refreshed. The bank's refresh
+pointer walks its 64 words in order, so a pass over a bank takes 12,288 cycles.
 
-Note that the ingress lanes win a bank over the refresh. A stream that keeps one bank busy in each cycle
-would hold the refresh off the other 63 buckets of that bank for as long as it lasts. Each bank therefore
-counts the refreshes it owes, in a counter that saturates at 63. A bank that has missed a whole refresh
-period is claimed from the ingress lanes for one cycle on its turn (the meter's ``refresh_claim``). In that
-cycle ingress issues no header to that bank, and a pair stays in order behind its lane 0. The bound then
-holds whatever the traffic. A unit test of the meter with one bank held by the ingress lanes for 20,000
-cycles saw at most 3,128 cycles between refreshes of any bucket.
+The refresh uses the re-meter lane and goes ahead of bucket commands and re-meter operations. In each
+cycle it takes the lowest due bank that no ingress header reads, a claimed bank first. An ingress header
+whose bucket is that of an ingress header that entered stage A in the previous cycle, on either lane,
+gets its word by forwarding and does not read the bank. The refresh may then read another word of that
+bank in the same cycle, and its write-back takes the bank's write port in stage X in place of that
+header's. This is safe because the next header of the same bucket, in the next cycle, writes the bucket
+later. If no ingress header of that bucket enters stage A in the next cycle, the refresh is cancelled in
+the SRAM stage and the bank stays due. An ingress header whose bucket is the due word of its bank
+refreshes it, and the pointer moves on without the re-meter lane.
 
-Configuration commands take the re-meter lane when the refresh leaves it free. One command is in flight
-at a time, and the word of a bucket read leaves the meter (``read_valid``) 6 cycles after the command
-was accepted.
+A bank that has missed a whole period, and so owes two refreshes, is claimed from the ingress lanes for
+one cycle. In that cycle ingress issues no header to that bank, a pair stays in order behind its lane 0,
+and the refresh takes the bank. One bank is claimed at a time. A claim arises only when ingress reads a
+bank in every cycle, each time for a bucket other than the one ingress took in the previous cycle (for
+example two buckets of one bank that alternate on one lane). It then takes one cycle in 192 from that
+bank's headers. Pairs on the same two banks with the same bucket on each lane, pairs that rotate over
+the banks and random banks that differ within each pair lose no cycle to the refresh.
+
+Whatever the traffic, every bucket is refreshed or accessed at least once in (64 + 2) x 192 cycles and a
+few more, about 12,700 cycles. This is below the 16,368 cycles (1,023 ticks) that the elapsed ticks can
+count.
+
+Bucket commands and re-meter operations use a bank only in a cycle in which no ingress lane uses it and
+the refresh leaves them the re-meter lane, a command ahead of a re-meter operation. One that has waited
+16 cycles without being taken claims its bank from the ingress lanes for the next cycle, its 17th, in
+which the refresh also leaves it the lane. A refresh claim due in that cycle goes first, and the
+operation's claim follows in the next cycle. A waiting command or re-meter operation is therefore taken
+within 17 cycles, or 18 when a refresh claim meets it. Ingress gives up at most one cycle in 17 of a
+bank while a command or re-meter operation waits for that bank, and none while nothing waits.
+
+One command is in flight at a time, and the word of a bucket read leaves the meter (``read_valid``) 6
+cycles after the command was accepted.
 
 After each core reset the initialization sweep writes all buckets to rate 0, burst 0 and tokens 0
 (unregulated), one word of each bank per cycle. It takes 64 cycles, and the meter's ready rises in the
@@ -286,7 +305,9 @@ prefix of each queue.
 ``remeter`` charges the unpaid entries of each queue in queue order. It works on one queue at a time and
 keeps several operations in flight while the next unpaid entries of that queue share one bucket and
 length. Each success pays the first unpaid entry. A failed charge, or a turn of 64 operations, gives way
-to another queue that holds unpaid entries.
+to another queue that holds unpaid entries. Every operation is taken within the bound given in section
+Refresh and sweep, so a turn cannot wait for ever on a bank that ingress holds, and the other queues
+are re-metered.
 
 Non-posted and completion headers may occupy at most ``NONPOSTED_LIMIT`` entries (default
 ``HOLD_DEPTH - 32``). ``west_nonposted_ready`` falls early enough that all non-posted and completion
