@@ -330,8 +330,10 @@ Index      Name                 Access  Reset               Fields
                                                             quantum and set its deficit to it. Write 2:
                                                             read the deficit and served bytes of the
                                                             selected queue. Read: [0] busy.
-0x004      DEFICIT              RO      0                   signed deficit in bytes, from the last read
-0x005      SERVED_LOW           RO      0                   bits 31:0 of the served bytes, from the last read
+0x004      DEFICIT              RO      0                   signed deficit in bytes after the debits of
+                                                            the releases' charges, from the last read
+0x005      SERVED_LOW           RO      0                   bits 31:0 of the served bytes, the sum of the
+                                                            charges of the releases, from the last read
 0x006      SERVED_HIGH          RO      0                   bits 63:32 of the served bytes
 0x007      RELEASE_COUNT        RO      0                   grants over the block, wrapping
 0x008      STATUS               RO      see text            [31] ready
@@ -340,7 +342,8 @@ Index      Name                 Access  Reset               Fields
 =========  ===================  ======  ==================  ================================================
 
 STATUS reads ``0x8000_0000`` once the top's sweep has ended. The sweep sets quantum and deficit of each
-queue to 98,304 and its served bytes to zero. QUEUE_COMMAND follows the same busy rule as BUCKET_COMMAND.
+queue to 98,304 and its served bytes to zero. A release is charged its length, but at least 64 bytes
+(Tulameen-BWR specification, section Scheduler). QUEUE_COMMAND follows the same busy rule as BUCKET_COMMAND.
 
 
 Concurrent requests
@@ -432,7 +435,7 @@ One register from the ring and from the pipeline
 * A counter read in the cycle of an increment returns the value before or after it, and the order is
   free. The same holds for DEFICIT, SERVED and the credit registers.
 * A quantum write and a debit of the same queue that land in one cycle take effect in either order, and
-  the order is free. Each released length is added to the served bytes once.
+  the order is free. The charge of each release is added to the served bytes once.
 * A QUEUE_COMMAND shares the deficit pipeline with the debits. While one waits, the scheduler withholds
   one grant in eight cycles until the command is taken, so the release rate dips below one per cycle.
 

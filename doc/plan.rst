@@ -360,11 +360,18 @@ destination is above zero, and its round-done bit is clear. One eligible queue i
 the block, picked round-robin from the pointer. The pick, the decrement of its count and the decrement of
 its credit happen in one cycle, which is the top's one-cycle loop.
 
-When a released length arrives from a partition, the queue's deficit is debited by it and its served
-bytes are increased by it. The deficit may go negative. A queue whose deficit is no longer positive is
-marked done for the round and gains its quantum once. When no eligible queue remains that is not done,
-all round-done bits clear in the same cycle. Over many rounds the served bytes of backlogged queues
-follow their quanta.
+When a released length arrives from a partition, the queue is charged ``max(length, 64)`` bytes
+(``CHARGE_MINIMUM``). Its deficit is debited by the charge and its served bytes are increased by the
+charge, so a zero-length or short header counts 64 bytes. The deficit may go negative. A queue whose
+deficit was at most the charge, and so is no longer positive after the debit, is marked done for the
+round and gains its quantum once. When no eligible queue remains that is not done, all round-done bits
+clear in the same cycle.
+
+Every release therefore brings its queue at least 64 bytes nearer the end of its round, so rounds end
+and every backlogged queue keeps a share of the releases. A queue of zero-length headers gets
+quantum / 64 releases per round, 1,536 at the minimum quantum of 98,304. Over many rounds the served
+bytes of backlogged queues follow their quanta. DEFICIT reads the deficit after these debits, and
+SERVED_LOW and SERVED_HIGH read the sum of the charges.
 
 Quantum minimum
 ---------------
