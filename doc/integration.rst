@@ -77,9 +77,10 @@ them is needed.
 Both resets are active low and asynchronous at the pins. ``rst_n`` resets the core domain of both
 levels and ``ring_rst_n`` the ring domain. Each level synchronizes each reset and distributes it through
 registers, and every register resets synchronously, so both clocks must run while a reset is asserted.
-Either reset may be applied alone (Tulameen-BWR interface document, section Resets). The start-up that
-the top-level testbench verifies holds both resets for at least 4 ring cycles and 24 core cycles,
-releases ``ring_rst_n`` and then ``rst_n`` 8 core cycles later.
+Each reset pin stays low for at least 24 cycles of ``clk`` (``rst_n``) or 4 cycles of ``ring_clk``
+(``ring_rst_n``), with that clock running. Either reset may be applied alone (Tulameen-BWR interface
+document, section Resets). The start-up that the top-level testbench verifies releases ``ring_rst_n``
+and then ``rst_n`` 8 core cycles later.
 
 After ``rst_n`` rises, each partition sweeps its bucket words in 64 cycles and the top its deficits and
 counters in 128 cycles. During the sweep ``west_ready``, ``west_nonposted_ready`` and ``credit_ready``
@@ -281,6 +282,11 @@ Known limitations
 * A completion can wait behind a non-posted request to the same destination, because each destination
   has one non-posted/completion FIFO. The block is free of deadlock only under the first crossbar
   condition above.
+* Tenants of one port share its hold buffer. A tenant whose headers arrive above its rate for longer
+  than the hold buffer absorbs fills it with unpaid entries, and the port then takes headers only as
+  entries are freed, which slows every tenant of that port. A backlog of one tenant's non-posted
+  requests does the same through NONPOSTED_LIMIT and ``west_nonposted_ready``. Isolation between the
+  tenants of one port holds for bursts that the hold buffer absorbs.
 * The SRAMs are ASAP7's register files with a typical Liberty view only. Every timing, power and drop
   figure that involves them is an estimate.
 * The kit has no layout for the register files, so the GDS holds an empty cell for each, which the

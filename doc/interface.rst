@@ -135,17 +135,24 @@ The port logic presents a single header on lane 0, and lane 1 is valid only toge
 holds the older header of a pair. A presented header, its sideband and its valid bit stay unchanged
 until the header is taken, and ``west_valid`` does not depend on ``west_ready``.
 
+``west_nonposted_ready`` is high while the non-posted and completion headers in the skid, in flight and
+held number at most NONPOSTED_LIMIT - 4, and rises again once they number at most NONPOSTED_LIMIT - 2.
 In a cycle in which ``west_nonposted_ready`` is low, the port logic presents no non-posted or completion
 header. A non-posted or completion header that was presented and not taken is withdrawn when
 ``west_nonposted_ready`` falls, which is the one exception to the rule above. A posted header on lane 1
 then moves to lane 0, and it may be taken ahead of the withdrawn header, because a posted header may pass
 non-posted and completion headers.
 
-``west_ready`` is high when the free hold-buffer entries cover all headers already taken and not yet
-decided, and the meter has finished its sweep. A port takes two headers per cycle while its pairs hit
-different banks and entries are free. A pair on one bank passes the meter in two cycles, lane 0 first,
-and ``west_ready`` may then fall for a cycle. After a header is taken, its stage A is the next cycle
-unless a split pair, a refresh claim on its bank or a full hold buffer holds it in the skid.
+``west_ready`` is high only when the free hold-buffer entries cover all headers already taken and not
+yet decided, and the meter has finished its sweep. A port takes two headers per cycle while its pairs
+hit different banks and entries are free. A pair on one bank passes the meter in two cycles, lane 0
+first. After a header is taken, its stage A is the next cycle unless a split pair, a claim on its bank
+or a full hold buffer holds it in the skid.
+
+The skid holds two pairs. ``west_ready`` is low in the cycle after one in which the oldest pair in the
+skid could not be issued whole, which is caused by the first half of a pair split on one bank, a claim
+on its bank (by the refresh, a bucket command or a re-meter operation) or a full hold buffer. The hold
+buffer fills to ``HOLD_DEPTH`` or one less, depending on how pairs arrive.
 
 A conforming header whose queue is empty, with room in the east output FIFO and no contention, is on
 the east pins 8 cycles after the cycle in which it was taken.
@@ -292,12 +299,14 @@ Index    Name                 Access  Reset               Fields
 0x003    BUCKET_CONFIG        RW      0                   [27:16] burst, [15:0] rate
 0x004    BUCKET_COMMAND       RW      0                   write 1: write BUCKET_CONFIG to the selected
                                                           bucket. Write 2: read the selected bucket into
-                                                          BUCKET_WORD. Read: [0] busy.
+                                                          BUCKET_WORD. A written word other than 1 or 2
+                                                          is ignored. Read: [0] busy.
 0x005    BUCKET_WORD_LOW      RO      0                   bits 31:0 of the last bucket word read
 0x006    BUCKET_WORD_HIGH     RO      0                   bits 63:32 of the last bucket word read
 0x007    NONPOSTED_LIMIT      RW      HOLD_DEPTH - 32     [7:0] most entries held by non-posted and
-                                                          completion headers; a write above
-                                                          HOLD_DEPTH - 16 stores HOLD_DEPTH - 16
+                                                          completion headers. A written value above
+                                                          HOLD_DEPTH - 16, bits 31:8 included, stores
+                                                          HOLD_DEPTH - 16.
 0x008    PASSED_COUNT         RO      0                   headers passed east, wrapping
 0x009    HELD_COUNT           RO      0                   headers held, wrapping
 0x00a    RELEASED_COUNT       RO      0                   headers released, wrapping
@@ -314,7 +323,7 @@ A bucket command takes the selected bucket and configuration as they are when th
 BUCKET_COMMAND reads busy from that write until the meter has taken a write, or until the word of a read
 has reached BUCKET_WORD. The meter takes a command within 17 core cycles, or 18 when a refresh claim
 meets it, and a read reaches BUCKET_WORD 6 cycles later, so busy lasts at most about 23 core cycles
-plus the ring's time. A command written while busy is ignored, and so is a value other than 1 or 2.
+plus the ring's time. A command written while busy is ignored.
 
 Top registers
 -------------
@@ -324,12 +333,14 @@ Index      Name                 Access  Reset               Fields
 =========  ===================  ======  ==================  ================================================
 0x000      ID                   RO      0x4257_5254
 0x001      QUEUE_SELECT         RW      0                   [6:0] block queue ``{port, queue}``
-0x002      QUANTUM              RW      98,304              [23:0] quantum in bytes, stored as at least
-                                                            98,304
+0x002      QUANTUM              RW      98,304              [23:0] quantum in bytes. Bits 31:24 are
+                                                            ignored, and a value of [23:0] below 98,304
+                                                            stores 98,304.
 0x003      QUEUE_COMMAND        RW      0                   write 1: write QUANTUM as the selected queue's
                                                             quantum and set its deficit to it. Write 2:
                                                             read the deficit and served bytes of the
-                                                            selected queue. Read: [0] busy.
+                                                            selected queue. A written word other than 1
+                                                            or 2 is ignored. Read: [0] busy.
 0x004      DEFICIT              RO      0                   signed deficit in bytes after the debits of
                                                             the releases' charges, from the last read
 0x005      SERVED_LOW           RO      0                   bits 31:0 of the served bytes, the sum of the
@@ -343,7 +354,9 @@ Index      Name                 Access  Reset               Fields
 
 STATUS reads ``0x8000_0000`` once the top's sweep has ended. The sweep sets quantum and deficit of each
 queue to 98,304 and its served bytes to zero. A release is charged its length, but at least 64 bytes
-(Tulameen-BWR specification, section Scheduler). QUEUE_COMMAND follows the same busy rule as BUCKET_COMMAND.
+(Tulameen-BWR specification, section Scheduler). QUEUE_COMMAND reads busy from its write until the
+scheduler has taken a write, or until the words of a read have reached DEFICIT and SERVED, and a command
+written while busy is ignored.
 
 
 Concurrent requests
@@ -400,8 +413,9 @@ One queue
 
 * An enqueue and a release of one queue in one cycle both take effect. The release takes the old head,
   and the new entry joins at the tail, or becomes the head if the granted entry was the only one.
-* A header to a queue whose last entry has been granted but is not yet on the release pins finds the
-  queue not empty. It is held and leaves after that entry.
+* A header to a queue whose last entry has been granted but is not yet on the release pins in the
+  header's stage E2, 5 cycles after it was taken, finds the queue not empty. It is held and leaves after
+  that entry.
 * A re-meter charge and a new header of one queue act in stage A order. A header that finds an unpaid
   entry ahead of it in its queue, counting headers still in the pipeline, is held unpaid. Paid entries
   stay a prefix of the queue. A header whose queue already holds unpaid entries when it is issued skips
@@ -431,7 +445,8 @@ One register from the ring and from the pipeline
 ------------------------------------------------
 
 * NONPOSTED_LIMIT applies to the decisions after the write. Lowering it below the entries already held
-  drops nothing, and ``west_nonposted_ready`` stays low until they fall below the new limit.
+  drops nothing, and ``west_nonposted_ready`` stays low until they fall to the threshold of the new limit
+  given under West ingress.
 * A counter read in the cycle of an increment returns the value before or after it, and the order is
   free. The same holds for DEFICIT, SERVED and the credit registers.
 * A quantum write and a debit of the same queue that land in one cycle take effect in either order, and
@@ -444,7 +459,9 @@ Resets
 ======
 
 Each reset is asynchronous at the pins and synchronized inside each level. ``rst_n`` resets the core
-domain of both levels, and ``ring_rst_n`` the ring domain of both levels.
+domain of both levels, and ``ring_rst_n`` the ring domain of both levels. Each reset pin stays low for at
+least 24 cycles of ``clk`` (``rst_n``) or 4 cycles of ``ring_clk`` (``ring_rst_n``), with that clock
+running.
 
 Core reset alone
 ----------------
@@ -453,7 +470,9 @@ The core-domain registers return to their reset values. Headers in the skid, in 
 FIFO and in the hold buffer are dropped, and nothing is reported for them. When the reset ends, each
 partition runs its 64-cycle sweep of the bucket words and the top its 128-cycle sweep of deficits and
 counters. Afterwards all buckets are unregulated, the registers hold their reset values, the credit
-counters are zero and ``credit_ready`` rises.
+counters are zero and ``credit_ready`` rises. ``west_ready`` and ``west_nonposted_ready`` rise 69 core
+cycles, and ``credit_ready`` 133, after ``rst_n`` rises, one more when ``rst_n`` rises close to a clock
+edge.
 
 A ring request for a level in reset or in its sweep is answered with a retry. A request that its node
 had already handed to the core domain when the reset came is answered once. The answer comes either from
@@ -484,6 +503,9 @@ Output                                                Core reset and sweep      
 ``ring_out_valid``, ``ring_out_data``                 not affected, retry for the    low
                                                       level in reset
 ====================================================  =============================  ==================
+
+Each output reaches the state in the table within 5 cycles of its clock after its reset pin falls. A
+header or credit taken in those cycles is dropped with the reset.
 
 A header presented in the first cycle after ``rst_n`` rises waits for ``west_ready``, which rises when
 the sweep ends. Credit bits in that cycle are ignored, because ``credit_ready`` is still low. No port
@@ -530,5 +552,7 @@ The crossbar must:
   order.
 
 The port logic must present headers as given under West ingress, and honour ``west_nonposted_ready``.
+
+The reset source must hold each reset pin low for the time given under Resets.
 
 The ring master must follow the rules under Register ring and Resets.

@@ -3,12 +3,13 @@ Tulameen-BWR specification
 ==========================
 
 Tulameen-BWR is the peer-to-peer bandwidth regulator of a 16-port PCIe 6.0 switch. It keeps the
-peer-to-peer traffic of one tenant from taking the bandwidth of another. The switch carries four of these
-blocks, and each block serves four x16 ports. A port delivers up to two TLP headers per cycle. Each
-header is charged to a token bucket chosen by its source function and destination. A conforming header
-whose queue is empty passes east at once. Any other header waits in a hold buffer, and a weighted deficit
-round-robin at the top releases waiting headers against egress credits, so the share of idle tenants is
-reclaimed by the busy ones.
+peer-to-peer traffic of one tenant from taking the bandwidth of another, and between tenants of one port
+it does so for bursts that the hold buffer absorbs (section Known limitation). The switch carries four
+of these blocks, and each block serves four x16 ports. A port delivers up to two TLP headers per cycle.
+Each header is charged to a token bucket chosen by its source function and destination. A conforming
+header whose queue is empty passes east at once. Any other header waits in a hold buffer, and a weighted
+deficit round-robin at the top releases waiting headers against egress credits, so the share of idle
+tenants is reclaimed by the busy ones.
 
 The block is built on the ASAP7 PDK at 900 MHz as two levels. The hardened partition ``bwr_port`` serves
 one port and is placed four times. The top level ``bwr_top`` holds the four partitions and a central band
@@ -314,8 +315,8 @@ Non-posted and completion headers may occupy at most ``NONPOSTED_LIMIT`` entries
 headers already accepted still fit, while posted headers keep flowing. The remaining 32 entries keep
 posted writes moving when non-posted requests are blocked, as PCIe requires.
 
-The east output FIFO holds at least four lane pairs and drives ``east_valid`` and its data from
-registers.
+The east output FIFO holds four entries, each the headers that leave in one cycle, so the two halves of
+a pair split on one bank take two entries. It drives ``east_valid`` and its data from registers.
 
 
 Ordering
@@ -1156,3 +1157,9 @@ when each one's completion waits behind its read to the other (the Tulameen-BWR 
 The block is free of this deadlock only if the crossbar returns non-posted/completion credits to the
 block without waiting for traffic from this block. This condition is a requirement on chip integration.
 The ordering model is run both with and without it.
+
+Tenants of one port share its hold buffer. A tenant whose headers arrive above its rate for longer than
+the hold buffer absorbs fills it with unpaid entries, and the port then takes headers only as entries
+are freed, which slows every tenant of that port. A backlog of one tenant's non-posted requests does the
+same through NONPOSTED_LIMIT and ``west_nonposted_ready``. Isolation between the tenants of one port
+holds for bursts that the hold buffer absorbs.
