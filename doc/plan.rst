@@ -1136,8 +1136,11 @@ goals.
 =============================  ================================================================  =============
 Figure                         Meaning                                                           Goal
 =============================  ================================================================  =============
-``port_headers_per_kcycle``    lowest over the four ports of headers passed east per 1,000       at least 2000
-                               cycles, all traffic conforming and on different banks
+``port_headers_per_kcycle``    lowest over the four ports and over the workload's bank patterns  at least 2000
+                               (random banks that differ within each pair, pairs on the same
+                               two banks, pairs that rotate over the banks, and pairs on the
+                               same two banks with changing buckets) of headers passed east per
+                               1,000 cycles, each measured over 6,144 cycles
 ``block_releases_per_kcycle``  releases per 1,000 cycles over the block while releasable         at least 1000
                                entries and credits are available, the lower of a phase with
                                many backlogged queues and a phase with one
