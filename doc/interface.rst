@@ -390,11 +390,11 @@ Ingress lane and a command or re-meter      the ingress lane wins until the comm
 operation on one bank                       waited 16 cycles, and then the claim below takes the bank
 Ingress lane and a claim of its bank        the claim wins, the header waits a cycle, and lane 1 of a
                                             pair does not go ahead of lane 0
-Ingress header of the bucket due for        the header refreshes the bucket, and the re-meter lane
-refresh                                     stays free
-Ingress header that forwards its word and   both enter stage A, and the refresh writes back in place of
-a refresh of another word of its bank       the header, or is cancelled if no header of that bucket
-                                            follows in the next cycle
+Ingress header of the bucket due for        the header refreshes the bucket, and the refresh needs no
+refresh                                     cycle of the re-meter lane
+Ingress header that forwards its word and   both enter stage A, and the refresh's write-back replaces
+a refresh of another word of its bank       the header's, or the refresh is cancelled if no header of
+                                            that bucket follows in the next cycle
 Refresh, command and re-meter operation     one of them uses the re-meter lane, in that order of
                                             priority
 ==========================================  ===========================================================

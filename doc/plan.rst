@@ -164,9 +164,9 @@ each cycle in which ``now[3:0]`` is 0. An access at core cycle ``now`` computes,
 #. ``timestamp = now`` with bits 3:0 cleared, on any access.
 
 Each unit of rate, 1/256 byte per cycle, is one token of 1/16 byte per tick, so the refill is exact and
-a bucket gains ``rate`` tokens in every tick however often it is accessed. The refill arrives at the start of
-each tick, so a header may wait up to 15 cycles longer than under a continuous refill. In any window of
-``L`` cycles a bucket lets through at most this many bytes:
+a bucket gains ``rate`` tokens in every tick however often it is accessed. The refill arrives at the
+start of each tick, so a header may wait up to 15 cycles longer than under a continuous refill. In any
+window of ``L`` cycles a bucket lets through at most this many bytes:
 
 ::
 
@@ -212,9 +212,9 @@ with a match at that distance, so its read data is always discarded. Forwarding 
 along with tokens and timestamp, so a configuration write one cycle ahead takes effect for the next
 access.
 
-At a distance ``d`` of 1 to 5 at most one tick can begin between the two accesses. The forwarded word
-gains ``refill = rate`` if a tick began in the ``d`` cycles up to the later access's stage C (when that
-access has ``now[3:0] < d``), and 0 otherwise, so no multiplier is needed. A word read from the SRAM is
+At a distance ``d`` of 1 to 5 at most one tick can begin between the two accesses. A forwarded or
+bypassed word gains ``refill = rate`` if a tick began in the ``d`` cycles up to the later access's stage
+C (when that access has ``now[3:0] < d``), and 0 otherwise, so no multiplier is needed. A word read from the SRAM is
 refilled by the charge rule.
 
 Refill cap, compare, subtract and the forwarding at distance 1 form one loop that must close in one cycle
@@ -245,9 +245,9 @@ cycle it takes the lowest due bank that no ingress header reads, a claimed bank 
 whose bucket is that of an ingress header that entered stage A in the previous cycle, on either lane,
 gets its word by forwarding and does not read the bank. The refresh may then read another word of that
 bank in the same cycle, and its write-back takes the bank's write port in stage X in place of that
-header's. This is safe because the next header of the same bucket, in the next cycle, writes the bucket
-later. If no ingress header of that bucket enters stage A in the next cycle, the refresh is cancelled in
-the SRAM stage and the bank stays due. An ingress header whose bucket is the due word of its bank
+header's. This is safe only while the next header of the same bucket follows in the next cycle and
+writes the bucket later. If no ingress header of that bucket enters stage A in the next cycle, the
+refresh is cancelled in the SRAM stage and the bank stays due. An ingress header whose bucket is the due word of its bank
 refreshes it, and the pointer moves on without the re-meter lane.
 
 A bank that has missed a whole period, and so owes two refreshes, is claimed from the ingress lanes for
