@@ -192,7 +192,8 @@ exist yet.
        refilled to the time of the first access, and refilled them again from the older timestamp of
        the word it read. The interval was credited twice and the tenant exceeded its rate.
      - serious
-     - The whole word is forwarded at distances 1 and 2, with a refill of 1 or 2 times the rate.
+     - The whole word is forwarded at distances 1 and 2, with the refill of the ticks that began between
+       the two accesses.
      - ``test=meter``
    * - S6
      - With one ready register per lane, lane 1 could be taken while lane 0 was refused. A completion on
@@ -206,8 +207,10 @@ exist yet.
        20,000 cycles saw a bucket wait 22,658 cycles for its refresh, and its elapsed time wrapped.
      - serious
      - A bank that has missed a whole refresh period is claimed from the ingress lanes for one cycle.
-     - A meter unit test outside the repository saw at most 3,128 cycles between refreshes of any
-       bucket; ``test=buckets`` checks the refresh across the timestamp wrap
+       Since commit d6dd50d the refresh also reads beside an ingress header whose word is forwarded,
+       so a claim arises only when one bank is read in every cycle for changing buckets.
+     - ``test=buckets`` checks the refresh across the timestamp wrap, and ``test=same_bank_pairs`` the
+       throughput of pairs on two fixed banks
    * - B2
      - The release figure read 914 to 927 per 1000 cycles with an allowance of 16 non-posted credits and
        a credit return of 2 to 12 cycles, because the credit round trip exceeded the allowance.

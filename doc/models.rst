@@ -262,8 +262,9 @@ Findings
      - Releasability is latched per entry when it is reported.
    * - Refill time
      - The refill must be computed for the cycle of stage C. The word's
-       timestamp is that cycle, so forwarding at distances 1 and 2 adds once
-       and twice the rate.
+       timestamp is that cycle, so forwarding at distances 1 and 2 adds the
+       refill of the time between (the model refills every cycle, and the
+       design at the start of each tick of 16 cycles).
      - Elapsed time is taken to stage C, never to the read.
    * - Bypass depth
      - Write-backs one and two cycles before E1 cover the stale read and the

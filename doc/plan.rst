@@ -674,7 +674,7 @@ RTL freeze
 
 The RTL of both levels is frozen at commit 425fdec, its last change, once the first full pass had routed
 and streamed both levels. From the freeze on, an RTL change needs a reason from a report, a review finding
-or a failing test, and its commit names that reason. Four such changes have been made. The first two
+or a failing test, and its commit names that reason. Five such changes have been made. The first two
 touch only assertions, and synthesis drops the flag that they add. The meter's lane assertions wait for a reset to
 have been seen (commit f0da881), because the top's whole sign-off run (run top-6) saw them fire from a
 random start before the reset had passed its synchronizer. The scheduler's, the deficit FIFO's and the
@@ -683,7 +683,10 @@ values failed on them at 1 ns. Two later changes answer review findings of the T
 review. The queue manager bounds the entry index at every read of the 96-entry arrays (C1, commit
 bcd686c), so that the partition's equivalence runs with the reference's unknowns held strictly. The ring
 node's handover after a ring reset waits for a clear round trip with the core (C2, commit 62984e5), so
-that it holds at any ratio of the clocks. Coverage of both levels runs in CI from the freeze on, and the
+that it holds at any ratio of the clocks. The fifth mends four defects of regulation and scheduling
+found by directed tests at the pins (commit d6dd50d): the refill counts whole ticks, the refresh reads
+beside chained headers and claims a bank only after a missed period, waiting commands and re-meter
+operations claim their bank, and every release is charged at least 64 bytes. Coverage of both levels runs in CI from the freeze on, and the
 outlines join the targets as locked limits (the partition's 1.6:1 within 2% and a die of at most 25,300
 um2, the top's die of at most 117,100 um2). The ECO leaves the frozen RTL as it is and comes as a patch
 that the build applies to a copy.
