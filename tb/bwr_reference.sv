@@ -80,7 +80,14 @@ package bwr_reference;
     endfunction
   endclass
 
-  // meter rule of one bucket, in token units of 1/16 byte
+  // meter rule of one bucket, in token units of 1/16 byte; now is the core cycle count from the
+  // first cycle of the initialization sweep, and the refill counts whole ticks of 16 cycles
+  localparam int TICK_CYCLES = 16;
+
+  function automatic longint tick_of(longint now);
+    return now >>> 4;
+  endfunction
+
   class bucket_model;
     longint tokens;
     longint timestamp;
@@ -102,12 +109,12 @@ package bwr_reference;
       this.rate = rate;
       this.burst = burst;
       tokens = cap();
-      timestamp = now;
+      timestamp = tick_of(now) * TICK_CYCLES;
     endfunction
 
     function longint refilled(longint now);
       longint sum;
-      sum = tokens + ((longint'(rate) * (now - timestamp)) >>> 4);
+      sum = tokens + longint'(rate) * (tick_of(now) - tick_of(timestamp));
       return sum > cap() ? cap() : sum;
     endfunction
 
@@ -124,32 +131,35 @@ package bwr_reference;
       tokens = refilled(now);
       if (conform && pay_allowed && rate != 0)
         tokens -= longint'(length) * 16;
-      timestamp = now;
+      timestamp = tick_of(now) * TICK_CYCLES;
       return conform;
     endfunction
 
-    // cycles until a header of this length conforms, counted from now
+    // cycles from now to the start of the tick whose refill lets a header of this length conform
     function longint wait_cycles(int length, longint now);
       longint need;
       longint short;
+      longint ticks;
       if (rate == 0)
         return 0;
       need = (length < burst * 16 ? length : burst * 16) * 16;
       short = need - refilled(now);
       if (short <= 0)
         return 0;
-      return (short * 16 + rate - 1) / rate;
+      ticks = (short + rate - 1) / rate;
+      return (tick_of(now) + ticks) * TICK_CYCLES - now;
     endfunction
   endclass
 
-  // most bytes that the rule lets through in a window of this many cycles:
-  // the burst, the debt of one header longer than the burst and the refill
+  // most bytes that the rule lets through in a window of this many cycles: the burst, the debt of
+  // one header longer than the burst and the refill, which arrives at tick starts and so can lead
+  // the cycles by up to 15
   function automatic longint window_bytes(int rate, int burst, int longest, longint cycles);
     longint burst_bytes;
     longint debt;
     burst_bytes = longint'(burst) * 16;
     debt = longest > burst_bytes ? longest - burst_bytes : 0;
-    return burst_bytes + debt + (longint'(rate) * cycles) / 256 + 1;
+    return burst_bytes + debt + (longint'(rate) * (cycles + TICK_CYCLES - 1)) / 256 + 1;
   endfunction
 
   // deficit round robin: served bytes over quantum of two backlogged queues differ by at most

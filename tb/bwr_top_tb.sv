@@ -220,6 +220,19 @@ module bwr_top_tb;
     return port * BUCKETS + bucket;
   endfunction
 
+  // the meter's now counts from the first cycle of the initialization sweep, 65 cycles before
+  // west_ready rises, and a header taken without delay reaches stage C six cycles after it was taken
+  localparam int SWEEP_TO_READY = BUCKET_SWEEP + 1;
+  localparam int TAKEN_TO_CHARGE = 6;
+
+  function automatic longint core_now(int port, longint at);
+    return at - west_ready_rise[port] + SWEEP_TO_READY;
+  endfunction
+
+  function automatic longint charge_now(transfer item);
+    return core_now(item.port, item.accepted + TAKEN_TO_CHARGE);
+  endfunction
+
   function automatic int random_range(int low, int high);
     return low + int'($urandom % (high - low + 1));
   endfunction
@@ -808,7 +821,7 @@ module bwr_top_tb;
     ring_write(port + 1, PORT_REG_BUCKET_CONFIG, {4'h0, 12'(burst), 16'(rate)});
     ring_write(port + 1, PORT_REG_BUCKET_COMMAND, 32'd1);
     wait_not_busy(port + 1, PORT_REG_BUCKET_COMMAND);
-    meter[key].configure(rate, burst, cycle);
+    meter[key].configure(rate, burst, core_now(port, cycle));
     meter_settled[key] = cycle;
   endtask
 
@@ -1533,7 +1546,7 @@ module bwr_top_tb;
     bank_feed_on[port] = 0;
     wait_not_busy(port + 1, PORT_REG_BUCKET_COMMAND);
     meter[meter_key(port, first)] = new();
-    meter[meter_key(port, first)].configure(16'h1234, 12'h0c3, cycle);
+    meter[meter_key(port, first)].configure(16'h1234, 12'h0c3, core_now(port, cycle));
     meter_settled[meter_key(port, first)] = cycle;
     expect_bucket(port, first, 16'h1234, 12'h0c3, 64'(12'h0c3) * 256);
     expect_bucket(port, second, 0, 0, 0);
@@ -2554,7 +2567,7 @@ module bwr_top_tb;
       ring_write(port + 1, PORT_REG_BUCKET_SELECT, 32'(buckets[i]));
       ring_write(port + 1, PORT_REG_BUCKET_COMMAND, 32'd1);
       wait_not_busy(port + 1, PORT_REG_BUCKET_COMMAND);
-      meter[key].configure(rate, burst, cycle);
+      meter[key].configure(rate, burst, core_now(port, cycle));
       meter_settled[key] = cycle;
     end
   endtask
