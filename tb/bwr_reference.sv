@@ -162,12 +162,19 @@ package bwr_reference;
     return burst_bytes + debt + (longint'(rate) * (cycles + TICK_CYCLES - 1)) / 256 + 1;
   endfunction
 
+  // every release is charged at least 64 bytes in the deficit and the served bytes
+  localparam int RELEASE_CHARGE_MINIMUM = 64;
+
+  function automatic int release_charge(int length);
+    return length < RELEASE_CHARGE_MINIMUM ? RELEASE_CHARGE_MINIMUM : length;
+  endfunction
+
   // deficit round robin: served bytes over quantum of two backlogged queues differ by at most
   // two rounds plus the debt of the grants that can precede a debit
   function automatic real share_bound(int quantum_a, int quantum_b, int longest);
     int smaller;
     smaller = quantum_a < quantum_b ? quantum_a : quantum_b;
-    return 2.0 + real'((GRANTS_BEFORE_DEBIT + 1) * longest) / real'(smaller);
+    return 2.0 + real'((GRANTS_BEFORE_DEBIT + 1) * release_charge(longest)) / real'(smaller);
   endfunction
 
   function automatic int clamped_quantum(int quantum);

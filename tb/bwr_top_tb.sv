@@ -372,7 +372,7 @@ module bwr_top_tb;
     if (lane == RELEASE_LANE) begin
       released_count[port]++;
       released_total++;
-      served_bytes[item.block_queue()] += item.length;
+      served_bytes[item.block_queue()] += release_charge(item.length);
       released_queue[item.block_queue()]++;
       if (last_release_cycle[item.block_queue()] == cycle - 1)
         back_to_back[item.block_queue()]++;
@@ -993,7 +993,7 @@ module bwr_top_tb;
     foreach (busiest[i]) begin
       read_queue(busiest[i], deficit, served);
       if (served != served_bytes[busiest[i]])
-        fail($sformatf("served bytes of queue %0d read %0d, %0d bytes were released", busiest[i], served, served_bytes[busiest[i]]));
+        fail($sformatf("served bytes of queue %0d read %0d, the releases were charged %0d", busiest[i], served, served_bytes[busiest[i]]));
       if (deficit > quantum_of[busiest[i]] || deficit <= -(GRANTS_BEFORE_DEBIT + 1) * 8192)
         fail($sformatf("deficit of queue %0d reads %0d, outside %0d to %0d", busiest[i], deficit, -(GRANTS_BEFORE_DEBIT + 1) * 8192,
                        quantum_of[busiest[i]]));
@@ -2014,7 +2014,7 @@ module bwr_top_tb;
     for (int i = 0; i < 4; i++) begin
       read_queue(queue[i], deficit, counter);
       if (counter != served_bytes[queue[i]])
-        fail($sformatf("served bytes of queue %0d read %0d, %0d bytes were released", queue[i], counter, served_bytes[queue[i]]));
+        fail($sformatf("served bytes of queue %0d read %0d, the releases were charged %0d", queue[i], counter, served_bytes[queue[i]]));
       served[i] = counter;
     end
     check_share("3:1 on the served-byte counters", served[0], 3 * QUANTUM_MINIMUM, served[1], QUANTUM_MINIMUM);
