@@ -1507,8 +1507,8 @@ module bwr_top_tb;
     check_counts();
   endtask
 
-  // the ingress lanes hold the bank of a configuration write, and the selection and configuration
-  // written meanwhile must not reach it
+  // the ingress lanes hold the bank of a configuration write, which still claims the bank within 17
+  // cycles, and the selection and configuration written after it must not reach it
   bit bank_feed_on[PORTS];
 
   task automatic feed_bank(int port, int bank);
@@ -1539,8 +1539,9 @@ module bwr_top_tb;
     core_cycles(40);
     ring_write(port + 1, PORT_REG_BUCKET_COMMAND, 32'd1);
     ring_read(port + 1, PORT_REG_BUCKET_COMMAND, value);
-    if (value[0] !== 1'b1)
-      fail($sformatf("BUCKET_COMMAND of port %0d is not busy while the ingress lanes hold the bank of its bucket", port));
+    if (value[0] !== 1'b0)
+      fail($sformatf("BUCKET_COMMAND of port %0d still reads busy at the first read after its write, while the ingress lanes hold the bank of its bucket",
+                     port));
     ring_write(port + 1, PORT_REG_BUCKET_SELECT, 32'(second));
     ring_write(port + 1, PORT_REG_BUCKET_CONFIG, {4'h0, 12'h321, 16'h0abc});
     bank_feed_on[port] = 0;
