@@ -1084,6 +1084,15 @@ module bwr_top_tb;
       fail($sformatf("%s did not leave within %0d cycles", item.describe(), limit));
   endtask
 
+  // waits until the meter's now, offset cycles ahead, lies from first to last within its tick
+  task automatic wait_tick_phase(int port, int offset, int first, int last);
+    longint phase;
+    do begin
+      @(posedge clk);
+      phase = core_now(port, cycle + offset) % TICK_CYCLES;
+    end while (phase < first || phase > last);
+  endtask
+
   function automatic int bucket_index(int source, int destination);
     return int'({5'(source), 4'(destination)});
   endfunction
@@ -2861,8 +2870,10 @@ module bwr_top_tb;
     foreach (buckets[lane])
       read_bucket(port, buckets[lane], first[lane]);
 
-    // the second header of a split pair finds its bucket short, and the pairs behind it are held unpaid
+    // the second header of a split pair finds its bucket short, and the pairs behind it are held unpaid;
+    // the pair is sent so that no tick starts between the charges of its halves
     for (int round = 0; round < PAIR_ROUNDS; round++) begin
+      wait_tick_phase(port, 1 + TAKEN_TO_CHARGE + 1, 4, 12);
       item = send(port, tlp_class, 20, destination, 64);
       expected_lane[item.tag] = 1;
       item = send(port, tlp_class, 20, destination, 64);
@@ -2884,14 +2895,13 @@ module bwr_top_tb;
   endtask
 
   // a read is charged as it is taken, even while the posted queue of its destination holds an unpaid
-  // write, and a probe on another bucket first measures how many cycles after its header a charge lies
+  // write, and a probe on another bucket first checks that a charge falls in the tick of its stage C
   task automatic charge_time(int port);
     transfer probe;
     transfer write;
     transfer read;
     bucket_word_t word;
     longint cap;
-    longint offset;
     longint expected;
     phase("charge time");
     cap = 512 * 256;
@@ -2903,7 +2913,10 @@ module bwr_top_tb;
     expected_lane[probe.tag] = 1;
     wait_done(probe, 200);
     read_bucket(port, bucket_index(13, 10), word);
-    offset = since(longint'(word.timestamp) - (longint'(word.tokens) - cap + 4096 * 16), probe.accepted);
+    expected = cap - 4096 * 16 + since(word.timestamp, tick_of(charge_now(probe)) * TICK_CYCLES);
+    if (longint'(word.tokens) != expected)
+      fail($sformatf("%s was charged out of its tick: its bucket holds %0d tokens at timestamp %0d, expected %0d",
+                     probe.describe(), word.tokens, word.timestamp, expected));
 
     // a write longer than its burst waits for a full bucket
     write = send(port, CLASS_POSTED, 14, 9, 64);
@@ -2916,7 +2929,7 @@ module bwr_top_tb;
     wait_accepted(read);
     core_cycles(20);
     read_bucket(port, bucket_index(12, 9), word);
-    expected = cap - 4096 * 16 + since(word.timestamp, read.accepted + offset);
+    expected = cap - 4096 * 16 + since(word.timestamp, tick_of(charge_now(read)) * TICK_CYCLES);
     if (longint'(word.tokens) != expected)
       fail($sformatf("%s was charged out of time: its bucket holds %0d tokens at timestamp %0d, expected %0d",
                      read.describe(), word.tokens, word.timestamp, expected));
