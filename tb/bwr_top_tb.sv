@@ -3582,6 +3582,86 @@ module bwr_top_tb;
   endtask
 
 
+  // pairs of posted 64 B headers to destination 0 in a fixed bank pattern
+  localparam int PAIRS_SAME_BANKS = 0;
+  localparam int PAIRS_ROTATING = 1;
+  localparam int PAIRS_ALTERNATING = 2;
+  localparam int PATTERN_WINDOW = 4224;
+
+  task automatic feed_pairs(int port, int pattern);
+    int step;
+    int first;
+    int second;
+    step = 0;
+    while (feed_on[port]) begin
+      while (posted_stream[port].size() < 16) begin
+        first = pattern == PAIRS_ROTATING ? 2 * (step % 4) : pattern == PAIRS_ALTERNATING && step % 2 ? 8 : 0;
+        second = pattern == PAIRS_ROTATING ? first + 1 : 1;
+        void'(send(port, CLASS_POSTED, first, 0, 64));
+        void'(send(port, CLASS_POSTED, second, 0, 64));
+        step++;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic start_pairs(int pattern);
+    for (int port = 0; port < PORTS; port++) begin
+      automatic int which = port;
+      feed_on[which] = 1;
+      fork
+        feed_pairs(which, pattern);
+      join_none
+    end
+  endtask
+
+  // headers passed east on every port over the window; the random pattern is the conforming feed
+  task automatic pattern_passes(input string name, input int pattern, output longint passed[PORTS]);
+    longint passed_before[PORTS];
+    phase($sformatf("pairs of pattern %s", name));
+    if (pattern < 0)
+      start_feeding(1, 16, 512);
+    else
+      start_pairs(pattern);
+    core_cycles(100);
+    for (int port = 0; port < PORTS; port++)
+      passed_before[port] = passed_count[port];
+    core_cycles(PATTERN_WINDOW);
+    for (int port = 0; port < PORTS; port++) begin
+      passed[port] = passed_count[port] - passed_before[port];
+      $display("pattern %s: port %0d passed %0d headers in %0d cycles", name, port, passed[port], PATTERN_WINDOW);
+    end
+    stop_feeding();
+    drain();
+  endtask
+
+  task automatic pattern_figure(input string name, input int pattern, inout longint lowest);
+    longint passed[PORTS];
+    longint least;
+    pattern_passes(name, pattern, passed);
+    least = passed[0];
+    foreach (passed[port])
+      if (passed[port] < least)
+        least = passed[port];
+    print_figure($sformatf("port_headers_per_kcycle_%s", name), least * 1000 / PATTERN_WINDOW);
+    if (least < lowest)
+      lowest = least;
+  endtask
+
+  // every port passes two headers a cycle with pairs that always hit banks 0 and 1
+  task automatic test_same_bank_pairs();
+    longint passed[PORTS];
+    set_allowance(32, 16);
+    start_up();
+    pattern_passes("same_banks", PAIRS_SAME_BANKS, passed);
+    foreach (passed[port])
+      if (passed[port] != 2 * PATTERN_WINDOW)
+        fail($sformatf("port %0d passed %0d headers in %0d cycles of pairs on banks 0 and 1, expected %0d", port, passed[port],
+                       PATTERN_WINDOW, 2 * PATTERN_WINDOW));
+    check_counts();
+  endtask
+
+
   // Each test runs in a process of its own, which the main process starts once the clocks and the
   // bench's loops run. Called from the one main process, every test was built into it, and the
   // simulator's build of the bench grew with the square of its size: about 12 minutes a model,
@@ -3615,7 +3695,8 @@ module bwr_top_tb;
       "newest_bypass",
       "bypass_address",
       "unpaid_in_flight",
-      "skid_full"
+      "skid_full",
+      "same_bank_pairs"
     };
   endfunction
 
@@ -3791,6 +3872,14 @@ module bwr_top_tb;
     wait (test_start);
     if (test_name == "skid_full") begin
       test_skid_full();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_same_bank_pairs
+    wait (test_start);
+    if (test_name == "same_bank_pairs") begin
+      test_same_bank_pairs();
       test_done = 1'b1;
     end
   end
