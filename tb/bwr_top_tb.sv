@@ -1203,7 +1203,6 @@ module bwr_top_tb;
 
   // workload
   task automatic test_workload();
-    longint passed_before[PORTS];
     longint lowest;
     int many;
     int one;
@@ -1211,6 +1210,15 @@ module bwr_top_tb;
     // covers the round trip: six cycles from the pick to the release pins and the count, plus the return delay
     set_allowance(32, 32);
     start_up();
+
+    // two headers a cycle on every port, each bank pattern over more than a refresh pass of its banks,
+    // before any bucket is regulated; the figure is the lowest of the patterns
+    lowest = 64'h7fff_ffff;
+    pattern_figure("random", -1, lowest);
+    pattern_figure("same_banks", PAIRS_SAME_BANKS, lowest);
+    pattern_figure("rotating_banks", PAIRS_ROTATING, lowest);
+    pattern_figure("alternating_bucket", PAIRS_ALTERNATING, lowest);
+    print_figure("port_headers_per_kcycle", lowest * 1000 / PATTERN_WINDOW);
 
     // buckets that are charged but keep conforming, and a slower one per port for the mixed phase
     fork
@@ -1221,20 +1229,6 @@ module bwr_top_tb;
       latency_run();
     join
     print_figure("pass_latency_cycles", latency_most);
-
-    // sustained conforming traffic, two headers a cycle on every port
-    start_feeding(1, 16, 512);
-    core_cycles(100);
-    for (int port = 0; port < PORTS; port++)
-      passed_before[port] = passed_count[port];
-    core_cycles(1500);
-    lowest = 64'h7fff_ffff;
-    for (int port = 0; port < PORTS; port++)
-      if (passed_count[port] - passed_before[port] < lowest)
-        lowest = passed_count[port] - passed_before[port];
-    stop_feeding();
-    print_figure("port_headers_per_kcycle", lowest * 1000 / 1500);
-    drain();
 
     release_many(many);
     release_one(one);
