@@ -3655,6 +3655,118 @@ module bwr_top_tb;
     check_counts();
   endtask
 
+  // a slow bucket pays its waiting headers as it refills, and slow rates keep their fraction
+  localparam int SLOW_REFILL_HEADERS = 12;
+  localparam int SLOW_REFILL_MARGIN = 48;
+  localparam int LONG_RUN_SOURCE = 24;
+  localparam int LONG_RUN_WARMUP = 1024;
+  localparam int LONG_RUN_WINDOW = 16384;
+
+  task automatic test_slow_bucket_refill();
+    set_allowance(32, 16);
+    start_up();
+    fork
+      slow_bucket_twelve(0);
+      long_run_rates(1, '{1, 5, 8});
+      long_run_rates(2, '{15, 17, 31});
+      long_run_rates(3, '{63, 100, 300});
+    join
+    drain();
+    check_counts();
+  endtask
+
+  // rate 8 and a 64 B burst: four 16 B headers pass, and each later one waits 32 ticks for its tokens
+  task automatic slow_bucket_twelve(int port);
+    transfer item[SLOW_REFILL_HEADERS];
+    transfer unregulated;
+    bucket_model model;
+    longint paid;
+    longint now;
+    bit held;
+    configure_bucket(port, bucket_index(3, 5), 8, 4);
+    single_lane[port] = 1;
+    @(posedge clk);
+    foreach (item[i])
+      item[i] = send(port, CLASS_POSTED, 3, 5, 16);
+    unregulated = send(port, CLASS_POSTED, 7, 5, 64);
+    wait_accepted(unregulated);
+    foreach (item[i])
+      if (item[i].accepted != item[0].accepted + i)
+        fail($sformatf("the slow bucket's headers were not taken in consecutive cycles: %s", item[i].describe()));
+
+    // reference pay times
+    model = new();
+    model.configure(8, 4, charge_now(item[0]));
+    paid = charge_now(item[0]);
+    held = 0;
+    foreach (item[i]) begin
+      now = charge_now(item[i]) > paid ? charge_now(item[i]) : paid;
+      held |= !model.conforms(16, now);
+      expected_lane[item[i].tag] = held ? 2 : 1;
+      now += model.wait_cycles(16, now);
+      void'(model.access(16, now, 1));
+      paid = now;
+    end
+    paid -= charge_now(item[0]) - TAKEN_TO_CHARGE;
+    wait_done(unregulated, int'(paid) + SLOW_REFILL_MARGIN + 2000);
+    if (!unregulated.done)
+      return;
+    $display("slow bucket: the last of %0d headers left in cycle %0d after the first was taken, the reference pays it in cycle %0d",
+             SLOW_REFILL_HEADERS, item[SLOW_REFILL_HEADERS - 1].left - item[0].accepted, paid);
+    if (item[SLOW_REFILL_HEADERS - 1].left - item[0].accepted > paid + SLOW_REFILL_MARGIN)
+      fail($sformatf("the last of %0d headers of a slow bucket left in cycle %0d after the first was taken, expected by cycle %0d",
+                     SLOW_REFILL_HEADERS, item[SLOW_REFILL_HEADERS - 1].left - item[0].accepted, paid + SLOW_REFILL_MARGIN));
+    if (unregulated.left - item[SLOW_REFILL_HEADERS - 1].left > 16)
+      fail($sformatf("%s left %0d cycles after the last header of the slow bucket ahead of it", unregulated.describe(),
+                     unregulated.left - item[SLOW_REFILL_HEADERS - 1].left));
+    single_lane[port] = 0;
+  endtask
+
+  // backlogged buckets, each with headers of rate bytes, so one header is due every 256 cycles, and a
+  // burst that leaves the re-meter a spare header's time before the tokens reach the cap
+  task automatic long_run_rates(int port, int rates[3]);
+    int length[3];
+    int burst[3];
+    longint baseline[3];
+    longint bytes;
+    longint expected;
+    longint tolerance;
+    foreach (rates[i]) begin
+      length[i] = rates[i];
+      burst[i] = (2 * length[i] + 64 + 15) / 16;
+      configure_bucket(port, bucket_index(LONG_RUN_SOURCE + i, 1 + i), rates[i], burst[i]);
+    end
+    bucket_feed_on[port] = 1;
+    foreach (rates[i]) begin
+      automatic int which = i;
+      fork
+        feed_bucket(port, LONG_RUN_SOURCE + which, 1 + which, length[which], 4);
+      join_none
+    end
+    core_cycles(LONG_RUN_WARMUP);
+    foreach (rates[i])
+      baseline[i] = bytes_of(port, LONG_RUN_SOURCE + i, 1 + i);
+    core_cycles(LONG_RUN_WINDOW);
+
+    // tolerance: 1% of the expected bytes, one header and one tick's refill
+    foreach (rates[i]) begin
+      bytes = bytes_of(port, LONG_RUN_SOURCE + i, 1 + i) - baseline[i];
+      expected = longint'(rates[i]) * LONG_RUN_WINDOW / 256;
+      tolerance = expected / 100 + length[i] + rates[i] / 16 + 1;
+      if (bytes > expected + tolerance || bytes < expected - tolerance)
+        fail($sformatf("rate %0d/256 B per cycle: %0d bytes in %0d cycles, expected %0d within %0d", rates[i], bytes, LONG_RUN_WINDOW,
+                       expected, tolerance));
+      else
+        $display("rate %0d/256 B per cycle: %0d bytes in %0d cycles, expected %0d within %0d", rates[i], bytes, LONG_RUN_WINDOW,
+                 expected, tolerance);
+    end
+    bucket_feed_on[port] = 0;
+    foreach (rates[i])
+      configure_bucket(port, bucket_index(LONG_RUN_SOURCE + i, 1 + i), 65535, 4095);
+    foreach (rates[i])
+      wait_bucket_empty(port, LONG_RUN_SOURCE + i, 1 + i, 2000);
+  endtask
+
 
   // Each test runs in a process of its own, which the main process starts once the clocks and the
   // bench's loops run. Called from the one main process, every test was built into it, and the
@@ -3690,6 +3802,7 @@ module bwr_top_tb;
       "bypass_address",
       "unpaid_in_flight",
       "skid_full",
+      "slow_bucket_refill",
       "same_bank_pairs"
     };
   endfunction
@@ -3866,6 +3979,14 @@ module bwr_top_tb;
     wait (test_start);
     if (test_name == "skid_full") begin
       test_skid_full();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_slow_bucket_refill
+    wait (test_start);
+    if (test_name == "slow_bucket_refill") begin
+      test_slow_bucket_refill();
       test_done = 1'b1;
     end
   end
