@@ -3767,6 +3767,107 @@ module bwr_top_tb;
       wait_bucket_empty(port, LONG_RUN_SOURCE + i, 1 + i, 2000);
   endtask
 
+  // a flow of one unregulated bucket on the bank of a held header takes that bank in every cycle, and
+  // the held header, a held header on another bank and a bucket command are still served
+  localparam int DEBT_RATE = 3520;
+  localparam int DEBT_LENGTH = 8191;
+  localparam int REMETER_MARGIN = 48;
+
+  bit bank_flow_on[PORTS];
+
+  task automatic bank_flow(int port, int source, int destination);
+    while (bank_flow_on[port]) begin
+      while (posted_stream[port].size() < 8)
+        void'(send(port, CLASS_POSTED, source, destination, 64));
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_busy_bank_remeter();
+    set_allowance(32, 16);
+    start_up();
+    fork
+      busy_bank_remeter(0, 0);
+      busy_bank_remeter(1, 1);
+    join
+    drain();
+    check_counts();
+  endtask
+
+  // X = {0, 1} and the flow's {1, 0} share bank 1; the second case adds Z = {0, 2} on bank 2 with a
+  // non-posted pair
+  task automatic busy_bank_remeter(int port, bit second_case);
+    transfer debt[2];
+    transfer held[2];
+    bucket_model model;
+    longint bound;
+    longint flow_before;
+    longint flow_taken;
+    longint flow_cycles;
+    logic [31:0] value;
+    configure_bucket(port, bucket_index(0, 1), DEBT_RATE, 0);
+    if (second_case)
+      configure_bucket(port, bucket_index(0, 2), DEBT_RATE, 0);
+    single_lane[port] = 1;
+    @(posedge clk);
+    debt[0] = send(port, CLASS_POSTED, 0, 1, DEBT_LENGTH);
+    held[0] = send(port, CLASS_POSTED, 0, 1, 16);
+    if (second_case) begin
+      debt[1] = send(port, CLASS_NONPOSTED, 0, 2, DEBT_LENGTH);
+      held[1] = send(port, CLASS_NONPOSTED, 0, 2, 16);
+    end
+    bank_flow_on[port] = 1;
+    fork
+      bank_flow(port, 1, 0);
+    join_none
+    for (int i = 0; i <= second_case; i++) begin
+      expected_lane[debt[i].tag] = 1;
+      expected_lane[held[i].tag] = 2;
+    end
+    wait_accepted(held[second_case]);
+    flow_before = accepted_count[port];
+    if (held[second_case].accepted != debt[0].accepted + 1 + 2 * second_case)
+      fail($sformatf("the headers of port %0d were not taken in consecutive cycles", port));
+
+    // each held header is paid once its debt is repaid, within the claim bound and the release
+    for (int i = 0; i <= second_case; i++) begin
+      model = new();
+      model.configure(DEBT_RATE, 0, charge_now(debt[i]));
+      void'(model.access(DEBT_LENGTH, charge_now(debt[i]), 1));
+      bound = TAKEN_TO_CHARGE + model.wait_cycles(16, charge_now(held[i])) + REMETER_MARGIN;
+      wait_done(held[i], 3000);
+      if (held[i].done) begin
+        $display("busy bank: %s left %0d cycles after it was taken, bound %0d", held[i].describe(), held[i].left - held[i].accepted, bound);
+        if (held[i].left - held[i].accepted > bound)
+          fail($sformatf("%s left %0d cycles after it was taken, while a flow held its bank; expected within %0d", held[i].describe(),
+                         held[i].left - held[i].accepted, bound));
+      end
+    end
+
+    // the waiting re-meter operations took at most one cycle in 17 from the flow
+    flow_cycles = cycle - held[second_case].accepted;
+    flow_taken = accepted_count[port] - flow_before;
+    $display("busy bank: the flow of port %0d was taken in %0d of %0d cycles", port, flow_taken, flow_cycles);
+    if (flow_cycles - flow_taken > flow_cycles / 17 + 2)
+      fail($sformatf("the flow of port %0d was taken in only %0d of %0d cycles", port, flow_taken, flow_cycles));
+
+    // a command to bucket {2, 3} on the flow's bank finishes before the ring can read it back
+    core_cycles(500);
+    ring_write(port + 1, PORT_REG_BUCKET_SELECT, 32'(bucket_index(2, 3)));
+    ring_write(port + 1, PORT_REG_BUCKET_CONFIG, {4'h0, 12'd64, 16'd256});
+    ring_write(port + 1, PORT_REG_BUCKET_COMMAND, 32'd1);
+    ring_read(port + 1, PORT_REG_BUCKET_COMMAND, value);
+    if (value[0] !== 1'b0)
+      fail($sformatf("BUCKET_COMMAND of port %0d still reads busy at the first read after its write, while a flow holds the bank", port));
+    wait_not_busy(port + 1, PORT_REG_BUCKET_COMMAND);
+    meter[meter_key(port, bucket_index(2, 3))] = new();
+    meter[meter_key(port, bucket_index(2, 3))].configure(256, 64, core_now(port, cycle));
+    meter_settled[meter_key(port, bucket_index(2, 3))] = cycle;
+    expect_bucket(port, bucket_index(2, 3), 256, 64, 64 * 256);
+    bank_flow_on[port] = 0;
+    single_lane[port] = 0;
+  endtask
+
 
   // Each test runs in a process of its own, which the main process starts once the clocks and the
   // bench's loops run. Called from the one main process, every test was built into it, and the
@@ -3803,6 +3904,7 @@ module bwr_top_tb;
       "unpaid_in_flight",
       "skid_full",
       "slow_bucket_refill",
+      "busy_bank_remeter",
       "same_bank_pairs"
     };
   endfunction
@@ -3991,6 +4093,14 @@ module bwr_top_tb;
     end
   end
 
+  initial begin : run_busy_bank_remeter
+    wait (test_start);
+    if (test_name == "busy_bank_remeter") begin
+      test_busy_bank_remeter();
+      test_done = 1'b1;
+    end
+  end
+
   initial begin : run_same_bank_pairs
     wait (test_start);
     if (test_name == "same_bank_pairs") begin
@@ -4047,6 +4157,7 @@ module bwr_top_tb;
       inside_watch[port] = 0;
       most_inside[port] = 0;
       bank_feed_on[port] = 0;
+      bank_flow_on[port] = 0;
     end
     for (int queue = 0; queue < BLOCK_QUEUES; queue++) begin
       last_release_cycle[queue] = -10;
