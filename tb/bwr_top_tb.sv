@@ -3868,6 +3868,98 @@ module bwr_top_tb;
     single_lane[port] = 0;
   endtask
 
+  // a queue of zero-length headers and a queue of 4 KB headers on two ports, held behind a full east
+  // FIFO until both are backlogged, and then released against credits, share the releases by their
+  // charges
+  localparam int ZERO_WINDOWS = 4;
+  localparam int ZERO_WINDOW = 2000;
+
+  bit zero_feed_on[PORTS];
+
+  task automatic zero_feed(int port, int destination, int length);
+    int source;
+    source = 8;
+    while (zero_feed_on[port]) begin
+      while (posted_stream[port].size() < 8) begin
+        void'(send(port, CLASS_POSTED, source, destination, length));
+        source = source == 15 ? 8 : source + 1;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_zero_length_round();
+    int queue[2];
+    int destination[2];
+    int length[2];
+    transfer item;
+    longint released[2];
+    longint count[2];
+    longint served[2];
+    int deficit;
+    longint counter;
+    set_allowance(0, 16);
+    credit_delay_low = 3;
+    credit_delay_high = 3;
+    start_up();
+    destination = '{3, 7};
+    length = '{0, 4096};
+    for (int port = 0; port < 2; port++) begin
+      queue[port] = block_queue_of(port, 1, destination[port]);
+      east_hold[port] = 1;
+      for (int i = 0; i < 24; i++)
+        item = send(port, CLASS_POSTED, 8 + i % 8, 9, 64);
+    end
+    wait_accepted(item);
+    core_cycles(20);
+    for (int port = 0; port < 2; port++) begin
+      automatic int which = port;
+      zero_feed_on[which] = 1;
+      fork
+        zero_feed(which, destination[which], length[which]);
+      join_none
+    end
+    core_cycles(300);
+    credit_give(CLASS_P, 3, 60);
+    credit_give(CLASS_P, 7, 60);
+
+    // each window holds a round, and the 4 KB queue gains its quantum in every round
+    core_cycles(100);
+    for (int window = 0; window < ZERO_WINDOWS; window++) begin
+      foreach (queue[i])
+        released[i] = released_queue[queue[i]];
+      core_cycles(ZERO_WINDOW);
+      foreach (queue[i])
+        count[i] = released_queue[queue[i]] - released[i];
+      $display("zero-length round, window %0d: %0d zero-length and %0d 4 KB releases in %0d cycles", window, count[0], count[1], ZERO_WINDOW);
+      if (count[1] < QUANTUM_MINIMUM / 4096 / 2 || count[0] < ZERO_WINDOW / 2)
+        fail($sformatf("%0d zero-length and %0d 4 KB releases in %0d cycles, expected at least %0d and %0d", count[0], count[1],
+                       ZERO_WINDOW, ZERO_WINDOW / 2, QUANTUM_MINIMUM / 4096 / 2));
+    end
+    check_share("zero-length and 4 KB headers", served_bytes[queue[0]], QUANTUM_MINIMUM, served_bytes[queue[1]], QUANTUM_MINIMUM);
+
+    // with the credits held, DEFICIT and SERVED show the charges, and each round's quantum once
+    credit_hold[CLASS_P][3] = 1;
+    credit_hold[CLASS_P][7] = 1;
+    core_cycles(100);
+    foreach (queue[i]) begin
+      read_queue(queue[i], deficit, counter);
+      if (counter != served_bytes[queue[i]])
+        fail($sformatf("served bytes of queue %0d read %0d, the releases were charged %0d", queue[i], counter, served_bytes[queue[i]]));
+      if ((longint'(deficit) + counter) % QUANTUM_MINIMUM != 0 || deficit > QUANTUM_MINIMUM || deficit <= -(GRANTS_BEFORE_DEBIT + 1) * 8192)
+        fail($sformatf("deficit of queue %0d reads %0d with %0d bytes served, which is not a whole number of quanta less the charges",
+                       queue[i], deficit, counter));
+      else
+        $display("queue %0d: deficit %0d, served %0d, %0d quanta gained", queue[i], deficit, counter,
+                 (longint'(deficit) + counter) / QUANTUM_MINIMUM);
+    end
+    for (int port = 0; port < 2; port++)
+      zero_feed_on[port] = 0;
+    credit_give(CLASS_P, 9, 48);
+    drain();
+    check_counts();
+  endtask
+
 
   // Each test runs in a process of its own, which the main process starts once the clocks and the
   // bench's loops run. Called from the one main process, every test was built into it, and the
@@ -3905,6 +3997,7 @@ module bwr_top_tb;
       "skid_full",
       "slow_bucket_refill",
       "busy_bank_remeter",
+      "zero_length_round",
       "same_bank_pairs"
     };
   endfunction
@@ -4101,6 +4194,14 @@ module bwr_top_tb;
     end
   end
 
+  initial begin : run_zero_length_round
+    wait (test_start);
+    if (test_name == "zero_length_round") begin
+      test_zero_length_round();
+      test_done = 1'b1;
+    end
+  end
+
   initial begin : run_same_bank_pairs
     wait (test_start);
     if (test_name == "same_bank_pairs") begin
@@ -4158,6 +4259,7 @@ module bwr_top_tb;
       most_inside[port] = 0;
       bank_feed_on[port] = 0;
       bank_flow_on[port] = 0;
+      zero_feed_on[port] = 0;
     end
     for (int queue = 0; queue < BLOCK_QUEUES; queue++) begin
       last_release_cycle[queue] = -10;
