@@ -112,3 +112,14 @@ plusargs = [
   "+test=unpaid_in_flight",
   "+test=skid_full",
 ]
+
+# directed tests of the regulation and scheduling mends, one per defect
+[[extra_bench]]
+top = "bwr_top_tb"
+files = ["rtl/egress_credits.sv", "rtl/sram_128x64.sv", "rtl/scheduler_deficit.sv", "rtl/scheduler_pick.sv", "rtl/scheduler.sv", "rtl/top_registers.sv", "rtl/bwr_top.sv", "tb/bwr_reference.sv", "tb/bwr_top_tb.sv"]
+plusargs = [
+  "+test=slow_bucket_refill",
+  "+test=busy_bank_remeter",
+  "+test=zero_length_round",
+  "+test=same_bank_pairs",
+]
