@@ -1211,8 +1211,8 @@ module bwr_top_tb;
     set_allowance(32, 32);
     start_up();
 
-    // two headers a cycle on every port, each bank pattern over more than a refresh pass of its banks,
-    // before any bucket is regulated; the figure is the lowest of the patterns
+    // two headers a cycle on every port in each bank pattern, before any bucket is regulated; the
+    // figure is the lowest of the patterns
     lowest = 64'h7fff_ffff;
     pattern_figure("random", -1, lowest);
     pattern_figure("same_banks", PAIRS_SAME_BANKS, lowest);
@@ -3576,7 +3576,8 @@ module bwr_top_tb;
   endtask
 
 
-  // pairs of posted 64 B headers to destination 0 in a fixed bank pattern
+  // pairs of posted 64 B headers to destination 0 in a fixed bank pattern, measured over 22 refresh
+  // periods of 192 cycles
   localparam int PAIRS_SAME_BANKS = 0;
   localparam int PAIRS_ROTATING = 1;
   localparam int PAIRS_ALTERNATING = 2;
@@ -3657,6 +3658,8 @@ module bwr_top_tb;
 
   // a slow bucket pays its waiting headers as it refills, and slow rates keep their fraction
   localparam int SLOW_REFILL_HEADERS = 12;
+
+  // the re-meter's next try after the tick start, and the release after the charge
   localparam int SLOW_REFILL_MARGIN = 48;
   localparam int LONG_RUN_SOURCE = 24;
   localparam int LONG_RUN_WARMUP = 1024;
@@ -3771,6 +3774,8 @@ module bwr_top_tb;
   // the held header, a held header on another bank and a bucket command are still served
   localparam int DEBT_RATE = 3520;
   localparam int DEBT_LENGTH = 8191;
+
+  // the claim's 17 cycles, one more beside a refresh claim, and the release after the charge
   localparam int REMETER_MARGIN = 48;
 
   bit bank_flow_on[PORTS];
