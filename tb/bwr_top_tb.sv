@@ -220,6 +220,19 @@ module bwr_top_tb;
     return port * BUCKETS + bucket;
   endfunction
 
+  // the meter's now counts from the first cycle of the initialization sweep, 65 cycles before
+  // west_ready rises, and a header taken without delay reaches stage C six cycles after it was taken
+  localparam int SWEEP_TO_READY = BUCKET_SWEEP + 1;
+  localparam int TAKEN_TO_CHARGE = 6;
+
+  function automatic longint core_now(int port, longint at);
+    return at - west_ready_rise[port] + SWEEP_TO_READY;
+  endfunction
+
+  function automatic longint charge_now(transfer item);
+    return core_now(item.port, item.accepted + TAKEN_TO_CHARGE);
+  endfunction
+
   function automatic int random_range(int low, int high);
     return low + int'($urandom % (high - low + 1));
   endfunction
@@ -359,7 +372,7 @@ module bwr_top_tb;
     if (lane == RELEASE_LANE) begin
       released_count[port]++;
       released_total++;
-      served_bytes[item.block_queue()] += item.length;
+      served_bytes[item.block_queue()] += release_charge(item.length);
       released_queue[item.block_queue()]++;
       if (last_release_cycle[item.block_queue()] == cycle - 1)
         back_to_back[item.block_queue()]++;
@@ -808,7 +821,7 @@ module bwr_top_tb;
     ring_write(port + 1, PORT_REG_BUCKET_CONFIG, {4'h0, 12'(burst), 16'(rate)});
     ring_write(port + 1, PORT_REG_BUCKET_COMMAND, 32'd1);
     wait_not_busy(port + 1, PORT_REG_BUCKET_COMMAND);
-    meter[key].configure(rate, burst, cycle);
+    meter[key].configure(rate, burst, core_now(port, cycle));
     meter_settled[key] = cycle;
   endtask
 
@@ -980,7 +993,7 @@ module bwr_top_tb;
     foreach (busiest[i]) begin
       read_queue(busiest[i], deficit, served);
       if (served != served_bytes[busiest[i]])
-        fail($sformatf("served bytes of queue %0d read %0d, %0d bytes were released", busiest[i], served, served_bytes[busiest[i]]));
+        fail($sformatf("served bytes of queue %0d read %0d, the releases were charged %0d", busiest[i], served, served_bytes[busiest[i]]));
       if (deficit > quantum_of[busiest[i]] || deficit <= -(GRANTS_BEFORE_DEBIT + 1) * 8192)
         fail($sformatf("deficit of queue %0d reads %0d, outside %0d to %0d", busiest[i], deficit, -(GRANTS_BEFORE_DEBIT + 1) * 8192,
                        quantum_of[busiest[i]]));
@@ -1069,6 +1082,15 @@ module bwr_top_tb;
     end
     if (!item.done)
       fail($sformatf("%s did not leave within %0d cycles", item.describe(), limit));
+  endtask
+
+  // waits until the meter's now, offset cycles ahead, lies from first to last within its tick
+  task automatic wait_tick_phase(int port, int offset, int first, int last);
+    longint phase;
+    do begin
+      @(posedge clk);
+      phase = core_now(port, cycle + offset) % TICK_CYCLES;
+    end while (phase < first || phase > last);
   endtask
 
   function automatic int bucket_index(int source, int destination);
@@ -1181,7 +1203,6 @@ module bwr_top_tb;
 
   // workload
   task automatic test_workload();
-    longint passed_before[PORTS];
     longint lowest;
     int many;
     int one;
@@ -1189,6 +1210,15 @@ module bwr_top_tb;
     // covers the round trip: six cycles from the pick to the release pins and the count, plus the return delay
     set_allowance(32, 32);
     start_up();
+
+    // two headers a cycle on every port in each bank pattern, before any bucket is regulated; the
+    // figure is the lowest of the patterns
+    lowest = 64'h7fff_ffff;
+    pattern_figure("random", -1, lowest);
+    pattern_figure("same_banks", PAIRS_SAME_BANKS, lowest);
+    pattern_figure("rotating_banks", PAIRS_ROTATING, lowest);
+    pattern_figure("alternating_bucket", PAIRS_ALTERNATING, lowest);
+    print_figure("port_headers_per_kcycle", lowest * 1000 / PATTERN_WINDOW);
 
     // buckets that are charged but keep conforming, and a slower one per port for the mixed phase
     fork
@@ -1199,20 +1229,6 @@ module bwr_top_tb;
       latency_run();
     join
     print_figure("pass_latency_cycles", latency_most);
-
-    // sustained conforming traffic, two headers a cycle on every port
-    start_feeding(1, 16, 512);
-    core_cycles(100);
-    for (int port = 0; port < PORTS; port++)
-      passed_before[port] = passed_count[port];
-    core_cycles(1500);
-    lowest = 64'h7fff_ffff;
-    for (int port = 0; port < PORTS; port++)
-      if (passed_count[port] - passed_before[port] < lowest)
-        lowest = passed_count[port] - passed_before[port];
-    stop_feeding();
-    print_figure("port_headers_per_kcycle", lowest * 1000 / 1500);
-    drain();
 
     release_many(many);
     release_one(one);
@@ -1494,8 +1510,8 @@ module bwr_top_tb;
     check_counts();
   endtask
 
-  // the ingress lanes hold the bank of a configuration write, and the selection and configuration
-  // written meanwhile must not reach it
+  // the ingress lanes hold the bank of a configuration write, which still claims the bank within 17
+  // cycles, and the selection and configuration written after it must not reach it
   bit bank_feed_on[PORTS];
 
   task automatic feed_bank(int port, int bank);
@@ -1526,14 +1542,15 @@ module bwr_top_tb;
     core_cycles(40);
     ring_write(port + 1, PORT_REG_BUCKET_COMMAND, 32'd1);
     ring_read(port + 1, PORT_REG_BUCKET_COMMAND, value);
-    if (value[0] !== 1'b1)
-      fail($sformatf("BUCKET_COMMAND of port %0d is not busy while the ingress lanes hold the bank of its bucket", port));
+    if (value[0] !== 1'b0)
+      fail($sformatf("BUCKET_COMMAND of port %0d still reads busy at the first read after its write, while the ingress lanes hold the bank of its bucket",
+                     port));
     ring_write(port + 1, PORT_REG_BUCKET_SELECT, 32'(second));
     ring_write(port + 1, PORT_REG_BUCKET_CONFIG, {4'h0, 12'h321, 16'h0abc});
     bank_feed_on[port] = 0;
     wait_not_busy(port + 1, PORT_REG_BUCKET_COMMAND);
     meter[meter_key(port, first)] = new();
-    meter[meter_key(port, first)].configure(16'h1234, 12'h0c3, cycle);
+    meter[meter_key(port, first)].configure(16'h1234, 12'h0c3, core_now(port, cycle));
     meter_settled[meter_key(port, first)] = cycle;
     expect_bucket(port, first, 16'h1234, 12'h0c3, 64'(12'h0c3) * 256);
     expect_bucket(port, second, 0, 0, 0);
@@ -2001,7 +2018,7 @@ module bwr_top_tb;
     for (int i = 0; i < 4; i++) begin
       read_queue(queue[i], deficit, counter);
       if (counter != served_bytes[queue[i]])
-        fail($sformatf("served bytes of queue %0d read %0d, %0d bytes were released", queue[i], counter, served_bytes[queue[i]]));
+        fail($sformatf("served bytes of queue %0d read %0d, the releases were charged %0d", queue[i], counter, served_bytes[queue[i]]));
       served[i] = counter;
     end
     check_share("3:1 on the served-byte counters", served[0], 3 * QUANTUM_MINIMUM, served[1], QUANTUM_MINIMUM);
@@ -2554,7 +2571,7 @@ module bwr_top_tb;
       ring_write(port + 1, PORT_REG_BUCKET_SELECT, 32'(buckets[i]));
       ring_write(port + 1, PORT_REG_BUCKET_COMMAND, 32'd1);
       wait_not_busy(port + 1, PORT_REG_BUCKET_COMMAND);
-      meter[key].configure(rate, burst, cycle);
+      meter[key].configure(rate, burst, core_now(port, cycle));
       meter_settled[key] = cycle;
     end
   endtask
@@ -2847,8 +2864,10 @@ module bwr_top_tb;
     foreach (buckets[lane])
       read_bucket(port, buckets[lane], first[lane]);
 
-    // the second header of a split pair finds its bucket short, and the pairs behind it are held unpaid
+    // the second header of a split pair finds its bucket short, and the pairs behind it are held unpaid;
+    // the pair is sent so that no tick starts between the charges of its halves
     for (int round = 0; round < PAIR_ROUNDS; round++) begin
+      wait_tick_phase(port, 1 + TAKEN_TO_CHARGE + 1, 4, 12);
       item = send(port, tlp_class, 20, destination, 64);
       expected_lane[item.tag] = 1;
       item = send(port, tlp_class, 20, destination, 64);
@@ -2870,14 +2889,13 @@ module bwr_top_tb;
   endtask
 
   // a read is charged as it is taken, even while the posted queue of its destination holds an unpaid
-  // write, and a probe on another bucket first measures how many cycles after its header a charge lies
+  // write, and a probe on another bucket first checks that a charge falls in the tick of its stage C
   task automatic charge_time(int port);
     transfer probe;
     transfer write;
     transfer read;
     bucket_word_t word;
     longint cap;
-    longint offset;
     longint expected;
     phase("charge time");
     cap = 512 * 256;
@@ -2889,7 +2907,10 @@ module bwr_top_tb;
     expected_lane[probe.tag] = 1;
     wait_done(probe, 200);
     read_bucket(port, bucket_index(13, 10), word);
-    offset = since(longint'(word.timestamp) - (longint'(word.tokens) - cap + 4096 * 16), probe.accepted);
+    expected = cap - 4096 * 16 + since(word.timestamp, tick_of(charge_now(probe)) * TICK_CYCLES);
+    if (longint'(word.tokens) != expected)
+      fail($sformatf("%s was charged out of its tick: its bucket holds %0d tokens at timestamp %0d, expected %0d",
+                     probe.describe(), word.tokens, word.timestamp, expected));
 
     // a write longer than its burst waits for a full bucket
     write = send(port, CLASS_POSTED, 14, 9, 64);
@@ -2902,7 +2923,7 @@ module bwr_top_tb;
     wait_accepted(read);
     core_cycles(20);
     read_bucket(port, bucket_index(12, 9), word);
-    expected = cap - 4096 * 16 + since(word.timestamp, read.accepted + offset);
+    expected = cap - 4096 * 16 + since(word.timestamp, tick_of(charge_now(read)) * TICK_CYCLES);
     if (longint'(word.tokens) != expected)
       fail($sformatf("%s was charged out of time: its bucket holds %0d tokens at timestamp %0d, expected %0d",
                      read.describe(), word.tokens, word.timestamp, expected));
@@ -3555,6 +3576,396 @@ module bwr_top_tb;
   endtask
 
 
+  // pairs of posted 64 B headers to destination 0 in a fixed bank pattern, measured over 22 refresh
+  // periods of 192 cycles
+  localparam int PAIRS_SAME_BANKS = 0;
+  localparam int PAIRS_ROTATING = 1;
+  localparam int PAIRS_ALTERNATING = 2;
+  localparam int PATTERN_WINDOW = 4224;
+
+  task automatic feed_pairs(int port, int pattern);
+    int step;
+    int first;
+    int second;
+    step = 0;
+    while (feed_on[port]) begin
+      while (posted_stream[port].size() < 16) begin
+        first = pattern == PAIRS_ROTATING ? 2 * (step % 4) : pattern == PAIRS_ALTERNATING && step % 2 ? 8 : 0;
+        second = pattern == PAIRS_ROTATING ? first + 1 : 1;
+        void'(send(port, CLASS_POSTED, first, 0, 64));
+        void'(send(port, CLASS_POSTED, second, 0, 64));
+        step++;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic start_pairs(int pattern);
+    for (int port = 0; port < PORTS; port++) begin
+      automatic int which = port;
+      feed_on[which] = 1;
+      fork
+        feed_pairs(which, pattern);
+      join_none
+    end
+  endtask
+
+  // headers passed east on every port over the window; the random pattern is the conforming feed
+  task automatic pattern_passes(input string name, input int pattern, output longint passed[PORTS]);
+    longint passed_before[PORTS];
+    phase($sformatf("pairs of pattern %s", name));
+    if (pattern < 0)
+      start_feeding(1, 16, 512);
+    else
+      start_pairs(pattern);
+    core_cycles(100);
+    for (int port = 0; port < PORTS; port++)
+      passed_before[port] = passed_count[port];
+    core_cycles(PATTERN_WINDOW);
+    for (int port = 0; port < PORTS; port++) begin
+      passed[port] = passed_count[port] - passed_before[port];
+      $display("pattern %s: port %0d passed %0d headers in %0d cycles", name, port, passed[port], PATTERN_WINDOW);
+    end
+    stop_feeding();
+    drain();
+  endtask
+
+  task automatic pattern_figure(input string name, input int pattern, inout longint lowest);
+    longint passed[PORTS];
+    longint least;
+    pattern_passes(name, pattern, passed);
+    least = passed[0];
+    foreach (passed[port])
+      if (passed[port] < least)
+        least = passed[port];
+    print_figure($sformatf("port_headers_per_kcycle_%s", name), least * 1000 / PATTERN_WINDOW);
+    if (least < lowest)
+      lowest = least;
+  endtask
+
+  // every port passes two headers a cycle with pairs that always hit banks 0 and 1
+  task automatic test_same_bank_pairs();
+    longint passed[PORTS];
+    set_allowance(32, 16);
+    start_up();
+    pattern_passes("same_banks", PAIRS_SAME_BANKS, passed);
+    foreach (passed[port])
+      if (passed[port] != 2 * PATTERN_WINDOW)
+        fail($sformatf("port %0d passed %0d headers in %0d cycles of pairs on banks 0 and 1, expected %0d", port, passed[port],
+                       PATTERN_WINDOW, 2 * PATTERN_WINDOW));
+    check_counts();
+  endtask
+
+  // a slow bucket pays its waiting headers as it refills, and slow rates keep their fraction
+  localparam int SLOW_REFILL_HEADERS = 12;
+
+  // the re-meter's next try after the tick start, and the release after the charge
+  localparam int SLOW_REFILL_MARGIN = 48;
+  localparam int LONG_RUN_SOURCE = 24;
+  localparam int LONG_RUN_WARMUP = 1024;
+  localparam int LONG_RUN_WINDOW = 16384;
+
+  task automatic test_slow_bucket_refill();
+    set_allowance(32, 16);
+    start_up();
+    fork
+      slow_bucket_twelve(0);
+      long_run_rates(1, '{1, 5, 8});
+      long_run_rates(2, '{15, 17, 31});
+      long_run_rates(3, '{63, 100, 300});
+    join
+    drain();
+    check_counts();
+  endtask
+
+  // rate 8 and a 64 B burst: four 16 B headers pass, and each later one waits 32 ticks for its tokens
+  task automatic slow_bucket_twelve(int port);
+    transfer item[SLOW_REFILL_HEADERS];
+    transfer unregulated;
+    bucket_model model;
+    longint paid;
+    longint now;
+    bit held;
+    configure_bucket(port, bucket_index(3, 5), 8, 4);
+    single_lane[port] = 1;
+    @(posedge clk);
+    foreach (item[i])
+      item[i] = send(port, CLASS_POSTED, 3, 5, 16);
+    unregulated = send(port, CLASS_POSTED, 7, 5, 64);
+    wait_accepted(unregulated);
+    foreach (item[i])
+      if (item[i].accepted != item[0].accepted + i)
+        fail($sformatf("the slow bucket's headers were not taken in consecutive cycles: %s", item[i].describe()));
+
+    // reference pay times
+    model = new();
+    model.configure(8, 4, charge_now(item[0]));
+    paid = charge_now(item[0]);
+    held = 0;
+    foreach (item[i]) begin
+      now = charge_now(item[i]) > paid ? charge_now(item[i]) : paid;
+      held |= !model.conforms(16, now);
+      expected_lane[item[i].tag] = held ? 2 : 1;
+      now += model.wait_cycles(16, now);
+      void'(model.access(16, now, 1));
+      paid = now;
+    end
+    paid -= charge_now(item[0]) - TAKEN_TO_CHARGE;
+    wait_done(unregulated, int'(paid) + SLOW_REFILL_MARGIN + 2000);
+    if (!unregulated.done)
+      return;
+    $display("slow bucket: the last of %0d headers left in cycle %0d after the first was taken, the reference pays it in cycle %0d",
+             SLOW_REFILL_HEADERS, item[SLOW_REFILL_HEADERS - 1].left - item[0].accepted, paid);
+    if (item[SLOW_REFILL_HEADERS - 1].left - item[0].accepted > paid + SLOW_REFILL_MARGIN)
+      fail($sformatf("the last of %0d headers of a slow bucket left in cycle %0d after the first was taken, expected by cycle %0d",
+                     SLOW_REFILL_HEADERS, item[SLOW_REFILL_HEADERS - 1].left - item[0].accepted, paid + SLOW_REFILL_MARGIN));
+    if (unregulated.left - item[SLOW_REFILL_HEADERS - 1].left > 16)
+      fail($sformatf("%s left %0d cycles after the last header of the slow bucket ahead of it", unregulated.describe(),
+                     unregulated.left - item[SLOW_REFILL_HEADERS - 1].left));
+    single_lane[port] = 0;
+  endtask
+
+  // backlogged buckets, each with headers of rate bytes, so one header is due every 256 cycles, and a
+  // burst that leaves the re-meter a spare header's time before the tokens reach the cap
+  task automatic long_run_rates(int port, int rates[3]);
+    int length[3];
+    int burst[3];
+    longint baseline[3];
+    longint bytes;
+    longint expected;
+    longint tolerance;
+    foreach (rates[i]) begin
+      length[i] = rates[i];
+      burst[i] = (2 * length[i] + 64 + 15) / 16;
+      configure_bucket(port, bucket_index(LONG_RUN_SOURCE + i, 1 + i), rates[i], burst[i]);
+    end
+    bucket_feed_on[port] = 1;
+    foreach (rates[i]) begin
+      automatic int which = i;
+      fork
+        feed_bucket(port, LONG_RUN_SOURCE + which, 1 + which, length[which], 4);
+      join_none
+    end
+    core_cycles(LONG_RUN_WARMUP);
+    foreach (rates[i])
+      baseline[i] = bytes_of(port, LONG_RUN_SOURCE + i, 1 + i);
+    core_cycles(LONG_RUN_WINDOW);
+
+    // tolerance: 1% of the expected bytes, one header and one tick's refill
+    foreach (rates[i]) begin
+      bytes = bytes_of(port, LONG_RUN_SOURCE + i, 1 + i) - baseline[i];
+      expected = longint'(rates[i]) * LONG_RUN_WINDOW / 256;
+      tolerance = expected / 100 + length[i] + rates[i] / 16 + 1;
+      if (bytes > expected + tolerance || bytes < expected - tolerance)
+        fail($sformatf("rate %0d/256 B per cycle: %0d bytes in %0d cycles, expected %0d within %0d", rates[i], bytes, LONG_RUN_WINDOW,
+                       expected, tolerance));
+      else
+        $display("rate %0d/256 B per cycle: %0d bytes in %0d cycles, expected %0d within %0d", rates[i], bytes, LONG_RUN_WINDOW,
+                 expected, tolerance);
+    end
+    bucket_feed_on[port] = 0;
+    foreach (rates[i])
+      configure_bucket(port, bucket_index(LONG_RUN_SOURCE + i, 1 + i), 65535, 4095);
+    foreach (rates[i])
+      wait_bucket_empty(port, LONG_RUN_SOURCE + i, 1 + i, 2000);
+  endtask
+
+  // a flow of one unregulated bucket on the bank of a held header takes that bank in every cycle, and
+  // the held header, a held header on another bank and a bucket command are still served
+  localparam int DEBT_RATE = 3520;
+  localparam int DEBT_LENGTH = 8191;
+
+  // the claim's 17 cycles, one more beside a refresh claim, and the release after the charge
+  localparam int REMETER_MARGIN = 48;
+
+  bit bank_flow_on[PORTS];
+
+  task automatic bank_flow(int port, int source, int destination);
+    while (bank_flow_on[port]) begin
+      while (posted_stream[port].size() < 8)
+        void'(send(port, CLASS_POSTED, source, destination, 64));
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_busy_bank_remeter();
+    set_allowance(32, 16);
+    start_up();
+    fork
+      busy_bank_remeter(0, 0);
+      busy_bank_remeter(1, 1);
+    join
+    drain();
+    check_counts();
+  endtask
+
+  // X = {0, 1} and the flow's {1, 0} share bank 1; the second case adds Z = {0, 2} on bank 2 with a
+  // non-posted pair
+  task automatic busy_bank_remeter(int port, bit second_case);
+    transfer debt[2];
+    transfer held[2];
+    bucket_model model;
+    longint bound;
+    longint flow_before;
+    longint flow_taken;
+    longint flow_cycles;
+    logic [31:0] value;
+    configure_bucket(port, bucket_index(0, 1), DEBT_RATE, 0);
+    if (second_case)
+      configure_bucket(port, bucket_index(0, 2), DEBT_RATE, 0);
+    single_lane[port] = 1;
+    @(posedge clk);
+    debt[0] = send(port, CLASS_POSTED, 0, 1, DEBT_LENGTH);
+    held[0] = send(port, CLASS_POSTED, 0, 1, 16);
+    if (second_case) begin
+      debt[1] = send(port, CLASS_NONPOSTED, 0, 2, DEBT_LENGTH);
+      held[1] = send(port, CLASS_NONPOSTED, 0, 2, 16);
+    end
+    bank_flow_on[port] = 1;
+    fork
+      bank_flow(port, 1, 0);
+    join_none
+    for (int i = 0; i <= second_case; i++) begin
+      expected_lane[debt[i].tag] = 1;
+      expected_lane[held[i].tag] = 2;
+    end
+    wait_accepted(held[second_case]);
+    flow_before = accepted_count[port];
+    if (held[second_case].accepted != debt[0].accepted + 1 + 2 * second_case)
+      fail($sformatf("the headers of port %0d were not taken in consecutive cycles", port));
+
+    // each held header is paid once its debt is repaid, within the claim bound and the release
+    for (int i = 0; i <= second_case; i++) begin
+      model = new();
+      model.configure(DEBT_RATE, 0, charge_now(debt[i]));
+      void'(model.access(DEBT_LENGTH, charge_now(debt[i]), 1));
+      bound = TAKEN_TO_CHARGE + model.wait_cycles(16, charge_now(held[i])) + REMETER_MARGIN;
+      wait_done(held[i], 3000);
+      if (held[i].done) begin
+        $display("busy bank: %s left %0d cycles after it was taken, bound %0d", held[i].describe(), held[i].left - held[i].accepted, bound);
+        if (held[i].left - held[i].accepted > bound)
+          fail($sformatf("%s left %0d cycles after it was taken, while a flow held its bank; expected within %0d", held[i].describe(),
+                         held[i].left - held[i].accepted, bound));
+      end
+    end
+
+    // the waiting re-meter operations took at most one cycle in 17 from the flow
+    flow_cycles = cycle - held[second_case].accepted;
+    flow_taken = accepted_count[port] - flow_before;
+    $display("busy bank: the flow of port %0d was taken in %0d of %0d cycles", port, flow_taken, flow_cycles);
+    if (flow_cycles - flow_taken > flow_cycles / 17 + 2)
+      fail($sformatf("the flow of port %0d was taken in only %0d of %0d cycles", port, flow_taken, flow_cycles));
+
+    // a command to bucket {2, 3} on the flow's bank finishes before the ring can read it back
+    core_cycles(500);
+    ring_write(port + 1, PORT_REG_BUCKET_SELECT, 32'(bucket_index(2, 3)));
+    ring_write(port + 1, PORT_REG_BUCKET_CONFIG, {4'h0, 12'd64, 16'd256});
+    ring_write(port + 1, PORT_REG_BUCKET_COMMAND, 32'd1);
+    ring_read(port + 1, PORT_REG_BUCKET_COMMAND, value);
+    if (value[0] !== 1'b0)
+      fail($sformatf("BUCKET_COMMAND of port %0d still reads busy at the first read after its write, while a flow holds the bank", port));
+    wait_not_busy(port + 1, PORT_REG_BUCKET_COMMAND);
+    meter[meter_key(port, bucket_index(2, 3))] = new();
+    meter[meter_key(port, bucket_index(2, 3))].configure(256, 64, core_now(port, cycle));
+    meter_settled[meter_key(port, bucket_index(2, 3))] = cycle;
+    expect_bucket(port, bucket_index(2, 3), 256, 64, 64 * 256);
+    bank_flow_on[port] = 0;
+    single_lane[port] = 0;
+  endtask
+
+  // a queue of zero-length headers and a queue of 4 KB headers on two ports, held behind a full east
+  // FIFO until both are backlogged, and then released against credits, share the releases by their
+  // charges
+  localparam int ZERO_WINDOWS = 4;
+  localparam int ZERO_WINDOW = 2000;
+
+  bit zero_feed_on[PORTS];
+
+  task automatic zero_feed(int port, int destination, int length);
+    int source;
+    source = 8;
+    while (zero_feed_on[port]) begin
+      while (posted_stream[port].size() < 8) begin
+        void'(send(port, CLASS_POSTED, source, destination, length));
+        source = source == 15 ? 8 : source + 1;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_zero_length_round();
+    int queue[2];
+    int destination[2];
+    int length[2];
+    transfer item;
+    longint released[2];
+    longint count[2];
+    longint served[2];
+    int deficit;
+    longint counter;
+    set_allowance(0, 16);
+    credit_delay_low = 3;
+    credit_delay_high = 3;
+    start_up();
+    destination = '{3, 7};
+    length = '{0, 4096};
+    for (int port = 0; port < 2; port++) begin
+      queue[port] = block_queue_of(port, 1, destination[port]);
+      east_hold[port] = 1;
+      for (int i = 0; i < 24; i++)
+        item = send(port, CLASS_POSTED, 8 + i % 8, 9, 64);
+    end
+    wait_accepted(item);
+    core_cycles(20);
+    for (int port = 0; port < 2; port++) begin
+      automatic int which = port;
+      zero_feed_on[which] = 1;
+      fork
+        zero_feed(which, destination[which], length[which]);
+      join_none
+    end
+    core_cycles(300);
+    credit_give(CLASS_P, 3, 60);
+    credit_give(CLASS_P, 7, 60);
+
+    // each window holds a round, and the 4 KB queue gains its quantum in every round
+    core_cycles(100);
+    for (int window = 0; window < ZERO_WINDOWS; window++) begin
+      foreach (queue[i])
+        released[i] = released_queue[queue[i]];
+      core_cycles(ZERO_WINDOW);
+      foreach (queue[i])
+        count[i] = released_queue[queue[i]] - released[i];
+      $display("zero-length round, window %0d: %0d zero-length and %0d 4 KB releases in %0d cycles", window, count[0], count[1], ZERO_WINDOW);
+      if (count[1] < QUANTUM_MINIMUM / 4096 / 2 || count[0] < ZERO_WINDOW / 2)
+        fail($sformatf("%0d zero-length and %0d 4 KB releases in %0d cycles, expected at least %0d and %0d", count[0], count[1],
+                       ZERO_WINDOW, ZERO_WINDOW / 2, QUANTUM_MINIMUM / 4096 / 2));
+    end
+    check_share("zero-length and 4 KB headers", served_bytes[queue[0]], QUANTUM_MINIMUM, served_bytes[queue[1]], QUANTUM_MINIMUM);
+
+    // with the credits held, DEFICIT and SERVED show the charges, and each round's quantum once
+    credit_hold[CLASS_P][3] = 1;
+    credit_hold[CLASS_P][7] = 1;
+    core_cycles(100);
+    foreach (queue[i]) begin
+      read_queue(queue[i], deficit, counter);
+      if (counter != served_bytes[queue[i]])
+        fail($sformatf("served bytes of queue %0d read %0d, the releases were charged %0d", queue[i], counter, served_bytes[queue[i]]));
+      if ((longint'(deficit) + counter) % QUANTUM_MINIMUM != 0 || deficit > QUANTUM_MINIMUM || deficit <= -(GRANTS_BEFORE_DEBIT + 1) * 8192)
+        fail($sformatf("deficit of queue %0d reads %0d with %0d bytes served, which is not a whole number of quanta less the charges",
+                       queue[i], deficit, counter));
+      else
+        $display("queue %0d: deficit %0d, served %0d, %0d quanta gained", queue[i], deficit, counter,
+                 (longint'(deficit) + counter) / QUANTUM_MINIMUM);
+    end
+    for (int port = 0; port < 2; port++)
+      zero_feed_on[port] = 0;
+    credit_give(CLASS_P, 9, 48);
+    drain();
+    check_counts();
+  endtask
+
+
   // Each test runs in a process of its own, which the main process starts once the clocks and the
   // bench's loops run. Called from the one main process, every test was built into it, and the
   // simulator's build of the bench grew with the square of its size: about 12 minutes a model,
@@ -3588,7 +3999,11 @@ module bwr_top_tb;
       "newest_bypass",
       "bypass_address",
       "unpaid_in_flight",
-      "skid_full"
+      "skid_full",
+      "slow_bucket_refill",
+      "busy_bank_remeter",
+      "zero_length_round",
+      "same_bank_pairs"
     };
   endfunction
 
@@ -3768,6 +4183,38 @@ module bwr_top_tb;
     end
   end
 
+  initial begin : run_slow_bucket_refill
+    wait (test_start);
+    if (test_name == "slow_bucket_refill") begin
+      test_slow_bucket_refill();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_busy_bank_remeter
+    wait (test_start);
+    if (test_name == "busy_bank_remeter") begin
+      test_busy_bank_remeter();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_zero_length_round
+    wait (test_start);
+    if (test_name == "zero_length_round") begin
+      test_zero_length_round();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_same_bank_pairs
+    wait (test_start);
+    if (test_name == "same_bank_pairs") begin
+      test_same_bank_pairs();
+      test_done = 1'b1;
+    end
+  end
+
   initial begin : main
     errors = 0;
     finished = 0;
@@ -3816,6 +4263,8 @@ module bwr_top_tb;
       inside_watch[port] = 0;
       most_inside[port] = 0;
       bank_feed_on[port] = 0;
+      bank_flow_on[port] = 0;
+      zero_feed_on[port] = 0;
     end
     for (int queue = 0; queue < BLOCK_QUEUES; queue++) begin
       last_release_cycle[queue] = -10;
