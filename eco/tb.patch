@@ -38,8 +38,8 @@ diff -ruN a/tb/bwr_reference.sv b/tb/bwr_reference.sv
 +    endfunction
    endclass
  
-   // meter rule of one bucket, in token units of 1/16 byte
-@@ -212,13 +223,19 @@
+   // meter rule of one bucket, in token units of 1/16 byte; now is the core cycle count from the
+@@ -229,13 +240,19 @@
        end
        if (other.size() == 0 || other[0] != item)
          return $sformatf("header left its queue ahead of the older %s", other.size() ? other[0].describe() : "none");
@@ -77,7 +77,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
    // source and sink behaviour
    int offer_percent[PORTS];
    bit single_lane[PORTS];
-@@ -269,6 +273,7 @@
+@@ -282,6 +286,7 @@
                       item.port, item.describe(), cycle - reset_rise));
      item.accepted = cycle;
      item.order = port_sequence[item.port]++;
@@ -85,7 +85,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
      table_of[item.tag] = item;
      board[item.port][item.destination].accept(item);
      outstanding++;
-@@ -342,6 +347,8 @@
+@@ -355,6 +360,8 @@
      problem = board[item.port][item.destination].leave(item, cycle, lane);
      if (problem != "")
        fail($sformatf("ordering: %s left on %s: %s", item.describe(), lane == RELEASE_LANE ? "the release lane" : "a pass lane", problem));
@@ -94,7 +94,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
      item.done = 1;
      item.left = cycle;
      item.lane = lane;
-@@ -638,6 +645,7 @@
+@@ -651,6 +658,7 @@
        accepted_count[port] = 0;
        west_ready_seen[port] = 0;
        nonposted_limit[port] = -1;
@@ -102,7 +102,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
      end
      outstanding = 0;
      released_total = 0;
-@@ -795,6 +803,26 @@
+@@ -808,6 +816,26 @@
        fail($sformatf("the command register %h of node %0d still reads busy after %0d reads", register, node, tries));
    endtask
  
@@ -129,7 +129,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
    // bucket access through a port's registers
    task automatic configure_bucket(int port, int bucket, int rate, int burst);
      int key;
-@@ -2230,10 +2258,10 @@
+@@ -2247,10 +2275,10 @@
      if (value != 32'(hold_depth[port] - 40))
        fail($sformatf("NONPOSTED_LIMIT of port %0d reads %0d after a write of %0d", port, value, hold_depth[port] - 40));
      nonposted_limit[port] = hold_depth[port] - 40;
@@ -144,7 +144,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
      ring_write(node, PORT_REG_ID, 32'h0);
      ring_read(node, PORT_REG_ID, value);
      if (value != PORT_ID_VALUE)
-@@ -2405,7 +2433,7 @@
+@@ -2422,7 +2450,7 @@
      ring_cycles(1);
    endtask
  
@@ -153,7 +153,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
    task automatic test_relaxed();
      transfer item;
      transfer read;
-@@ -2416,8 +2444,8 @@
+@@ -2433,8 +2461,8 @@
      credit_allowance[CLASS_NP][12] = 0;
      credit_allowance[CLASS_NP][13] = 0;
      start_up();
@@ -164,7 +164,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
  
      // relaxed-ordering completions still wait behind posted writes
      for (int port = 0; port < PORTS; port++) begin
-@@ -2469,6 +2497,415 @@
+@@ -2486,6 +2514,415 @@
      check_counts();
    endtask
  
@@ -580,7 +580,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
    // every bank, lane and queue of every port, and the refresh across a timestamp wrap
    longint wrap_drained[PORTS];
    localparam int CHARGES[2] = '{200, 5300};
-@@ -3573,6 +4010,12 @@
+@@ -3984,6 +4421,12 @@
        "ring",
        "resets",
        "relaxed",
@@ -593,7 +593,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
        "soak",
        "buckets",
        "queues",
-@@ -3664,6 +4107,54 @@
+@@ -4079,6 +4522,54 @@
      end
    end
  
@@ -648,7 +648,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
    initial begin : run_soak
      wait (test_start);
      if (test_name == "soak") begin
-@@ -3813,6 +4304,8 @@
+@@ -4260,6 +4751,8 @@
        west_ready_seen[port] = 0;
        west_low_cycles[port] = 0;
        accepted_posted_while_np_low[port] = 0;

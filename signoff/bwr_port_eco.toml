@@ -146,3 +146,14 @@ plusargs = [
   "+test=relaxed_clear_after_report",
   "+test=relaxed_resets",
 ]
+
+# directed tests of the regulation and scheduling mends, one per defect
+[[extra_bench]]
+top = "bwr_top_tb"
+files = ["build/eco/src/rtl/egress_credits.sv", "build/eco/src/rtl/sram_128x64.sv", "build/eco/src/rtl/scheduler_deficit.sv", "build/eco/src/rtl/scheduler_pick.sv", "build/eco/src/rtl/scheduler.sv", "build/eco/src/rtl/top_registers.sv", "build/eco/src/rtl/bwr_top.sv", "build/eco/src/tb/bwr_reference.sv", "build/eco/src/tb/bwr_top_tb.sv"]
+plusargs = [
+  "+test=slow_bucket_refill",
+  "+test=busy_bank_remeter",
+  "+test=zero_length_round",
+  "+test=same_bank_pairs",
+]
