@@ -319,11 +319,13 @@ exist yet.
        adder). Both are far over the ECO's limit of 150 added or moved cells, so the narrow rule stays.
      - ``test=relaxed_toggle`` at seeds 3 and 6, added to the ECO's extra benches. On the fixed patch,
        in the bench's own model, no run of seeds 1 to 20 breaks an ordering rule, and the relaxed and
-       base runs pass, but at seeds 4, 12, 15 and 16 no relaxed completion passes in the whole run, which
-       the test requires: with mixed traffic the queue rarely has one barrier only. Seed 4 stands in the
-       ECO's extra benches as a listed miss, which only a rule that does not fit the ECO's limit would
-       mend. In the ECO partition's sign-off runs (port-eco-4 and port-eco-5) it leaves the coverage check
-       open and the mutant check without a score, since that check needs every bench run to pass first
+       base runs pass, but some seeds see no relaxed completion pass in the whole run, which the test
+       requires: with mixed traffic the queue rarely has one barrier only. These were seeds 4, 12, 15 and
+       16 of 1 to 20, and on the base of the regulation and scheduling mends (commit d6dd50d) they are
+       seeds 3, 7 and 19. The failing run in the ECO's extra benches (seed 4, then seed 3) stands as a
+       listed miss, which only a rule that does not fit the ECO's limit would mend. In the ECO
+       partition's sign-off runs (port-eco-4 and port-eco-5) it leaves the coverage check open and the
+       mutant check without a score, since that check needs every bench run to pass first
        (the pending rows ``coverage:run`` and ``mutants:run`` of both ECO configurations); the other 27
        checks pass. The ECO top's run (top-eco-2) is open on the same two rows, the base top's 'tool:'
        rows and its levels check, which reads the open partition run.

@@ -741,7 +741,7 @@ Module              Change
 ==================  ======================================================================================
 
 The one-barrier condition is safe but narrow: with mixed traffic a queue often waits behind two or more
-barriers, and ``test=relaxed_toggle`` at seed 4 sees no relaxed pass in a whole run (review finding C7).
+barriers, and ``test=relaxed_toggle`` at seed 3 sees no relaxed pass in a whole run (review finding C7).
 The precise condition, that the first barrier still counts a waiting entry, does not fit the ECO: it
 selects one of four seven-bit counts a destination, which the routed base does not carry as a net, and
 the ECO stage copied 442 cells for it against the limit of 150 (review finding C7). It needs a new
