@@ -12,8 +12,8 @@ gds = "build/bwr_port_eco/final.gds"
 [frozen]
 start = "build/bwr_port/9_route.def"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_release_rule.relaxed_enable*", "u_release_rule._0574_", "u_release_rule._0741_", "_072888_", "_072894_",
-  "_072903_", "_083824_", "_083825_", "_090938_", "_090939_", "_090940_"]
+except = ["u_release_rule.relaxed_enable*", "u_release_rule._0368_", "u_release_rule._0375_", "u_release_rule._0409_",
+  "_066862_", "_066882_", "_066883_", "_080497_", "_080498_", "_080499_", "_087757_"]
 reason = "the relaxed-ordering enable is a new flip-flop on an existing clock leaf, and the listed gates of the release rule and of the read-data multiplexer lost every load to the ECO's cones"
 
 [[goal]]
