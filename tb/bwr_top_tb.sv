@@ -2577,8 +2577,11 @@ module bwr_top_tb;
   endtask
 
   // eight buckets of destination 14, one on each bank, are emptied and then left alone for more than
-  // the 16384 cycles of the timestamp, so only the refresh can have filled them
+  // the 16384 cycles of the timestamp, so only the refresh can have filled them. They are word 62 of
+  // their banks, and sources 0 to 7 of destination 1 add word 1, so that every bit of each bank's
+  // refresh pointer must take both values.
   localparam int WRAP_DESTINATION = 14;
+  localparam int WRAP_LOW_DESTINATION = 1;
   localparam int WRAP_RATE = 256;
   localparam int WRAP_BURST = 64;
   localparam int WRAP_LENGTH = 1024;
@@ -2590,6 +2593,10 @@ module bwr_top_tb;
       item = send(port, CLASS_POSTED, source, WRAP_DESTINATION, WRAP_LENGTH);
       expected_lane[item.tag] = 1;
     end
+    for (int source = 0; source < 8; source++) begin
+      item = send(port, CLASS_POSTED, source, WRAP_LOW_DESTINATION, WRAP_LENGTH);
+      expected_lane[item.tag] = 1;
+    end
     wait_done(item, 200);
   endtask
 
@@ -2597,6 +2604,8 @@ module bwr_top_tb;
     int buckets[$];
     for (int source = 24; source < 32; source++)
       buckets.push_back(bucket_index(source, WRAP_DESTINATION));
+    for (int source = 0; source < 8; source++)
+      buckets.push_back(bucket_index(source, WRAP_LOW_DESTINATION));
     configure_buckets(port, buckets, WRAP_RATE, WRAP_BURST);
     wrap_drained[port] = cycle;
     wrap_round(port);
