@@ -324,11 +324,11 @@ exist yet.
        16 of 1 to 20, and on the base of the regulation and scheduling mends (commit d6dd50d) they are
        seeds 3, 7 and 19. The failing run in the ECO's extra benches (seed 4, then seed 3) stands as a
        listed miss, which only a rule that does not fit the ECO's limit would mend. In the ECO
-       partition's sign-off runs (port-eco-4 and port-eco-5) it leaves the coverage check open and the
-       mutant check without a score, since that check needs every bench run to pass first
-       (the pending rows ``coverage:run`` and ``mutants:run`` of both ECO configurations); the other 27
-       checks pass. The ECO top's run (top-eco-2) is open on the same two rows, the base top's 'tool:'
-       rows and its levels check, which reads the open partition run.
+       partition's sign-off runs it leaves the mutant check without a score, since that check needs
+       every bench run to pass first (the pending rows ``mutants:run`` of both ECO configurations). In
+       runs port-eco-4 and port-eco-5 seed 4 also failed in the coverage check. In run port-eco-6 the
+       coverage check's build passed seed 3, while the mutant check's simulation and the simulator
+       outside sign-off did not.
 
 The ordering model of ``make model`` also covers R2, S1, S3 and S6, and the pipeline model covers R1
 and S5.

@@ -321,13 +321,13 @@ DRC of the cells' layers                   checked by the sign-off command in a 
                                            (248 of the top's 1,239, 55 of the partition's 273); the
                                            own DRC covers every window of the top from V3 up only, and
                                            a run of the whole deck on the top was stopped for memory
-Planned cells                              61,680 a partition and 18,370 in the band from synthesis,
+Planned cells                              61,666 a partition and 18,370 in the band from synthesis,
                                            about 2.6 and 1.3 times the specification's estimates, which
                                            the locked planned sizes double
-ECO coverage and mutants                   at seed 3 ``test=relaxed_toggle`` sees no relaxed pass,
-                                           which the test requires, so the coverage check is open and
-                                           the mutant check scores no mutant; the
-                                           precise rule does not fit the ECO's 150-cell limit
+ECO mutants                                at seed 3 ``test=relaxed_toggle`` sees no relaxed pass in
+                                           the mutant check's simulation, which the test requires, so
+                                           that check scores no mutant (run port-eco-6); the precise
+                                           rule does not fit the ECO's 150-cell limit
 ECO top sign-off                           not run on the fixed patch
 =========================================  ==========================================================
 

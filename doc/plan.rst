@@ -1140,16 +1140,24 @@ goals.
 Figure                         Meaning                                                           Goal
 =============================  ================================================================  =============
 ``port_headers_per_kcycle``    lowest over the four ports and over the workload's bank patterns  at least 2000
-                               (random banks that differ within each pair, pairs on the same
-                               two banks, pairs that rotate over the banks, and pairs on the
-                               same two banks with changing buckets) of headers passed east per
-                               1,000 cycles, each measured over 6,144 cycles
+                               (random banks that differ within each pair, pairs on banks 0 and
+                               1 with one bucket a lane, pairs that rotate over the banks, and
+                               pairs on banks 0 and 1 with lane 0 alternating between two
+                               buckets) of headers passed east per 1,000 cycles, each measured
+                               over 4,224 cycles
 ``block_releases_per_kcycle``  releases per 1,000 cycles over the block while releasable         at least 1000
                                entries and credits are available, the lower of a phase with
                                many backlogged queues and a phase with one
 ``pass_latency_cycles``        longest west-to-east latency of a conforming header without       at most 9
                                contention
 =============================  ================================================================  =============
+
+``port_headers_per_kcycle`` misses its goal at 1990 (sign-off runs port-11 and top-14). The first three
+patterns give 2000. With lane 0 alternating between two buckets of bank 0, ingress reads bank 0 in
+every cycle for a bucket other than the one of the cycle before, so the refresh finds neither a free
+nor a shared read of that bank and claims it for one cycle in each 192-cycle period (section Refresh and
+sweep). A bank with one read port cannot both serve such a stream in every cycle and keep the elapsed
+time of its other buckets from wrapping.
 
 
 Known limitation
