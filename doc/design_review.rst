@@ -284,9 +284,9 @@ exist yet.
      - Local runs of CI's script on clean clones with an empty HOME: 2,597 s at commit db511b6, 1,573 s
        after the bench change (commit 605f5d8), 984 s with the new core shares (commit 23f4d91), both
        beside a sign-off run's two-thread timing audit, and 889 s at commit bfeb120 with the machine to
-       itself (the third release run's record,
-       section Local CI runs). CI's own time at
-       each landing is printed per step.
+       itself (the third release run's record, section Local CI runs). CI took 918 s at the landing of
+       commit 33dc37b. The directed tests and the longer workload of the mends add runs: a local run at
+       commit f7afb83 beside four sign-off runs took about 39 minutes (the fourth release run's record).
    * - C6
      - The bump pitch and the own drop stage took 195 mW a partition while sign-off reads 47.2 mW, and
        the own stage read 6.14% on VSS against the command's 1.15%. The stage loaded four times the

@@ -216,13 +216,13 @@ to its cells and 2.0% from the bumps to the partitions' pins, because the two le
 =========================================  =====  ========================  ========================
 Level                                      Share  VDD                       VSS
 =========================================  =====  ========================  ========================
-Partition, supply pins to cells            1.0%   0.40% (run port-7)        0.36% (run port-7)
-Top, bumps to the partitions' pins (own)   2.0%   0.28% (run top-10)        0.61% (run top-10)
-Sum over both levels                       3.0%   0.68%                     0.97%
+Partition, supply pins to cells            1.0%   0.42% (run port-11)       0.44% (run port-11)
+Top, bumps to the partitions' pins (own)   2.0%   0.31% (run top-14)        0.66% (run top-14)
+Sum over both levels                       3.0%   0.73%                     1.10%
 =========================================  =====  ========================  ========================
 
 The top's figure is the project's own analysis (``make top-ir``), with each partition's sign-off current
-spread over its M6 supply pins. The sign-off command reads 3.16% on VDD in run top-10 at one terminal at
+spread over its M6 supply pins. The sign-off command reads 3.39% on VDD in run top-14 at one terminal at
 a partition's centre, where it draws the partition's whole current, and that figure stands as a fault of
 the command in the pending list.
 
@@ -302,17 +302,21 @@ Known limitations
 Open items
 ==========
 
-These items stand in the sign-off pending list with the figures of runs port-10, top-13,
-port-eco-5 and top-eco-2, or are work left. Each pending row of the base revision is a fault of the sign-off command ('tool:'
-rows) with an own check standing in, or a limit that misstates the requirements; the ECO revision's own
-rows are a real miss of its rule.
+These items stand in the sign-off pending list with the figures of runs port-11, top-14 and
+port-eco-6, or are work left. The pending rows are faults of the sign-off command ('tool:' rows) with an
+own check standing in, the throughput miss of both revisions, and the real miss of the ECO revision's
+rule.
 
 =========================================  ==========================================================
 Item                                       Figure and cause
 =========================================  ==========================================================
-Static drop on VDD at the top              3.16% against 2.0% in run top-13, read at one
+Headers passed per port                    1990 per 1,000 cycles against 2000, on pairs on banks 0
+                                           and 1 with lane 0 alternating between two buckets: the
+                                           refresh claims bank 0 for one cycle in 192 (specification,
+                                           section Throughput and figures)
+Static drop on VDD at the top              3.39% against 2.0% in run top-14, read at one
                                            terminal at a partition's centre (a fault of the command);
-                                           the own drop at the partitions' pins, 0.28%, stands in
+                                           the own drop at the partitions' pins, 0.31%, stands in
 Top parasitics at SS, TT and FF            3,236 abutted ports without top-level wire (a fault of the
                                            command, the abutment check stands in)
 Port buffers at the top                    the same ports, which the partition buffers inside (a fault
@@ -328,7 +332,8 @@ ECO mutants                                at seed 3 ``test=relaxed_toggle`` see
                                            the mutant check's simulation, which the test requires, so
                                            that check scores no mutant (run port-eco-6); the precise
                                            rule does not fit the ECO's 150-cell limit
-ECO top sign-off                           not run on the fixed patch
+ECO top sign-off                           no verdict on the base of the mends: run top-eco-3 was
+                                           killed for memory after its equivalence check
 =========================================  ==========================================================
 
 

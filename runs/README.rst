@@ -323,6 +323,57 @@ typical view and are estimates.
      - as top-13
      - `bwr_release_3.rst`_
 
+   * - port-11
+     - bwr_port
+     - one make signoff of both revisions on a fresh clone of commit af4bd33, the RTL of the mends resynthesized and laid out again, whole sign-off run with --record: failed on mutants (25 of 30), open on the throughput goal
+     - +45.6
+     - 0
+     - +10.1 at FF
+     - 17 tracks on 17 edges
+     - 0
+     - 13,338 in a 200.2 x 125.8 um die, 54%
+     - `bwr_release_4.rst`_
+   * - port-eco-6
+     - bwr_port (ECO)
+     - the ECO stage on run port-11's database in the same make, whole sign-off run with --record: failed on a stale coverage row of the pending list, open on the listed miss and the throughput goal
+     - +45.6
+     - 0
+     - +10.1 at FF
+     - incremental
+     - 0
+     - 111 cells added, 0 moved, 10 removed
+     - `bwr_release_4.rst`_
+   * - port-12
+     - bwr_port
+     - whole sign-off run with --record of commit 0ddef26 (the better wrap check) on run port-11's layout: open on the throughput goal only
+     - +45.6
+     - 0
+     - +10.1 at FF
+     - as port-11
+     - 0
+     - as port-11
+     - `bwr_release_4.rst`_
+   * - top-14
+     - bwr_top
+     - the same make, whole sign-off run with --record: failed on levels (it reads run port-11), open on the 'tool:' rows and the throughput goal
+     - +37.9
+     - 0
+     - +9.4 at FF
+     - 3 tracks on 3 edges
+     - 0
+     - 116,721 um2 die (200.2 x 582.9 um)
+     - `bwr_release_4.rst`_
+   * - top-eco-3
+     - bwr_top (ECO)
+     - the base top's database around run port-eco-6's partition, whole sign-off run: killed by the kernel for memory after its equivalence check, no verdict
+     - met (slack check passed)
+     - 0
+     - met
+     - as top-14
+     - not reached
+     - as top-14
+     - `bwr_release_4.rst`_
+
 .. _bwr_port_place_1.rst: bwr_port_place_1.rst
 .. _bwr_top_place_1.rst: bwr_top_place_1.rst
 .. _bwr_port_place_2.rst: bwr_port_place_2.rst
@@ -338,8 +389,9 @@ typical view and are estimates.
 .. _bwr_release_1.rst: bwr_release_1.rst
 .. _bwr_release_2.rst: bwr_release_2.rst
 .. _bwr_release_3.rst: bwr_release_3.rst
+.. _bwr_release_4.rst: bwr_release_4.rst
 
-The pictures are ``bwr_port_routed.png`` (the routed partition, the layout of runs port-7 and port-8)
-and ``bwr_top_routed.png`` (the routed top, the layout of runs top-10 and top-11, with the partitions
-drawn from their abstract). ``make pictures`` draws them
+The pictures are ``bwr_port_routed.png`` (the routed partition, the layout of run port-11) and
+``bwr_top_routed.png`` (the routed top, the layout of run top-14, with the partitions drawn from their
+abstract). ``make pictures`` draws them
 from the routed databases. At the top's scale the band's cells are too small to be drawn.

@@ -11,113 +11,108 @@ attribute ahead of earlier posted writes (CONTROL bit 0).
 
 ![bwr_port after routing](runs/bwr_port_routed.png)
 
-The partition after routing (the layout of runs port-7, port-8 and port-9 in [runs/](runs/README.rst)): the
-eight bucket banks west of centre and the six hold-buffer macros east of it, in facing pairs along the
-north and south edges.
+The partition after routing (the layout of runs port-11 and, under the ECO's edit, port-eco-6 in
+[runs/](runs/README.rst)): the eight bucket banks west of centre and the six hold-buffer macros east of
+it, in facing pairs along the north and south edges.
+
+Every figure below comes from one `make signoff` of both revisions on a fresh clone of commit af4bd33 with
+an empty build folder, the first after the regulation and scheduling mends (runs port-11, port-eco-6,
+top-14 and top-eco-3), and from run port-12, a whole run of the partition on commit 0ddef26 with the
+better wrap check, all recorded in [runs/bwr_release_4.rst](runs/bwr_release_4.rst), unless a row names
+another run. Every figure that involves an SRAM rests on its typical view and is an estimate. The
+partition is about 2.6 times the specification's size estimate; the hold-buffer depth was set to 96, the
+nearest to that estimate within the accepted range, and the counts by unit are in the specification.
 
 ## Targets
 
-| Target (the specification's) | Required | Base revision (sign-off runs port-10 and top-13) | ECO revision (sign-off runs port-eco-5 and top-eco-2, both open on the listed miss) | Source |
+| Target (the specification's) | Required | Base revision (sign-off runs port-11 and top-14) | ECO revision (sign-off runs port-eco-6 and top-eco-3) | Source |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, partition | 900 MHz, slack >= 0 | +57.7 ps | +56.6 ps | sign-off slack |
-| Core clock, SS 0.63 V 100 C, top | 900 MHz, slack >= 0 | +46.1 ps, both modes | +46.7 ps, both modes | sign-off slack |
-| Core clock, flat across both levels | slack >= 0 | +43.1 ps, func mode | +43.6 ps | own flat timing |
-| Hold at FF, partition | slack >= 0 | +10.2 ps | +10.2 ps | sign-off slack |
-| Hold at FF, top | slack >= 0 | +10.5 ps, both modes | +10.5 ps, both modes | sign-off slack |
-| Hold at FF, flat across both levels | slack >= 0 | +10.5 ps, both modes | +10.5 ps | own flat timing |
-| Port budgets (west 445 ps, east and credits 555 ps, ring 4 ns) | in the constraints | sign-off's sdc check passes at both levels | the same constraints; sdc passes at both levels | runs port-10, top-13, port-eco-5, top-eco-2 |
-| Partition outline | 1.6:1, 52% at the start, at most 25,300 um2 | 1.595:1 (200.66 x 125.82 um, 25,248 um2), 53% after repair, 54% routed | unchanged (sign-off's frozen check) | run port-10, target checks |
-| Top outline | at most 117,100 um2 | 116,973 um2 (200.66 x 582.93 um) | unchanged | run top-13 |
-| Routing layers | M1-M6 partition, M7 top, M8-M9 power | routed on M2-M6 and M2-M7; M7 also carries 0.544 um supply straps under the M9 straps, and M8 and M9 carry only supply | unchanged | runs port-10, top-13 |
+| Core clock, SS 0.63 V 100 C, partition | 900 MHz, slack >= 0 | +45.6 ps | +45.6 ps | sign-off slack |
+| Core clock, SS 0.63 V 100 C, top | 900 MHz, slack >= 0 | +37.9 ps, both modes | not signed off: run top-eco-3 was killed for memory after its slack check, which passed | sign-off slack |
+| Hold at FF, partition | slack >= 0 | +10.1 ps | +10.1 ps | sign-off slack |
+| Hold at FF, top | slack >= 0 | +9.4 ps, both modes | not signed off (run top-eco-3 killed) | sign-off slack |
+| Core clock and hold, flat across both levels | slack >= 0 | setup +35.2 ps at SS, hold +9.6 ps at FF, both modes | setup +35.2 ps, hold +9.6 ps | own flat timing (`make flat-timing`) |
+| Port budgets (west 445 ps, east and credits 555 ps, ring 4 ns) | in the constraints | sign-off's sdc check passes at both levels | passes at both levels | sign-off sdc |
+| Partition outline | 1.6:1, 52% at the start, at most 25,300 um2 | 1.591:1, 25,193 um2 | unchanged (sign-off's frozen check) | run port-11 |
+| Top outline | at most 117,100 um2 | 116,721 um2 (200.23 x 582.93 um) | unchanged | run top-14 |
+| Routing layers | M1-M6 partition, M7 top, M8-M9 power | as planned: signal routes on M2-M6 and M2-M7; M7 also carries supply straps under the M9 straps | unchanged | sign-off routing |
 | Channels between partitions | at most 12 um | 10.84 um | unchanged | target checks |
-| SLVT share | at most 28% of cells | 6.3% partition, 6.9% band | 6.3% partition, 6.9% band | target checks |
-| Static IR drop | at most 3% per rail | partition 0.40% VDD, 0.36% VSS (sign-off); at the top 0.28% VDD and 0.61% VSS at the partitions' pins (own stage, sign-off's loads), 0.68% and 0.97% with the partition's own; the command reads 3.16% on VDD at one point at a partition's centre ('tool:' row) and 1.14% on VSS | partition 0.40% VDD (sign-off); at the top as the base: own stage 0.68% VDD and 0.97% VSS with the partition's, the command 3.16% on VDD ('tool:' row) and 1.14% on VSS | sign-off ir, `make top-ir`, target checks |
-| Headers passed per port | 2 per cycle (2000 per 1000 cycles) | 2000 | 2000 | testbench `test=workload` |
+| SLVT share | at most 28% of cells | 4.0% partition, 2.6% band | 4.0% partition, 2.6% band | target checks |
+| Static IR drop | at most 3% per rail | partition 0.42% VDD, 0.44% VSS (sign-off); at the top 0.31% VDD and 0.66% VSS at the partitions' pins (own stage, sign-off's loads), 0.73% and 1.10% with the partition's own; the command reads 3.39% on VDD at one point at a partition's centre ('tool:' row) and 1.23% on VSS | partition as the base; top not measured: the ECO top's run was killed before its drop check | sign-off ir, `make top-ir`, target checks |
+| Headers passed per port | 2 per cycle (2000 per 1000 cycles) | **1990, a miss**: 2000 on random banks, on two fixed banks with one bucket a lane and on rotating banks, 1990 on two banks with lane 0 alternating between two buckets (listed in the pending list) | 1990, the same miss | testbench `test=workload` |
 | Releases per block | 1 per cycle (1000 per 1000 cycles) | 1000 | 1000 | testbench `test=workload` |
 | West-to-east latency, no contention | at most 9 cycles | 8 | 8 | testbench `test=workload` |
-| Cells | about 110,000 in all (24,000 a partition, 14,000 the top's own) | 61,879 a partition in the synthesized netlist and 61,792 logic cells after layout; 18,418 in the band from synthesis; 265,584 over all levels | 104 cells added and 10 removed by the ECO stage (61,816 in the resynthesized netlist) | sign-off size, levels |
+| Cells | about 110,000 in all (24,000 a partition, 14,000 the top's own) | 61,666 a partition from synthesis; 18,364 in the band from synthesis; 264,730 over all levels | 111 cells added and 10 removed by the ECO stage | sign-off size |
 | Macros | 58 | 14 in each partition, 2 at the top | unchanged | target checks |
-| Power | none given | 47.5 mW a partition on the workload (27.1 mW in SRAMs); 203.1 mW for the block, each partition counted with its own run's 47.5 mW | 47.5 mW a partition; 203.1 mW for the block | sign-off power |
-| Testbench error injection | 85% of 30, 70% of 20 | partition 86.7% and 85%; top 86.7% (26 of 30) and 100% (20 of 20) | not scored: the check needs every bench run to pass first, and `test=relaxed_toggle` at seed 4 fails (listed) | sign-off mutants |
-| Coverage | 90% of lines and branches | partition 99.8% and 98.3%; top 99.7% and 98.3% | open: the run at seed 4 fails (listed), so no figure | sign-off coverage |
-
-The base revision's figures come from one `make signoff REVISIONS=base` of commit 605f5d8 on a fresh
-clone with an empty build folder (runs port-10 and top-13, recorded in
-[runs/bwr_release_3.rst](runs/bwr_release_3.rst)). They equal those of the second release run of commit
-ada19a9 (runs port-9 and top-12, [runs/bwr_release_2.rst](runs/bwr_release_2.rst)), whose base sources
-and layouts are those of the first release run of commit 5ce0f58 (runs port-8 and top-11,
-[runs/bwr_release_1.rst](runs/bwr_release_1.rst)); later commits change no source of the base revision's
-design, and the bench's change for review finding C5 leaves every run's output as it was. The ECO
-revision's figures come from its partition's and top's whole sign-off runs (port-eco-5 and top-eco-2),
-run after that make in the same clone on its base build, with the ECO's own checks (same record). Every figure that involves an SRAM rests on its typical
-view and is an estimate. The partition is about 2.6 times the specification's size estimate; the hold-buffer depth was set to 96, the nearest to
-that estimate within the accepted range, and the counts by unit are in the specification.
+| Power | none given | 51.1 mW a partition on the workload; 215.8 mW for the block on the workload (210.8 mW in SRAMs) | 51.1 mW a partition; not measured (run top-eco-3 killed) | sign-off power |
+| Testbench error injection | 85% of 30, 70% of 20 | partition 86.7% (26 of 30) and 75% (15 of 20) in run port-12, after 83.3% (25 of 30), a miss, in run port-11; top 86.7% (26 of 30) and 95% (19 of 20) | not scored: the check needs every bench run to pass first, and `test=relaxed_toggle` at seed 3 fails there (listed) | sign-off mutants |
+| Coverage | 90% of lines and branches | partition 99.8% and 98.2%; top 99.7% and 98.2% | partition 99.5% and 97.6%; top not measured (run top-eco-3 killed) | sign-off coverage |
 
 ## Status
 
-The base revision is closed to the 'tool:' rows. One `make signoff REVISIONS=base` of commit 605f5d8 on a
-fresh clone with an empty build folder rebuilt both levels to GDS in 8 minutes, ran the sign-off command
-on each with `--record` and then every own check, in 2 h 34 min in all, with 19 steps passed and none
-failed. The partition's run (port-10) ended SIGNOFF PASS with 28 checks passed. The top's run (top-13)
-ended SIGNOFF OPEN: 26 checks passed, among them slack in both modes at every corner, the timing audit
-(sdc, exceptions, constrained, clocks), LVS, routing, DRC in the 248 windows that the command draws,
-mutants, gate-level runs, coverage, power, equivalence, levels on run port-10's report, and goals. Open
-are only the three 'tool:' rows of [signoff/pending](signoff/pending), tried again in this run with the
-same result, each with the project's own check standing in and passing:
+Four defects of regulation and scheduling, each shown by a directed test at the pins, are mended in the
+RTL (commit d6dd50d): the meter's refill counts whole ticks so that no fraction of a token is lost, a
+waiting bucket command or re-meter operation claims its bank from ingress after 16 cycles, every release
+is charged at least 64 bytes in the deficit, and the refresh reads beside ingress headers whose word is
+forwarded instead of claiming busy banks. The specification, the interface and the reference model follow
+the new rules, and four directed tests run in a second extra bench of every configuration. Both levels
+were resynthesized and laid out again, the ECO patch and its stage were brought onto the new base (111
+cells added, 0 moved, 10 removed; equivalence passes), and one make ran the sign-off command on all four
+configurations.
 
-- parasitics at SS, TT and FF, and port_buffers: 3,236 top ports lie on the partition pins that they
-  meet, as the specification places the partitions' west and east edges on the block's edges, so their
-  nets have no wire of the top's, and the partition buffers each port inside; `make check-abutment`
-  stands in (every such net is one top pin on one partition pin, and the partition's own run passes
-  port_buffers).
-- the drop on VDD: the command loads each partition's whole current at one terminal on M1 at its centre
-  and reads 3.16% (22.1 mV) there. The project's own stage (`make top-ir`) stands in: the top grid's drop
-  at each partition's M6 supply pins with the partition's sign-off current spread over them, 0.28% on
-  VDD and 0.61% on VSS, and with the partition's own drop 0.68% and 0.97%, held to 3% a rail by the
-  target check.
+The make (2 h 43 min) rebuilt every level and ran every check; 26 of its steps passed and 6 failed:
 
-Every own check of that make passed, each also failing on its bad input: scan shift through every chain,
-the four-state reset simulation, flat timing across the hierarchy in both modes at SS and FF, the
-abutment check, the upper-layer DRC of the whole top, and the target check (22 targets, the check fixed
-after the second release run), which judges the own drop stage's figures and fails on an own drop over
-3% and on a missing rail.
+- Run port-11: SIGNOFF FAIL, 26 checks passed, among them slack (+45.6 ps setup at SS, +10.1 ps hold at
+  FF), LVS, routing, DRC in the command's windows, equivalence, gate-level runs, coverage, power and
+  drop. Its mutant check caught 25 of 30 against 26: the new refresh pointer had a survivor that the
+  check across the timestamp wrap did not reach. That check now covers every bit of every bank's pointer
+  (commit f7afb83); the CI function check of that commit catches 26 of 30 and 15 of 20, and run port-12, a whole run of commit 0ddef26 on run port-11's layout, ended SIGNOFF OPEN with 27 checks passed, mutants at 26 of 30 and 15 of 20 among them, open only on the throughput goal. The top's levels check, run alone on run port-12's verdict, is open on it (listed at the block's level) and no longer fails.
+- Run top-14: SIGNOFF FAIL, 24 checks passed, among them slack (+37.9 ps setup, +9.4 ps hold, both
+  modes), the timing audit, LVS, routing, DRC, mutants (26 of 30, 19 of 20), gate-level runs, coverage
+  and power. It failed only on levels, which reads run port-11's verdict, and is open on the three
+  'tool:' rows and the throughput goal.
+- Run port-eco-6: SIGNOFF FAIL, 26 checks passed, the frozen check (111 cells added, 0 moved) and
+  equivalence among them. It failed only because the pending list still held a coverage row for the
+  ECO's listed miss, while the coverage check's build now passes that run (the row is removed); it is
+  open on the listed miss in the mutant check and on the throughput goal.
+- Run top-eco-3 was killed by the kernel for memory about 20 minutes in, beside the other three runs
+  and a local CI run, after its slack and equivalence checks had passed. The ECO top's drop and target
+  checks, which read its report, failed with it. It has not been run again.
 
-Still open on the base revision, beside the 'tool:' rows:
+Every other own check passed, each also failing on its bad input: scan shift through every chain of
+both revisions, the four-state reset simulation, flat timing across the hierarchy, the abutment check,
+the upper-layer DRC of the whole top, the ECO top against the base top, the drop at the partitions'
+pins, and the target check (22 targets). A local run of CI's script on a clean clone of commit f7afb83
+with an empty HOME, beside the make's sign-off runs, passed 17 steps and failed none in about 39
+minutes.
 
-- DRC of the cells' layers on every window. The command checks a fifth of the windows (248 of the top's
-  1,239, 55 of the partition's 273), and the upper-layer DRC covers every window of the top only from V3
-  up. Runs of the kit's whole deck did not finish: on the whole top the kernel stopped it for memory in
-  the latch-up rule, and `make port-drc-all` and `make top-drc-band` (the partition, and the top without
-  its partitions, without that rule) were stopped after 1 h 17 min before M1, so the cells' layers are
-  checked in the sampled windows only.
-- CI's time (review finding C5): local runs of CI's script on clean clones took 889 s at commit bfeb120
-  with the machine to itself (984 s beside a timing audit; 1,573 s with the bench change alone, 2,597 s
-  before), inside the aim of 20 minutes; the time that CI takes at the landing is yet to be seen.
+Open, beside the 'tool:' rows of [signoff/pending](signoff/pending), each with the project's own check
+standing in and passing (parasitics at SS, TT and FF and port_buffers on the 3,236 abutted top ports,
+`make check-abutment`; the command's VDD drop at one terminal at a partition's centre, `make top-ir`):
 
-The ECO revision is not signed off, and cannot be with its present rule. The fixed patch of review
-finding C7 lets a relaxed completion pass only while its destination's queue waits behind one barrier.
-Its partition's sign-off run (port-eco-5) passed 27 checks, the frozen check (104 cells added, 0 moved),
-equivalence, LVS, slack and the relaxed runs that the first patch failed among them, but at seed 4
-`test=relaxed_toggle` sees no relaxed pass in a whole run, which the test requires. That run stays in as
-a listed miss: it leaves the coverage check open, and the mutant check, which needs every bench run to
-pass first, scores no mutant; the run ends SIGNOFF OPEN on those two pending rows. The ECO top's first
-whole run on the fixed patch (top-eco-2) ends SIGNOFF OPEN with 23 checks passed, slack among them
-(setup +46.7 ps at SS, hold +10.5 ps at FF, both modes): open are the base top's three 'tool:' rows, the
-same two rows of the listed miss, and the levels check, since the ECO partition's run is open. Every
-own check of the ECO revision passed, the target check among them (22 targets). The precise rule (the
-head still in the first barrier) was measured through the ECO stage at 442 copied cells against the
-ECO's limit of 150, since the routed base has no net for the first barrier's count; it needs a new
-synthesis of the partition rather than an ECO.
+- Throughput: 1990 headers per 1,000 cycles on pairs that always hit banks 0 and 1 with lane 0 alternating
+  between two buckets, against 2000. A bucket bank has one read port, and such a stream reads bank 0 in
+  every cycle for a bucket other than the one of the cycle before, so the refresh claims the bank for
+  one cycle in each 192-cycle period to keep the elapsed time of its other buckets from wrapping
+  (specification, section Throughput and figures). Listed in the pending list of all four
+  configurations.
+- The whole make has not been repeated with the better wrap check: run port-12 stands for the partition on the same layout, and the top's verdict of run top-14 still reads run port-11's; the ECO top has no verdict on the new base (run top-eco-3 was killed for memory).
+- The ECO revision's rule lets a relaxed completion pass only while its queue waits behind one barrier,
+  so `test=relaxed_toggle` at seed 3 sees no relaxed pass in the mutant check's simulation and the mutant
+  check of both ECO configurations scores no mutant (listed). The precise rule was measured through the
+  ECO stage at 442 copied cells against the ECO's limit of 150.
+- DRC of the cells' layers on every window: the command checks a fifth of the windows, and the
+  upper-layer DRC covers every window of the top only from V3 up (runs of the kit's whole deck did not
+  finish; [runs/bwr_release_3.rst](runs/bwr_release_3.rst)).
 
-The RTL is frozen at commit 425fdec; four later changes answer a report or a review finding (see the RTL
-freeze section of [doc/plan.rst](doc/plan.rst)).
+The RTL is frozen at commit 425fdec; five later changes answer a report, a review finding or a failing
+test (see the RTL freeze section of [doc/plan.rst](doc/plan.rst)).
 
 ## Release 1.0
 
-Release 1.0 is not made. It is to name one `make signoff` of both revisions, and the ECO revision is
-open on a real miss of its rule (above), not on a 'tool:' row; the base revision's figures for it would
-be those of commit 605f5d8 (runs port-10 and top-13). The hand-off views of both revisions build with
-`make handoff`.
+Release 1.0 is not made. It is to name one `make signoff` of both revisions with nothing open but 'tool:'
+rows, and both revisions are open on the throughput miss, the ECO revision also on its rule's listed
+miss. The hand-off views of both revisions build with `make handoff`.
 
 ### ECO revision
 
@@ -128,12 +123,12 @@ with the ECO partition's views and GDS.
 
 | Figure | Required | ECO revision | Source |
 |---|---|---|---|
-| Partition cells added and moved | at most 150 | 104 added, 0 moved, 10 removed | ECO stage, sign-off frozen (runs port-eco-4 and port-eco-5) |
-| Clock tree, macros, pins, outline of the partition | unchanged | unchanged, one flip-flop on an existing leaf (`clkbuf_leaf_123_clk`) | sign-off frozen (runs port-eco-4 and port-eco-5) |
+| Partition cells added and moved | at most 150 | 111 added, 0 moved, 10 removed | ECO stage, sign-off frozen (run port-eco-6) |
+| Clock tree, macros, pins, outline of the partition | unchanged | unchanged but the new flip-flop on an existing clock leaf | sign-off frozen (run port-eco-6) |
 | The top's own database | unchanged | equal to the base top's, DEF and GDS outside the partition | `make eco-top-frozen` (the command refuses a start equal to the final layout) |
-| Scan chains | the new flip-flop in an existing chain | chain 3 is one longer (1,490); shift passes on all 9 chains | `make eco-checks` |
-| Equivalence | the ECO netlist against the patched RTL | equivalent; sign-off's equiv passes | `make equiv-port-eco`, run port-eco-5 |
-| Sign-off | SIGNOFF PASS on both ECO configurations | partition: SIGNOFF OPEN, 27 checks passed, coverage and mutants open on the listed miss at seed 4; top: SIGNOFF OPEN, 23 passed, open on the same two rows, the base's three 'tool:' rows and levels | runs port-eco-5 and top-eco-2 |
+| Scan chains | the new flip-flop in an existing chain | shift passes on all 9 chains | `make eco-checks` |
+| Equivalence | the ECO netlist against the patched RTL | equivalent; sign-off's equiv passes | `make equiv-port-eco`, run port-eco-6 |
+| Sign-off | SIGNOFF PASS on both ECO configurations | partition: SIGNOFF FAIL in run port-eco-6 on a stale pending row alone (removed since), 26 checks passed, open on the listed miss and the throughput goal; top: no verdict, run top-eco-3 was killed for memory | runs port-eco-6 and top-eco-3 |
 
 ## Documents
 
