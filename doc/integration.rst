@@ -216,13 +216,13 @@ to its cells and 2.0% from the bumps to the partitions' pins, because the two le
 =========================================  =====  ========================  ========================
 Level                                      Share  VDD                       VSS
 =========================================  =====  ========================  ========================
-Partition, supply pins to cells            1.0%   0.42% (run port-11)       0.44% (run port-11)
-Top, bumps to the partitions' pins (own)   2.0%   0.31% (run top-14)        0.66% (run top-14)
+Partition, supply pins to cells            1.0%   0.42% (run port-13)       0.44% (run port-13)
+Top, bumps to the partitions' pins (own)   2.0%   0.31% (run top-15)        0.66% (run top-15)
 Sum over both levels                       3.0%   0.73%                     1.10%
 =========================================  =====  ========================  ========================
 
 The top's figure is the project's own analysis (``make top-ir``), with each partition's sign-off current
-spread over its M6 supply pins. The sign-off command reads 3.39% on VDD in run top-14 at one terminal at
+spread over its M6 supply pins. The sign-off command reads 3.39% on VDD in run top-15 at one terminal at
 a partition's centre, where it draws the partition's whole current, and that figure stands as a fault of
 the command in the pending list.
 
@@ -303,9 +303,9 @@ Open items
 ==========
 
 These items stand in the sign-off pending list with the figures of runs port-11, top-14 and
-port-eco-6, or are work left. The pending rows are faults of the sign-off command ('tool:' rows) with an
-own check standing in, the throughput miss of both revisions, and the real miss of the ECO revision's
-rule.
+port-eco-6, which runs port-13, top-15, port-eco-7 and top-eco-4 repeat, or are work left. The pending
+rows are faults of the sign-off command ('tool:' rows) with an own check standing in, the throughput
+miss of both revisions, and the real miss of the ECO revision's rule.
 
 =========================================  ==========================================================
 Item                                       Figure and cause
@@ -314,7 +314,7 @@ Headers passed per port                    1990 per 1,000 cycles against 2000, o
                                            and 1 with lane 0 alternating between two buckets: the
                                            refresh claims bank 0 for one cycle in 192 (specification,
                                            section Throughput and figures)
-Static drop on VDD at the top              3.39% against 2.0% in run top-14, read at one
+Static drop on VDD at the top              3.39% against 2.0% in run top-15, read at one
                                            terminal at a partition's centre (a fault of the command);
                                            the own drop at the partitions' pins, 0.31%, stands in
 Top parasitics at SS, TT and FF            3,236 abutted ports without top-level wire (a fault of the
@@ -332,8 +332,6 @@ ECO mutants                                at seed 3 ``test=relaxed_toggle`` see
                                            the mutant check's simulation, which the test requires, so
                                            that check scores no mutant (run port-eco-6); the precise
                                            rule does not fit the ECO's 150-cell limit
-ECO top sign-off                           no verdict on the base of the mends: run top-eco-3 was
-                                           killed for memory after its equivalence check
 =========================================  ==========================================================
 
 

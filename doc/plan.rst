@@ -1152,7 +1152,7 @@ Figure                         Meaning                                          
                                contention
 =============================  ================================================================  =============
 
-``port_headers_per_kcycle`` misses its goal at 1990 (sign-off runs port-11 and top-14). The first three
+``port_headers_per_kcycle`` misses its goal at 1990 (sign-off runs port-13 and top-15). The first three
 patterns give 2000. With lane 0 alternating between two buckets of bank 0, ingress reads bank 0 in
 every cycle for a bucket other than the one of the cycle before, so the refresh finds neither a free
 nor a shared read of that bank and claims it for one cycle in each 192-cycle period (section Refresh and

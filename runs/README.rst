@@ -374,6 +374,47 @@ typical view and are estimates.
      - as top-14
      - `bwr_release_4.rst`_
 
+   * - port-13
+     - bwr_port
+     - fifth release make (commit 861f5f0, fresh clone, layout byte for byte that of port-11), whole sign-off run with --record: open on the throughput goal only
+     - +45.6
+     - 0
+     - +10.1 at FF
+     - as port-11
+     - 0
+     - as port-11
+     - `bwr_release_5.rst`_
+   * - port-eco-7
+     - bwr_port (ECO)
+     - the same make, ECO stage on run port-13's layout, whole sign-off run with --record: open on the ECO's listed miss and the throughput goal
+     - +45.6
+     - 0
+     - +10.1 at FF
+     - incremental
+     - 0
+     - 111 cells added, 0 moved, 10 removed
+     - `bwr_release_5.rst`_
+   * - top-15
+     - bwr_top
+     - the same make, whole sign-off run with --record: open on the 'tool:' rows, the throughput goal and levels (run port-13 is open on that goal)
+     - +37.9
+     - 0
+     - +9.4 at FF
+     - as top-14
+     - 0
+     - 116,721 um2 die (200.2 x 582.9 um)
+     - `bwr_release_5.rst`_
+   * - top-eco-4
+     - bwr_top (ECO)
+     - the same make, the base top's database around run port-eco-7's partition, whole sign-off run with --record: open on the same items as top-15 and the ECO's listed miss
+     - +37.8
+     - 0
+     - +9.4 at FF
+     - as top-14
+     - 0
+     - as top-15
+     - `bwr_release_5.rst`_
+
 .. _bwr_port_place_1.rst: bwr_port_place_1.rst
 .. _bwr_top_place_1.rst: bwr_top_place_1.rst
 .. _bwr_port_place_2.rst: bwr_port_place_2.rst
@@ -390,8 +431,9 @@ typical view and are estimates.
 .. _bwr_release_2.rst: bwr_release_2.rst
 .. _bwr_release_3.rst: bwr_release_3.rst
 .. _bwr_release_4.rst: bwr_release_4.rst
+.. _bwr_release_5.rst: bwr_release_5.rst
 
-The pictures are ``bwr_port_routed.png`` (the routed partition, the layout of run port-11) and
-``bwr_top_routed.png`` (the routed top, the layout of run top-14, with the partitions drawn from their
+The pictures are ``bwr_port_routed.png`` (the routed partition, the layout of runs port-11 and port-13) and
+``bwr_top_routed.png`` (the routed top, the layout of runs top-14 and top-15, with the partitions drawn from their
 abstract). ``make pictures`` draws them
 from the routed databases. At the top's scale the band's cells are too small to be drawn.

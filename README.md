@@ -11,42 +11,43 @@ attribute ahead of earlier posted writes (CONTROL bit 0).
 
 ![bwr_port after routing](runs/bwr_port_routed.png)
 
-The partition after routing (the layout of runs port-11 and, under the ECO's edit, port-eco-6 in
-[runs/](runs/README.rst)): the eight bucket banks west of centre and the six hold-buffer macros east of
-it, in facing pairs along the north and south edges.
+The partition after routing (the layout of runs port-11 and port-13 and, under the ECO's edit,
+port-eco-6 and port-eco-7 in [runs/](runs/README.rst)): the eight bucket banks west of centre and the
+six hold-buffer macros east of it, in facing pairs along the north and south edges.
 
-Every figure below comes from one `make signoff` of both revisions on a fresh clone of commit af4bd33 with
-an empty build folder, the first after the regulation and scheduling mends (runs port-11, port-eco-6,
-top-14 and top-eco-3), and from run port-12, a whole run of the partition on commit 0ddef26 with the
-better wrap check, all recorded in [runs/bwr_release_4.rst](runs/bwr_release_4.rst), unless a row names
-another run. Every figure that involves an SRAM rests on its typical view and is an estimate. The
-partition is about 2.6 times the specification's size estimate; the hold-buffer depth was set to 96, the
-nearest to that estimate within the accepted range, and the counts by unit are in the specification.
+Every figure below comes from one `make signoff` of both revisions on a fresh clone of commit 861f5f0 with
+an empty build folder (runs port-13, port-eco-7, top-15 and top-eco-4, recorded in
+[runs/bwr_release_5.rst](runs/bwr_release_5.rst)), unless a row names another run. That make rebuilt,
+byte for byte, the layouts of the first make after the regulation and scheduling mends (commit af4bd33,
+[runs/bwr_release_4.rst](runs/bwr_release_4.rst)). Every figure that involves an SRAM rests on its
+typical view and is an estimate. The partition is about 2.6 times the specification's size estimate;
+the hold-buffer depth was set to 96, the nearest to that estimate within the accepted range, and the
+counts by unit are in the specification.
 
 ## Targets
 
-| Target (the specification's) | Required | Base revision (sign-off runs port-11 and top-14) | ECO revision (sign-off runs port-eco-6 and top-eco-3) | Source |
+| Target (the specification's) | Required | Base revision (sign-off runs port-13 and top-15) | ECO revision (sign-off runs port-eco-7 and top-eco-4) | Source |
 |---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C, partition | 900 MHz, slack >= 0 | +45.6 ps | +45.6 ps | sign-off slack |
-| Core clock, SS 0.63 V 100 C, top | 900 MHz, slack >= 0 | +37.9 ps, both modes | not signed off: run top-eco-3 was killed for memory after its slack check, which passed | sign-off slack |
+| Core clock, SS 0.63 V 100 C, top | 900 MHz, slack >= 0 | +37.9 ps, both modes | +37.8 ps, both modes | sign-off slack |
 | Hold at FF, partition | slack >= 0 | +10.1 ps | +10.1 ps | sign-off slack |
-| Hold at FF, top | slack >= 0 | +9.4 ps, both modes | not signed off (run top-eco-3 killed) | sign-off slack |
+| Hold at FF, top | slack >= 0 | +9.4 ps, both modes | +9.4 ps, both modes | sign-off slack |
 | Core clock and hold, flat across both levels | slack >= 0 | setup +35.2 ps at SS, hold +9.6 ps at FF, both modes | setup +35.2 ps, hold +9.6 ps | own flat timing (`make flat-timing`) |
 | Port budgets (west 445 ps, east and credits 555 ps, ring 4 ns) | in the constraints | sign-off's sdc check passes at both levels | passes at both levels | sign-off sdc |
-| Partition outline | 1.6:1, 52% at the start, at most 25,300 um2 | 1.591:1, 25,193 um2 | unchanged (sign-off's frozen check) | run port-11 |
-| Top outline | at most 117,100 um2 | 116,721 um2 (200.23 x 582.93 um) | unchanged | run top-14 |
+| Partition outline | 1.6:1, 52% at the start, at most 25,300 um2 | 1.591:1, 25,193 um2 | unchanged (sign-off's frozen check) | run port-13 |
+| Top outline | at most 117,100 um2 | 116,721 um2 (200.23 x 582.93 um) | unchanged | run top-15 |
 | Routing layers | M1-M6 partition, M7 top, M8-M9 power | as planned: signal routes on M2-M6 and M2-M7; M7 also carries supply straps under the M9 straps | unchanged | sign-off routing |
 | Channels between partitions | at most 12 um | 10.84 um | unchanged | target checks |
 | SLVT share | at most 28% of cells | 4.0% partition, 2.6% band | 4.0% partition, 2.6% band | target checks |
-| Static IR drop | at most 3% per rail | partition 0.42% VDD, 0.44% VSS (sign-off); at the top 0.31% VDD and 0.66% VSS at the partitions' pins (own stage, sign-off's loads), 0.73% and 1.10% with the partition's own; the command reads 3.39% on VDD at one point at a partition's centre ('tool:' row) and 1.23% on VSS | partition as the base; top not measured: the ECO top's run was killed before its drop check | sign-off ir, `make top-ir`, target checks |
+| Static IR drop | at most 3% per rail | partition 0.42% VDD, 0.44% VSS (sign-off); at the top 0.31% VDD and 0.66% VSS at the partitions' pins (own stage, sign-off's loads), 0.73% and 1.10% with the partition's own; the command reads 3.39% on VDD at one point at a partition's centre ('tool:' row) and 1.23% on VSS | as the base: partition 0.42% VDD, 0.44% VSS; at the top 0.31% and 0.66% at the partitions' pins, 0.73% and 1.10% with the partition's own; the command 3.39% on VDD ('tool:' row) | sign-off ir, `make top-ir`, target checks |
 | Headers passed per port | 2 per cycle (2000 per 1000 cycles) | **1990, a miss**: 2000 on random banks, on two fixed banks with one bucket a lane and on rotating banks, 1990 on two banks with lane 0 alternating between two buckets (listed in the pending list) | 1990, the same miss | testbench `test=workload` |
 | Releases per block | 1 per cycle (1000 per 1000 cycles) | 1000 | 1000 | testbench `test=workload` |
 | West-to-east latency, no contention | at most 9 cycles | 8 | 8 | testbench `test=workload` |
 | Cells | about 110,000 in all (24,000 a partition, 14,000 the top's own) | 61,666 a partition from synthesis; 18,364 in the band from synthesis; 264,730 over all levels | 111 cells added and 10 removed by the ECO stage | sign-off size |
 | Macros | 58 | 14 in each partition, 2 at the top | unchanged | target checks |
-| Power | none given | 51.1 mW a partition on the workload; 215.8 mW for the block on the workload (210.8 mW in SRAMs) | 51.1 mW a partition; not measured (run top-eco-3 killed) | sign-off power |
-| Testbench error injection | 85% of 30, 70% of 20 | partition 86.7% (26 of 30) and 75% (15 of 20) in run port-12, after 83.3% (25 of 30), a miss, in run port-11; top 86.7% (26 of 30) and 95% (19 of 20) | not scored: the check needs every bench run to pass first, and `test=relaxed_toggle` at seed 3 fails there (listed) | sign-off mutants |
-| Coverage | 90% of lines and branches | partition 99.8% and 98.2%; top 99.7% and 98.2% | partition 99.5% and 97.6%; top not measured (run top-eco-3 killed) | sign-off coverage |
+| Power | none given | 51.1 mW a partition on the workload; 215.8 mW for the block on the workload (210.8 mW in SRAMs) | 51.1 mW a partition; 215.8 mW for the block | sign-off power |
+| Testbench error injection | 85% of 30, 70% of 20 | partition 86.7% (26 of 30) and 75% (15 of 20); top 86.7% (26 of 30) and 95% (19 of 20) | not scored: the check needs every bench run to pass first, and `test=relaxed_toggle` at seed 3 fails there (listed) | sign-off mutants |
+| Coverage | 90% of lines and branches | partition 99.8% and 98.2%; top 99.7% and 98.2% | partition 99.8% and 98.2%; top 99.7% and 98.2% | sign-off coverage |
 
 ## Status
 
@@ -57,34 +58,37 @@ is charged at least 64 bytes in the deficit, and the refresh reads beside ingres
 forwarded instead of claiming busy banks. The specification, the interface and the reference model follow
 the new rules, and four directed tests run in a second extra bench of every configuration. Both levels
 were resynthesized and laid out again, the ECO patch and its stage were brought onto the new base (111
-cells added, 0 moved, 10 removed; equivalence passes), and one make ran the sign-off command on all four
+cells added, 0 moved, 10 removed; equivalence passes), and the sign-off command ran on all four
 configurations.
 
-The make (2 h 43 min) rebuilt every level and ran every check; 26 of its steps passed and 6 failed:
+The first make after the mends (2 h 43 min, commit af4bd33, [runs/bwr_release_4.rst](runs/bwr_release_4.rst))
+failed the partition's mutant check on a survivor in the new refresh pointer, which the check across the
+timestamp wrap now reaches (commit f7afb83), and lost the ECO top's run to the kernel for memory. One
+whole `make signoff` of commit 861f5f0 on a fresh clone with an empty build folder, with nothing else on
+the machine, then rebuilt the same layouts byte for byte and passed all 32 of its steps in 4 h 27 min:
 
-- Run port-11: SIGNOFF FAIL, 26 checks passed, among them slack (+45.6 ps setup at SS, +10.1 ps hold at
-  FF), LVS, routing, DRC in the command's windows, equivalence, gate-level runs, coverage, power and
-  drop. Its mutant check caught 25 of 30 against 26: the new refresh pointer had a survivor that the
-  check across the timestamp wrap did not reach. That check now covers every bit of every bank's pointer
-  (commit f7afb83); the CI function check of that commit catches 26 of 30 and 15 of 20, and run port-12, a whole run of commit 0ddef26 on run port-11's layout, ended SIGNOFF OPEN with 27 checks passed, mutants at 26 of 30 and 15 of 20 among them, open only on the throughput goal. The top's levels check, run alone on run port-12's verdict, is open on it (listed at the block's level) and no longer fails.
-- Run top-14: SIGNOFF FAIL, 24 checks passed, among them slack (+37.9 ps setup, +9.4 ps hold, both
+- Run port-13: SIGNOFF OPEN, 26 checks passed, among them slack (+45.6 ps setup at SS, +10.1 ps hold at
+  FF), LVS, routing, DRC in the command's windows, equivalence, gate-level runs, coverage (99.8% and
+  98.2%), mutants (26 of 30, 15 of 20), power and drop. Open only on the throughput goal.
+- Run port-eco-7: SIGNOFF OPEN, 26 checks passed, the frozen check (111 cells added, 0 moved, 10 removed),
+  equivalence and coverage among them. Open on the ECO's listed miss in the mutant check and on the
+  throughput goal.
+- Run top-15: SIGNOFF OPEN, 23 checks passed, among them slack (+37.9 ps setup, +9.4 ps hold, both
   modes), the timing audit, LVS, routing, DRC, mutants (26 of 30, 19 of 20), gate-level runs, coverage
-  and power. It failed only on levels, which reads run port-11's verdict, and is open on the three
-  'tool:' rows and the throughput goal.
-- Run port-eco-6: SIGNOFF FAIL, 26 checks passed, the frozen check (111 cells added, 0 moved) and
-  equivalence among them. It failed only because the pending list still held a coverage row for the
-  ECO's listed miss, while the coverage check's build now passes that run (the row is removed); it is
-  open on the listed miss in the mutant check and on the throughput goal.
-- Run top-eco-3 was killed by the kernel for memory about 20 minutes in, beside the other three runs
-  and a local CI run, after its slack and equivalence checks had passed. The ECO top's drop and target
-  checks, which read its report, failed with it. It has not been run again.
+  and power (215.8 mW). Open on the three 'tool:' rows, the throughput goal, and levels, which reads
+  run port-13's verdict (open on the listed goal).
+- Run top-eco-4, the ECO top's first whole run on the base of the mends: SIGNOFF OPEN, 22 checks passed,
+  among them slack (+37.8 ps setup, +9.4 ps hold), equivalence, coverage and power (215.8 mW). Open on
+  the same items as run top-15 and on the ECO's listed miss.
+- The four runs' lock check reads "not applicable", since the clone had no lock in reach; run alone on
+  the same commit beside the lock, it passed on all four configurations.
 
-Every other own check passed, each also failing on its bad input: scan shift through every chain of
-both revisions, the four-state reset simulation, flat timing across the hierarchy, the abutment check,
-the upper-layer DRC of the whole top, the ECO top against the base top, the drop at the partitions'
-pins, and the target check (22 targets). A local run of CI's script on a clean clone of commit f7afb83
-with an empty HOME, beside the make's sign-off runs, passed 17 steps and failed none in about 39
-minutes.
+Every own check passed, each also failing on its bad input: scan shift through every chain of both
+revisions, the four-state reset simulation, flat timing across the hierarchy, the abutment check, the
+upper-layer DRC of the whole top, the ECO top against the base top, the drop at the partitions' pins,
+and the target check (22 targets), for both revisions. CI's script passed on a clean clone of commit
+f7afb83 with an empty HOME (17 steps; [runs/bwr_release_4.rst](runs/bwr_release_4.rst)); later commits
+change documents, records and the pending list.
 
 Open, beside the 'tool:' rows of [signoff/pending](signoff/pending), each with the project's own check
 standing in and passing (parasitics at SS, TT and FF and port_buffers on the 3,236 abutted top ports,
@@ -96,7 +100,6 @@ standing in and passing (parasitics at SS, TT and FF and port_buffers on the 3,2
   one cycle in each 192-cycle period to keep the elapsed time of its other buckets from wrapping
   (specification, section Throughput and figures). Listed in the pending list of all four
   configurations.
-- The whole make has not been repeated with the better wrap check: run port-12 stands for the partition on the same layout, and the top's verdict of run top-14 still reads run port-11's; the ECO top has no verdict on the new base (run top-eco-3 was killed for memory).
 - The ECO revision's rule lets a relaxed completion pass only while its queue waits behind one barrier,
   so `test=relaxed_toggle` at seed 3 sees no relaxed pass in the mutant check's simulation and the mutant
   check of both ECO configurations scores no mutant (listed). The precise rule was measured through the
@@ -123,12 +126,12 @@ with the ECO partition's views and GDS.
 
 | Figure | Required | ECO revision | Source |
 |---|---|---|---|
-| Partition cells added and moved | at most 150 | 111 added, 0 moved, 10 removed | ECO stage, sign-off frozen (run port-eco-6) |
-| Clock tree, macros, pins, outline of the partition | unchanged | unchanged but the new flip-flop on an existing clock leaf | sign-off frozen (run port-eco-6) |
+| Partition cells added and moved | at most 150 | 111 added, 0 moved, 10 removed | ECO stage, sign-off frozen (run port-eco-7) |
+| Clock tree, macros, pins, outline of the partition | unchanged | unchanged but the new flip-flop on an existing clock leaf | sign-off frozen (run port-eco-7) |
 | The top's own database | unchanged | equal to the base top's, DEF and GDS outside the partition | `make eco-top-frozen` (the command refuses a start equal to the final layout) |
 | Scan chains | the new flip-flop in an existing chain | shift passes on all 9 chains | `make eco-checks` |
-| Equivalence | the ECO netlist against the patched RTL | equivalent; sign-off's equiv passes | `make equiv-port-eco`, run port-eco-6 |
-| Sign-off | SIGNOFF PASS on both ECO configurations | partition: SIGNOFF FAIL in run port-eco-6 on a stale pending row alone (removed since), 26 checks passed, open on the listed miss and the throughput goal; top: no verdict, run top-eco-3 was killed for memory | runs port-eco-6 and top-eco-3 |
+| Equivalence | the ECO netlist against the patched RTL | equivalent; sign-off's equiv passes | `make equiv-port-eco`, run port-eco-7 |
+| Sign-off | SIGNOFF PASS on both ECO configurations | partition: SIGNOFF OPEN, 26 checks passed, open on the listed miss and the throughput goal; top: SIGNOFF OPEN, 22 checks passed, open on the same two, the base's three 'tool:' rows and levels | runs port-eco-7 and top-eco-4 |
 
 ## Documents
 
