@@ -188,6 +188,33 @@ on VDD and 0.66% on VSS at the partitions' pins, 0.73% and 1.10% with the partit
 both revisions; this is the first make in which the ECO top's drop and target checks ran on the base of
 the mends.
 
+Local CI run
+------------
+
+CI's script was run after the make, with the machine to itself, on a clean clone of commit 861f5f0 with
+an empty HOME. It passed:
+
+.. code-block:: text
+
+   PASS  flow-port (78 s)
+   PASS  placed-port (4 s)
+   PASS  equiv_port (43 s)
+   PASS  early-port (363 s)
+   PASS  early-top (124 s)
+   PASS  floorplan-check (7 s)
+   PASS  floorplan-check-fails-on-bad-input (3 s)
+   PASS  scan-port (15 s)
+   PASS  scan-port-fails-on-bad-input (12 s)
+   PASS  four-state (5 s)
+   PASS  four-state-fails-on-bad-input (4 s)
+   PASS  targets-check-fails-on-bad-input (10 s)
+   PASS  abutment-check-fails-on-bad-input (2 s)
+   PASS  function-port (1774 s)
+   PASS  function-top (1774 s)
+   PASS  coverage-port (1970 s)
+   PASS  coverage-top (2060 s)
+   17 passed, 0 failed
+
 What was not run or not finished
 --------------------------------
 

@@ -86,9 +86,9 @@ the machine, then rebuilt the same layouts byte for byte and passed all 32 of it
 Every own check passed, each also failing on its bad input: scan shift through every chain of both
 revisions, the four-state reset simulation, flat timing across the hierarchy, the abutment check, the
 upper-layer DRC of the whole top, the ECO top against the base top, the drop at the partitions' pins,
-and the target check (22 targets), for both revisions. CI's script passed on a clean clone of commit
-f7afb83 with an empty HOME (17 steps; [runs/bwr_release_4.rst](runs/bwr_release_4.rst)); later commits
-change documents, records and the pending list.
+and the target check (22 targets), for both revisions. CI's script, run after the make on a clean
+clone of commit 861f5f0 with an empty HOME and the machine to itself, passed 17 steps and failed none in
+about 35 minutes; later commits change records and documents only.
 
 Open, beside the 'tool:' rows of [signoff/pending](signoff/pending), each with the project's own check
 standing in and passing (parasitics at SS, TT and FF and port_buffers on the 3,236 abutted top ports,
