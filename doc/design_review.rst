@@ -208,7 +208,8 @@ exist yet.
      - serious
      - A bank that has missed a whole refresh period is claimed from the ingress lanes for one cycle.
        Since commit d6dd50d the refresh also reads beside an ingress header whose word is forwarded,
-       so a claim arises only when one bank is read in every cycle for changing buckets.
+       so a claim arises only when one bank is read in every cycle for changing buckets. Timestamps
+       count ticks, so the refresh period is 3,072 cycles and such a bank gives up one cycle in 3,072.
      - ``test=buckets`` checks the refresh across the timestamp wrap, and ``test=same_bank_pairs`` the
        throughput of pairs on two fixed banks
    * - B2

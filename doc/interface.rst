@@ -315,7 +315,7 @@ Index    Name                 Access  Reset               Fields
 
 The bucket word has tokens at [63:42], timestamp at [41:28], rate at [27:12] and burst at [11:0], in the
 units of the Tulameen-BWR specification (section Meter). A bucket read returns the word after its
-refill, with the timestamp set to the cycle of the read with bits 3:0 cleared. STATUS reads
+refill, with the timestamp set to the tick of the read. STATUS reads
 ``0x8000_0000 + HOLD_DEPTH`` once the sweep has ended and no header is held. Each header taken counts
 once in PASSED_COUNT or HELD_COUNT, and each release once in RELEASED_COUNT.
 
@@ -404,9 +404,17 @@ re-meter operation claims its bank for one cycle after it has waited 16 cycles, 
 cycles, or 18 when a refresh claim meets it. While one waits, ingress gives up at most one cycle in 17
 of that bank. The refresh claims a bank for one cycle only after the bank has missed a whole refresh
 period, which happens only while ingress reads the bank in every cycle for a bucket other than the one
-it took in the previous cycle, and then takes one cycle in 192 of that bank. With no claim, no cycle is
-taken from ingress. Every bucket is refreshed or accessed within about 12,700 cycles whatever the
+it took in the previous cycle, and then takes one cycle in 3,072 of that bank. With no claim, no cycle
+is taken from ingress. Every bucket is refreshed or accessed within about 202,800 cycles whatever the
 traffic (Tulameen-BWR specification, section Refresh and sweep).
+
+A queue whose re-meter charge failed rests until its bucket's refill covers the shortfall, so a
+re-meter operation, and the claim that it may make, is issued only for a charge that can pay. While
+ingress uses a bank in every cycle, the held entries of that bank's buckets are paid one in 17 cycles
+at most, or one in 18 when a refresh claim meets an operation, whatever their rates, and ingress gives
+up one cycle of that bank for each entry paid. A tenant held above its rate on such a bank therefore
+gets at most one header every 17 cycles, and the refill beyond that is lost at its bucket's limit
+(Tulameen-BWR specification, section Known limitation).
 
 One queue
 ---------

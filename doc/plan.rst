@@ -139,8 +139,7 @@ of several sources to one destination, spreads over the banks.
 Field        Bits    Type         Unit
 ===========  ======  ===========  =======================================================================
 tokens       63:42   signed 22    1/16 byte
-timestamp    41:28   unsigned 14  core cycle count at the start of the tick of the last access, bits 3:0
-                                  always 0
+timestamp    41:28   unsigned 14  tick of the last access (``now[17:4]``)
 rate         27:12   unsigned 16  1/256 byte per cycle
 burst        11:0    unsigned 12  16 bytes (burst bytes = 16 x burst)
 ===========  ======  ===========  =======================================================================
@@ -151,32 +150,34 @@ together give back the bucket.
 Charge rule
 -----------
 
-The meter counts time in ticks of 16 core cycles. ``now`` counts core cycles modulo 2^14 from 0 in the
+The meter counts time in ticks of 16 core cycles. ``now`` counts core cycles modulo 2^18 from 0 in the
 first cycle of the initialization sweep, 65 cycles before ``west_ready`` rises, and a tick begins in
 each cycle in which ``now[3:0]`` is 0. An access at core cycle ``now`` computes, in this order:
 
-#. ``elapsed = (now[13:4] - timestamp[13:4]) mod 2^10``, in ticks
+#. ``elapsed = (now[17:4] - timestamp) mod 2^14``, in ticks
 #. ``refill = rate x elapsed``, in token units
-#. ``refilled = min(tokens + refill, 16 x burst bytes)``, computed without overflow
+#. ``refilled = min(tokens + refill, 16 x burst bytes + rate)``, computed without overflow
 #. A header conforms when ``rate`` is 0 or ``refilled >= 16 x min(length, burst bytes)``.
 #. A paid header of a bucket whose rate is not 0 leaves ``tokens = refilled - 16 x length``. Any other
    access leaves ``tokens = refilled``.
-#. ``timestamp = now`` with bits 3:0 cleared, on any access.
+#. ``timestamp = now[17:4]``, on any access.
 
 Each unit of rate, 1/256 byte per cycle, is one token of 1/16 byte per tick, so the refill is exact and
 a bucket gains ``rate`` tokens in every tick however often it is accessed. The refill arrives at the
-start of each tick, so a header may wait up to 15 cycles longer than under a continuous refill. In any
-window of ``L`` cycles a bucket lets through at most this many bytes:
+start of each tick, so a header may wait up to 15 cycles longer than under a continuous refill. The
+bucket holds its burst and one tick's refill, so a source whose headers always wait loses no refill at
+a tick start, whatever its rate and burst, and gets its set rate. In any window of ``L`` cycles a bucket
+lets through at most this many bytes:
 
 ::
 
-    burst bytes + debt of one header longer than the burst + rate x (L + 15) / 256
+    burst bytes + debt of one header longer than the burst + rate x (L + 31) / 256
 
 A rate of 0 marks the bucket unregulated. Its headers always conform and are not charged. Because a
 header is charged its full length, tokens can go negative and the debt is repaid at the rate before the
 next header of that bucket conforms. A header longer than the burst therefore conforms only with a full
 bucket and still pays its full length, and a burst of 0 admits a header only when the tokens are at least
-zero. Tokens stay between -131,056 and 1,048,320 units, so the 22-bit field cannot overflow.
+zero. Tokens stay between -131,056 and 1,113,855 units, so the 22-bit field cannot overflow.
 
 ``now`` is taken at stage C for every kind of access, 5 cycles after the access entered stage A. The
 bank computes the elapsed ticks as it registers the read data at edge 4, against the time that the
@@ -184,8 +185,8 @@ access will have at stage C. The elapsed time between two accesses to one bucket
 of ticks that begin after the stage C cycle of the first and up to that of the second.
 
 A configuration write sets rate and burst, sets ``tokens = 16 x burst bytes`` and sets the timestamp to
-``now`` with bits 3:0 cleared. A configuration read returns the word after its refill, with its timestamp
-set the same way.
+``now[17:4]``. A configuration read returns the word after its refill, with its timestamp set the same
+way.
 
 Forwarding and bypass
 ---------------------
@@ -224,21 +225,20 @@ Refill product
 --------------
 
 A 16 by 14 bit product does not fit one cycle at SS, so it spans two stages. E1 multiplies the rate in
-four 4-bit slices by the elapsed time, and E2 sums the slices, saturates the sum and applies the
-forwarding. The bank gives the elapsed time as a count of cycles whose bits 3:0 are zero, so the product
-shifted right by four is exactly ``rate x elapsed`` in ticks and nothing is dropped.
+four 4-bit slices by the elapsed ticks, which the bank gives, and E2 sums the slices, saturates the sum
+and applies the forwarding. E1 also adds the rate to the burst's tokens for the bucket's limit.
 
-A refill of 1,179,376 tokens takes the lowest tokens (-131,056) to the largest cap (1,048,320), and any
-larger refill gives the same word. The refill is therefore replaced by ``2^21 - 1`` as soon as either of
-the two upper slices alone amounts to at least 1,179,376 tokens. The result is exact. The refills that
-are not replaced stay below ``2^22 - 2^20``, so tokens plus refill fit the 23-bit sums of stage C.
+A refill of 1,244,911 tokens takes the lowest tokens (-131,056) to the largest limit (1,113,855), and any
+larger refill gives the same word. The refill is therefore replaced by ``2^21 - 1`` as soon as one of the
+three upper slices alone amounts to at least 1,244,911 tokens. The result is exact. The refills that are
+not replaced stay below ``2^22``, so tokens plus refill fit the 24-bit sums of stage C.
 
 Refresh and sweep
 -----------------
 
-The refresh keeps the elapsed time of every bucket from wrapping unseen. Each bank falls due every 192
-cycles, the banks 24 cycles apart, and a due bank has its next word refreshed. The bank's refresh
-pointer walks its 64 words in order, so a pass over a bank takes 12,288 cycles.
+The refresh keeps the elapsed time of every bucket from wrapping unseen. Each bank falls due every 3,072
+cycles, the banks 384 cycles apart, and a due bank has its next word refreshed. The bank's refresh
+pointer walks its 64 words in order, so a pass over a bank takes 196,608 cycles.
 
 The refresh uses the re-meter lane and goes ahead of bucket commands and re-meter operations. In each
 cycle it takes the lowest due bank that no ingress header reads, a claimed bank first. An ingress header
@@ -254,13 +254,13 @@ A bank that has missed a whole period, and so owes two refreshes, is claimed fro
 one cycle. In that cycle ingress issues no header to that bank, a pair stays in order behind its lane 0,
 and the refresh takes the bank. One bank is claimed at a time. A claim arises only when ingress reads a
 bank in every cycle, each time for a bucket other than the one ingress took in the previous cycle (for
-example two buckets of one bank that alternate on one lane). It then takes one cycle in 192 from that
+example two buckets of one bank that alternate on one lane). It then takes one cycle in 3,072 from that
 bank's headers. Pairs on the same two banks with the same bucket on each lane, pairs that rotate over
 the banks and random banks that differ within each pair lose no cycle to the refresh.
 
-Whatever the traffic, every bucket is refreshed or accessed at least once in (64 + 2) x 192 cycles and a
-few more, about 12,700 cycles. This is below the 16,368 cycles (1,023 ticks) that the elapsed ticks can
-count.
+Whatever the traffic, every bucket is refreshed or accessed at least once in (64 + 2) x 3,072 cycles and
+a few more, about 202,800 cycles. This is below the 262,128 cycles (16,383 ticks) that the elapsed ticks
+can count.
 
 Bucket commands and re-meter operations use a bank only in a cycle in which no ingress lane uses it and
 the refresh leaves them the re-meter lane, a command ahead of a re-meter operation. One that has waited
@@ -305,10 +305,17 @@ prefix of each queue.
 
 ``remeter`` charges the unpaid entries of each queue in queue order. It works on one queue at a time and
 keeps several operations in flight while the next unpaid entries of that queue share one bucket and
-length. Each success pays the first unpaid entry. A failed charge, or a turn of 64 operations, gives way
-to another queue that holds unpaid entries. Every operation is taken within the bound given in section
-Refresh and sweep, so a turn cannot wait for ever on a bank that ingress holds, and the other queues
-are re-metered.
+length. Each success pays the first unpaid entry. A turn of 64 operations gives way to another queue
+that holds unpaid entries, and a failed charge ends the turn. Every operation is taken within the bound
+given in section Refresh and sweep, so a turn cannot wait for ever on a bank that ingress holds, and the
+other queues are re-metered.
+
+A queue whose charge failed at tick ``t`` with ``short = 16 x min(length, burst bytes) - refilled``
+tokens rests, and takes no operation until tick ``t + min(ceil(short / rate), 8191)``, the first tick
+at which the refill covers the shortfall. A queue is therefore charged again only when its head can pay,
+unless another charge of the same bucket took the tokens first or the rest was cut at 8,191 ticks
+(131,056 cycles, reached only by rates below ``short / 8191``). A configuration write of any bucket ends
+every rest. The quotient is found one bit a cycle in 14 cycles, during which no new turn starts.
 
 Non-posted and completion headers may occupy at most ``NONPOSTED_LIMIT`` entries (default
 ``HOLD_DEPTH - 32``). ``west_nonposted_ready`` falls early enough that all non-posted and completion
@@ -1177,3 +1184,12 @@ the hold buffer absorbs fills it with unpaid entries, and the port then takes he
 are freed, which slows every tenant of that port. A backlog of one tenant's non-posted requests does the
 same through NONPOSTED_LIMIT and ``west_nonposted_ready``. Isolation between the tenants of one port
 holds for bursts that the hold buffer absorbs.
+
+A bucket bank has one read port. While ingress uses a bank in every cycle, each re-meter operation on
+that bank waits 16 cycles and claims the bank from ingress in its 17th (section Refresh and sweep). The
+held entries of the bank's buckets are then paid one in 17 cycles at most, or one in 18 when a refresh
+claim meets an operation, whatever their rates, and ingress gives up one cycle of that bank for each
+entry paid and none for a charge that cannot pay (section Admission and hold buffer). A tenant held
+above its rate on such a bank gets at most one header every 17 cycles, 3.8 bytes a cycle with 64-byte
+headers, and the refill beyond that is lost at its bucket's limit. The refresh takes one cycle in 3,072
+of a bank that ingress reads in every cycle for changing buckets.

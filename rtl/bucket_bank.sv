@@ -7,7 +7,7 @@ module bucket_bank
 
   input  logic                         read_enable,
   input  logic [BANK_ADDRESS_BITS-1:0] read_address,
-  input  logic [TIMESTAMP_BITS-1:0]    read_time,
+  input  logic [TIME_BITS-1:0]         read_time,
   output logic [TOKEN_BITS-1:0]        read_tokens,
   output logic [RATE_BITS-1:0]         read_rate,
   output logic [BURST_BITS-1:0]        read_burst,
@@ -51,8 +51,8 @@ module bucket_bank
   );
 
   // read data register
-  // the elapsed time is taken here in whole ticks, against the time the reading lane will have in stage C,
-  // so that stage E1 can start the refill product at once
+  // the elapsed ticks are taken here, against the time the reading lane will have in stage C, so that
+  // stage E1 can start the refill product at once
   assign stored = macro_data;
 
   always_ff @(posedge clk) begin
@@ -60,7 +60,7 @@ module bucket_bank
       read_tokens <= stored.tokens;
       read_rate <= stored.rate;
       read_burst <= stored.burst;
-      read_elapsed <= {read_time[TIMESTAMP_BITS-1:TICK_BITS] - stored.timestamp[TIMESTAMP_BITS-1:TICK_BITS], TICK_BITS'(0)};
+      read_elapsed <= read_time[TIME_BITS-1:TICK_BITS] - stored.timestamp;
     end
   end
 

@@ -43,6 +43,9 @@ package bwr_pkg;
   localparam int BURST_BITS = 12;
   localparam int BURST_UNIT_SHIFT = 4;
   localparam int TICK_BITS = 4;
+  localparam int TIME_BITS = TIMESTAMP_BITS + TICK_BITS;
+  localparam int SHORT_BITS = 21;
+  localparam int REST_LIMIT = 8191;
   localparam int OPERATION_WAIT = 16;
   localparam int OPERATION_WAIT_BITS = 4;
 

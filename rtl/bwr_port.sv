@@ -181,6 +181,11 @@ module bwr_port
   logic [2:0] meter_x_valid;
   logic [2:0] meter_x_conform;
   logic [2:0] meter_x_paid;
+  logic [SHORT_BITS-1:0] meter_x_short;
+  logic [RATE_BITS-1:0] meter_x_rate;
+  logic [TIMESTAMP_BITS-1:0] meter_x_tick;
+  logic [TIMESTAMP_BITS-1:0] now_tick;
+  logic bucket_configured;
 
   ingress #(.HOLD_DEPTH(HOLD_DEPTH)) u_ingress (
     .clk(clk),
@@ -239,6 +244,11 @@ module bwr_port
     .read_valid(read_valid),
     .read_word(read_word),
     .refresh_claim(refresh_claim),
+    .now_tick(now_tick),
+    .x_short(meter_x_short),
+    .x_rate_remeter(meter_x_rate),
+    .x_tick(meter_x_tick),
+    .x_configured(bucket_configured),
     .ready(meter_ready)
   );
 
@@ -385,6 +395,11 @@ module bwr_port
     .remeter_accept(remeter_accept),
     .x_valid(meter_x_valid[2]),
     .x_paid(meter_x_paid[2]),
+    .x_short(meter_x_short),
+    .x_rate(meter_x_rate),
+    .x_tick(meter_x_tick),
+    .now_tick(now_tick),
+    .configured(bucket_configured),
     .paid_valid(paid_valid),
     .paid_queue(paid_queue)
   );

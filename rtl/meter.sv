@@ -33,14 +33,20 @@ module meter
 
   output logic [BANKS-1:0] refresh_claim,
 
+  output logic [TIMESTAMP_BITS-1:0] now_tick,
+  output logic [SHORT_BITS-1:0]     x_short,
+  output logic [RATE_BITS-1:0]      x_rate_remeter,
+  output logic [TIMESTAMP_BITS-1:0] x_tick,
+  output logic                      x_configured,
+
   output logic             ready
 );
 
   logic                                    open;
   logic                                    sweep_active;
   logic [BANK_ADDRESS_BITS-1:0]            sweep_word;
-  logic [TIMESTAMP_BITS-1:0]               now;
-  logic [TIMESTAMP_BITS-1:0]               read_time;
+  logic [TIME_BITS-1:0]                    now;
+  logic [TIME_BITS-1:0]                    read_time;
 
   logic [BANKS-1:0]                        refresh_due;
   logic [BANKS-1:0]                        refresh_claimed;
@@ -168,8 +174,11 @@ module meter
   logic [2:0][BURST_BITS-1:0]              c_burst;
   logic [2:0][TOKEN_BITS:0]                c_refill;
   logic [2:0][TOKEN_BITS:0]                c_refill_less_length;
-  logic [2:0][TOKEN_BITS:0]                c_refill_less_cap;
-  logic [2:0][TOKEN_BITS-4:0]              c_cap_less_length;
+  logic [2:0][TOKEN_BITS:0]                c_refill_less_need;
+  logic [2:0][TOKEN_BITS:0]                c_refill_less_limit;
+  logic [2:0][TOKEN_BITS-1:0]              c_limit;
+  logic [2:0][TOKEN_BITS:0]                c_limit_less_length;
+  logic [2:0][SHORT_BITS-1:0]              c_short;
   logic [2:0]                              c_rate_zero;
   logic [2:0]                              c_force_full;
   logic [2:0][TOKEN_BITS-1:0]              c_tokens_next;
@@ -180,7 +189,7 @@ module meter
   always_ff @(posedge clk) begin
     if (reset) begin
       now <= '0;
-      read_time <= TIMESTAMP_BITS'(3);
+      read_time <= TIME_BITS'(3);
     end else begin
       now <= now + 1'b1;
       read_time <= read_time + 1'b1;
@@ -423,7 +432,7 @@ module meter
         x_bucket[l] <= c_bucket[l];
         x_bank[l] <= BANKS'(1) << bank_of(c_bucket[l]);
         x_word[l].tokens <= c_tokens_next[l];
-        x_word[l].timestamp <= {now[TIMESTAMP_BITS-1:TICK_BITS], TICK_BITS'(0)};
+        x_word[l].timestamp <= now[TIME_BITS-1:TICK_BITS];
         x_word[l].rate <= c_rate[l];
         x_word[l].burst <= c_burst[l];
       end
@@ -557,8 +566,10 @@ module meter
       .c_burst(c_burst[l]),
       .c_refill(c_refill[l]),
       .c_refill_less_length(c_refill_less_length[l]),
-      .c_refill_less_cap(c_refill_less_cap[l]),
-      .c_cap_less_length(c_cap_less_length[l]),
+      .c_refill_less_need(c_refill_less_need[l]),
+      .c_refill_less_limit(c_refill_less_limit[l]),
+      .c_limit(c_limit[l]),
+      .c_limit_less_length(c_limit_less_length[l]),
       .c_rate_zero(c_rate_zero[l]),
       .c_force_full(c_force_full[l])
     );
@@ -569,16 +580,18 @@ module meter
       .near_tokens(x_tokens),
       .refill(c_refill[l]),
       .refill_less_length(c_refill_less_length[l]),
-      .refill_less_cap(c_refill_less_cap[l]),
-      .burst(c_burst[l]),
-      .cap_less_length(c_cap_less_length[l]),
+      .refill_less_need(c_refill_less_need[l]),
+      .refill_less_limit(c_refill_less_limit[l]),
+      .limit(c_limit[l]),
+      .limit_less_length(c_limit_less_length[l]),
       .rate_zero(c_rate_zero[l]),
       .force_full(c_force_full[l]),
       .header(c_header[l]),
       .pay_allow(pay_allow[l]),
       .tokens_next(c_tokens_next[l]),
       .conform(c_conform_any[l]),
-      .paid(c_paid_any[l])
+      .paid(c_paid_any[l]),
+      .short(c_short[l])
     );
   end
 
@@ -588,6 +601,16 @@ module meter
   assign x_valid = x_header;
   assign read_valid = x_readout;
   assign read_word = x_word[2];
+
+  // what a failed re-meter charge still lacks, for the re-meter's rest
+  always_ff @(posedge clk)
+    if (c_op[2])
+      x_short <= c_short[2];
+
+  assign now_tick = now[TIME_BITS-1:TICK_BITS];
+  assign x_rate_remeter = x_word[2].rate;
+  assign x_tick = x_word[2].timestamp;
+  assign x_configured = x_configure;
 
   // lane contract
   // the assertions wait for a reset, since a random start can leave the

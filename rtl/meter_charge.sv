@@ -6,28 +6,31 @@ module meter_charge
   input  logic [2:0][TOKEN_BITS-1:0]        near_tokens,
   input  logic signed [TOKEN_BITS:0]        refill,
   input  logic signed [TOKEN_BITS:0]        refill_less_length,
-  input  logic signed [TOKEN_BITS:0]        refill_less_cap,
-  input  logic [BURST_BITS-1:0]             burst,
-  input  logic signed [TOKEN_BITS-4:0]      cap_less_length,
+  input  logic signed [TOKEN_BITS:0]        refill_less_need,
+  input  logic signed [TOKEN_BITS:0]        refill_less_limit,
+  input  logic [TOKEN_BITS-1:0]             limit,
+  input  logic signed [TOKEN_BITS:0]        limit_less_length,
   input  logic                              rate_zero,
   input  logic                              force_full,
   input  logic                              header,
   input  logic                              pay_allow,
   output logic [TOKEN_BITS-1:0]             tokens_next,
   output logic                              conform,
-  output logic                              paid
+  output logic                              paid,
+  output logic [SHORT_BITS-1:0]             short
 );
 
+  localparam int SUM_BITS = TOKEN_BITS + 2;
+
   logic [TOKEN_BITS-1:0]      current;
-  logic signed [TOKEN_BITS:0] refilled;
-  logic signed [TOKEN_BITS:0] after_length;
-  logic signed [TOKEN_BITS:0] after_cap;
-  logic                       full;
-  logic                       enough;
+  logic signed [SUM_BITS-1:0] base;
+  logic signed [SUM_BITS-1:0] refilled;
+  logic signed [SUM_BITS-1:0] after_length;
+  logic signed [SUM_BITS-1:0] after_need;
+  logic signed [SUM_BITS-1:0] after_limit;
+  logic                       clip;
   logic                       charged;
-  logic signed [TOKEN_BITS:0] cap;
-  logic signed [TOKEN_BITS:0] charged_to_cap;
-  logic signed [TOKEN_BITS:0] result;
+  logic signed [SUM_BITS-1:0] result;
 
   // tokens of the word written back one cycle earlier, else the word prepared in E2
   always_comb begin
@@ -36,28 +39,29 @@ module meter_charge
       current = current | (near_tokens[m] & {TOKEN_BITS{near[m]}});
   end
 
-  assign cap = (TOKEN_BITS + 1)'(burst) <<< (BURST_UNIT_SHIFT + TOKEN_FRACTION_BITS);
-  assign charged_to_cap = {cap_less_length, {TOKEN_FRACTION_BITS{1'b0}}};
-
   // charge loop
-  // the three sums run side by side, and the cap and the length only steer the result
-  assign refilled = $signed({current[TOKEN_BITS-1], current}) + refill;
-  assign after_length = $signed({current[TOKEN_BITS-1], current}) + refill_less_length;
-  assign after_cap = $signed({current[TOKEN_BITS-1], current}) + refill_less_cap;
+  // the four sums run side by side, and the limit, the need and the length only steer the result
+  assign base = SUM_BITS'($signed(current));
+  assign refilled = base + SUM_BITS'(refill);
+  assign after_length = base + SUM_BITS'(refill_less_length);
+  assign after_need = base + SUM_BITS'(refill_less_need);
+  assign after_limit = base + SUM_BITS'(refill_less_limit);
 
-  assign full = force_full || !after_cap[TOKEN_BITS];
-  assign enough = !after_length[TOKEN_BITS];
-  assign conform = rate_zero || full || enough;
+  assign clip = force_full || !after_limit[SUM_BITS-1];
+  assign conform = rate_zero || !after_need[SUM_BITS-1];
   assign paid = conform && pay_allow;
   assign charged = header && paid && !rate_zero;
 
   always_comb begin
     if (charged)
-      result = full ? charged_to_cap : after_length;
+      result = clip ? SUM_BITS'(limit_less_length) : after_length;
     else
-      result = full ? cap : refilled;
+      result = clip ? SUM_BITS'($signed({1'b0, limit})) : refilled;
   end
 
   assign tokens_next = result[TOKEN_BITS-1:0];
+
+  // tokens still missing after a failed charge
+  assign short = SHORT_BITS'(-after_need);
 
 endmodule

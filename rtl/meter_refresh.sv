@@ -13,9 +13,9 @@ module meter_refresh
   output logic [BANKS-1:0][BANK_ADDRESS_BITS-1:0] word
 );
 
-  // a bank falls due every 192 cycles, the banks 24 cycles apart, so a pass over its 64 buckets takes
-  // 12,288 cycles and a bank held by ingress for good is claimed once a period
-  localparam int SPACING = 24;
+  // a bank falls due every 3,072 cycles, the banks 384 cycles apart, so a pass over its 64 buckets takes
+  // 196,608 cycles and a bank held by ingress for good is claimed once a period
+  localparam int SPACING = 384;
   localparam int PERIOD = SPACING * BANKS;
   localparam int PACE_BITS = $clog2(PERIOD);
   localparam int OWED_BITS = 3;

@@ -29,6 +29,11 @@ module remeter
   input  logic                               remeter_accept,
   input  logic                               x_valid,
   input  logic                               x_paid,
+  input  logic [SHORT_BITS-1:0]              x_short,
+  input  logic [RATE_BITS-1:0]               x_rate,
+  input  logic [TIMESTAMP_BITS-1:0]          x_tick,
+  input  logic [TIMESTAMP_BITS-1:0]          now_tick,
+  input  logic                               configured,
 
   output logic                               paid_valid,
   output logic [QUEUE_BITS-1:0]              paid_queue
@@ -69,6 +74,19 @@ module remeter
   logic issue;
   logic [31:0] sideband;
   logic same_key;
+  logic failed;
+  logic failed_in_turn;
+  logic [QUEUES-1:0] resting;
+  logic [QUEUES-1:0][TIMESTAMP_BITS-1:0] retry_tick;
+  logic [QUEUES-1:0] rested;
+  logic dividing;
+  logic [QUEUE_BITS-1:0] divide_queue;
+  logic [TIMESTAMP_BITS-1:0] divide_tick;
+  logic [SHORT_BITS-1:0] remainder;
+  logic [SHORT_BITS+12:0] divisor;
+  logic [12:0] quotient;
+  logic [3:0] divide_step;
+  logic [13:0] rest_ticks;
 
   always_comb begin
     busy = '0;
@@ -93,14 +111,14 @@ module remeter
     if (reset)
       eligible <= '0;
     else
-      eligible <= queue_unpaid & ~busy;
+      eligible <= queue_unpaid & ~busy & ~resting;
   end
 
   // sideband reads walk the queue from its first unpaid entry, which is read as the queue is picked
   assign walk_entry = last_read;
   assign entries_left = reads_issued < unpaid_count[queue] + paid_in_turn;
   assign read_entry = serving ? walk_successor : first_unpaid[pick_queue];
-  assign read_valid = (serving ? !lookahead_done && !stopping && entries_left : pick_found)
+  assign read_valid = (serving ? !lookahead_done && !stopping && entries_left : pick_found && !dividing)
                       && !(release_read && (release_entry >> 6) == (read_entry >> 6));
   assign sideband = read_data[read_row[1]][159:128];
   assign same_key = bucket_of(sideband) == key_bucket && sideband[SIDEBAND_LENGTH_LSB +: LENGTH_BITS] == key_length;
@@ -128,6 +146,55 @@ module remeter
   assign paid_valid = in_flight[5].valid && x_valid && x_paid;
   assign paid_queue = in_flight[5].queue_index;
   assign own_result = serving && in_flight[5].valid && in_flight[5].queue_index == queue;
+  assign failed = own_result && !x_paid && !failed_in_turn;
+
+  // A queue whose head failed its charge rests until the tick at which the refill covers what the head
+  // still lacked, so that its next charge can pay. The ticks are the shortfall over the rate, rounded up
+  // and held below 2^13, found one quotient bit a cycle while no other turn starts.
+  assign rest_ticks = 14'(quotient) + 14'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dividing <= 1'b0;
+    end else if (failed) begin
+      dividing <= 1'b1;
+      divide_queue <= queue;
+      divide_tick <= x_tick;
+      remainder <= x_short - SHORT_BITS'(1);
+      divisor <= (SHORT_BITS + 13)'(x_rate) << 12;
+      quotient <= '0;
+      divide_step <= 4'd0;
+    end else if (dividing) begin
+      if (divide_step == 4'd13) begin
+        dividing <= 1'b0;
+        retry_tick[divide_queue] <= divide_tick + (rest_ticks > 14'(REST_LIMIT) ? TIMESTAMP_BITS'(REST_LIMIT)
+                                                                                 : TIMESTAMP_BITS'(rest_ticks));
+      end else begin
+        divide_step <= divide_step + 4'd1;
+        divisor <= divisor >> 1;
+        if ((SHORT_BITS + 13)'(remainder) >= divisor) begin
+          remainder <= remainder - SHORT_BITS'(divisor);
+          quotient <= {quotient[11:0], 1'b1};
+        end else begin
+          quotient <= {quotient[11:0], 1'b0};
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      automatic logic [TIMESTAMP_BITS-1:0] ahead = now_tick - retry_tick[q];
+      rested[q] = !ahead[TIMESTAMP_BITS-1] && !(dividing && divide_queue == QUEUE_BITS'(q));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || configured)
+      resting <= '0;
+    else
+      resting <= (resting & ~rested) | (QUEUES'(failed) << queue);
+  end
 
   // a turn ends once no further operation can go out, without waiting for results or look-ahead reads
   assign turn_over = stopping
@@ -151,6 +218,7 @@ module remeter
         run_left <= '0;
         reads_issued <= COUNT_BITS'(1);
         paid_in_turn <= '0;
+        failed_in_turn <= 1'b0;
         lookahead_done <= 1'b0;
         stopping <= 1'b0;
         turn_operations <= '0;
@@ -182,8 +250,10 @@ module remeter
       if (issue)
         turn_operations <= turn_operations + 7'd1;
 
-      // a failure or a long turn gives way to other queues
-      if (others_waiting && ((own_result && !x_paid) || int'(turn_operations) >= TURN_LIMIT))
+      // a failure ends the turn, and a long turn gives way to other queues
+      if (failed)
+        failed_in_turn <= 1'b1;
+      if (failed || (others_waiting && int'(turn_operations) >= TURN_LIMIT))
         stopping <= 1'b1;
 
       if (turn_over)
