@@ -408,8 +408,9 @@ it took in the previous cycle, and then takes one cycle in 3,072 of that bank. W
 is taken from ingress. Every bucket is refreshed or accessed within about 202,800 cycles whatever the
 traffic (Tulameen-BWR specification, section Refresh and sweep).
 
-A queue whose re-meter charge failed rests until its bucket's refill covers the shortfall, so a
-re-meter operation, and the claim that it may make, is issued only for a charge that can pay. While
+A queue whose bucket cannot pay its next entry rests until the refill covers the shortfall, and a
+re-meter operation claims its bank only once the earlier operations of its queue have returned, so
+ingress gives up a cycle only for a charge that can pay. While
 ingress uses a bank in every cycle, the held entries of that bank's buckets are paid one in 17 cycles
 at most, or one in 18 when a refresh claim meets an operation, whatever their rates, and ingress gives
 up one cycle of that bank for each entry paid. A tenant held above its rate on such a bank therefore

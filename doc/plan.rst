@@ -266,9 +266,11 @@ Bucket commands and re-meter operations use a bank only in a cycle in which no i
 the refresh leaves them the re-meter lane, a command ahead of a re-meter operation. One that has waited
 16 cycles without being taken claims its bank from the ingress lanes for the next cycle, its 17th, in
 which the refresh also leaves it the lane. A refresh claim due in that cycle goes first, and the
-operation's claim follows in the next cycle. A waiting command or re-meter operation is therefore taken
-within 17 cycles, or 18 when a refresh claim meets it. Ingress gives up at most one cycle in 17 of a
-bank while a command or re-meter operation waits for that bank, and none while nothing waits.
+operation's claim follows in the next cycle. A re-meter operation claims only once no earlier operation
+of its queue is in flight, so that the claim follows a result that shows the charge can pay. The earlier
+results return within 6 cycles of the last operation taken, so a waiting command or re-meter operation
+is taken within 17 cycles, or 18 when a refresh claim meets it. Ingress gives up at most one cycle in 17 of a bank while a command or re-meter
+operation waits for that bank, and none while nothing waits.
 
 One command is in flight at a time, and the word of a bucket read leaves the meter (``read_valid``) 6
 cycles after the command was accepted.
@@ -310,12 +312,15 @@ that holds unpaid entries, and a failed charge ends the turn. Every operation is
 given in section Refresh and sweep, so a turn cannot wait for ever on a bank that ingress holds, and the
 other queues are re-metered.
 
-A queue whose charge failed at tick ``t`` with ``short = 16 x min(length, burst bytes) - refilled``
-tokens rests, and takes no operation until tick ``t + min(ceil(short / rate), 8191)``, the first tick
-at which the refill covers the shortfall. A queue is therefore charged again only when its head can pay,
-unless another charge of the same bucket took the tokens first or the rest was cut at 8,191 ticks
-(131,056 cycles, reached only by rates below ``short / 8191``). A configuration write of any bucket ends
-every rest. The quotient is found one bit a cycle in 14 cycles, during which no new turn starts.
+A charge at tick ``t`` leaves its bucket ``short = 16 x min(length, burst bytes) - tokens`` tokens from
+paying another header of the same length. When a charge fails, or is paid while the next entry of the
+run waits, and ``short`` is above 0 for a regulated bucket, the turn ends and the queue rests. It takes
+no operation until tick ``t + min(ceil(short / rate), 8191)``, the first tick at which the refill covers
+the shortfall. A queue is therefore charged again only when its head can pay, unless another charge of
+the same bucket took the tokens first or the rest was cut at 8,191 ticks (131,056 cycles, reached only
+by rates below ``short / 8191``). A configuration write of any bucket ends every rest. A shortfall of at
+most one tick's refill gives the next tick at once. Any other is divided one quotient bit a cycle in 14
+cycles, during which no new turn starts.
 
 Non-posted and completion headers may occupy at most ``NONPOSTED_LIMIT`` entries (default
 ``HOLD_DEPTH - 32``). ``west_nonposted_ready`` falls early enough that all non-posted and completion

@@ -1,5 +1,5 @@
 diff --git a/rtl/bwr_port.sv b/rtl/bwr_port.sv
-index 73b8c0d..fc6ecc6 100644
+index 744532e..87258d5 100644
 --- a/rtl/bwr_port.sv
 +++ b/rtl/bwr_port.sv
 @@ -103,6 +103,7 @@ module bwr_port
@@ -18,7 +18,7 @@ index 73b8c0d..fc6ecc6 100644
      .passed_increment(passed_increment),
      .held_increment(held_increment),
      .released_increment(east_release_valid),
-@@ -315,6 +317,7 @@ module bwr_port
+@@ -317,6 +319,7 @@ module bwr_port
    logic [DESTINATIONS-1:0][COUNT_BITS-1:0] ordered_count;
    logic [DESTINATIONS-1:0] head_completion;
    logic [DESTINATIONS-1:0] head_relaxed;
@@ -26,7 +26,7 @@ index 73b8c0d..fc6ecc6 100644
    logic [HOLD_DEPTH-1:0] entry_completion;
    logic [HOLD_DEPTH-1:0] entry_relaxed;
    logic remeter_read;
-@@ -358,6 +361,7 @@ module bwr_port
+@@ -360,6 +363,7 @@ module bwr_port
      .ordered_count(ordered_count),
      .head_completion(head_completion),
      .head_relaxed(head_relaxed),
@@ -34,7 +34,7 @@ index 73b8c0d..fc6ecc6 100644
      .entry_completion(entry_completion),
      .entry_relaxed(entry_relaxed)
    );
-@@ -438,9 +442,11 @@ module bwr_port
+@@ -441,9 +445,11 @@ module bwr_port
      .queue_waiting(queue_waiting),
      .head_completion(head_completion),
      .head_relaxed(head_relaxed),

@@ -181,11 +181,12 @@ module bwr_port
   logic [2:0] meter_x_valid;
   logic [2:0] meter_x_conform;
   logic [2:0] meter_x_paid;
-  logic [SHORT_BITS-1:0] meter_x_short;
+  logic [TOKEN_BITS:0] meter_x_short;
   logic [RATE_BITS-1:0] meter_x_rate;
   logic [TIMESTAMP_BITS-1:0] meter_x_tick;
   logic [TIMESTAMP_BITS-1:0] now_tick;
   logic bucket_configured;
+  logic remeter_alone;
 
   ingress #(.HOLD_DEPTH(HOLD_DEPTH)) u_ingress (
     .clk(clk),
@@ -229,6 +230,7 @@ module bwr_port
     .remeter_bucket(remeter_bucket),
     .remeter_length(remeter_length),
     .remeter_accept(remeter_accept),
+    .remeter_alone(remeter_alone),
     .c_valid(meter_c_valid),
     .c_conform(meter_c_conform),
     .c_pay_allow(c_pay_allow),
@@ -390,6 +392,7 @@ module bwr_port
     .read_entry(remeter_entry),
     .read_data(hold_data),
     .remeter_valid(remeter_valid),
+    .remeter_alone(remeter_alone),
     .remeter_bucket(remeter_bucket),
     .remeter_length(remeter_length),
     .remeter_accept(remeter_accept),

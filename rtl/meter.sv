@@ -13,6 +13,7 @@ module meter
   input  logic [8:0]       remeter_bucket,
   input  logic [12:0]      remeter_length,
   output logic             remeter_accept,
+  input  logic             remeter_alone,
 
   output logic [2:0]       c_valid,
   output logic [2:0]       c_conform,
@@ -34,7 +35,7 @@ module meter
   output logic [BANKS-1:0] refresh_claim,
 
   output logic [TIMESTAMP_BITS-1:0] now_tick,
-  output logic [SHORT_BITS-1:0]     x_short,
+  output logic signed [TOKEN_BITS:0] x_short,
   output logic [RATE_BITS-1:0]      x_rate_remeter,
   output logic [TIMESTAMP_BITS-1:0] x_tick,
   output logic                      x_configured,
@@ -178,7 +179,8 @@ module meter
   logic [2:0][TOKEN_BITS:0]                c_refill_less_limit;
   logic [2:0][TOKEN_BITS-1:0]              c_limit;
   logic [2:0][TOKEN_BITS:0]                c_limit_less_length;
-  logic [2:0][SHORT_BITS-1:0]              c_short;
+  logic [2:0][TOKEN_BITS-1:0]              c_need;
+  logic [TOKEN_BITS-1:0]                   x_need;
   logic [2:0]                              c_rate_zero;
   logic [2:0]                              c_force_full;
   logic [2:0][TOKEN_BITS-1:0]              c_tokens_next;
@@ -253,7 +255,9 @@ module meter
                                         || (a_op[1] && ingress_bucket[1] == s_shared_bucket));
 
   // A command or re-meter operation that has waited OPERATION_WAIT cycles claims its bank from the ingress
-  // lanes for the next cycle, which the refresh leaves to it. Claims of the refresh go first.
+  // lanes for the next cycle, which the refresh leaves to it. Claims of the refresh go first. A re-meter
+  // operation claims only once the results of its queue's earlier operations are known, so that a claim
+  // is not spent on a charge that they leave unable to pay.
   assign operation_waiting = ((command_valid && !command_busy) || remeter_valid) && !command_taken && !remeter_taken;
   assign operation_bank = (command_valid && !command_busy) ? BANKS'(1) << bank_of(command_bucket)
                                                             : BANKS'(1) << bank_of(remeter_bucket);
@@ -264,7 +268,7 @@ module meter
       operation_claim <= '0;
     end else if (operation_wait != OPERATION_WAIT_BITS'(OPERATION_WAIT - 1)) begin
       operation_wait <= operation_wait + 1'b1;
-    end else if (refresh_claim_next == '0) begin
+    end else if (refresh_claim_next == '0 && ((command_valid && !command_busy) || remeter_alone)) begin
       operation_claim <= operation_bank;
     end
   end
@@ -570,6 +574,7 @@ module meter
       .c_refill_less_limit(c_refill_less_limit[l]),
       .c_limit(c_limit[l]),
       .c_limit_less_length(c_limit_less_length[l]),
+      .c_need(c_need[l]),
       .c_rate_zero(c_rate_zero[l]),
       .c_force_full(c_force_full[l])
     );
@@ -590,8 +595,7 @@ module meter
       .pay_allow(pay_allow[l]),
       .tokens_next(c_tokens_next[l]),
       .conform(c_conform_any[l]),
-      .paid(c_paid_any[l]),
-      .short(c_short[l])
+      .paid(c_paid_any[l])
     );
   end
 
@@ -602,10 +606,12 @@ module meter
   assign read_valid = x_readout;
   assign read_word = x_word[2];
 
-  // what a failed re-meter charge still lacks, for the re-meter's rest
+  // what the re-meter lane's bucket still lacks for another header of its length, for the re-meter's rest
   always_ff @(posedge clk)
     if (c_op[2])
-      x_short <= c_short[2];
+      x_need <= c_need[2];
+
+  assign x_short = $signed({1'b0, x_need}) - $signed({x_word[2].tokens[TOKEN_BITS-1], x_word[2].tokens});
 
   assign now_tick = now[TIME_BITS-1:TICK_BITS];
   assign x_rate_remeter = x_word[2].rate;

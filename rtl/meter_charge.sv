@@ -16,8 +16,7 @@ module meter_charge
   input  logic                              pay_allow,
   output logic [TOKEN_BITS-1:0]             tokens_next,
   output logic                              conform,
-  output logic                              paid,
-  output logic [SHORT_BITS-1:0]             short
+  output logic                              paid
 );
 
   localparam int SUM_BITS = TOKEN_BITS + 2;
@@ -60,8 +59,5 @@ module meter_charge
   end
 
   assign tokens_next = result[TOKEN_BITS-1:0];
-
-  // tokens still missing after a failed charge
-  assign short = SHORT_BITS'(-after_need);
 
 endmodule

@@ -41,6 +41,7 @@ module meter_refill
   output logic signed [TOKEN_BITS:0]     c_refill_less_limit,
   output logic [TOKEN_BITS-1:0]          c_limit,
   output logic signed [TOKEN_BITS:0]     c_limit_less_length,
+  output logic [TOKEN_BITS-1:0]          c_need,
   output logic                           c_rate_zero,
   output logic                           c_force_full
 );
@@ -92,6 +93,7 @@ module meter_refill
   logic [RATE_BITS-1:0]           rate;
   logic [BURST_BITS-1:0]          burst;
   operand_t                       limit;
+  operand_t                       need;
   operand_t                       refill;
   operand_t                       refill_less_length;
   operand_t                       refill_less_need;
@@ -180,6 +182,7 @@ module meter_refill
       rate = command_rate;
       burst = command_burst;
       limit = operand_t'(command_burst) <<< CAP_SHIFT;
+      need = '0;
       refill = '0;
       refill_less_length = '0;
       refill_less_need = '0;
@@ -189,6 +192,7 @@ module meter_refill
       rate = forward_rate;
       burst = forward_burst;
       limit = forward_limit;
+      need = forward_need;
       refill = forward_refill;
       refill_less_length = forward_refill - length_tokens;
       refill_less_need = forward_refill - forward_need;
@@ -198,6 +202,7 @@ module meter_refill
       rate = e2_rate;
       burst = e2_burst;
       limit = operand_t'(e2_limit);
+      need = own_need;
       refill = own_refill;
       refill_less_length = own_refill_less_length;
       refill_less_need = own_refill_less_need;
@@ -212,6 +217,7 @@ module meter_refill
       c_burst <= burst;
       c_limit <= limit[TOKEN_BITS-1:0];
       c_limit_less_length <= limit - length_tokens;
+      c_need <= need[TOKEN_BITS-1:0];
       c_refill <= refill;
       c_refill_less_length <= refill_less_length;
       c_refill_less_need <= refill_less_need;

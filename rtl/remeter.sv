@@ -24,12 +24,13 @@ module remeter
 
   // meter re-meter lane
   output logic                               remeter_valid,
+  output logic                               remeter_alone,
   output logic [BUCKET_BITS-1:0]             remeter_bucket,
   output logic [LENGTH_BITS-1:0]             remeter_length,
   input  logic                               remeter_accept,
   input  logic                               x_valid,
   input  logic                               x_paid,
-  input  logic [SHORT_BITS-1:0]              x_short,
+  input  logic signed [TOKEN_BITS:0]         x_short,
   input  logic [RATE_BITS-1:0]               x_rate,
   input  logic [TIMESTAMP_BITS-1:0]          x_tick,
   input  logic [TIMESTAMP_BITS-1:0]          now_tick,
@@ -74,12 +75,13 @@ module remeter
   logic issue;
   logic [31:0] sideband;
   logic same_key;
-  logic failed;
-  logic failed_in_turn;
+  logic rest;
+  logic rested_in_turn;
   logic [QUEUES-1:0] resting;
   logic [QUEUES-1:0][TIMESTAMP_BITS-1:0] retry_tick;
   logic [QUEUES-1:0] rested;
   logic dividing;
+  logic next_tick;
   logic [QUEUE_BITS-1:0] divide_queue;
   logic [TIMESTAMP_BITS-1:0] divide_tick;
   logic [SHORT_BITS-1:0] remainder;
@@ -146,21 +148,30 @@ module remeter
   assign paid_valid = in_flight[5].valid && x_valid && x_paid;
   assign paid_queue = in_flight[5].queue_index;
   assign own_result = serving && in_flight[5].valid && in_flight[5].queue_index == queue;
-  assign failed = own_result && !x_paid && !failed_in_turn;
+  assign remeter_alone = in_meter == 3'd0;
 
-  // A queue whose head failed its charge rests until the tick at which the refill covers what the head
-  // still lacked, so that its next charge can pay. The ticks are the shortfall over the rate, rounded up
-  // and held below 2^13, found one quotient bit a cycle while no other turn starts.
+  // A queue rests after a failed charge, or after a paid one when the next entry of its run can't pay,
+  // until the tick at which the refill covers what the bucket still lacks, so that its next charge can
+  // pay. The ticks are the shortfall over the rate, rounded up and held below 2^13, found one quotient
+  // bit a cycle while no other turn starts.
+  assign rest = own_result && !rested_in_turn && x_rate != '0 && x_short > 0
+                && (!x_paid || run_left > COUNT_BITS'(1));
   assign rest_ticks = 14'(quotient) + 14'd1;
+
+  // a head short of at most one tick's refill retries in the next tick without the divide, since a retry
+  // that comes after its tick's start loses the refill beyond the bucket's limit
+  assign next_tick = x_short <= (TOKEN_BITS + 1)'(x_rate);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       dividing <= 1'b0;
-    end else if (failed) begin
+    end else if (rest && next_tick) begin
+      retry_tick[queue] <= x_tick + TIMESTAMP_BITS'(1);
+    end else if (rest) begin
       dividing <= 1'b1;
       divide_queue <= queue;
       divide_tick <= x_tick;
-      remainder <= x_short - SHORT_BITS'(1);
+      remainder <= SHORT_BITS'(x_short) - SHORT_BITS'(1);
       divisor <= (SHORT_BITS + 13)'(x_rate) << 12;
       quotient <= '0;
       divide_step <= 4'd0;
@@ -193,7 +204,7 @@ module remeter
     if (reset || configured)
       resting <= '0;
     else
-      resting <= (resting & ~rested) | (QUEUES'(failed) << queue);
+      resting <= (resting & ~rested) | (QUEUES'(rest) << queue);
   end
 
   // a turn ends once no further operation can go out, without waiting for results or look-ahead reads
@@ -218,7 +229,7 @@ module remeter
         run_left <= '0;
         reads_issued <= COUNT_BITS'(1);
         paid_in_turn <= '0;
-        failed_in_turn <= 1'b0;
+        rested_in_turn <= 1'b0;
         lookahead_done <= 1'b0;
         stopping <= 1'b0;
         turn_operations <= '0;
@@ -250,10 +261,10 @@ module remeter
       if (issue)
         turn_operations <= turn_operations + 7'd1;
 
-      // a failure ends the turn, and a long turn gives way to other queues
-      if (failed)
-        failed_in_turn <= 1'b1;
-      if (failed || (others_waiting && int'(turn_operations) >= TURN_LIMIT))
+      // a rest ends the turn, and a long turn gives way to other queues
+      if (rest)
+        rested_in_turn <= 1'b1;
+      if (rest || (others_waiting && int'(turn_operations) >= TURN_LIMIT))
         stopping <= 1'b1;
 
       if (turn_over)
