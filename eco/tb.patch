@@ -39,7 +39,7 @@ diff -ruN a/tb/bwr_reference.sv b/tb/bwr_reference.sv
    endclass
  
    // meter rule of one bucket, in token units of 1/16 byte; now is the core cycle count from the
-@@ -229,13 +240,19 @@
+@@ -246,13 +257,19 @@
        end
        if (other.size() == 0 || other[0] != item)
          return $sformatf("header left its queue ahead of the older %s", other.size() ? other[0].describe() : "none");
@@ -129,7 +129,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
    // bucket access through a port's registers
    task automatic configure_bucket(int port, int bucket, int rate, int burst);
      int key;
-@@ -2247,10 +2275,10 @@
+@@ -2251,10 +2279,10 @@
      if (value != 32'(hold_depth[port] - 40))
        fail($sformatf("NONPOSTED_LIMIT of port %0d reads %0d after a write of %0d", port, value, hold_depth[port] - 40));
      nonposted_limit[port] = hold_depth[port] - 40;
@@ -144,7 +144,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
      ring_write(node, PORT_REG_ID, 32'h0);
      ring_read(node, PORT_REG_ID, value);
      if (value != PORT_ID_VALUE)
-@@ -2422,7 +2450,7 @@
+@@ -2426,7 +2454,7 @@
      ring_cycles(1);
    endtask
  
@@ -153,7 +153,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
    task automatic test_relaxed();
      transfer item;
      transfer read;
-@@ -2433,8 +2461,8 @@
+@@ -2437,8 +2465,8 @@
      credit_allowance[CLASS_NP][12] = 0;
      credit_allowance[CLASS_NP][13] = 0;
      start_up();
@@ -164,7 +164,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
  
      // relaxed-ordering completions still wait behind posted writes
      for (int port = 0; port < PORTS; port++) begin
-@@ -2486,6 +2514,415 @@
+@@ -2490,6 +2518,415 @@
      check_counts();
    endtask
  
@@ -580,7 +580,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
    // every bank, lane and queue of every port, and the refresh across a timestamp wrap
    longint wrap_drained[PORTS];
    localparam int CHARGES[2] = '{200, 5300};
-@@ -3984,6 +4421,12 @@
+@@ -4282,6 +4719,12 @@
        "ring",
        "resets",
        "relaxed",
@@ -593,7 +593,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
        "soak",
        "buckets",
        "queues",
-@@ -4079,6 +4522,54 @@
+@@ -4380,6 +4823,54 @@
      end
    end
  
@@ -648,7 +648,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
    initial begin : run_soak
      wait (test_start);
      if (test_name == "soak") begin
-@@ -4260,6 +4751,8 @@
+@@ -4585,6 +5076,8 @@
        west_ready_seen[port] = 0;
        west_low_cycles[port] = 0;
        accepted_posted_while_np_low[port] = 0;

@@ -118,4 +118,7 @@ plusargs = [
   "+test=busy_bank_remeter",
   "+test=zero_length_round",
   "+test=same_bank_pairs",
+  "+test=one_header_burst",
+  "+test=unpaid_head_rest",
+  "+test=changing_bucket_refresh",
 ]

@@ -83,11 +83,18 @@ package bwr_reference;
   // meter rule of one bucket, in token units of 1/16 byte; now is the core cycle count from the
   // first cycle of the initialization sweep, and the refill counts whole ticks of 16 cycles
   localparam int TICK_CYCLES = 16;
+  localparam int TIMESTAMP_TICKS = 16384;
 
   function automatic longint tick_of(longint now);
     return now >>> 4;
   endfunction
 
+  // ticks from one timestamp field to another, as the 14-bit field counts them
+  function automatic longint ticks_between(longint earlier, longint later);
+    return ((later - earlier) % TIMESTAMP_TICKS + TIMESTAMP_TICKS) % TIMESTAMP_TICKS;
+  endfunction
+
+  // the timestamp is kept as a tick count that does not wrap, which the refresh stands for
   class bucket_model;
     longint tokens;
     longint timestamp;
@@ -101,27 +108,39 @@ package bwr_reference;
       burst = 0;
     endfunction
 
+    // the burst and one tick's refill
     function longint cap();
-      return longint'(burst) * 16 * 16;
+      return longint'(burst) * 16 * 16 + rate;
+    endfunction
+
+    function longint need(int length);
+      return longint'(length < burst * 16 ? length : burst * 16) * 16;
     endfunction
 
     function void configure(int rate, int burst, longint now);
       this.rate = rate;
       this.burst = burst;
-      tokens = cap();
-      timestamp = tick_of(now) * TICK_CYCLES;
+      tokens = longint'(burst) * 16 * 16;
+      timestamp = tick_of(now);
     endfunction
 
-    function longint refilled(longint now);
+    function longint refilled_after(longint ticks);
       longint sum;
-      sum = tokens + longint'(rate) * (tick_of(now) - tick_of(timestamp));
+      sum = tokens + longint'(rate) * ticks;
       return sum > cap() ? cap() : sum;
     endfunction
 
+    function longint refilled(longint now);
+      return refilled_after(tick_of(now) - timestamp);
+    endfunction
+
+    // tokens of a bucket read whose word carries this timestamp field
+    function longint tokens_at_stamp(longint stamp);
+      return refilled_after(ticks_between(timestamp % TIMESTAMP_TICKS, stamp));
+    endfunction
+
     function bit conforms(int length, longint now);
-      longint need;
-      need = (length < burst * 16 ? length : burst * 16) * 16;
-      return rate == 0 || refilled(now) >= need;
+      return rate == 0 || refilled(now) >= need(length);
     endfunction
 
     // returns conform; a paid header of a regulated bucket is charged its whole length
@@ -131,19 +150,17 @@ package bwr_reference;
       tokens = refilled(now);
       if (conform && pay_allowed && rate != 0)
         tokens -= longint'(length) * 16;
-      timestamp = tick_of(now) * TICK_CYCLES;
+      timestamp = tick_of(now);
       return conform;
     endfunction
 
     // cycles from now to the start of the tick whose refill lets a header of this length conform
     function longint wait_cycles(int length, longint now);
-      longint need;
       longint short;
       longint ticks;
       if (rate == 0)
         return 0;
-      need = (length < burst * 16 ? length : burst * 16) * 16;
-      short = need - refilled(now);
+      short = need(length) - refilled(now);
       if (short <= 0)
         return 0;
       ticks = (short + rate - 1) / rate;
@@ -152,14 +169,14 @@ package bwr_reference;
   endclass
 
   // most bytes that the rule lets through in a window of this many cycles: the burst, the debt of
-  // one header longer than the burst and the refill, which arrives at tick starts and so can lead
-  // the cycles by up to 15
+  // one header longer than the burst and the refill, which arrives at tick starts, can lead the cycles
+  // by up to 15 and may find one tick's refill above the burst already in the bucket
   function automatic longint window_bytes(int rate, int burst, int longest, longint cycles);
     longint burst_bytes;
     longint debt;
     burst_bytes = longint'(burst) * 16;
     debt = longest > burst_bytes ? longest - burst_bytes : 0;
-    return burst_bytes + debt + (longint'(rate) * (cycles + TICK_CYCLES - 1)) / 256 + 1;
+    return burst_bytes + debt + (longint'(rate) * (cycles + 2 * TICK_CYCLES - 1)) / 256 + 1;
   endfunction
 
   // every release is charged at least 64 bytes in the deficit and the served bytes

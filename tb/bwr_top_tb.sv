@@ -837,9 +837,12 @@ module bwr_top_tb;
     word = {high, low};
   endtask
 
-  // the word of an idle bucket: full tokens, or untouched ones for an unregulated bucket
-  task automatic expect_bucket(int port, int bucket, int rate, int burst, longint tokens);
+  // the word of an idle bucket: its burst and one tick's refill, which for an unregulated bucket are
+  // the tokens of its configuration
+  task automatic expect_bucket(int port, int bucket, int rate, int burst);
     bucket_word_t word;
+    longint tokens;
+    tokens = longint'(burst) * 256 + rate;
     read_bucket(port, bucket, word);
     if (word.rate !== 16'(rate) || word.burst !== 12'(burst) || longint'(word.tokens) != tokens)
       fail($sformatf("bucket %0d of port %0d reads tokens %0d rate %0d burst %0d, expected tokens %0d rate %0d burst %0d",
@@ -1211,13 +1214,14 @@ module bwr_top_tb;
     set_allowance(32, 32);
     start_up();
 
-    // two headers a cycle on every port in each bank pattern, before any bucket is regulated; the
-    // figure is the lowest of the patterns
+    // two headers a cycle on every port in each bank pattern, the last beside the unpaid entries of a
+    // slow bucket and the others before any bucket is regulated; the figure is the lowest of the patterns
     lowest = 64'h7fff_ffff;
     pattern_figure("random", -1, lowest);
     pattern_figure("same_banks", PAIRS_SAME_BANKS, lowest);
     pattern_figure("rotating_banks", PAIRS_ROTATING, lowest);
     pattern_figure("alternating_bucket", PAIRS_ALTERNATING, lowest);
+    pattern_figure("beside_unpaid", PAIRS_BESIDE_UNPAID, lowest);
     print_figure("port_headers_per_kcycle", lowest * 1000 / PATTERN_WINDOW);
 
     // buckets that are charged but keep conforming, and a slower one per port for the mixed phase
@@ -1552,8 +1556,8 @@ module bwr_top_tb;
     meter[meter_key(port, first)] = new();
     meter[meter_key(port, first)].configure(16'h1234, 12'h0c3, core_now(port, cycle));
     meter_settled[meter_key(port, first)] = cycle;
-    expect_bucket(port, first, 16'h1234, 12'h0c3, 64'(12'h0c3) * 256);
-    expect_bucket(port, second, 0, 0, 0);
+    expect_bucket(port, first, 16'h1234, 12'h0c3);
+    expect_bucket(port, second, 0, 0);
   endtask
 
   // the re-meter gives up its turn on a queue whose long run of unpaid headers does not conform, so a
@@ -1565,7 +1569,7 @@ module bwr_top_tb;
     longint bound;
     phase("re-meter turns");
     configure_bucket(port, bucket_index(22, 3), 16, 16);
-    configure_bucket(port, bucket_index(23, 6), 4096, 16);
+    configure_bucket(port, bucket_index(23, 6), 2048, 16);
     for (int i = 0; i < 10; i++)
       item = send(port, CLASS_POSTED, 22, 3, 256);
     wait_accepted(item);
@@ -1574,9 +1578,9 @@ module bwr_top_tb;
     head = send(port, CLASS_POSTED, 23, 6, 256);
     wait_accepted(head);
     model = new();
-    model.configure(4096, 16, 0);
-    void'(model.access(256, 0, 1));
-    bound = model.wait_cycles(256, 1) + 300;
+    model.configure(2048, 16, 0);
+    void'(model.access(256, 16, 1));
+    bound = model.wait_cycles(256, 17) + 300;
     wait_done(head, 3000);
     if (head.done && head.left - head.accepted > bound)
       fail($sformatf("%s waited %0d cycles for the re-meter behind another queue, more than %0d", head.describe(),
@@ -1644,7 +1648,7 @@ module bwr_top_tb;
       for (int i = 1; i < 4; i++)
         configure_bucket(port, bucket_index(source + 8 * i, destination), 256 * i, 8 * i);
       read_bucket(port, bucket_index(source, destination), word);
-      if (word.rate !== 16'(rate) || word.burst !== 12'(burst) || longint'(word.tokens) > longint'(burst) * 256)
+      if (word.rate !== 16'(rate) || word.burst !== 12'(burst) || longint'(word.tokens) > longint'(burst) * 256 + rate)
         fail($sformatf("bucket %0d of port %0d reads tokens %0d rate %0d burst %0d in mid-stream, configured rate %0d burst %0d",
                        bucket_index(source, destination), port, word.tokens, word.rate, word.burst, rate, burst));
     end
@@ -1735,7 +1739,7 @@ module bwr_top_tb;
       expected_lane[item.tag] = 1;
     end
     wait_done(item, 1000);
-    expect_bucket(3, bucket_index(1, 8), 0, 100, 100 * 256);
+    expect_bucket(3, bucket_index(1, 8), 0, 100);
     forwarding_case(3);
   endtask
 
@@ -2347,7 +2351,7 @@ module bwr_top_tb;
     read_queue(block_queue_of(3, 0, 12), deficit, served);
     if (deficit != QUANTUM_MINIMUM)
       fail($sformatf("deficit of queue %0d reads %0d after a core reset, expected %0d", block_queue_of(3, 0, 12), deficit, QUANTUM_MINIMUM));
-    expect_bucket(0, bucket_index(1, 1), 0, 0, 0);
+    expect_bucket(0, bucket_index(1, 1), 0, 0);
     for (int i = 0; i < 8; i++) begin
       item = send(1, CLASS_POSTED, 1, 1, 512);
       expected_lane[item.tag] = 1;
@@ -2577,7 +2581,7 @@ module bwr_top_tb;
   endtask
 
   // eight buckets of destination 14, one on each bank, are emptied and then left alone for more than
-  // the 16384 cycles of the timestamp, so only the refresh can have filled them. They are word 62 of
+  // the 262,144 cycles of the timestamp, so only the refresh can have filled them. They are word 62 of
   // their banks, and sources 0 to 7 of destination 1 add word 1, so that every bit of each bank's
   // refresh pointer must take both values.
   localparam int WRAP_DESTINATION = 14;
@@ -2585,7 +2589,7 @@ module bwr_top_tb;
   localparam int WRAP_RATE = 256;
   localparam int WRAP_BURST = 64;
   localparam int WRAP_LENGTH = 1024;
-  localparam int WRAP_AFTER = 16384 + 40;
+  localparam int WRAP_AFTER = TIMESTAMP_TICKS * TICK_CYCLES + 40;
 
   task automatic wrap_round(int port);
     transfer item;
@@ -2633,9 +2637,9 @@ module bwr_top_tb;
     configure_buckets(port, low, 16'h5555, 12'haaa);
     configure_buckets(port, high, 16'haaaa, 12'h555);
     foreach (low[i])
-      expect_bucket(port, low[i], 16'h5555, 12'haaa, 64'(12'haaa) * 256);
+      expect_bucket(port, low[i], 16'h5555, 12'haaa);
     foreach (high[i])
-      expect_bucket(port, high[i], 16'haaaa, 12'h555, 64'(12'h555) * 256);
+      expect_bucket(port, high[i], 16'haaaa, 12'h555);
   endtask
 
   // pairs charge a slow bucket on each lane, the second time below the cap, and the tokens left are read back
@@ -2812,7 +2816,7 @@ module bwr_top_tb;
     phase("re-meter rotation");
     configure_bucket(port, bucket_index(22, 8), 16, 16);
     configure_bucket(port, bucket_index(23, 14), 16, 16);
-    configure_bucket(port, bucket_index(24, 2), 4096, 16);
+    configure_bucket(port, bucket_index(24, 2), 2048, 16);
     for (int i = 0; i < 8; i++) begin
       void'(send(port, CLASS_NONPOSTED, 22, 8, 256));
       item = send(port, CLASS_NONPOSTED, 23, 14, 256);
@@ -2823,9 +2827,9 @@ module bwr_top_tb;
     head = send(port, CLASS_POSTED, 24, 2, 256);
     wait_accepted(head);
     model = new();
-    model.configure(4096, 16, 0);
-    void'(model.access(256, 0, 1));
-    bound = model.wait_cycles(256, 1) + 300;
+    model.configure(2048, 16, 0);
+    void'(model.access(256, 16, 1));
+    bound = model.wait_cycles(256, 17) + 300;
     wait_done(head, 3000);
     if (head.done && head.left - head.accepted > bound)
       fail($sformatf("%s waited %0d cycles for the re-meter beside two failing runs, more than %0d", head.describe(),
@@ -2838,13 +2842,12 @@ module bwr_top_tb;
     wait_done(item, 3000);
   endtask
 
-  // at one token a cycle and below its cap, a bucket gains exactly the cycles between two of its
-  // timestamps and loses what was charged in between
+  // below its cap, a bucket gains exactly its rate for each tick between two of its timestamps and
+  // loses what was charged in between
   localparam int EXACT_RATE = 16;
-  localparam int TIMESTAMP_RANGE = 16384;
 
-  function automatic longint since(longint later, longint earlier);
-    return ((later - earlier) % TIMESTAMP_RANGE + TIMESTAMP_RANGE) % TIMESTAMP_RANGE;
+  function automatic longint gained(bucket_word_t earlier, bucket_word_t later);
+    return EXACT_RATE * ticks_between(earlier.timestamp, later.timestamp);
   endfunction
 
   // pairs of one queue on two banks join its unpaid run in every cycle while the re-meter pays the run,
@@ -2861,7 +2864,7 @@ module bwr_top_tb;
     phase($sformatf("unpaid %s pairs", class_name(tlp_class)));
     foreach (buckets[lane])
       buckets[lane] = bucket_index(21 + lane, destination);
-    configure_bucket(port, bucket_index(20, destination), 4096, 4);
+    configure_bucket(port, bucket_index(20, destination), 512, 4);
 
     // the buckets of the pairs are taken well below their cap by a header of the other class
     foreach (buckets[lane]) begin
@@ -2890,7 +2893,7 @@ module bwr_top_tb;
 
     foreach (buckets[lane]) begin
       read_bucket(port, buckets[lane], last[lane]);
-      expected = longint'(first[lane].tokens) + since(last[lane].timestamp, first[lane].timestamp) - PAIR_ROUNDS * PAIRS * 64 * 16;
+      expected = longint'(first[lane].tokens) + gained(first[lane], last[lane]) - PAIR_ROUNDS * PAIRS * 64 * 16;
       if (longint'(last[lane].tokens) != expected)
         fail($sformatf("bucket %0d of port %0d holds %0d tokens after %0d held headers of 64 B, expected %0d", buckets[lane], port,
                        last[lane].tokens, PAIR_ROUNDS * PAIRS, expected));
@@ -2904,19 +2907,23 @@ module bwr_top_tb;
     transfer write;
     transfer read;
     bucket_word_t word;
-    longint cap;
+    bucket_model model[2];
     longint expected;
     phase("charge time");
-    cap = 512 * 256;
     configure_bucket(port, bucket_index(13, 10), EXACT_RATE, 512);
+    model[0] = new();
+    model[0].configure(EXACT_RATE, 512, core_now(port, cycle));
     configure_bucket(port, bucket_index(12, 9), EXACT_RATE, 512);
+    model[1] = new();
+    model[1].configure(EXACT_RATE, 512, core_now(port, cycle));
     configure_bucket(port, bucket_index(14, 9), EXACT_RATE, 1);
 
     probe = send(port, CLASS_POSTED, 13, 10, 4096);
     expected_lane[probe.tag] = 1;
     wait_done(probe, 200);
+    void'(model[0].access(4096, charge_now(probe), 1));
     read_bucket(port, bucket_index(13, 10), word);
-    expected = cap - 4096 * 16 + since(word.timestamp, tick_of(charge_now(probe)) * TICK_CYCLES);
+    expected = model[0].tokens_at_stamp(word.timestamp);
     if (longint'(word.tokens) != expected)
       fail($sformatf("%s was charged out of its tick: its bucket holds %0d tokens at timestamp %0d, expected %0d",
                      probe.describe(), word.tokens, word.timestamp, expected));
@@ -2931,8 +2938,9 @@ module bwr_top_tb;
     read = send(port, CLASS_NONPOSTED, 12, 9, 4096);
     wait_accepted(read);
     core_cycles(20);
+    void'(model[1].access(4096, charge_now(read), 1));
     read_bucket(port, bucket_index(12, 9), word);
-    expected = cap - 4096 * 16 + since(word.timestamp, tick_of(charge_now(read)) * TICK_CYCLES);
+    expected = model[1].tokens_at_stamp(word.timestamp);
     if (longint'(word.tokens) != expected)
       fail($sformatf("%s was charged out of time: its bucket holds %0d tokens at timestamp %0d, expected %0d",
                      read.describe(), word.tokens, word.timestamp, expected));
@@ -2941,8 +2949,21 @@ module bwr_top_tb;
   endtask
 
   // the re-meter retries a held read that needs a full bucket, while posted writes of that bucket are
-  // charged on lane 0 at every distance from its retries
+  // charged on lane 0 at random distances from its retries
   localparam int LEDGER_WRITES = 48;
+
+  bit ledger_on[PORTS];
+
+  // a failed charge rests the read for hundreds of ticks, and every configuration write ends the rest,
+  // so an unregulated bucket of the same bank is configured again and again while the writes run
+  task automatic ledger_commands(int port);
+    ring_write(port + 1, PORT_REG_BUCKET_SELECT, 32'(bucket_index(15, 3)));
+    ring_write(port + 1, PORT_REG_BUCKET_CONFIG, 32'd0);
+    while (ledger_on[port]) begin
+      ring_write(port + 1, PORT_REG_BUCKET_COMMAND, 32'd1);
+      wait_not_busy(port + 1, PORT_REG_BUCKET_COMMAND);
+    end
+  endtask
 
   task automatic retry_ledger(int port);
     transfer head;
@@ -2965,18 +2986,25 @@ module bwr_top_tb;
     core_cycles(20);
     read_bucket(port, bucket, first);
 
-    for (int i = 0; i < LEDGER_WRITES; i++) begin
-      write = send(port, CLASS_POSTED, 15, 11, 64);
-      expected_lane[write.tag] = 1;
-      core_cycles(random_range(2, 9));
-    end
+    ledger_on[port] = 1;
+    fork
+      ledger_commands(port);
+      begin
+        for (int i = 0; i < LEDGER_WRITES; i++) begin
+          write = send(port, CLASS_POSTED, 15, 11, 64);
+          expected_lane[write.tag] = 1;
+          core_cycles(random_range(2, 24));
+        end
+        ledger_on[port] = 0;
+      end
+    join
     wait_done(write, 200);
     core_cycles(20);
     read_bucket(port, bucket, last);
-    expected = longint'(first.tokens) + since(last.timestamp, first.timestamp) - LEDGER_WRITES * 64 * 16;
+    expected = longint'(first.tokens) + gained(first, last) - LEDGER_WRITES * 64 * 16;
     if (longint'(last.tokens) != expected)
-      fail($sformatf("bucket %0d of port %0d holds %0d tokens after %0d writes of 64 B, expected %0d from %0d tokens %0d cycles before",
-                     bucket, port, last.tokens, LEDGER_WRITES, expected, first.tokens, since(last.timestamp, first.timestamp)));
+      fail($sformatf("bucket %0d of port %0d holds %0d tokens after %0d writes of 64 B, expected %0d from %0d tokens %0d ticks before",
+                     bucket, port, last.tokens, LEDGER_WRITES, expected, first.tokens, ticks_between(first.timestamp, last.timestamp)));
     configure_bucket(port, bucket, 65535, 4095);
     wait_done(head, 1000);
   endtask
@@ -3500,7 +3528,7 @@ module bwr_top_tb;
     check_counts();
   endtask
 
-  // the opener takes 28 B four cycles ahead, so 1000 B are left at the long write's stage A
+  // the opener takes 44 B four cycles ahead, so at most 1012 B are left at the long write's stage A
   task automatic unpaid_in_flight(int port);
     transfer opener;
     transfer long_write;
@@ -3508,7 +3536,7 @@ module bwr_top_tb;
     configure_bucket(port, bucket_index(1, 2), MODEL_RATE, MODEL_BURST);
     configure_bucket(port, bucket_index(2, 2), MODEL_RATE, MODEL_BURST);
     @(posedge clk);
-    opener = send(port, CLASS_POSTED, 1, 2, 28);
+    opener = send(port, CLASS_POSTED, 1, 2, 44);
     expect_pass(opener, 1);
     core_cycles(4);
     long_write = send(port, CLASS_POSTED, 1, 2, 1024);
@@ -3585,12 +3613,35 @@ module bwr_top_tb;
   endtask
 
 
-  // pairs of posted 64 B headers to destination 0 in a fixed bank pattern, measured over 22 refresh
-  // periods of 192 cycles
+  // pairs of posted 64 B headers in a fixed bank pattern, measured over more than one refresh period
+  // of 3,072 cycles
   localparam int PAIRS_SAME_BANKS = 0;
   localparam int PAIRS_ROTATING = 1;
   localparam int PAIRS_ALTERNATING = 2;
+  localparam int PAIRS_BESIDE_UNPAID = 3;
+  localparam int PAIRS_TWO_QUEUES = 4;
   localparam int PATTERN_WINDOW = 4224;
+  localparam int REFRESH_PERIOD = 3072;
+
+  // a slow bucket of bank 7 whose held entries stay unpaid through the window; the opener is longer
+  // than the burst, so its debt keeps the first held entry from conforming for about 32,700 cycles
+  localparam int UNPAID_SOURCE = 3;
+  localparam int UNPAID_DESTINATION = 4;
+  localparam int UNPAID_RATE = 8;
+  localparam int UNPAID_BURST = 4;
+  localparam int UNPAID_OPENER = 1024;
+  localparam int UNPAID_ENTRIES = 4;
+
+  transfer unpaid_held[PORTS][$];
+
+  // an unregulated bucket of the bank, never to the destination of the slow bucket
+  function automatic transfer send_on_bank(int port, int bank);
+    int destination;
+    do
+      destination = random_range(0, DESTINATIONS - 1);
+    while (destination == UNPAID_DESTINATION);
+    return send(port, CLASS_POSTED, 8 * random_range(0, 3) + (bank ^ (destination % 8)), destination, 64);
+  endfunction
 
   task automatic feed_pairs(int port, int pattern);
     int step;
@@ -3599,10 +3650,20 @@ module bwr_top_tb;
     step = 0;
     while (feed_on[port]) begin
       while (posted_stream[port].size() < 16) begin
-        first = pattern == PAIRS_ROTATING ? 2 * (step % 4) : pattern == PAIRS_ALTERNATING && step % 2 ? 8 : 0;
-        second = pattern == PAIRS_ROTATING ? first + 1 : 1;
-        void'(send(port, CLASS_POSTED, first, 0, 64));
-        void'(send(port, CLASS_POSTED, second, 0, 64));
+        if (pattern == PAIRS_BESIDE_UNPAID) begin
+          void'(send_on_bank(port, 7));
+          void'(send_on_bank(port, 4));
+        end
+        else if (pattern == PAIRS_TWO_QUEUES) begin
+          void'(send(port, CLASS_POSTED, step % 2, step % 2, 64));
+          void'(send(port, CLASS_POSTED, 1, 0, 64));
+        end
+        else begin
+          first = pattern == PAIRS_ROTATING ? 2 * (step % 4) : pattern == PAIRS_ALTERNATING && step % 2 ? 8 : 0;
+          second = pattern == PAIRS_ROTATING ? first + 1 : 1;
+          void'(send(port, CLASS_POSTED, first, 0, 64));
+          void'(send(port, CLASS_POSTED, second, 0, 64));
+        end
         step++;
       end
       @(posedge clk);
@@ -3619,10 +3680,43 @@ module bwr_top_tb;
     end
   endtask
 
+  task automatic unpaid_setup(int port);
+    transfer item;
+    configure_bucket(port, bucket_index(UNPAID_SOURCE, UNPAID_DESTINATION), UNPAID_RATE, UNPAID_BURST);
+    core_cycles(40);
+    single_lane[port] = 1;
+    item = send(port, CLASS_POSTED, UNPAID_SOURCE, UNPAID_DESTINATION, UNPAID_OPENER);
+    expected_lane[item.tag] = 1;
+    for (int i = 0; i < UNPAID_ENTRIES; i++) begin
+      item = send(port, CLASS_POSTED, UNPAID_SOURCE, UNPAID_DESTINATION, 64);
+      expected_lane[item.tag] = 2;
+      unpaid_held[port].push_back(item);
+    end
+    wait_accepted(item);
+    single_lane[port] = 0;
+    core_cycles(40);
+  endtask
+
+  // the held entries must still be inside, and an unregulated bucket pays them at once
+  task automatic unpaid_release(int port);
+    foreach (unpaid_held[port][i])
+      if (unpaid_held[port][i].done)
+        fail($sformatf("%s left within the window, before its bucket's debt was repaid", unpaid_held[port][i].describe()));
+    unpaid_held[port].delete();
+    configure_bucket(port, bucket_index(UNPAID_SOURCE, UNPAID_DESTINATION), 0, 0);
+  endtask
+
   // headers passed east on every port over the window; the random pattern is the conforming feed
-  task automatic pattern_passes(input string name, input int pattern, output longint passed[PORTS]);
+  task automatic pattern_passes(input string name, input int pattern, output longint passed[PORTS], input int window = PATTERN_WINDOW);
     longint passed_before[PORTS];
     phase($sformatf("pairs of pattern %s", name));
+    if (pattern == PAIRS_BESIDE_UNPAID)
+      fork
+        unpaid_setup(0);
+        unpaid_setup(1);
+        unpaid_setup(2);
+        unpaid_setup(3);
+      join
     if (pattern < 0)
       start_feeding(1, 16, 512);
     else
@@ -3630,12 +3724,19 @@ module bwr_top_tb;
     core_cycles(100);
     for (int port = 0; port < PORTS; port++)
       passed_before[port] = passed_count[port];
-    core_cycles(PATTERN_WINDOW);
+    core_cycles(window);
     for (int port = 0; port < PORTS; port++) begin
       passed[port] = passed_count[port] - passed_before[port];
-      $display("pattern %s: port %0d passed %0d headers in %0d cycles", name, port, passed[port], PATTERN_WINDOW);
+      $display("pattern %s: port %0d passed %0d headers in %0d cycles", name, port, passed[port], window);
     end
     stop_feeding();
+    if (pattern == PAIRS_BESIDE_UNPAID)
+      fork
+        unpaid_release(0);
+        unpaid_release(1);
+        unpaid_release(2);
+        unpaid_release(3);
+      join
     drain();
   endtask
 
@@ -3877,7 +3978,7 @@ module bwr_top_tb;
     meter[meter_key(port, bucket_index(2, 3))] = new();
     meter[meter_key(port, bucket_index(2, 3))].configure(256, 64, core_now(port, cycle));
     meter_settled[meter_key(port, bucket_index(2, 3))] = cycle;
-    expect_bucket(port, bucket_index(2, 3), 256, 64, 64 * 256);
+    expect_bucket(port, bucket_index(2, 3), 256, 64);
     bank_flow_on[port] = 0;
     single_lane[port] = 0;
   endtask
@@ -3975,6 +4076,194 @@ module bwr_top_tb;
   endtask
 
 
+  // a source whose burst holds one header, always presented on lane 0, gets its set rate: rate 2048
+  // with 64 B headers on port 0, and 1024, 4096 and 8192 with headers of rate / 32 bytes on the others
+  localparam int ONE_HEADER_WARMUP = 600;
+  localparam int ONE_HEADER_WINDOW = 4000;
+
+  task automatic test_one_header_burst();
+    set_allowance(64, 16);
+    start_up();
+    fork
+      one_header_burst(0, 2048);
+      one_header_burst(1, 1024);
+      one_header_burst(2, 4096);
+      one_header_burst(3, 8192);
+    join
+    drain();
+    check_counts();
+  endtask
+
+  // at least the rate's bytes less one burst and one header, and at most the window bound
+  task automatic one_header_burst(int port, int rate);
+    int length;
+    int burst;
+    longint bytes;
+    longint least;
+    longint most;
+    length = rate / 32;
+    burst = length / 16;
+    configure_bucket(port, bucket_index(3, 5), rate, burst);
+    single_lane[port] = 1;
+    bucket_feed_on[port] = 1;
+    fork
+      feed_bucket(port, 3, 5, length, hold_depth[port] + 16);
+    join_none
+    core_cycles(ONE_HEADER_WARMUP);
+    measure(port, 3, 5, ONE_HEADER_WINDOW, bytes);
+    least = longint'(rate) * ONE_HEADER_WINDOW / 256 - burst * 16 - length;
+    most = window_bytes(rate, burst, length, ONE_HEADER_WINDOW);
+    $display("one-header burst, rate %0d/256 B per cycle: %0d headers of %0d B per 1000 cycles, %0d by the rate", rate,
+             bytes * 1000 / length / ONE_HEADER_WINDOW, length, longint'(rate) * 1000 / 256 / length);
+    if (bytes < least || bytes > most)
+      fail($sformatf("a bucket of rate %0d/256 B per cycle and a burst of one %0d B header passed %0d bytes in %0d cycles, expected %0d to %0d",
+                     rate, length, bytes, ONE_HEADER_WINDOW, least, most));
+    bucket_feed_on[port] = 0;
+    configure_bucket(port, bucket_index(3, 5), 0, 0);
+    wait_bucket_empty(port, 3, 5, 4000);
+    single_lane[port] = 0;
+  endtask
+
+  // four 64 B entries of bucket {3, 4} of bank 7 wait unpaid behind one that passed on the burst, one
+  // payable every 2,048 cycles, while unregulated pairs on banks 7 and 4 come in every cycle
+  localparam int REST_FLOW_START = 40;
+  localparam int REST_WINDOW_START = 100;
+  localparam int REST_WINDOW = 1500;
+  localparam int REST_ENTRIES = 4;
+
+  // the claim's 17 cycles, the charge and the release
+  localparam int REST_MARGIN = 40;
+
+  bit rest_flow_on;
+
+  task automatic rest_flow(int port);
+    while (rest_flow_on) begin
+      while (posted_stream[port].size() < 16) begin
+        void'(send(port, CLASS_POSTED, 7, 0, 64));
+        void'(send(port, CLASS_POSTED, 4, 0, 64));
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_unpaid_head_rest();
+    set_allowance(32, 16);
+    start_up();
+    unpaid_head_rest(0);
+    drain();
+    check_counts();
+  endtask
+
+  task automatic unpaid_head_rest(int port);
+    transfer opener;
+    transfer held[REST_ENTRIES];
+    bucket_model earliest;
+    bucket_model payable;
+    longint start;
+    longint passed_before;
+    longint passed;
+    longint accepted_before;
+    longint flow_start;
+    longint flow_cycles;
+    longint lost;
+    longint now_earliest;
+    longint now_payable;
+    longint left;
+    configure_bucket(port, bucket_index(3, 4), 8, 4);
+    core_cycles(40);
+    earliest = new();
+    earliest.configure(8, 4, core_now(port, cycle));
+    payable = new();
+    payable.configure(8, 4, core_now(port, cycle));
+    single_lane[port] = 1;
+    @(posedge clk);
+    start = cycle;
+    opener = send(port, CLASS_POSTED, 3, 4, 64);
+    expected_lane[opener.tag] = 1;
+    foreach (held[i]) begin
+      held[i] = send(port, CLASS_POSTED, 3, 4, 64);
+      expected_lane[held[i].tag] = 2;
+    end
+    wait_accepted(held[REST_ENTRIES - 1], 100);
+    if (held[REST_ENTRIES - 1].accepted != opener.accepted + REST_ENTRIES)
+      fail($sformatf("the five headers of bucket {3, 4} of port %0d were not taken in consecutive cycles", port));
+    single_lane[port] = 0;
+    void'(earliest.access(64, charge_now(opener), 1));
+    void'(payable.access(64, charge_now(opener), 1));
+
+    // the pairs pass whole in every cycle while the held entries rest
+    while (cycle < start + REST_FLOW_START)
+      @(posedge clk);
+    rest_flow_on = 1;
+    fork
+      rest_flow(port);
+    join_none
+    while (cycle < start + REST_WINDOW_START)
+      @(posedge clk);
+    flow_start = cycle;
+    accepted_before = accepted_count[port];
+    passed_before = passed_count[port];
+    core_cycles(REST_WINDOW);
+    passed = passed_count[port] - passed_before;
+    $display("unpaid head rest: port %0d passed %0d headers in %0d cycles, %0d per 1000 cycles", port, passed, REST_WINDOW,
+             passed * 1000 / REST_WINDOW);
+    if (passed != 2 * REST_WINDOW)
+      fail($sformatf("port %0d passed %0d headers in %0d cycles of pairs beside unpaid entries of bank 7, expected %0d", port, passed,
+                     REST_WINDOW, 2 * REST_WINDOW));
+
+    // each held entry leaves no earlier than the charge rule allows, and soon after it can pay given
+    // when the one ahead of it left
+    now_earliest = charge_now(opener);
+    now_payable = charge_now(opener);
+    foreach (held[i]) begin
+      wait_done(held[i], 2600);
+      if (!held[i].done)
+        break;
+      now_earliest += earliest.wait_cycles(64, now_earliest);
+      void'(earliest.access(64, now_earliest, 1));
+      now_payable += payable.wait_cycles(64, now_payable);
+      left = core_now(port, held[i].left);
+      $display("unpaid head rest: %s left %0d cycles after it could pay", held[i].describe(), left - now_payable);
+      if (left < now_earliest)
+        fail($sformatf("%s left %0d cycles before the charge rule lets it pay", held[i].describe(), now_earliest - left));
+      if (left > now_payable + REST_MARGIN)
+        fail($sformatf("%s left %0d cycles after it could pay, more than %0d", held[i].describe(), left - now_payable, REST_MARGIN));
+      void'(payable.access(64, left, 1));
+      now_payable = left;
+    end
+
+    // one cycle of the pairs for each entry paid
+    core_cycles(REST_MARGIN);
+    flow_cycles = cycle - flow_start;
+    lost = (2 * flow_cycles - (accepted_count[port] - accepted_before)) / 2;
+    $display("unpaid head rest: the pairs of port %0d lost %0d of %0d cycles beside %0d paid entries", port, lost, flow_cycles,
+             REST_ENTRIES);
+    if (lost > REST_ENTRIES)
+      fail($sformatf("the pairs of port %0d lost %0d of %0d cycles beside %0d held entries paid on their bank", port, lost,
+                     flow_cycles, REST_ENTRIES));
+    rest_flow_on = 0;
+  endtask
+
+  // lane 0 alternates between buckets {0, 0} and {1, 1} of bank 0 and lane 1 carries {1, 0} of bank 1,
+  // so ingress reads bank 0 in every cycle for another bucket than in the cycle before
+  localparam int CHANGING_WINDOW = 4 * REFRESH_PERIOD;
+
+  task automatic test_changing_bucket_refresh();
+    longint passed[PORTS];
+    longint most;
+    set_allowance(32, 16);
+    start_up();
+    pattern_passes("two_queues", PAIRS_TWO_QUEUES, passed, CHANGING_WINDOW);
+    most = CHANGING_WINDOW / REFRESH_PERIOD + 1;
+    foreach (passed[port]) begin
+      $display("changing buckets: port %0d passed %0d headers per 1000 cycles", port, passed[port] * 1000 / CHANGING_WINDOW);
+      if (2 * CHANGING_WINDOW - passed[port] > 2 * most)
+        fail($sformatf("port %0d passed %0d headers in %0d cycles of pairs with lane 0 changing buckets of bank 0, so it lost %0d cycles, more than %0d",
+                       port, passed[port], CHANGING_WINDOW, (2 * CHANGING_WINDOW - passed[port] + 1) / 2, most));
+    end
+    check_counts();
+  endtask
+
   // Each test runs in a process of its own, which the main process starts once the clocks and the
   // bench's loops run. Called from the one main process, every test was built into it, and the
   // simulator's build of the bench grew with the square of its size: about 12 minutes a model,
@@ -4012,7 +4301,10 @@ module bwr_top_tb;
       "slow_bucket_refill",
       "busy_bank_remeter",
       "zero_length_round",
-      "same_bank_pairs"
+      "same_bank_pairs",
+      "one_header_burst",
+      "unpaid_head_rest",
+      "changing_bucket_refresh"
     };
   endfunction
 
@@ -4224,6 +4516,30 @@ module bwr_top_tb;
     end
   end
 
+  initial begin : run_one_header_burst
+    wait (test_start);
+    if (test_name == "one_header_burst") begin
+      test_one_header_burst();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_unpaid_head_rest
+    wait (test_start);
+    if (test_name == "unpaid_head_rest") begin
+      test_unpaid_head_rest();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_changing_bucket_refresh
+    wait (test_start);
+    if (test_name == "changing_bucket_refresh") begin
+      test_changing_bucket_refresh();
+      test_done = 1'b1;
+    end
+  end
+
   initial begin : main
     errors = 0;
     finished = 0;
@@ -4274,7 +4590,9 @@ module bwr_top_tb;
       bank_feed_on[port] = 0;
       bank_flow_on[port] = 0;
       zero_feed_on[port] = 0;
+      ledger_on[port] = 0;
     end
+    rest_flow_on = 0;
     for (int queue = 0; queue < BLOCK_QUEUES; queue++) begin
       last_release_cycle[queue] = -10;
       back_to_back[queue] = 0;
@@ -4345,8 +4663,9 @@ module bwr_top_tb;
 
   task automatic watchdog();
     int limit;
+    // the refresh check across the timestamp wrap alone waits for more than 262,144 cycles
     if (!$value$plusargs("watchdog_us=%d", limit))
-      limit = 100;
+      limit = test_name == "buckets" ? 400 : 100;
     #(limit * 1000.0);
     fail($sformatf("watchdog: no verdict after %0d us", limit));
     finish();
