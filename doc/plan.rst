@@ -320,7 +320,8 @@ the shortfall. A queue is therefore charged again only when its head can pay, un
 the same bucket took the tokens first or the rest was cut at 8,191 ticks (131,056 cycles, reached only
 by rates below ``short / 8191``). A configuration write of any bucket ends every rest. A shortfall of at
 most one tick's refill gives the next tick at once. Any other is divided one quotient bit a cycle in 14
-cycles, during which no new turn starts.
+cycles, during which no new turn starts, and a result of an earlier turn that fails while the divider is
+busy also gives the next tick.
 
 Non-posted and completion headers may occupy at most ``NONPOSTED_LIMIT`` entries (default
 ``HOLD_DEPTH - 32``). ``west_nonposted_ready`` falls early enough that all non-posted and completion
@@ -1111,21 +1112,24 @@ port-6), 2.6 times the plan's 24,000 cells and 1.6 times the 7,600 flip-flops of
 estimate (the Tulameen-BWR design review, R15). The band has 18,272 cells and 3,113 registers against
 its planned 14,000 cells. The table gives the cells of each unit from a synthesis run of the partition
 at depth 96 with the hierarchy kept, and the registers of each unit as named in the signed-off netlist.
-The flat netlist names only its registers, so its logic cannot be assigned to units by name.
+The flat netlist names only its registers, so its logic cannot be assigned to units by name. The rows
+of ``meter`` and ``remeter`` come from a synthesis of each unit alone after the busy-bank mends, which
+added the rest state of the queues and its divider, and a fourth sum and the limit operands in each
+lane of the meter. The partition then synthesizes to 65,971 cells and 12,913 registers.
 
 ==================  ==========  =========  ==========================================================
 Unit                Cells       Registers  Largest register groups
 ==================  ==========  =========  ==========================================================
 ``queue_manager``   25.2k       3,480      ordering barriers (960), next pointers (672), head, tail,
                                            length and unpaid state of the 32 queues (1,120)
-``meter``           16.0k       2,572      refill and charge of the three lanes (780), registers
+``meter``           20.6k       2,865      refill and charge of the three lanes (780), registers
                                            beside the eight banks (576), write-back words (192)
 ``admit``           10.2k       3,544      headers carried from stage A to X (1,680), east output
                                            FIFO (1,438)
 ``queue_status``    2.6k        561
 ``ingress``         2.6k        692        west registers and skid
 ``hold_buffer``     1.6k        326
-``remeter``         1.3k        146
+``remeter``         4.2k        719        rest tick of each of the 32 queues (448), divider
 ``port_registers``  1.1k        281
 the rest            about 1.2k  445        ``ring_node`` (219), release lane (212), resets and others
 ==================  ==========  =========  ==========================================================
@@ -1153,10 +1157,11 @@ Figure                         Meaning                                          
 =============================  ================================================================  =============
 ``port_headers_per_kcycle``    lowest over the four ports and over the workload's bank patterns  at least 2000
                                (random banks that differ within each pair, pairs on banks 0 and
-                               1 with one bucket a lane, pairs that rotate over the banks, and
-                               pairs on banks 0 and 1 with lane 0 alternating between two
-                               buckets) of headers passed east per 1,000 cycles, each measured
-                               over 4,224 cycles
+                               1 with one bucket a lane, pairs that rotate over the banks, pairs
+                               on banks 0 and 1 with lane 0 alternating between two buckets, and
+                               pairs on banks 7 and 4 with lane 0 on changing buckets beside
+                               unpaid entries of a slow bucket of bank 7) of headers passed east
+                               per 1,000 cycles, each measured over 4,224 cycles
 ``block_releases_per_kcycle``  releases per 1,000 cycles over the block while releasable         at least 1000
                                entries and credits are available, the lower of a phase with
                                many backlogged queues and a phase with one
@@ -1164,12 +1169,13 @@ Figure                         Meaning                                          
                                contention
 =============================  ================================================================  =============
 
-``port_headers_per_kcycle`` misses its goal at 1990 (sign-off runs port-13 and top-15). The first three
-patterns give 2000. With lane 0 alternating between two buckets of bank 0, ingress reads bank 0 in
-every cycle for a bucket other than the one of the cycle before, so the refresh finds neither a free
-nor a shared read of that bank and claims it for one cycle in each 192-cycle period (section Refresh and
-sweep). A bank with one read port cannot both serve such a stream in every cycle and keep the elapsed
-time of its other buckets from wrapping.
+``port_headers_per_kcycle`` misses its goal at 1999. The other patterns give 2000. With lane 0
+alternating between two buckets of bank 0, ingress reads bank 0 in every cycle for a bucket other than
+the one of the cycle before, so the refresh finds neither a free nor a shared read of that bank and
+claims it for one cycle in each 3,072-cycle period (section Refresh and sweep), one cycle in the window.
+A bank with one read port cannot both serve such a stream in every cycle and keep the elapsed time of
+its other buckets from wrapping. Unpaid entries beside the pairs cost no cycle while they cannot pay,
+and one cycle for each entry paid (section Known limitation).
 
 
 Known limitation

@@ -76,7 +76,7 @@ module remeter
   logic [31:0] sideband;
   logic same_key;
   logic rest;
-  logic rested_in_turn;
+  logic [QUEUE_BITS-1:0] result_queue;
   logic [QUEUES-1:0] resting;
   logic [QUEUES-1:0][TIMESTAMP_BITS-1:0] retry_tick;
   logic [QUEUES-1:0] rested;
@@ -150,26 +150,28 @@ module remeter
   assign own_result = serving && in_flight[5].valid && in_flight[5].queue_index == queue;
   assign remeter_alone = in_meter == 3'd0;
 
-  // A queue rests after a failed charge, or after a paid one when the next entry of its run can't pay,
-  // until the tick at which the refill covers what the bucket still lacks, so that its next charge can
-  // pay. The ticks are the shortfall over the rate, rounded up and held below 2^13, found one quotient
-  // bit a cycle while no other turn starts.
-  assign rest = own_result && !rested_in_turn && x_rate != '0 && x_short > 0
-                && (!x_paid || run_left > COUNT_BITS'(1));
+  // A queue rests after a failed charge, also one that returns after its turn, or after a paid one when
+  // the next entry of its run can't pay, until the tick at which the refill covers what the bucket still
+  // lacks, so that its next charge can pay. The ticks are the shortfall over the rate, rounded up and held
+  // below 2^13, found one quotient bit a cycle while no other turn starts.
+  assign result_queue = in_flight[5].queue_index;
+  assign rest = in_flight[5].valid && !resting[result_queue] && x_rate != '0 && x_short > 0
+                && (!x_paid || (own_result && run_left > COUNT_BITS'(1)));
   assign rest_ticks = 14'(quotient) + 14'd1;
 
-  // a head short of at most one tick's refill retries in the next tick without the divide, since a retry
-  // that comes after its tick's start loses the refill beyond the bucket's limit
-  assign next_tick = x_short <= (TOKEN_BITS + 1)'(x_rate);
+  // A head short of at most one tick's refill retries in the next tick without the divide, since a retry
+  // that comes after its tick's start loses the refill beyond the bucket's limit. A rest that meets the
+  // divide busy with a late result of an earlier turn does the same, and rests again if it fails.
+  assign next_tick = x_short <= (TOKEN_BITS + 1)'(x_rate) || dividing;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       dividing <= 1'b0;
     end else if (rest && next_tick) begin
-      retry_tick[queue] <= x_tick + TIMESTAMP_BITS'(1);
+      retry_tick[result_queue] <= x_tick + TIMESTAMP_BITS'(1);
     end else if (rest) begin
       dividing <= 1'b1;
-      divide_queue <= queue;
+      divide_queue <= result_queue;
       divide_tick <= x_tick;
       remainder <= SHORT_BITS'(x_short) - SHORT_BITS'(1);
       divisor <= (SHORT_BITS + 13)'(x_rate) << 12;
@@ -204,7 +206,7 @@ module remeter
     if (reset || configured)
       resting <= '0;
     else
-      resting <= (resting & ~rested) | (QUEUES'(rest) << queue);
+      resting <= (resting & ~rested) | (QUEUES'(rest) << result_queue);
   end
 
   // a turn ends once no further operation can go out, without waiting for results or look-ahead reads
@@ -229,7 +231,6 @@ module remeter
         run_left <= '0;
         reads_issued <= COUNT_BITS'(1);
         paid_in_turn <= '0;
-        rested_in_turn <= 1'b0;
         lookahead_done <= 1'b0;
         stopping <= 1'b0;
         turn_operations <= '0;
@@ -262,9 +263,7 @@ module remeter
         turn_operations <= turn_operations + 7'd1;
 
       // a rest ends the turn, and a long turn gives way to other queues
-      if (rest)
-        rested_in_turn <= 1'b1;
-      if (rest || (others_waiting && int'(turn_operations) >= TURN_LIMIT))
+      if ((own_result && rest) || (others_waiting && int'(turn_operations) >= TURN_LIMIT))
         stopping <= 1'b1;
 
       if (turn_over)

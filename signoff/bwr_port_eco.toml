@@ -12,8 +12,8 @@ gds = "build/bwr_port_eco/final.gds"
 [frozen]
 start = "build/bwr_port/9_route.def"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_release_rule.relaxed_enable*", "u_release_rule._0368_", "u_release_rule._0375_", "u_release_rule._0409_",
-  "_066862_", "_066882_", "_066883_", "_080497_", "_080498_", "_080499_", "_087757_"]
+except = ["u_release_rule.relaxed_enable*", "u_release_rule._0369_", "u_release_rule._0390_",
+  "_081250_", "_083706_", "_084300_", "_093966_", "_093967_", "_093968_"]
 reason = "the relaxed-ordering enable is a new flip-flop on an existing clock leaf, and the listed gates of the release rule and of the read-data multiplexer lost every load to the ECO's cones"
 
 [[goal]]
