@@ -12,9 +12,8 @@ gds = "build/bwr_port_eco/final.gds"
 [frozen]
 start = "build/bwr_port/9_route.def"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_release_rule.relaxed_enable*", "u_release_rule._0369_", "u_release_rule._0390_",
-  "_081250_", "_083706_", "_084300_", "_093966_", "_093967_", "_093968_"]
-reason = "the relaxed-ordering enable is a new flip-flop on an existing clock leaf, and the listed gates of the release rule and of the read-data multiplexer lost every load to the ECO's cones"
+except = ["u_release_rule.relaxed_enable*", "_101864_", "_102170_", "_102178_", "_102179_", "_109302_", "_109303_"]
+reason = "the relaxed-ordering enable is a new flip-flop on an existing clock leaf, and the other listed gates lost every load to the ECO's cones"
 
 [[goal]]
 figure = "eco_cells_changed"

@@ -4124,8 +4124,9 @@ module bwr_top_tb;
     single_lane[port] = 0;
   endtask
 
-  // four 64 B entries of bucket {3, 4} of bank 7 wait unpaid behind one that passed on the burst, one
-  // payable every 2,048 cycles, while unregulated pairs on banks 7 and 4 come in every cycle
+  // 64 B entries of bucket {3, 4} of bank 7 wait unpaid behind one that passed on the burst, one
+  // payable every 2,048 cycles, while unregulated pairs on banks 7 and 4 come in every cycle; four
+  // entries on one port, and on another a single one, whose failed charge may return after its turn
   localparam int REST_FLOW_START = 40;
   localparam int REST_WINDOW_START = 100;
   localparam int REST_WINDOW = 1500;
@@ -4134,10 +4135,10 @@ module bwr_top_tb;
   // the claim's 17 cycles, the charge and the release
   localparam int REST_MARGIN = 40;
 
-  bit rest_flow_on;
+  bit rest_flow_on[PORTS];
 
   task automatic rest_flow(int port);
-    while (rest_flow_on) begin
+    while (rest_flow_on[port]) begin
       while (posted_stream[port].size() < 16) begin
         void'(send(port, CLASS_POSTED, 7, 0, 64));
         void'(send(port, CLASS_POSTED, 4, 0, 64));
@@ -4149,14 +4150,17 @@ module bwr_top_tb;
   task automatic test_unpaid_head_rest();
     set_allowance(32, 16);
     start_up();
-    unpaid_head_rest(0);
+    fork
+      unpaid_head_rest(0, REST_ENTRIES);
+      unpaid_head_rest(1, 1);
+    join
     drain();
     check_counts();
   endtask
 
-  task automatic unpaid_head_rest(int port);
+  task automatic unpaid_head_rest(int port, int entries);
     transfer opener;
-    transfer held[REST_ENTRIES];
+    transfer held[];
     bucket_model earliest;
     bucket_model payable;
     longint start;
@@ -4180,13 +4184,14 @@ module bwr_top_tb;
     start = cycle;
     opener = send(port, CLASS_POSTED, 3, 4, 64);
     expected_lane[opener.tag] = 1;
+    held = new[entries];
     foreach (held[i]) begin
       held[i] = send(port, CLASS_POSTED, 3, 4, 64);
       expected_lane[held[i].tag] = 2;
     end
-    wait_accepted(held[REST_ENTRIES - 1], 100);
-    if (held[REST_ENTRIES - 1].accepted != opener.accepted + REST_ENTRIES)
-      fail($sformatf("the five headers of bucket {3, 4} of port %0d were not taken in consecutive cycles", port));
+    wait_accepted(held[entries - 1], 100);
+    if (held[entries - 1].accepted != opener.accepted + entries)
+      fail($sformatf("the %0d headers of bucket {3, 4} of port %0d were not taken in consecutive cycles", entries + 1, port));
     single_lane[port] = 0;
     void'(earliest.access(64, charge_now(opener), 1));
     void'(payable.access(64, charge_now(opener), 1));
@@ -4194,7 +4199,7 @@ module bwr_top_tb;
     // the pairs pass whole in every cycle while the held entries rest
     while (cycle < start + REST_FLOW_START)
       @(posedge clk);
-    rest_flow_on = 1;
+    rest_flow_on[port] = 1;
     fork
       rest_flow(port);
     join_none
@@ -4237,11 +4242,11 @@ module bwr_top_tb;
     flow_cycles = cycle - flow_start;
     lost = (2 * flow_cycles - (accepted_count[port] - accepted_before)) / 2;
     $display("unpaid head rest: the pairs of port %0d lost %0d of %0d cycles beside %0d paid entries", port, lost, flow_cycles,
-             REST_ENTRIES);
-    if (lost > REST_ENTRIES)
+             entries);
+    if (lost > entries)
       fail($sformatf("the pairs of port %0d lost %0d of %0d cycles beside %0d held entries paid on their bank", port, lost,
-                     flow_cycles, REST_ENTRIES));
-    rest_flow_on = 0;
+                     flow_cycles, entries));
+    rest_flow_on[port] = 0;
   endtask
 
   // lane 0 alternates between buckets {0, 0} and {1, 1} of bank 0 and lane 1 carries {1, 0} of bank 1,
@@ -4591,8 +4596,8 @@ module bwr_top_tb;
       bank_flow_on[port] = 0;
       zero_feed_on[port] = 0;
       ledger_on[port] = 0;
+      rest_flow_on[port] = 0;
     end
-    rest_flow_on = 0;
     for (int queue = 0; queue < BLOCK_QUEUES; queue++) begin
       last_release_cycle[queue] = -10;
       back_to_back[queue] = 0;
