@@ -33,6 +33,38 @@ foreach net $on_partition_pins {
 }
 buffer_ports -inputs -outputs
 
+# scan enable branches
+# The band's 3,120 scan flops and the four partitions share scan_en. Built as one tree, it reached a
+# partition's pin through a chain of nine rebuffers, about 190 ps, and failed setup into the partition at
+# SS after routing, so each partition's pin takes a buffer of its own on the port's net, placed beside the
+# pin in the channel, ahead of the band's tree.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set micron [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bwr_port"} {
+    continue
+  }
+  set name [$inst getName]
+  set pin [$inst findITerm scan_en]
+  set pin_box [$pin getBBox]
+  set outline [$inst getBBox]
+  set x [$pin_box xMin]
+  if {[$pin_box yMin] - [$outline yMin] < [$outline yMax] - [$pin_box yMax]} {
+    set y [expr {[$outline yMin] - 2 * $micron}]
+  } else {
+    set y [expr {[$outline yMax] + $micron}]
+  }
+  set buffer [odb::dbInst_create $block $branch_master scan_en_branch_$name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block scan_en_branch_$name]
+  $pin disconnect
+  $pin connect $branch
+  [$buffer findITerm Y] connect $branch
+  [$buffer findITerm A] connect $scan_enable
+}
+
 # slew, capacitance and fanout first (scan_en gets its buffer tree here), then setup at the slow corner
 repair_design
 repair_timing -setup -repair_tns 100
