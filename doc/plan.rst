@@ -882,6 +882,11 @@ Utilization                            53%              54%              53.7%
 The signed-off die is 78% larger than the first estimate of 151 um by 94 um, and within the sign-off
 goals of 1.6:1 within 2% and at most 25,300 um2 (section RTL freeze).
 
+The outline is locked since RTL freeze, so the layout build keeps that core of 199.58 um by 124.74 um
+whatever the netlist's area. After the busy-bank mends the rule would take a core of 204.77 um by
+127.98 um for the netlist's 13,599 um2 of scan-mapped cells, macros and taps, and the locked core places
+them at 55.9% after repair, above the 52% (plus or minus 3%) that the outline was sized for.
+
 The pin stretches below were derived on the first estimate, and the larger placed outline only gives
 them more room. The west pins fit between the macro rows, 325 pins over about 36 um, one per 0.11 um or
 every second M4 track. The east edge has one pin per 0.19 um, every fourth M4 track. The band-facing pins
@@ -1115,7 +1120,7 @@ at depth 96 with the hierarchy kept, and the registers of each unit as named in 
 The flat netlist names only its registers, so its logic cannot be assigned to units by name. The rows
 of ``meter`` and ``remeter`` come from a synthesis of each unit alone after the busy-bank mends, which
 added the rest state of the queues and its divider, and a fourth sum and the limit operands in each
-lane of the meter. The partition then synthesizes to 65,971 cells and 12,913 registers.
+lane of the meter. The partition now synthesizes to 67,380 cells and 12,912 registers.
 
 ==================  ==========  =========  ==========================================================
 Unit                Cells       Registers  Largest register groups
@@ -1129,7 +1134,7 @@ Unit                Cells       Registers  Largest register groups
 ``queue_status``    2.6k        561
 ``ingress``         2.6k        692        west registers and skid
 ``hold_buffer``     1.6k        326
-``remeter``         4.2k        719        rest tick of each of the 32 queues (448), divider
+``remeter``         4.2k        718        rest tick of each of the 32 queues (448), divider
 ``port_registers``  1.1k        281
 the rest            about 1.2k  445        ``ring_node`` (219), release lane (212), resets and others
 ==================  ==========  =========  ==========================================================
