@@ -302,18 +302,19 @@ Known limitations
 Open items
 ==========
 
-These items stand in the sign-off pending list with the figures of runs port-11, top-14 and
-port-eco-6, which runs port-13, top-15, port-eco-7 and top-eco-4 repeat, or are work left. The pending
+The mended design of commit 29ffc39 has no sign-off yet, and its ECO revision fails equivalence on one
+register (the README's Status section). The items below stand in the sign-off pending list, with the
+figures of runs port-11, top-14 and port-eco-6 for the 'tool:' rows, or are work left. The pending
 rows are faults of the sign-off command ('tool:' rows) with an own check standing in, the throughput
 miss of both revisions, and the real miss of the ECO revision's rule.
 
 =========================================  ==========================================================
 Item                                       Figure and cause
 =========================================  ==========================================================
-Headers passed per port                    1990 per 1,000 cycles against 2000, on pairs on banks 0
+Headers passed per port                    1999 per 1,000 cycles against 2000, on pairs on banks 0
                                            and 1 with lane 0 alternating between two buckets: the
-                                           refresh claims bank 0 for one cycle in 192 (specification,
-                                           section Throughput and figures)
+                                           refresh claims bank 0 for one cycle in 3,072
+                                           (specification, section Throughput and figures)
 Static drop on VDD at the top              3.39% against 2.0% in run top-15, read at one
                                            terminal at a partition's centre (a fault of the command);
                                            the own drop at the partitions' pins, 0.31%, stands in

@@ -1174,7 +1174,8 @@ Figure                         Meaning                                          
                                contention
 =============================  ================================================================  =============
 
-``port_headers_per_kcycle`` misses its goal at 1999. The other patterns give 2000. With lane 0
+``port_headers_per_kcycle`` misses its goal at 1999 (the testbench's workload in the simulator, commit
+e8fdb44). The other patterns give 2000. With lane 0
 alternating between two buckets of bank 0, ingress reads bank 0 in every cycle for a bucket other than
 the one of the cycle before, so the refresh finds neither a free nor a shared read of that bank and
 claims it for one cycle in each 3,072-cycle period (section Refresh and sweep), one cycle in the window.

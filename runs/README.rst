@@ -414,6 +414,96 @@ typical view and are estimates.
      - 0
      - as top-15
      - `bwr_release_5.rst`_
+   * - port-14
+     - bwr_port
+     - busy-bank mends, first RTL (commit a79cddd): whole flow, then sign-off with --only logic,layout,timing,decks: 21 passed, none failed; the die outgrew the locked goal
+     - +30.4 (sign-off +45.6)
+     - 0
+     - +12.2 at FF (sign-off +10.6)
+     - not read
+     - 0
+     - 26,511 um2 die, 53%
+     - `bwr_busy_bank_1.rst`_
+   * - top-16
+     - bwr_top
+     - the same RTL: whole flow, then sign-off with --only logic,layout,timing, stopped
+     - +13.5
+     - 0
+     - +9.1 at FF
+     - not read
+     - 0
+     - as top-15 but the wider partition
+     - `bwr_busy_bank_1.rst`_
+   * - port-15
+     - bwr_port
+     - busy-bank mends, claim rule (commit cb21755): whole flow
+     - +45.7
+     - 0
+     - +10.5 at FF
+     - not read
+     - 0
+     - 26,511 um2 die
+     - `bwr_busy_bank_1.rst`_
+   * - port-16
+     - bwr_port
+     - busy-bank mends, rest after a late result (commit a4ea725): whole flow; its ECO stage added 101 cells and removed 6, and the ECO's sign-off equiv failed on one register in a stopped make
+     - +17.6
+     - 0
+     - +11.1 at FF
+     - not read
+     - 0
+     - 26,511 um2 die
+     - `bwr_busy_bank_1.rst`_
+   * - top-17
+     - bwr_top
+     - the same RTL: whole flow, setup failed on the scan enable into u_port1
+     - -20.2
+     - -20.2
+     - +6.0 at FF
+     - not read
+     - 0
+     - as top-16
+     - `bwr_busy_bank_1.rst`_
+   * - top-18
+     - bwr_top
+     - scan enable branches (commit 63d1dec): whole flow
+     - +18.3
+     - 0
+     - +10.2 at FF
+     - not read
+     - 0
+     - as top-16
+     - `bwr_busy_bank_1.rst`_
+   * - port-17
+     - bwr_port
+     - locked core (commit 29ffc39), 4 threads: whole flow
+     - +27.8
+     - 0
+     - +10.7 at FF
+     - not read
+     - 0
+     - 25,248 um2 die, 55.9%
+     - `bwr_busy_bank_1.rst`_
+   * - port-18
+     - bwr_port
+     - the same commit, 8 threads as make signoff takes it: whole flow, the same figures as port-17; no sign-off
+     - +27.8
+     - 0
+     - +10.7 at FF
+     - not read
+     - 0
+     - 25,248 um2 die (200.66 x 125.82 um), 55.9%
+     - `bwr_busy_bank_1.rst`_
+   * - top-19
+     - bwr_top
+     - the same commit, around run port-18: whole flow; no sign-off
+     - +18.7
+     - 0
+     - +10.4 at FF
+     - not read
+     - 0
+     - 116,973 um2 die (200.66 x 582.93 um)
+     - `bwr_busy_bank_1.rst`_
 
 .. _bwr_port_place_1.rst: bwr_port_place_1.rst
 .. _bwr_top_place_1.rst: bwr_top_place_1.rst
@@ -432,8 +522,9 @@ typical view and are estimates.
 .. _bwr_release_3.rst: bwr_release_3.rst
 .. _bwr_release_4.rst: bwr_release_4.rst
 .. _bwr_release_5.rst: bwr_release_5.rst
+.. _bwr_busy_bank_1.rst: bwr_busy_bank_1.rst
 
-The pictures are ``bwr_port_routed.png`` (the routed partition, the layout of runs port-11 and port-13) and
-``bwr_top_routed.png`` (the routed top, the layout of runs top-14 and top-15, with the partitions drawn from their
+The pictures are ``bwr_port_routed.png`` (the routed partition, the layout of run port-18) and
+``bwr_top_routed.png`` (the routed top, the layout of run top-19, with the partitions drawn from their
 abstract). ``make pictures`` draws them
 from the routed databases. At the top's scale the band's cells are too small to be drawn.

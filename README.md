@@ -11,95 +11,103 @@ attribute ahead of earlier posted writes (CONTROL bit 0).
 
 ![bwr_port after routing](runs/bwr_port_routed.png)
 
-The partition after routing (the layout of runs port-11 and port-13 and, under the ECO's edit,
-port-eco-6 and port-eco-7 in [runs/](runs/README.rst)): the eight bucket banks west of centre and the
-six hold-buffer macros east of it, in facing pairs along the north and south edges.
+The partition after routing (run port-18, the layout of commit 29ffc39 in its locked outline, in
+[runs/](runs/README.rst)): the bucket banks and hold-buffer macros stand in rows along the north and
+south edges.
 
-Every figure below comes from one `make signoff` of both revisions on a fresh clone of commit 861f5f0 with
-an empty build folder (runs port-13, port-eco-7, top-15 and top-eco-4, recorded in
-[runs/bwr_release_5.rst](runs/bwr_release_5.rst)), unless a row names another run. That make rebuilt,
-byte for byte, the layouts of the first make after the regulation and scheduling mends (commit af4bd33,
-[runs/bwr_release_4.rst](runs/bwr_release_4.rst)). Every figure that involves an SRAM rests on its
-typical view and is an estimate. The partition is about 2.6 times the specification's size estimate;
-the hold-buffer depth was set to 96, the nearest to that estimate within the accepted range, and the
-counts by unit are in the specification.
+The RTL now carries the busy-bank mends (commits a79cddd to a4ea725), and both levels are laid out
+again on it, but **no sign-off run has reached a verdict on the mended design**. The figures below for
+the present design come from the flow's own routed reports of runs port-18 and top-19 (commit 29ffc39),
+from synthesis, and from the testbench's workload in the simulator; the sign-off figures in the last
+column are those of the last whole `make signoff` (runs port-13, port-eco-7, top-15 and top-eco-4,
+commit 861f5f0, [runs/bwr_release_5.rst](runs/bwr_release_5.rst)), which are true of the RTL before the
+mends only. The runs of the mends are recorded in [runs/bwr_busy_bank_1.rst](runs/bwr_busy_bank_1.rst).
+Every figure that involves an SRAM rests on its typical view and is an estimate. The partition is about
+2.8 times the specification's size estimate; the hold-buffer depth was set to 96, the nearest to that
+estimate within the accepted range, and the counts by unit are in the specification.
 
 ## Targets
 
-| Target (the specification's) | Required | Base revision (sign-off runs port-13 and top-15) | ECO revision (sign-off runs port-eco-7 and top-eco-4) | Source |
+| Target (the specification's) | Required | Present design (commit 29ffc39) | Last sign-off, before the mends (commit 861f5f0) | Source of the present figure |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, partition | 900 MHz, slack >= 0 | +45.6 ps | +45.6 ps | sign-off slack |
-| Core clock, SS 0.63 V 100 C, top | 900 MHz, slack >= 0 | +37.9 ps, both modes | +37.8 ps, both modes | sign-off slack |
-| Hold at FF, partition | slack >= 0 | +10.1 ps | +10.1 ps | sign-off slack |
-| Hold at FF, top | slack >= 0 | +9.4 ps, both modes | +9.4 ps, both modes | sign-off slack |
-| Core clock and hold, flat across both levels | slack >= 0 | setup +35.2 ps at SS, hold +9.6 ps at FF, both modes | setup +35.2 ps, hold +9.6 ps | own flat timing (`make flat-timing`) |
-| Port budgets (west 445 ps, east and credits 555 ps, ring 4 ns) | in the constraints | sign-off's sdc check passes at both levels | passes at both levels | sign-off sdc |
-| Partition outline | 1.6:1, 52% at the start, at most 25,300 um2 | 1.591:1, 25,193 um2 | unchanged (sign-off's frozen check) | run port-13 |
-| Top outline | at most 117,100 um2 | 116,721 um2 (200.23 x 582.93 um) | unchanged | run top-15 |
-| Routing layers | M1-M6 partition, M7 top, M8-M9 power | as planned: signal routes on M2-M6 and M2-M7; M7 also carries supply straps under the M9 straps | unchanged | sign-off routing |
-| Channels between partitions | at most 12 um | 10.84 um | unchanged | target checks |
-| SLVT share | at most 28% of cells | 4.0% partition, 2.6% band | 4.0% partition, 2.6% band | target checks |
-| Static IR drop | at most 3% per rail | partition 0.42% VDD, 0.44% VSS (sign-off); at the top 0.31% VDD and 0.66% VSS at the partitions' pins (own stage, sign-off's loads), 0.73% and 1.10% with the partition's own; the command reads 3.39% on VDD at one point at a partition's centre ('tool:' row) and 1.23% on VSS | as the base: partition 0.42% VDD, 0.44% VSS; at the top 0.31% and 0.66% at the partitions' pins, 0.73% and 1.10% with the partition's own; the command 3.39% on VDD ('tool:' row) | sign-off ir, `make top-ir`, target checks |
-| Headers passed per port | 2 per cycle (2000 per 1000 cycles) | **1990, a miss**: 2000 on random banks, on two fixed banks with one bucket a lane and on rotating banks, 1990 on two banks with lane 0 alternating between two buckets (listed in the pending list) | 1990, the same miss | testbench `test=workload` |
-| Releases per block | 1 per cycle (1000 per 1000 cycles) | 1000 | 1000 | testbench `test=workload` |
-| West-to-east latency, no contention | at most 9 cycles | 8 | 8 | testbench `test=workload` |
-| Cells | about 110,000 in all (24,000 a partition, 14,000 the top's own) | 61,666 a partition from synthesis; 18,364 in the band from synthesis; 264,730 over all levels | 111 cells added and 10 removed by the ECO stage | sign-off size |
-| Macros | 58 | 14 in each partition, 2 at the top | unchanged | target checks |
-| Power | none given | 51.1 mW a partition on the workload; 215.8 mW for the block on the workload (210.8 mW in SRAMs) | 51.1 mW a partition; 215.8 mW for the block | sign-off power |
-| Testbench error injection | 85% of 30, 70% of 20 | partition 86.7% (26 of 30) and 75% (15 of 20); top 86.7% (26 of 30) and 95% (19 of 20) | not scored: the check needs every bench run to pass first, and `test=relaxed_toggle` at seed 3 fails there (listed) | sign-off mutants |
-| Coverage | 90% of lines and branches | partition 99.8% and 98.2%; top 99.7% and 98.2% | partition 99.8% and 98.2%; top 99.7% and 98.2% | sign-off coverage |
+| Core clock, SS 0.63 V 100 C, partition | 900 MHz, slack >= 0 | +27.8 ps | +45.6 ps | flow report, run port-18 |
+| Core clock, SS 0.63 V 100 C, top | 900 MHz, slack >= 0 | +18.7 ps, func mode | +37.9 ps, both modes | flow report, run top-19 |
+| Hold at FF, partition | slack >= 0 | +10.7 ps | +10.1 ps | flow report, run port-18 |
+| Hold at FF, top | slack >= 0 | +10.4 ps, func mode | +9.4 ps, both modes | flow report, run top-19 |
+| Core clock and hold, flat across both levels | slack >= 0 | not run on this layout | setup +35.2 ps, hold +9.6 ps | own flat timing (`make flat-timing`) |
+| Port budgets (west 445 ps, east and credits 555 ps, ring 4 ns) | in the constraints | constraints unchanged; the command's sdc check passed on run port-14 (commit a79cddd) | passes at both levels | sign-off sdc |
+| Partition outline | 1.6:1, 52% at the start, at most 25,300 um2 | 1.595:1, 25,248 um2 (200.66 x 125.82 um), the locked core; **55.9% placed, above 52% plus or minus 3%** | 1.591:1, 25,193 um2 | flow, run port-18 |
+| Top outline | at most 117,100 um2 | 116,973 um2 (200.66 x 582.93 um) | 116,721 um2 | flow, run top-19 |
+| Routing layers | M1-M6 partition, M7 top, M8-M9 power | as planned | as planned | flow |
+| Channels between partitions | at most 12 um | 10.84 um, the floorplan unchanged | 10.84 um | floorplan |
+| SLVT share | at most 28% of cells | 4.8% partition | 4.0% partition, 2.6% band | flow report, run port-18 |
+| Static IR drop | at most 3% per rail | not run on this layout; 0.44% on the partition of run port-14 (commit a79cddd, larger outline) | partition 0.42% VDD, 0.44% VSS; top 0.73% and 1.10% by the own stage ('tool:' row for the command's 3.39%) | sign-off ir |
+| Headers passed per port | 2 per cycle (2000 per 1000 cycles) | **1999, a miss**: 2000 on four of the workload's five bank patterns, beside unpaid entries included, and 1999 on two banks with lane 0 alternating between two buckets (listed in the pending list) | 1990 | testbench `test=workload`, simulator |
+| Releases per block | 1 per cycle (1000 per 1000 cycles) | 1000 | 1000 | testbench `test=workload`, simulator |
+| West-to-east latency, no contention | at most 9 cycles | 8 | 8 | testbench `test=workload`, simulator |
+| Cells | about 110,000 in all (24,000 a partition, 14,000 the top's own) | 67,380 a partition and 18,370 in the band from synthesis | 61,666 and 18,364 | synthesis |
+| Macros | 58 | 14 in each partition, 2 at the top | the same | synthesis |
+| Power | none given | 52.8 mW a partition on the workload (run port-14, commit a79cddd) | 51.1 mW a partition, 215.8 mW the block | sign-off power |
+| Testbench error injection | 85% of 30, 70% of 20 | not seen: CI's run on this commit had not reached the mutant check's verdict at landing | partition 26 of 30 and 15 of 20; top 26 of 30 and 19 of 20 | CI, sign-off mutants |
+| Coverage | 90% of lines and branches | not seen: CI's run on this commit had not reached the coverage check's verdict at landing | partition 99.8% and 98.2%; top 99.7% and 98.2% | CI, sign-off coverage |
 
 ## Status
 
-Four defects of regulation and scheduling, each shown by a directed test at the pins, are mended in the
-RTL (commit d6dd50d): the meter's refill counts whole ticks so that no fraction of a token is lost, a
-waiting bucket command or re-meter operation claims its bank from ingress after 16 cycles, every release
-is charged at least 64 bytes in the deficit, and the refresh reads beside ingress headers whose word is
-forwarded instead of claiming busy banks. The specification, the interface and the reference model follow
-the new rules, and four directed tests run in a second extra bench of every configuration. Both levels
-were resynthesized and laid out again, the ECO patch and its stage were brought onto the new base (111
-cells added, 0 moved, 10 removed; equivalence passes), and the sign-off command ran on all four
-configurations.
+Three defects of regulation and throughput on a busy bank are mended in the RTL, each shown by a directed
+test at the pins that fails on the RTL before the mend:
 
-The first make after the mends (2 h 43 min, commit af4bd33, [runs/bwr_release_4.rst](runs/bwr_release_4.rst))
-failed the partition's mutant check on a survivor in the new refresh pointer, which the check across the
-timestamp wrap now reaches (commit f7afb83), and lost the ECO top's run to the kernel for memory. One
-whole `make signoff` of commit 861f5f0 on a fresh clone with an empty build folder, with nothing else on
-the machine, then rebuilt the same layouts byte for byte and passed all 32 of its steps in 4 h 27 min:
+- A source whose burst holds one header got half its set rate, because a tick's refill beyond the burst
+  was lost. The bucket now holds its burst and one tick's refill (`test=one_header_burst`: 124 to 125 of
+  125 headers per 1,000 cycles at four rates, against 62 before).
+- A head that could not pay was charged again and again, each charge taking a cycle of a busy bank
+  from ingress. A queue now rests until its bucket's refill covers the shortfall, also after a paid
+  charge that leaves the next entry short and after a result that returns when the turn has ended, and
+  a re-meter operation claims its bank only once its queue's earlier results are back
+  (`test=unpaid_head_rest`: 2,000 headers per 1,000 cycles beside unpaid entries and one cycle lost per
+  entry paid, against 1,880 and 433 lost cycles before).
+- A bank read in every cycle for changing buckets gave the refresh one cycle in 192. Timestamps now
+  count ticks, so the elapsed time covers 16,384 ticks and the refresh period is 3,072 cycles
+  (`test=changing_bucket_refresh`: 4 cycles lost in 12,288, against 61).
 
-- Run port-13: SIGNOFF OPEN, 26 checks passed, among them slack (+45.6 ps setup at SS, +10.1 ps hold at
-  FF), LVS, routing, DRC in the command's windows, equivalence, gate-level runs, coverage (99.8% and
-  98.2%), mutants (26 of 30, 15 of 20), power and drop. Open only on the throughput goal.
-- Run port-eco-7: SIGNOFF OPEN, 26 checks passed, the frozen check (111 cells added, 0 moved, 10 removed),
-  equivalence and coverage among them. Open on the ECO's listed miss in the mutant check and on the
-  throughput goal.
-- Run top-15: SIGNOFF OPEN, 23 checks passed, among them slack (+37.9 ps setup, +9.4 ps hold, both
-  modes), the timing audit, LVS, routing, DRC, mutants (26 of 30, 19 of 20), gate-level runs, coverage
-  and power (215.8 mW). Open on the three 'tool:' rows, the throughput goal, and levels, which reads
-  run port-13's verdict (open on the listed goal).
-- Run top-eco-4, the ECO top's first whole run on the base of the mends: SIGNOFF OPEN, 22 checks passed,
-  among them slack (+37.8 ps setup, +9.4 ps hold), equivalence, coverage and power (215.8 mW). Open on
-  the same items as run top-15 and on the ECO's listed miss.
-- The four runs' lock check reads "not applicable", since the clone had no lock in reach; run alone on
-  the same commit beside the lock, it passed on all four configurations.
+The workload gains a pattern of pairs beside unpaid entries of a slow bucket in lane 0's bank, and
+`port_headers_per_kcycle` stays the lowest over its five patterns. The specification, the interface and
+the reference model follow the new rules, the ECO patches follow the new source, and all 31 bench runs
+pass in the simulator.
 
-Every own check passed, each also failing on its bad input: scan shift through every chain of both
-revisions, the four-state reset simulation, flat timing across the hierarchy, the abutment check, the
-upper-layer DRC of the whole top, the ECO top against the base top, the drop at the partitions' pins,
-and the target check (22 targets), for both revisions. CI's script, run after the make on a clean
-clone of commit 861f5f0 with an empty HOME and the machine to itself, passed 17 steps and failed none in
-about 35 minutes; later commits change records and documents only.
+Both levels were laid out again. The top's scan enable into a partition failed setup by 20.2 ps after
+the mends (run top-17), and each partition's scan enable pin now takes a buffer of its own at the port
+(commit 63d1dec). The partition's floorplan had grown with the netlist to 26,511 um2, over the locked
+goal of 25,300 um2, and its core is now locked (commit 29ffc39), which places the mended netlist at
+55.9%, above the outline's target of 52% plus or minus 3% (listed). A whole `make signoff` of commit
+63d1dec was stopped after about an hour, when the outline proved too large. By then the partition's
+run had passed 10 checks and failed none, and the ECO partition's run had passed 13, the frozen check
+among them, and **failed equiv**: the next state of one register, `u_port_registers.response_data[0]`,
+differs from the ECO's synthesized netlist.
 
-Open, beside the 'tool:' rows of [signoff/pending](signoff/pending), each with the project's own check
-standing in and passing (parasitics at SS, TT and FF and port_buffers on the 3,236 abutted top ports,
-`make check-abutment`; the command's VDD drop at one terminal at a partition's centre, `make top-ir`):
+CI's script, run on a clean clone of commit 29ffc39 with an empty HOME, passed its 13 own steps and the bench check of both levels (16 runs each); its mutant and coverage checks had not ended at landing.
 
-- Throughput: 1990 headers per 1,000 cycles on pairs that always hit banks 0 and 1 with lane 0 alternating
-  between two buckets, against 2000. A bucket bank has one read port, and such a stream reads bank 0 in
-  every cycle for a bucket other than the one of the cycle before, so the refresh claims the bank for
-  one cycle in each 192-cycle period to keep the elapsed time of its other buckets from wrapping
-  (specification, section Throughput and figures). Listed in the pending list of all four
-  configurations.
+Open:
+
+- Sign-off of the mended design, on all four configurations, with the project's own checks. It needs a
+  whole `make signoff` of the locked-outline layout (about 4 hours here), which did not fit this session.
+- The ECO revision on the mended base. On the base of commit 63d1dec the ECO stage added 101 cells and
+  removed 6 and the frozen check passed, but the command's equiv check failed on
+  `u_port_registers.response_data[0]` (the read-back of CONTROL, which the ECO patch changes), and the
+  ECO's own equivalence check ended undecided after its budget of 600 s. The ECO stage's edit of that
+  register's cone on the new base is wrong and must be mended before the ECO is signed off. The
+  locked-outline base of commit 29ffc39 has not had the ECO stage.
+- Throughput: 1999 headers per 1,000 cycles on pairs that always hit banks 0 and 1 with lane 0
+  alternating between two buckets, against 2000. A bucket bank has one read port, and such a stream
+  reads bank 0 in every cycle for a bucket other than the one of the cycle before, so the refresh claims
+  the bank for one cycle in each 3,072-cycle period (specification, section Throughput and figures).
+  This is the third design of the refresh on a busy bank, and the miss stays listed in the pending list
+  of all four configurations.
+- The partition's placed utilization in its locked outline, 55.9% against 52% plus or minus 3%
+  (listed under `targets`).
+- The 'tool:' rows of [signoff/pending](signoff/pending), with the project's own checks standing in:
+  parasitics at SS, TT and FF and port_buffers on the 3,236 abutted top ports (`make check-abutment`),
+  and the command's VDD drop at one terminal at a partition's centre (`make top-ir`). They were last
+  tried in runs top-15 and top-eco-4.
 - The ECO revision's rule lets a relaxed completion pass only while its queue waits behind one barrier,
   so `test=relaxed_toggle` at seed 3 sees no relaxed pass in the mutant check's simulation and the mutant
   check of both ECO configurations scores no mutant (listed). The precise rule was measured through the
@@ -108,30 +116,31 @@ standing in and passing (parasitics at SS, TT and FF and port_buffers on the 3,2
   upper-layer DRC covers every window of the top only from V3 up (runs of the kit's whole deck did not
   finish; [runs/bwr_release_3.rst](runs/bwr_release_3.rst)).
 
-The RTL is frozen at commit 425fdec; five later changes answer a report, a review finding or a failing
-test (see the RTL freeze section of [doc/plan.rst](doc/plan.rst)).
+The RTL is frozen at commit 425fdec; later changes answer a report, a review finding, a failing test or
+an issue (see the RTL freeze section of [doc/plan.rst](doc/plan.rst)).
 
 ## Release 1.0
 
 Release 1.0 is not made. It is to name one `make signoff` of both revisions with nothing open but 'tool:'
-rows, and both revisions are open on the throughput miss, the ECO revision also on its rule's listed
-miss. The hand-off views of both revisions build with `make handoff`.
+rows. The mended design has no sign-off yet, both revisions are open on the throughput miss and the
+ECO revision on its rule's listed miss. The hand-off views of both revisions build with `make handoff`.
 
 ### ECO revision
 
 The customer's relaxed-ordering ECO (CONTROL bit 0; the interface document's section ECO revision) is
 built from the frozen base by `eco/rtl.patch`, applied by make to a copy of the RTL, and edited into the
 routed base partition by a scripted stage (`flow/port_eco.tcl`). The top's ECO revision is the base top
-with the ECO partition's views and GDS.
+with the ECO partition's views and GDS. The figures below are of the base of commit 63d1dec, the last on
+which the ECO stage ran; the locked-outline base of commit 29ffc39 has not had it.
 
 | Figure | Required | ECO revision | Source |
 |---|---|---|---|
-| Partition cells added and moved | at most 150 | 111 added, 0 moved, 10 removed | ECO stage, sign-off frozen (run port-eco-7) |
-| Clock tree, macros, pins, outline of the partition | unchanged | unchanged but the new flip-flop on an existing clock leaf | sign-off frozen (run port-eco-7) |
-| The top's own database | unchanged | equal to the base top's, DEF and GDS outside the partition | `make eco-top-frozen` (the command refuses a start equal to the final layout) |
-| Scan chains | the new flip-flop in an existing chain | shift passes on all 9 chains | `make eco-checks` |
-| Equivalence | the ECO netlist against the patched RTL | equivalent; sign-off's equiv passes | `make equiv-port-eco`, run port-eco-7 |
-| Sign-off | SIGNOFF PASS on both ECO configurations | partition: SIGNOFF OPEN, 26 checks passed, open on the listed miss and the throughput goal; top: SIGNOFF OPEN, 22 checks passed, open on the same two, the base's three 'tool:' rows and levels | runs port-eco-7 and top-eco-4 |
+| Partition cells added and moved | at most 150 | 101 added, 0 moved, 6 removed | ECO stage; sign-off frozen passed in the stopped make |
+| Clock tree, macros, pins, outline of the partition | unchanged | unchanged but the new flip-flop on an existing clock leaf | sign-off frozen, in the stopped make |
+| The top's own database | unchanged | equal to the base top's, DEF and GDS outside the partition | `make eco-top-frozen`, in the stopped make |
+| Scan chains | the new flip-flop in an existing chain | shift passes on all 9 chains | `make eco-checks`, in the stopped make |
+| Equivalence | the ECO netlist against the patched RTL | **fails**: the command's equiv finds `u_port_registers.response_data[0]` differing from the ECO's synthesized netlist; the own check is undecided after its 600 s budget (equivalent on the base of commit a79cddd) | sign-off equiv in the stopped make, `make equiv-port-eco` |
+| Sign-off | SIGNOFF PASS on both ECO configurations | not run on the mended design; runs port-eco-7 and top-eco-4 (before the mends) were SIGNOFF OPEN | |
 
 ## Documents
 
