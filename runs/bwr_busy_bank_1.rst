@@ -48,7 +48,9 @@ same run failed the command's equiv check:
 
 The register is the read-back of CONTROL, whose bit 0 the ECO adds, so the ECO stage's edit of its cone
 on the new base is wrong. The ECO's own equivalence check of the same layout ended undecided after its
-600-second budget. On the base of commit a79cddd the own check had passed in 26 s. This is open.
+600-second budget. On the base of commit a79cddd the own check had passed in 26 s. On run port-18's
+locked-outline layout the ECO stage added the same 101 cells and removed the same 6, and the own check
+was again undecided ("no relation between the registers was found"). This is open.
 
 Top setup into a partition's scan enable
 ----------------------------------------

@@ -93,9 +93,10 @@ Open:
 - The ECO revision on the mended base. On the base of commit 63d1dec the ECO stage added 101 cells and
   removed 6 and the frozen check passed, but the command's equiv check failed on
   `u_port_registers.response_data[0]` (the read-back of CONTROL, which the ECO patch changes), and the
-  ECO's own equivalence check ended undecided after its budget of 600 s. The ECO stage's edit of that
-  register's cone on the new base is wrong and must be mended before the ECO is signed off. The
-  locked-outline base of commit 29ffc39 has not had the ECO stage.
+  ECO's own equivalence check ended undecided after its budget of 600 s. On the locked-outline base the
+  ECO stage gives the same counts and the own check again ends undecided ("no relation between the
+  registers was found"). The ECO stage's edit of that register's cone on the new base is wrong and must
+  be mended before the ECO is signed off.
 - Throughput: 1999 headers per 1,000 cycles on pairs that always hit banks 0 and 1 with lane 0
   alternating between two buckets, against 2000. A bucket bank has one read port, and such a stream
   reads bank 0 in every cycle for a bucket other than the one of the cycle before, so the refresh claims
@@ -130,16 +131,16 @@ ECO revision on its rule's listed miss. The hand-off views of both revisions bui
 The customer's relaxed-ordering ECO (CONTROL bit 0; the interface document's section ECO revision) is
 built from the frozen base by `eco/rtl.patch`, applied by make to a copy of the RTL, and edited into the
 routed base partition by a scripted stage (`flow/port_eco.tcl`). The top's ECO revision is the base top
-with the ECO partition's views and GDS. The figures below are of the base of commit 63d1dec, the last on
-which the ECO stage ran; the locked-outline base of commit 29ffc39 has not had it.
+with the ECO partition's views and GDS. The ECO stage ran on the base of commit 63d1dec, in the stopped
+make, and again on the locked-outline base of run port-18, where it added and removed the same cells.
 
 | Figure | Required | ECO revision | Source |
 |---|---|---|---|
-| Partition cells added and moved | at most 150 | 101 added, 0 moved, 6 removed | ECO stage; sign-off frozen passed in the stopped make |
+| Partition cells added and moved | at most 150 | 101 added, 0 moved, 6 removed | ECO stage on both bases; sign-off frozen passed in the stopped make |
 | Clock tree, macros, pins, outline of the partition | unchanged | unchanged but the new flip-flop on an existing clock leaf | sign-off frozen, in the stopped make |
 | The top's own database | unchanged | equal to the base top's, DEF and GDS outside the partition | `make eco-top-frozen`, in the stopped make |
 | Scan chains | the new flip-flop in an existing chain | shift passes on all 9 chains | `make eco-checks`, in the stopped make |
-| Equivalence | the ECO netlist against the patched RTL | **fails**: the command's equiv finds `u_port_registers.response_data[0]` differing from the ECO's synthesized netlist; the own check is undecided after its 600 s budget (equivalent on the base of commit a79cddd) | sign-off equiv in the stopped make, `make equiv-port-eco` |
+| Equivalence | the ECO netlist against the patched RTL | **fails**: the command's equiv finds `u_port_registers.response_data[0]` differing from the ECO's synthesized netlist (base of commit 63d1dec); the own check is undecided on both bases (equivalent on the base of commit a79cddd) | sign-off equiv in the stopped make, `make equiv-port-eco` |
 | Sign-off | SIGNOFF PASS on both ECO configurations | not run on the mended design; runs port-eco-7 and top-eco-4 (before the mends) were SIGNOFF OPEN | |
 
 ## Documents
