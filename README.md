@@ -49,7 +49,7 @@ estimate within the accepted range, and the counts by unit are in the specificat
 | Macros | 58 | 14 in each partition, 2 at the top | the same | synthesis |
 | Power | none given | 52.8 mW a partition on the workload (run port-14, commit a79cddd) | 51.1 mW a partition, 215.8 mW the block | sign-off power |
 | Testbench error injection | 85% of 30, 70% of 20 | not seen: CI's run on this commit had not reached the mutant check's verdict at landing | partition 26 of 30 and 15 of 20; top 26 of 30 and 19 of 20 | CI, sign-off mutants |
-| Coverage | 90% of lines and branches | not seen: CI's run on this commit had not reached the coverage check's verdict at landing | partition 99.8% and 98.2%; top 99.7% and 98.2% | CI, sign-off coverage |
+| Coverage | 90% of lines and branches | partition 99.9% and 98.2%, top 99.8% and 98.3% (99.6% and 97.6%, 99.5% and 97.8% by the design's own bench alone) | partition 99.8% and 98.2%; top 99.7% and 98.2% | CI (commit 29ffc39), sign-off coverage |
 
 ## Status
 
@@ -84,7 +84,7 @@ run had passed 10 checks and failed none, and the ECO partition's run had passed
 among them, and **failed equiv**: the next state of one register, `u_port_registers.response_data[0]`,
 differs from the ECO's synthesized netlist.
 
-CI's script, run on a clean clone of commit 29ffc39 with an empty HOME, passed its 13 own steps and the bench check of both levels (16 runs each); its mutant and coverage checks had not ended at landing.
+CI's script, run on a clean clone of commit 29ffc39 with an empty HOME, passed its 13 own steps, the bench check of both levels (16 runs each) and the coverage check of both levels; its mutant checks had not ended at landing.
 
 Open:
 
