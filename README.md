@@ -48,7 +48,7 @@ estimate within the accepted range, and the counts by unit are in the specificat
 | Cells | about 110,000 in all (24,000 a partition, 14,000 the top's own) | 67,380 a partition and 18,370 in the band from synthesis | 61,666 and 18,364 | synthesis |
 | Macros | 58 | 14 in each partition, 2 at the top | the same | synthesis |
 | Power | none given | 52.8 mW a partition on the workload (run port-14, commit a79cddd) | 51.1 mW a partition, 215.8 mW the block | sign-off power |
-| Testbench error injection | 85% of 30, 70% of 20 | not seen: CI's run on this commit had not reached the mutant check's verdict at landing | partition 26 of 30 and 15 of 20; top 26 of 30 and 19 of 20 | CI, sign-off mutants |
+| Testbench error injection | 85% of 30, 70% of 20 | **partition 76.7% (23 of 30), a miss (listed)**, and 70% (14 of 20) of control; top 86.7% (26 of 30) and 95% (19 of 20) | partition 26 of 30 and 15 of 20; top 26 of 30 and 19 of 20 | CI (commit 29ffc39), sign-off mutants |
 | Coverage | 90% of lines and branches | partition 99.9% and 98.2%, top 99.8% and 98.3% (99.6% and 97.6%, 99.5% and 97.8% by the design's own bench alone) | partition 99.8% and 98.2%; top 99.7% and 98.2% | CI (commit 29ffc39), sign-off coverage |
 
 ## Status
@@ -84,7 +84,7 @@ run had passed 10 checks and failed none, and the ECO partition's run had passed
 among them, and **failed equiv**: the next state of one register, `u_port_registers.response_data[0]`,
 differs from the ECO's synthesized netlist.
 
-CI's script, run on a clean clone of commit 29ffc39 with an empty HOME, passed its 13 own steps, the bench check of both levels (16 runs each) and the coverage check of both levels; its mutant checks had not ended at landing.
+CI's script, run on a clean clone of commit 29ffc39 with an empty HOME, passed 16 steps and failed one: the partition's function checks, on its mutant check (23 of 30 caught against 85%). The mutants of the mended RTL are a new sample, and that miss now stands in the pending list, so CI reads it as open.
 
 Open:
 
@@ -105,6 +105,10 @@ Open:
   of all four configurations.
 - The partition's placed utilization in its locked outline, 55.9% against 52% plus or minus 3%
   (listed under `targets`).
+- The partition's mutant check: 23 of 30 caught against 85%. Three survivors are new to the sample that the mended RTL draws:
+  the top bit of the stored tick timestamp, which only an exact check of a regulated bucket after tick
+  8,192 would catch, a mask bit of the re-meter's queue pick, and a queue-length compare; four survived
+  before. Each needs a better test (listed).
 - The 'tool:' rows of [signoff/pending](signoff/pending), with the project's own checks standing in:
   parasitics at SS, TT and FF and port_buffers on the 3,236 abutted top ports (`make check-abutment`),
   and the command's VDD drop at one terminal at a partition's centre (`make top-ir`). They were last
