@@ -117,7 +117,9 @@ set endpoints [lsort -unique $endpoints]
 puts "substitution points: [llength $substitutions]"
 puts "changed register and macro inputs: [lmap endpoint $endpoints {string cat [lindex $endpoint 0] / [lindex $endpoint 1]}]"
 
-# the routed net equal to a resynthesized one, if any; proved over the whole support where it is narrow
+# the routed net equal to a resynthesized one, if any, proved over their whole support
+# A candidate whose support is too wide to prove is refused, and the cone is copied instead. Random
+# values rarely reach one register address, so a read mux that differed only there looked equal.
 proc routed_equal {net} {
   global equal_nets changed
   if {[dict exists $changed $net]} {
@@ -129,8 +131,7 @@ proc routed_equal {net} {
   }
   set candidates [lsort -command by_preference $equal_nets($value)]
   foreach candidate $candidates {
-    set proof [eco::exact_equal resynthesized $net routed $candidate]
-    if {$proof ne "0"} {
+    if {[eco::exact_equal resynthesized $net routed $candidate] eq "1"} {
       return $candidate
     }
   }
