@@ -64,19 +64,27 @@ finish() {
 signoff=${SIGNOFF:-signoff}
 threads=${CHECK_THREADS:-4}
 
-# REVISIONS=base leaves the ECO revision out, for a run that must end sooner
+# REVISIONS=base leaves the ECO revision out, for a run that must end sooner, and REVISIONS=eco builds
+# the base layouts that the ECO starts from but runs the checks of the ECO revision alone
 revisions=${REVISIONS:-base eco}
 eco() {
   [[ " $revisions " == *" eco "* ]]
+}
+base() {
+  [[ " $revisions " == *" base "* ]]
 }
 
 # The partition is built first, since the top reads its views and its GDS. Its sign-off runs beside the
 # top's layout, and the top's sign-off waits for it, because the top's levels check reads that run.
 step build-port make port-gds port-views
-background signoff-port "$signoff" run signoff/bwr_port.toml -j "${PORT_SIGNOFF_CORES:-5}" --record
+if base; then
+  background signoff-port "$signoff" run signoff/bwr_port.toml -j "${PORT_SIGNOFF_CORES:-5}" --record
+fi
 step build-top make top-gds top-route-report
 # the upper-layer DRC of the whole top takes the GDS just built, without make's stage checks
-background drc-upper make TOP_DRC_THREADS=3 top-drc-upper-run
+if base; then
+  background drc-upper make TOP_DRC_THREADS=3 top-drc-upper-run
+fi
 
 # the ECO revision, edited into the routed partition and placed in the base top
 if eco; then
@@ -87,16 +95,18 @@ if eco; then
 fi
 
 # own checks that read only the layouts run beside the partition's sign-off
-step scan-port make THREADS="$threads" scan-port
-step scan-port-fails-on-bad-input make THREADS="$threads" scan-port-bad
-step scan-top make THREADS="$threads" scan-top
-step scan-top-fails-on-bad-input make THREADS="$threads" scan-top-bad
-step four-state make THREADS="$threads" four-state
-step four-state-fails-on-bad-input make THREADS="$threads" four-state-bad
-step flat-timing make THREADS="$threads" flat-timing
-step flat-timing-fails-on-bad-input make THREADS="$threads" flat-timing-bad
-step abutment-fails-on-bad-input make check-abutment-bad
-step drc-upper-fails-on-bad-input make top-drc-upper-bad
+if base; then
+  step scan-port make THREADS="$threads" scan-port
+  step scan-port-fails-on-bad-input make THREADS="$threads" scan-port-bad
+  step scan-top make THREADS="$threads" scan-top
+  step scan-top-fails-on-bad-input make THREADS="$threads" scan-top-bad
+  step four-state make THREADS="$threads" four-state
+  step four-state-fails-on-bad-input make THREADS="$threads" four-state-bad
+  step flat-timing make THREADS="$threads" flat-timing
+  step flat-timing-fails-on-bad-input make THREADS="$threads" flat-timing-bad
+  step abutment-fails-on-bad-input make check-abutment-bad
+  step drc-upper-fails-on-bad-input make top-drc-upper-bad
+fi
 if eco; then
   step scan-port-eco make ECO_CHECKS_THREADS="$threads" eco-scan-port
   step scan-top-eco make ECO_CHECKS_THREADS="$threads" eco-scan-top
@@ -106,12 +116,14 @@ if eco; then
   step top-frozen-eco-fails-on-bad-input make eco-top-frozen-bad
 fi
 
-finish signoff-port
-grep -E '^SIGNOFF' "$log/signoff-port.log"
+if base; then
+  finish signoff-port
+  grep -E '^SIGNOFF' "$log/signoff-port.log"
 
-# the abutment check reads the partition's port buffers from its sign-off run
-step abutment make check-abutment
-background signoff-top "$signoff" run signoff/bwr_top.toml -j "${TOP_SIGNOFF_CORES:-8}" --record
+  # the abutment check reads the partition's port buffers from its sign-off run
+  step abutment make check-abutment
+  background signoff-top "$signoff" run signoff/bwr_top.toml -j "${TOP_SIGNOFF_CORES:-8}" --record
+fi
 
 # The ECO top's sign-off reads the ECO partition's run, as the base top's reads the base one, and runs
 # beside the base top's.
@@ -121,14 +133,16 @@ if eco; then
   step abutment-eco make eco-abutment
   background signoff-top-eco "$signoff" run signoff/bwr_top_eco.toml -j "${TOP_ECO_SIGNOFF_CORES:-7}" --record
 fi
-finish drc-upper
-finish signoff-top
-grep -E '^SIGNOFF' "$log/signoff-top.log"
+if base; then
+  finish drc-upper
+  finish signoff-top
+  grep -E '^SIGNOFF' "$log/signoff-top.log"
 
-# the drop at the partitions' pins under sign-off's loads, then every target
-step top-ir make top-ir
-step targets make check-targets
-step targets-fail-on-bad-input make check-targets-bad
+  # the drop at the partitions' pins under sign-off's loads, then every target
+  step top-ir make top-ir
+  step targets make check-targets
+  step targets-fail-on-bad-input make check-targets-bad
+fi
 
 if eco; then
   finish signoff-top-eco
