@@ -600,6 +600,30 @@ foreach name $new_registers {
     [[lindex [$net getBTerms] 0] getName] [$previous getName] [expr {$before + 1 + $after}]]
 }
 
+# slew and load of the new nets, repaired with every base cell and net held
+# A copied gate drives what its resynthesized twin drove before any repair, which was 18 loads on one
+# INVx1 of the read-back, 24 ps over the slew limit at SS.
+set names_before [dict create]
+foreach inst [$block getInsts] {
+  dict set names_before [$inst getName] 1
+}
+set_dont_touch [get_cells *]
+unset_dont_touch [get_cells [lmap inst $added {$inst getName}]]
+set_dont_touch [get_nets *]
+unset_dont_touch [get_nets eco_net_*]
+estimate_parasitics -placement
+repair_design
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+set repair_buffers 0
+foreach inst [$block getInsts] {
+  if {![dict exists $names_before [$inst getName]]} {
+    lappend added $inst
+    incr repair_buffers
+  }
+}
+puts "repair buffers: $repair_buffers"
+
 # legal places for the new cells alone
 set locked {}
 set new_cells {}
