@@ -2517,6 +2517,12 @@ module bwr_top_tb;
       bucket_words(3);
     join
     fork
+      late_lane_charges(0);
+      late_lane_charges(1);
+      late_lane_charges(2);
+      late_lane_charges(3);
+    join
+    fork
       wrap_end(0);
       wrap_end(1);
       wrap_end(2);
@@ -2672,6 +2678,14 @@ module bwr_top_tb;
         fail($sformatf("bucket %0d of port %0d holds %0d tokens after headers of %0d and %0d B on lane %0d, expected %0d to %0d",
                        buckets[lane], port, word.tokens, CHARGES[0], CHARGES[1], lane, left, left + refill));
     end
+  endtask
+
+  // the same charges once the top bit of the tick timestamp is set, from tick 8,192 on
+  task automatic late_lane_charges(int port);
+    phase("lane charges past tick 8,192");
+    while (core_now(port, cycle) < longint'(TIMESTAMP_TICKS / 2) * TICK_CYCLES)
+      @(posedge clk);
+    lane_charges(port);
   endtask
 
   // each queue gets a long head that does not conform, a short header right behind it and then pairs
