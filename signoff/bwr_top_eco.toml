@@ -109,7 +109,8 @@ plusargs = [
   "+test=relaxed_resets",
 ]
 
-# directed tests of the regulation and scheduling mends, one per defect
+# directed tests of the regulation and scheduling mends, one per defect, and of rules of the queues and
+# the re-meter that the other runs meet only by chance
 [[extra_bench]]
 top = "bwr_top_tb"
 files = ["build/eco/src/tb/bwr_reference.sv", "build/eco/src/tb/bwr_top_tb.sv"]
@@ -121,4 +122,5 @@ plusargs = [
   "+test=one_header_burst",
   "+test=unpaid_head_rest",
   "+test=changing_bucket_refresh",
+  "+test=enqueue_at_release",
 ]

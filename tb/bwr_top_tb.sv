@@ -4283,6 +4283,63 @@ module bwr_top_tb;
     check_counts();
   endtask
 
+  // A write of destination 4 waits paid in its queue for a posted credit, and the next write of the queue
+  // is sent as the credit is let through, the credit a cycle later in each round, so that in one round the
+  // grant of the first meets the second at stage X. Each round adds a filler, held unpaid in another
+  // queue, so that the two writes take entries that no earlier round linked, since a stale link to the
+  // right entry would hide a wrong head.
+  localparam int MEET_DESTINATION = 4;
+  localparam int MEET_FILLER_DESTINATION = 5;
+  localparam int MEET_ROUNDS = 12;
+
+  task automatic test_enqueue_at_release();
+    transfer opener;
+    transfer first;
+    transfer second;
+    transfer filler;
+    set_allowance(16, 16);
+    credit_allowance[CLASS_P][MEET_DESTINATION] = 0;
+    start_up();
+    credit_hold[CLASS_P][MEET_DESTINATION] = 1;
+    configure_bucket(0, bucket_index(5, MEET_DESTINATION), MODEL_RATE, 4);
+    configure_bucket(0, bucket_index(7, MEET_FILLER_DESTINATION), 1, 4);
+    filler = send(0, CLASS_POSTED, 7, MEET_FILLER_DESTINATION, 64);
+    expect_pass(filler, 1);
+    wait_done(filler, 100);
+
+    for (int round = 0; round < MEET_ROUNDS; round++) begin
+      filler = send(0, CLASS_POSTED, 7, MEET_FILLER_DESTINATION, 64);
+      expect_pass(filler, 0);
+      opener = send(0, CLASS_POSTED, 5, MEET_DESTINATION, 64);
+      expect_pass(opener, 1);
+      first = send(0, CLASS_POSTED, 5, MEET_DESTINATION, 64);
+      expect_pass(first, 0);
+      wait_accepted(first, 100);
+      core_cycles(120);
+      fork
+        begin
+          second = send(0, CLASS_POSTED, 6, MEET_DESTINATION, 64);
+          wait_accepted(second, 100);
+        end
+        begin
+          core_cycles(round);
+          credit_one(CLASS_P, MEET_DESTINATION);
+        end
+      join
+      wait_done(first, 200);
+      core_cycles(20);
+      if (!second.done)
+        credit_one(CLASS_P, MEET_DESTINATION);
+      wait_done(second, 200);
+      expect_after(first, second);
+    end
+
+    credit_hold[CLASS_P][MEET_DESTINATION] = 0;
+    configure_bucket(0, bucket_index(7, MEET_FILLER_DESTINATION), 65535, 4095);
+    drain();
+    check_counts();
+  endtask
+
   // Each test runs in a process of its own, which the main process starts once the clocks and the
   // bench's loops run. Called from the one main process, every test was built into it, and the
   // simulator's build of the bench grew with the square of its size: about 12 minutes a model,
@@ -4323,7 +4380,8 @@ module bwr_top_tb;
       "same_bank_pairs",
       "one_header_burst",
       "unpaid_head_rest",
-      "changing_bucket_refresh"
+      "changing_bucket_refresh",
+      "enqueue_at_release"
     };
   endfunction
 
@@ -4555,6 +4613,14 @@ module bwr_top_tb;
     wait (test_start);
     if (test_name == "changing_bucket_refresh") begin
       test_changing_bucket_refresh();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_enqueue_at_release
+    wait (test_start);
+    if (test_name == "enqueue_at_release") begin
+      test_enqueue_at_release();
       test_done = 1'b1;
     end
   end
