@@ -160,4 +160,5 @@ plusargs = [
   "+test=unpaid_head_rest",
   "+test=changing_bucket_refresh",
   "+test=enqueue_at_release",
+  "+test=remeter_turns_between_runs",
 ]

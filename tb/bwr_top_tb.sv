@@ -4340,6 +4340,77 @@ module bwr_top_tb;
     check_counts();
   endtask
 
+  // Two non-posted queues are fed runs in which every entry changes bucket, so each turn of the re-meter
+  // pays one entry and the two queues are ready again in turn. A posted head that waits beside them must
+  // still be charged in its turn.
+  localparam int TURN_FEED_CYCLES = 800;
+  localparam int TURN_MARGIN = 100;
+
+  bit turn_feed_on[PORTS];
+
+  task automatic turn_feed(int port);
+    int step;
+    step = 0;
+    while (turn_feed_on[port]) begin
+      if (other_stream[port].size() < 4) begin
+        void'(send(port, CLASS_NONPOSTED, 25 + step % 2, 8, 64));
+        void'(send(port, CLASS_NONPOSTED, 27 + step % 2, 14, 64));
+        step++;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_remeter_turns_between_runs();
+    set_allowance(16, 16);
+    start_up();
+    fork
+      turns_between_runs(0);
+      turns_between_runs(1);
+      turns_between_runs(2);
+      turns_between_runs(3);
+    join
+    drain();
+    check_counts();
+  endtask
+
+  task automatic turns_between_runs(int port);
+    transfer head;
+    bucket_model model;
+    longint bound;
+    configure_bucket(port, bucket_index(22, 8), 16, 16);
+    configure_bucket(port, bucket_index(23, 14), 16, 16);
+    configure_bucket(port, bucket_index(24, 2), 2048, 16);
+    for (int i = 0; i < 2; i++) begin
+      void'(send(port, CLASS_NONPOSTED, 22, 8, 256));
+      void'(send(port, CLASS_NONPOSTED, 23, 14, 256));
+    end
+    turn_feed_on[port] = 1;
+    fork
+      turn_feed(port);
+    join_none
+    configure_bucket(port, bucket_index(22, 8), 65535, 4095);
+    configure_bucket(port, bucket_index(23, 14), 65535, 4095);
+    core_cycles(40);
+
+    void'(send(port, CLASS_POSTED, 24, 2, 256));
+    head = send(port, CLASS_POSTED, 24, 2, 256);
+    expect_pass(head, 0);
+    wait_accepted(head);
+    model = new();
+    model.configure(2048, 16, 0);
+    void'(model.access(256, 16, 1));
+    bound = model.wait_cycles(256, 17) + TURN_MARGIN;
+    wait_done(head, TURN_FEED_CYCLES);
+    turn_feed_on[port] = 0;
+    if (head.done && head.left - head.accepted > bound)
+      fail($sformatf("%s waited %0d cycles for the re-meter beside two queues of one-entry turns, more than %0d", head.describe(),
+                     head.left - head.accepted, bound));
+    else if (head.done)
+      $display("re-meter turns between runs: the head of port %0d left %0d cycles after it was taken, within %0d", port,
+               head.left - head.accepted, bound);
+  endtask
+
   // Each test runs in a process of its own, which the main process starts once the clocks and the
   // bench's loops run. Called from the one main process, every test was built into it, and the
   // simulator's build of the bench grew with the square of its size: about 12 minutes a model,
@@ -4381,7 +4452,8 @@ module bwr_top_tb;
       "one_header_burst",
       "unpaid_head_rest",
       "changing_bucket_refresh",
-      "enqueue_at_release"
+      "enqueue_at_release",
+      "remeter_turns_between_runs"
     };
   endfunction
 
@@ -4621,6 +4693,14 @@ module bwr_top_tb;
     wait (test_start);
     if (test_name == "enqueue_at_release") begin
       test_enqueue_at_release();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_remeter_turns_between_runs
+    wait (test_start);
+    if (test_name == "remeter_turns_between_runs") begin
+      test_remeter_turns_between_runs();
       test_done = 1'b1;
     end
   end
