@@ -99,4 +99,5 @@ plusargs = [
   "+test=changing_bucket_refresh",
   "+test=enqueue_at_release",
   "+test=remeter_turns_between_runs",
+  "+test=retry_at_every_distance",
 ]

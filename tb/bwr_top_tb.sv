@@ -4411,6 +4411,71 @@ module bwr_top_tb;
                head.left - head.accepted, bound);
   endtask
 
+  // A held read of bucket {15, 11} is kept a little short, so the re-meter retries it every tick or two,
+  // while one posted write of the bucket a tick comes on lane 0, four ticks at each phase of the tick in
+  // turn, and so at every distance from the retries. A rate of 1022 against the 1024 tokens of a write
+  // moves the low bits of the tokens from tick to tick, so that a lost bit shows. The word read back at
+  // the end must hold exactly the refill less the charges.
+  localparam int DISTANCE_RATE = 1022;
+  localparam int DISTANCE_BURST = 256;
+  localparam int DISTANCE_OPENER = 2206;
+  localparam int DISTANCE_HEAD = 2048;
+  localparam int DISTANCE_TICKS = 4;
+
+  task automatic test_retry_at_every_distance();
+    set_allowance(16, 16);
+    start_up();
+    fork
+      retry_at_every_distance(0);
+      retry_at_every_distance(1);
+      retry_at_every_distance(2);
+      retry_at_every_distance(3);
+    join
+    drain();
+    check_counts();
+  endtask
+
+  task automatic retry_at_every_distance(int port);
+    transfer opener;
+    transfer head;
+    transfer write;
+    transfer writes[$];
+    bucket_model model;
+    bucket_word_t word;
+    longint expected;
+    configure_bucket(port, bucket_index(15, 11), DISTANCE_RATE, DISTANCE_BURST);
+    model = new();
+    model.configure(DISTANCE_RATE, DISTANCE_BURST, core_now(port, cycle));
+    core_cycles(40);
+
+    wait_tick_phase(port, 1 + TAKEN_TO_CHARGE, 0, 0);
+    opener = send(port, CLASS_POSTED, 15, 11, DISTANCE_OPENER);
+    expect_pass(opener, 1);
+    head = send(port, CLASS_NONPOSTED, 15, 11, DISTANCE_HEAD);
+    expect_pass(head, 0);
+    wait_accepted(head, 100);
+    for (int phase = 0; phase < TICK_CYCLES; phase++)
+      for (int tick = 0; tick < DISTANCE_TICKS; tick++) begin
+        wait_tick_phase(port, 1 + TAKEN_TO_CHARGE, phase, phase);
+        write = send(port, CLASS_POSTED, 15, 11, 64);
+        expect_pass(write, 1);
+        writes.push_back(write);
+        wait_accepted(write, 20);
+      end
+    wait_done(write, 100);
+    wait_done(head, 400);
+    read_bucket(port, bucket_index(15, 11), word);
+
+    void'(model.access(DISTANCE_OPENER, charge_now(opener), 1));
+    foreach (writes[i])
+      void'(model.access(64, charge_now(writes[i]), 1));
+    void'(model.access(DISTANCE_HEAD, core_now(port, head.left), 1));
+    expected = model.tokens_at_stamp(word.timestamp);
+    if (longint'(word.tokens) != expected)
+      fail($sformatf("bucket {15, 11} of port %0d holds %0d tokens at timestamp %0d after a held read retried beside %0d writes, expected %0d",
+                     port, word.tokens, word.timestamp, writes.size(), expected));
+  endtask
+
   // Each test runs in a process of its own, which the main process starts once the clocks and the
   // bench's loops run. Called from the one main process, every test was built into it, and the
   // simulator's build of the bench grew with the square of its size: about 12 minutes a model,
@@ -4453,7 +4518,8 @@ module bwr_top_tb;
       "unpaid_head_rest",
       "changing_bucket_refresh",
       "enqueue_at_release",
-      "remeter_turns_between_runs"
+      "remeter_turns_between_runs",
+      "retry_at_every_distance"
     };
   endfunction
 
@@ -4701,6 +4767,14 @@ module bwr_top_tb;
     wait (test_start);
     if (test_name == "remeter_turns_between_runs") begin
       test_remeter_turns_between_runs();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_retry_at_every_distance
+    wait (test_start);
+    if (test_name == "retry_at_every_distance") begin
+      test_retry_at_every_distance();
       test_done = 1'b1;
     end
   end
