@@ -4340,58 +4340,69 @@ module bwr_top_tb;
     check_counts();
   endtask
 
-  // Two non-posted queues are fed runs in which every entry changes bucket, so each turn of the re-meter
-  // pays one entry and the two queues are ready again in turn. A posted head that waits beside them must
-  // still be charged in its turn.
-  localparam int TURN_FEED_CYCLES = 800;
-  localparam int TURN_MARGIN = 100;
-
-  bit turn_feed_on[PORTS];
-
-  task automatic turn_feed(int port);
-    int step;
-    step = 0;
-    while (turn_feed_on[port]) begin
-      if (other_stream[port].size() < 4) begin
-        void'(send(port, CLASS_NONPOSTED, 25 + step % 2, 8, 64));
-        void'(send(port, CLASS_NONPOSTED, 27 + step % 2, 14, 64));
-        step++;
-      end
-      @(posedge clk);
-    end
-  endtask
+  // Two non-posted queues, of destinations 8 and 14, each hold a head that rests unpaid and, behind it,
+  // pairs of entries of one bucket, the bucket changing from pair to pair. Both heads can pay from one
+  // tick, and from then on each turn of the re-meter pays one pair, long enough for the other queue to be
+  // ready again. A posted head of destination 2 that comes meanwhile must still be charged in its turn.
+  // The non-posted credits of both destinations are held, because a release that reads the row of the
+  // re-meter's read would shift its turns.
+  localparam int TURN_DESTINATIONS[2] = '{8, 14};
+  localparam int TURN_PAIRS = 14;
+  localparam int TURN_RATE = 256;
+  localparam int TURN_MARGIN = 60;
 
   task automatic test_remeter_turns_between_runs();
     set_allowance(16, 16);
     start_up();
+    foreach (TURN_DESTINATIONS[i])
+      credit_hold[CLASS_NP][TURN_DESTINATIONS[i]] = 1;
     fork
       turns_between_runs(0);
       turns_between_runs(1);
       turns_between_runs(2);
       turns_between_runs(3);
     join
+    foreach (TURN_DESTINATIONS[i])
+      credit_hold[CLASS_NP][TURN_DESTINATIONS[i]] = 0;
     drain();
     check_counts();
   endtask
 
   task automatic turns_between_runs(int port);
+    transfer opener;
+    transfer item;
     transfer head;
+    bucket_model run_model;
     bucket_model model;
+    longint payable;
     longint bound;
-    configure_bucket(port, bucket_index(22, 8), 16, 16);
-    configure_bucket(port, bucket_index(23, 14), 16, 16);
+    foreach (TURN_DESTINATIONS[i])
+      configure_bucket(port, bucket_index(22, TURN_DESTINATIONS[i]), TURN_RATE, 16);
     configure_bucket(port, bucket_index(24, 2), 2048, 16);
-    for (int i = 0; i < 2; i++) begin
-      void'(send(port, CLASS_NONPOSTED, 22, 8, 256));
-      void'(send(port, CLASS_NONPOSTED, 23, 14, 256));
-    end
-    turn_feed_on[port] = 1;
-    fork
-      turn_feed(port);
-    join_none
-    configure_bucket(port, bucket_index(22, 8), 65535, 4095);
-    configure_bucket(port, bucket_index(23, 14), 65535, 4095);
     core_cycles(40);
+
+    // the openers take both buckets from their cap in one cycle, so both heads rest to one tick
+    @(posedge clk);
+    foreach (TURN_DESTINATIONS[i]) begin
+      opener = send(port, CLASS_NONPOSTED, 22, TURN_DESTINATIONS[i], 256);
+      expect_pass(opener, 1);
+    end
+    foreach (TURN_DESTINATIONS[i]) begin
+      item = send(port, CLASS_NONPOSTED, 22, TURN_DESTINATIONS[i], 256);
+      expect_pass(item, 0);
+    end
+    for (int pair = 0; pair < TURN_PAIRS; pair++)
+      for (int entry = 0; entry < 2; entry++)
+        foreach (TURN_DESTINATIONS[i])
+          item = send(port, CLASS_NONPOSTED, 25 + pair % 2, TURN_DESTINATIONS[i], 64);
+    wait_accepted(opener, 100);
+    run_model = new();
+    run_model.configure(TURN_RATE, 16, 0);
+    void'(run_model.access(256, charge_now(opener), 1));
+    payable = charge_now(opener) + run_model.wait_cycles(256, charge_now(opener));
+    wait_accepted(item, 400);
+    while (core_now(port, cycle) < payable + 20)
+      @(posedge clk);
 
     void'(send(port, CLASS_POSTED, 24, 2, 256));
     head = send(port, CLASS_POSTED, 24, 2, 256);
@@ -4401,11 +4412,10 @@ module bwr_top_tb;
     model.configure(2048, 16, 0);
     void'(model.access(256, 16, 1));
     bound = model.wait_cycles(256, 17) + TURN_MARGIN;
-    wait_done(head, TURN_FEED_CYCLES);
-    turn_feed_on[port] = 0;
+    wait_done(head, 2000);
     if (head.done && head.left - head.accepted > bound)
-      fail($sformatf("%s waited %0d cycles for the re-meter beside two queues of one-entry turns, more than %0d", head.describe(),
-                     head.left - head.accepted, bound));
+      fail($sformatf("%s waited %0d cycles for the re-meter beside two queues whose turns follow one another, more than %0d",
+                     head.describe(), head.left - head.accepted, bound));
     else if (head.done)
       $display("re-meter turns between runs: the head of port %0d left %0d cycles after it was taken, within %0d", port,
                head.left - head.accepted, bound);
