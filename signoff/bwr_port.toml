@@ -113,8 +113,7 @@ plusargs = [
   "+test=skid_full",
 ]
 
-# directed tests of the regulation and scheduling mends, one per defect, and of rules of the queues and
-# the re-meter that the other runs meet only by chance
+# directed tests of the regulation and scheduling mends, one per defect
 [[extra_bench]]
 top = "bwr_top_tb"
 files = ["rtl/egress_credits.sv", "rtl/sram_128x64.sv", "rtl/scheduler_deficit.sv", "rtl/scheduler_pick.sv", "rtl/scheduler.sv", "rtl/top_registers.sv", "rtl/bwr_top.sv", "tb/bwr_reference.sv", "tb/bwr_top_tb.sv"]
@@ -126,7 +125,4 @@ plusargs = [
   "+test=one_header_burst",
   "+test=unpaid_head_rest",
   "+test=changing_bucket_refresh",
-  "+test=enqueue_at_release",
-  "+test=remeter_turns_between_runs",
-  "+test=retry_at_every_distance",
 ]

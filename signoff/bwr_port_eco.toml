@@ -146,8 +146,7 @@ plusargs = [
   "+test=relaxed_resets",
 ]
 
-# directed tests of the regulation and scheduling mends, one per defect, and of rules of the queues and
-# the re-meter that the other runs meet only by chance
+# directed tests of the regulation and scheduling mends, one per defect
 [[extra_bench]]
 top = "bwr_top_tb"
 files = ["build/eco/src/rtl/egress_credits.sv", "build/eco/src/rtl/sram_128x64.sv", "build/eco/src/rtl/scheduler_deficit.sv", "build/eco/src/rtl/scheduler_pick.sv", "build/eco/src/rtl/scheduler.sv", "build/eco/src/rtl/top_registers.sv", "build/eco/src/rtl/bwr_top.sv", "build/eco/src/tb/bwr_reference.sv", "build/eco/src/tb/bwr_top_tb.sv"]
@@ -159,7 +158,4 @@ plusargs = [
   "+test=one_header_burst",
   "+test=unpaid_head_rest",
   "+test=changing_bucket_refresh",
-  "+test=enqueue_at_release",
-  "+test=remeter_turns_between_runs",
-  "+test=retry_at_every_distance",
 ]

@@ -84,8 +84,7 @@ plusargs = [
   "+test=skid_full",
 ]
 
-# directed tests of the regulation and scheduling mends, one per defect, and of rules of the queues and
-# the re-meter that the other runs meet only by chance
+# directed tests of the regulation and scheduling mends, one per defect
 [[extra_bench]]
 top = "bwr_top_tb"
 files = ["tb/bwr_reference.sv", "tb/bwr_top_tb.sv"]
@@ -97,7 +96,4 @@ plusargs = [
   "+test=one_header_burst",
   "+test=unpaid_head_rest",
   "+test=changing_bucket_refresh",
-  "+test=enqueue_at_release",
-  "+test=remeter_turns_between_runs",
-  "+test=retry_at_every_distance",
 ]

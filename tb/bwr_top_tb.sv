@@ -2749,10 +2749,70 @@ module bwr_top_tb;
     wait_done(second, 100);
   endtask
 
+  // On port 0 a write of destination 4 waits paid in its queue for a posted credit, and the next write of
+  // the queue is sent as the credit is let through, the credit a cycle later in each round, so that in one
+  // round the grant of the first meets the second at stage X. A stale link that names the right entry
+  // would hide a wrong head, so the phase opens the run, while no entry has been linked, and each round
+  // adds a filler, held unpaid in another queue, to move both writes onto fresh entries. Destination 4
+  // starts with no posted credit and gets its allowance afterwards.
+  localparam int MEET_DESTINATION = 4;
+  localparam int MEET_FILLER_DESTINATION = 5;
+  localparam int MEET_ROUNDS = 12;
+  localparam int MEET_CREDITS = 16;
+
+  task automatic enqueue_at_release();
+    transfer opener;
+    transfer first;
+    transfer second;
+    transfer filler;
+    phase("a write joins its queue as the only entry is granted");
+    credit_hold[CLASS_P][MEET_DESTINATION] = 1;
+    configure_bucket(0, bucket_index(5, MEET_DESTINATION), MODEL_RATE, 4);
+    configure_bucket(0, bucket_index(7, MEET_FILLER_DESTINATION), 1, 4);
+
+    filler = send(0, CLASS_POSTED, 7, MEET_FILLER_DESTINATION, 64);
+    expect_pass(filler, 1);
+    wait_done(filler, 100);
+
+    for (int round = 0; round < MEET_ROUNDS; round++) begin
+      filler = send(0, CLASS_POSTED, 7, MEET_FILLER_DESTINATION, 64);
+      expect_pass(filler, 0);
+      opener = send(0, CLASS_POSTED, 5, MEET_DESTINATION, 64);
+      expect_pass(opener, 1);
+      first = send(0, CLASS_POSTED, 5, MEET_DESTINATION, 64);
+      expect_pass(first, 0);
+      wait_accepted(first, 100);
+      core_cycles(120);
+      fork
+        begin
+          second = send(0, CLASS_POSTED, 6, MEET_DESTINATION, 64);
+          wait_accepted(second, 100);
+        end
+        begin
+          core_cycles(round);
+          credit_one(CLASS_P, MEET_DESTINATION);
+        end
+      join
+      wait_done(first, 200);
+      core_cycles(20);
+      if (!second.done)
+        credit_one(CLASS_P, MEET_DESTINATION);
+      wait_done(second, 200);
+      expect_after(first, second);
+    end
+
+    credit_hold[CLASS_P][MEET_DESTINATION] = 0;
+    credit_give(CLASS_P, MEET_DESTINATION, MEET_CREDITS);
+    configure_bucket(0, bucket_index(7, MEET_FILLER_DESTINATION), 65535, 4095);
+    wait_done(filler, 1000);
+  endtask
+
   // held queues and exact bucket words
   task automatic test_queues();
     set_allowance(16, 16);
+    credit_allowance[CLASS_P][MEET_DESTINATION] = 0;
     start_up();
+    enqueue_at_release();
     fork
       every_queue_waits(0);
       every_queue_waits(1);
@@ -2795,6 +2855,13 @@ module bwr_top_tb;
       retry_ledger(2);
       retry_ledger(3);
     join
+    fork
+      retry_at_every_distance(0);
+      retry_at_every_distance(1);
+      retry_at_every_distance(2);
+      retry_at_every_distance(3);
+    join
+    remeter_turns_between_runs();
     drain();
     check_counts();
   endtask
@@ -3021,6 +3088,137 @@ module bwr_top_tb;
                      bucket, port, last.tokens, LEDGER_WRITES, expected, first.tokens, ticks_between(first.timestamp, last.timestamp)));
     configure_bucket(port, bucket, 65535, 4095);
     wait_done(head, 1000);
+  endtask
+
+  // A held read of bucket {15, 11} is kept a little short, so the re-meter retries it every tick or two,
+  // while one posted write of the bucket a tick comes on lane 0, four ticks at each phase of the tick in
+  // turn, and so at every distance from the retries. A rate of 1022 against the 1024 tokens of a write
+  // moves the low bits of the tokens from tick to tick, so that a lost bit shows. The word read back at
+  // the end must hold exactly the refill less the charges.
+  localparam int DISTANCE_RATE = 1022;
+  localparam int DISTANCE_BURST = 256;
+  localparam int DISTANCE_OPENER = 2206;
+  localparam int DISTANCE_HEAD = 2048;
+  localparam int DISTANCE_TICKS = 4;
+
+  task automatic retry_at_every_distance(int port);
+    transfer opener;
+    transfer head;
+    transfer write;
+    transfer writes[$];
+    bucket_model model;
+    bucket_word_t word;
+    longint expected;
+    phase("re-meter retries at every distance from charges");
+    configure_bucket(port, bucket_index(15, 11), DISTANCE_RATE, DISTANCE_BURST);
+    model = new();
+    model.configure(DISTANCE_RATE, DISTANCE_BURST, core_now(port, cycle));
+    core_cycles(40);
+
+    wait_tick_phase(port, 1 + TAKEN_TO_CHARGE, 0, 0);
+    opener = send(port, CLASS_POSTED, 15, 11, DISTANCE_OPENER);
+    expect_pass(opener, 1);
+    head = send(port, CLASS_NONPOSTED, 15, 11, DISTANCE_HEAD);
+    expect_pass(head, 0);
+    wait_accepted(head, 100);
+    for (int charge_phase = 0; charge_phase < TICK_CYCLES; charge_phase++)
+      for (int tick = 0; tick < DISTANCE_TICKS; tick++) begin
+        wait_tick_phase(port, 1 + TAKEN_TO_CHARGE, charge_phase, charge_phase);
+        write = send(port, CLASS_POSTED, 15, 11, 64);
+        expect_pass(write, 1);
+        writes.push_back(write);
+        wait_accepted(write, 20);
+      end
+    wait_done(write, 100);
+    wait_done(head, 400);
+    read_bucket(port, bucket_index(15, 11), word);
+
+    void'(model.access(DISTANCE_OPENER, charge_now(opener), 1));
+    foreach (writes[i])
+      void'(model.access(64, charge_now(writes[i]), 1));
+    void'(model.access(DISTANCE_HEAD, core_now(port, head.left), 1));
+    expected = model.tokens_at_stamp(word.timestamp);
+    if (longint'(word.tokens) != expected)
+      fail($sformatf("bucket {15, 11} of port %0d holds %0d tokens at timestamp %0d after a held read retried beside %0d writes, expected %0d",
+                     port, word.tokens, word.timestamp, writes.size(), expected));
+  endtask
+
+  // Two non-posted queues, of destinations 8 and 14, each hold a head that rests unpaid and, behind it,
+  // pairs of entries of one bucket, the bucket changing from pair to pair. Both heads can pay from one
+  // tick, and from then on each turn of the re-meter pays one pair, long enough for the other queue to be
+  // ready again. A posted head of destination 2 that comes meanwhile must still be charged in its turn.
+  // The non-posted credits of both destinations are held, because a release that reads the row of the
+  // re-meter's read would shift its turns.
+  localparam int TURN_DESTINATIONS[2] = '{8, 14};
+  localparam int TURN_PAIRS = 14;
+  localparam int TURN_RATE = 256;
+  localparam int TURN_MARGIN = 60;
+
+  task automatic remeter_turns_between_runs();
+    foreach (TURN_DESTINATIONS[i])
+      credit_hold[CLASS_NP][TURN_DESTINATIONS[i]] = 1;
+    fork
+      turns_between_runs(0);
+      turns_between_runs(1);
+      turns_between_runs(2);
+      turns_between_runs(3);
+    join
+    foreach (TURN_DESTINATIONS[i])
+      credit_hold[CLASS_NP][TURN_DESTINATIONS[i]] = 0;
+  endtask
+
+  task automatic turns_between_runs(int port);
+    transfer opener;
+    transfer item;
+    transfer head;
+    bucket_model run_model;
+    bucket_model model;
+    longint payable;
+    longint bound;
+    phase("re-meter turns between two runs");
+    foreach (TURN_DESTINATIONS[i])
+      configure_bucket(port, bucket_index(22, TURN_DESTINATIONS[i]), TURN_RATE, 16);
+    configure_bucket(port, bucket_index(24, 2), 2048, 16);
+    core_cycles(40);
+
+    // the openers take both buckets from their cap in one cycle, so both heads rest to one tick
+    @(posedge clk);
+    foreach (TURN_DESTINATIONS[i]) begin
+      opener = send(port, CLASS_NONPOSTED, 22, TURN_DESTINATIONS[i], 256);
+      expect_pass(opener, 1);
+    end
+    foreach (TURN_DESTINATIONS[i]) begin
+      item = send(port, CLASS_NONPOSTED, 22, TURN_DESTINATIONS[i], 256);
+      expect_pass(item, 0);
+    end
+    for (int pair = 0; pair < TURN_PAIRS; pair++)
+      for (int entry = 0; entry < 2; entry++)
+        foreach (TURN_DESTINATIONS[i])
+          item = send(port, CLASS_NONPOSTED, 25 + pair % 2, TURN_DESTINATIONS[i], 64);
+    wait_accepted(opener, 100);
+    run_model = new();
+    run_model.configure(TURN_RATE, 16, 0);
+    void'(run_model.access(256, charge_now(opener), 1));
+    payable = charge_now(opener) + run_model.wait_cycles(256, charge_now(opener));
+    wait_accepted(item, 400);
+    while (core_now(port, cycle) < payable + 20)
+      @(posedge clk);
+
+    void'(send(port, CLASS_POSTED, 24, 2, 256));
+    head = send(port, CLASS_POSTED, 24, 2, 256);
+    expect_pass(head, 0);
+    wait_accepted(head);
+    model = new();
+    model.configure(2048, 16, 0);
+    void'(model.access(256, 16, 1));
+    bound = model.wait_cycles(256, 17) + TURN_MARGIN;
+    wait_done(head, 2000);
+    if (head.done && head.left - head.accepted > bound)
+      fail($sformatf("%s waited %0d cycles for the re-meter beside two queues whose turns follow one another, more than %0d",
+                     head.describe(), head.left - head.accepted, bound));
+    else if (head.done)
+      $display("re-meter turns between runs: the head of port %0d left %0d cycles after it was taken, within %0d", port,
+               head.left - head.accepted, bound);
   endtask
 
   // random soak with its own seed
@@ -4283,209 +4481,6 @@ module bwr_top_tb;
     check_counts();
   endtask
 
-  // A write of destination 4 waits paid in its queue for a posted credit, and the next write of the queue
-  // is sent as the credit is let through, the credit a cycle later in each round, so that in one round the
-  // grant of the first meets the second at stage X. Each round adds a filler, held unpaid in another
-  // queue, so that the two writes take entries that no earlier round linked, since a stale link to the
-  // right entry would hide a wrong head.
-  localparam int MEET_DESTINATION = 4;
-  localparam int MEET_FILLER_DESTINATION = 5;
-  localparam int MEET_ROUNDS = 12;
-
-  task automatic test_enqueue_at_release();
-    transfer opener;
-    transfer first;
-    transfer second;
-    transfer filler;
-    set_allowance(16, 16);
-    credit_allowance[CLASS_P][MEET_DESTINATION] = 0;
-    start_up();
-    credit_hold[CLASS_P][MEET_DESTINATION] = 1;
-    configure_bucket(0, bucket_index(5, MEET_DESTINATION), MODEL_RATE, 4);
-    configure_bucket(0, bucket_index(7, MEET_FILLER_DESTINATION), 1, 4);
-    filler = send(0, CLASS_POSTED, 7, MEET_FILLER_DESTINATION, 64);
-    expect_pass(filler, 1);
-    wait_done(filler, 100);
-
-    for (int round = 0; round < MEET_ROUNDS; round++) begin
-      filler = send(0, CLASS_POSTED, 7, MEET_FILLER_DESTINATION, 64);
-      expect_pass(filler, 0);
-      opener = send(0, CLASS_POSTED, 5, MEET_DESTINATION, 64);
-      expect_pass(opener, 1);
-      first = send(0, CLASS_POSTED, 5, MEET_DESTINATION, 64);
-      expect_pass(first, 0);
-      wait_accepted(first, 100);
-      core_cycles(120);
-      fork
-        begin
-          second = send(0, CLASS_POSTED, 6, MEET_DESTINATION, 64);
-          wait_accepted(second, 100);
-        end
-        begin
-          core_cycles(round);
-          credit_one(CLASS_P, MEET_DESTINATION);
-        end
-      join
-      wait_done(first, 200);
-      core_cycles(20);
-      if (!second.done)
-        credit_one(CLASS_P, MEET_DESTINATION);
-      wait_done(second, 200);
-      expect_after(first, second);
-    end
-
-    credit_hold[CLASS_P][MEET_DESTINATION] = 0;
-    configure_bucket(0, bucket_index(7, MEET_FILLER_DESTINATION), 65535, 4095);
-    drain();
-    check_counts();
-  endtask
-
-  // Two non-posted queues, of destinations 8 and 14, each hold a head that rests unpaid and, behind it,
-  // pairs of entries of one bucket, the bucket changing from pair to pair. Both heads can pay from one
-  // tick, and from then on each turn of the re-meter pays one pair, long enough for the other queue to be
-  // ready again. A posted head of destination 2 that comes meanwhile must still be charged in its turn.
-  // The non-posted credits of both destinations are held, because a release that reads the row of the
-  // re-meter's read would shift its turns.
-  localparam int TURN_DESTINATIONS[2] = '{8, 14};
-  localparam int TURN_PAIRS = 14;
-  localparam int TURN_RATE = 256;
-  localparam int TURN_MARGIN = 60;
-
-  task automatic test_remeter_turns_between_runs();
-    set_allowance(16, 16);
-    start_up();
-    foreach (TURN_DESTINATIONS[i])
-      credit_hold[CLASS_NP][TURN_DESTINATIONS[i]] = 1;
-    fork
-      turns_between_runs(0);
-      turns_between_runs(1);
-      turns_between_runs(2);
-      turns_between_runs(3);
-    join
-    foreach (TURN_DESTINATIONS[i])
-      credit_hold[CLASS_NP][TURN_DESTINATIONS[i]] = 0;
-    drain();
-    check_counts();
-  endtask
-
-  task automatic turns_between_runs(int port);
-    transfer opener;
-    transfer item;
-    transfer head;
-    bucket_model run_model;
-    bucket_model model;
-    longint payable;
-    longint bound;
-    foreach (TURN_DESTINATIONS[i])
-      configure_bucket(port, bucket_index(22, TURN_DESTINATIONS[i]), TURN_RATE, 16);
-    configure_bucket(port, bucket_index(24, 2), 2048, 16);
-    core_cycles(40);
-
-    // the openers take both buckets from their cap in one cycle, so both heads rest to one tick
-    @(posedge clk);
-    foreach (TURN_DESTINATIONS[i]) begin
-      opener = send(port, CLASS_NONPOSTED, 22, TURN_DESTINATIONS[i], 256);
-      expect_pass(opener, 1);
-    end
-    foreach (TURN_DESTINATIONS[i]) begin
-      item = send(port, CLASS_NONPOSTED, 22, TURN_DESTINATIONS[i], 256);
-      expect_pass(item, 0);
-    end
-    for (int pair = 0; pair < TURN_PAIRS; pair++)
-      for (int entry = 0; entry < 2; entry++)
-        foreach (TURN_DESTINATIONS[i])
-          item = send(port, CLASS_NONPOSTED, 25 + pair % 2, TURN_DESTINATIONS[i], 64);
-    wait_accepted(opener, 100);
-    run_model = new();
-    run_model.configure(TURN_RATE, 16, 0);
-    void'(run_model.access(256, charge_now(opener), 1));
-    payable = charge_now(opener) + run_model.wait_cycles(256, charge_now(opener));
-    wait_accepted(item, 400);
-    while (core_now(port, cycle) < payable + 20)
-      @(posedge clk);
-
-    void'(send(port, CLASS_POSTED, 24, 2, 256));
-    head = send(port, CLASS_POSTED, 24, 2, 256);
-    expect_pass(head, 0);
-    wait_accepted(head);
-    model = new();
-    model.configure(2048, 16, 0);
-    void'(model.access(256, 16, 1));
-    bound = model.wait_cycles(256, 17) + TURN_MARGIN;
-    wait_done(head, 2000);
-    if (head.done && head.left - head.accepted > bound)
-      fail($sformatf("%s waited %0d cycles for the re-meter beside two queues whose turns follow one another, more than %0d",
-                     head.describe(), head.left - head.accepted, bound));
-    else if (head.done)
-      $display("re-meter turns between runs: the head of port %0d left %0d cycles after it was taken, within %0d", port,
-               head.left - head.accepted, bound);
-  endtask
-
-  // A held read of bucket {15, 11} is kept a little short, so the re-meter retries it every tick or two,
-  // while one posted write of the bucket a tick comes on lane 0, four ticks at each phase of the tick in
-  // turn, and so at every distance from the retries. A rate of 1022 against the 1024 tokens of a write
-  // moves the low bits of the tokens from tick to tick, so that a lost bit shows. The word read back at
-  // the end must hold exactly the refill less the charges.
-  localparam int DISTANCE_RATE = 1022;
-  localparam int DISTANCE_BURST = 256;
-  localparam int DISTANCE_OPENER = 2206;
-  localparam int DISTANCE_HEAD = 2048;
-  localparam int DISTANCE_TICKS = 4;
-
-  task automatic test_retry_at_every_distance();
-    set_allowance(16, 16);
-    start_up();
-    fork
-      retry_at_every_distance(0);
-      retry_at_every_distance(1);
-      retry_at_every_distance(2);
-      retry_at_every_distance(3);
-    join
-    drain();
-    check_counts();
-  endtask
-
-  task automatic retry_at_every_distance(int port);
-    transfer opener;
-    transfer head;
-    transfer write;
-    transfer writes[$];
-    bucket_model model;
-    bucket_word_t word;
-    longint expected;
-    configure_bucket(port, bucket_index(15, 11), DISTANCE_RATE, DISTANCE_BURST);
-    model = new();
-    model.configure(DISTANCE_RATE, DISTANCE_BURST, core_now(port, cycle));
-    core_cycles(40);
-
-    wait_tick_phase(port, 1 + TAKEN_TO_CHARGE, 0, 0);
-    opener = send(port, CLASS_POSTED, 15, 11, DISTANCE_OPENER);
-    expect_pass(opener, 1);
-    head = send(port, CLASS_NONPOSTED, 15, 11, DISTANCE_HEAD);
-    expect_pass(head, 0);
-    wait_accepted(head, 100);
-    for (int phase = 0; phase < TICK_CYCLES; phase++)
-      for (int tick = 0; tick < DISTANCE_TICKS; tick++) begin
-        wait_tick_phase(port, 1 + TAKEN_TO_CHARGE, phase, phase);
-        write = send(port, CLASS_POSTED, 15, 11, 64);
-        expect_pass(write, 1);
-        writes.push_back(write);
-        wait_accepted(write, 20);
-      end
-    wait_done(write, 100);
-    wait_done(head, 400);
-    read_bucket(port, bucket_index(15, 11), word);
-
-    void'(model.access(DISTANCE_OPENER, charge_now(opener), 1));
-    foreach (writes[i])
-      void'(model.access(64, charge_now(writes[i]), 1));
-    void'(model.access(DISTANCE_HEAD, core_now(port, head.left), 1));
-    expected = model.tokens_at_stamp(word.timestamp);
-    if (longint'(word.tokens) != expected)
-      fail($sformatf("bucket {15, 11} of port %0d holds %0d tokens at timestamp %0d after a held read retried beside %0d writes, expected %0d",
-                     port, word.tokens, word.timestamp, writes.size(), expected));
-  endtask
-
   // Each test runs in a process of its own, which the main process starts once the clocks and the
   // bench's loops run. Called from the one main process, every test was built into it, and the
   // simulator's build of the bench grew with the square of its size: about 12 minutes a model,
@@ -4526,10 +4521,7 @@ module bwr_top_tb;
       "same_bank_pairs",
       "one_header_burst",
       "unpaid_head_rest",
-      "changing_bucket_refresh",
-      "enqueue_at_release",
-      "remeter_turns_between_runs",
-      "retry_at_every_distance"
+      "changing_bucket_refresh"
     };
   endfunction
 
@@ -4761,30 +4753,6 @@ module bwr_top_tb;
     wait (test_start);
     if (test_name == "changing_bucket_refresh") begin
       test_changing_bucket_refresh();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin : run_enqueue_at_release
-    wait (test_start);
-    if (test_name == "enqueue_at_release") begin
-      test_enqueue_at_release();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin : run_remeter_turns_between_runs
-    wait (test_start);
-    if (test_name == "remeter_turns_between_runs") begin
-      test_remeter_turns_between_runs();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin : run_retry_at_every_distance
-    wait (test_start);
-    if (test_name == "retry_at_every_distance") begin
-      test_retry_at_every_distance();
       test_done = 1'b1;
     end
   end
