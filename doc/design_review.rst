@@ -210,7 +210,7 @@ exist yet.
        Since commit d6dd50d the refresh also reads beside an ingress header whose word is forwarded,
        so a claim arises only when one bank is read in every cycle for changing buckets. Timestamps
        count ticks, so the refresh period is 3,072 cycles and such a bank gives up one cycle in 3,072.
-     - ``test=buckets`` checks the refresh across the timestamp wrap, and ``test=same_bank_pairs`` the
+     - ``test=timestamp_wrap`` checks the refresh across the timestamp wrap, and ``test=same_bank_pairs`` the
        throughput of pairs on two fixed banks
    * - B2
      - The release figure read 914 to 927 per 1000 cycles with an allowance of 16 non-posted credits and

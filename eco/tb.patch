@@ -580,7 +580,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
    // every bank, lane and queue of every port, and the refresh across a timestamp wrap
    longint wrap_drained[PORTS];
    localparam int CHARGES[2] = '{200, 5300};
-@@ -4499,6 +4936,12 @@
+@@ -4507,6 +4944,12 @@
        "ring",
        "resets",
        "relaxed",
@@ -592,8 +592,8 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
 +      "relaxed_resets",
        "soak",
        "buckets",
-       "queues",
-@@ -4597,6 +5040,54 @@
+       "timestamp_wrap",
+@@ -4606,6 +5049,54 @@
      end
    end
  
@@ -648,7 +648,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
    initial begin : run_soak
      wait (test_start);
      if (test_name == "soak") begin
-@@ -4802,6 +5293,8 @@
+@@ -4815,6 +5306,8 @@
        west_ready_seen[port] = 0;
        west_low_cycles[port] = 0;
        accepted_posted_while_np_low[port] = 0;

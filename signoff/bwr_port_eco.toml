@@ -158,4 +158,5 @@ plusargs = [
   "+test=one_header_burst",
   "+test=unpaid_head_rest",
   "+test=changing_bucket_refresh",
+  "+test=timestamp_wrap",
 ]

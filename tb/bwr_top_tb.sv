@@ -2502,31 +2502,13 @@ module bwr_top_tb;
     credit_delay_low = 1;
     credit_delay_high = 20;
     start_up();
-    fork
-      wrap_start(0);
-      wrap_start(1);
-      wrap_start(2);
-      wrap_start(3);
-      check_all_credits("the initial allowance");
-    join
+    check_all_credits("the initial allowance");
 
     fork
       bucket_words(0);
       bucket_words(1);
       bucket_words(2);
       bucket_words(3);
-    join
-    fork
-      late_lane_charges(0);
-      late_lane_charges(1);
-      late_lane_charges(2);
-      late_lane_charges(3);
-    join
-    fork
-      wrap_end(0);
-      wrap_end(1);
-      wrap_end(2);
-      wrap_end(3);
     join
     fork
       lane_charges(0);
@@ -2549,6 +2531,32 @@ module bwr_top_tb;
     join
     drain();
     check_all_credits("the traffic");
+    check_counts();
+  endtask
+
+  // Buckets left alone across the whole timestamp range, and charges once its top bit is set. At 277,000
+  // cycles this run is too long for simulation of the routed netlist, so it stands apart from buckets.
+  task automatic test_timestamp_wrap();
+    start_up();
+    fork
+      wrap_start(0);
+      wrap_start(1);
+      wrap_start(2);
+      wrap_start(3);
+    join
+    fork
+      late_lane_charges(0);
+      late_lane_charges(1);
+      late_lane_charges(2);
+      late_lane_charges(3);
+    join
+    fork
+      wrap_end(0);
+      wrap_end(1);
+      wrap_end(2);
+      wrap_end(3);
+    join
+    drain();
     check_counts();
   endtask
 
@@ -4501,6 +4509,7 @@ module bwr_top_tb;
       "relaxed",
       "soak",
       "buckets",
+      "timestamp_wrap",
       "queues",
       "ring_fastest",
       "ring_fast",
@@ -4609,6 +4618,10 @@ module bwr_top_tb;
     wait (test_start);
     if (test_name == "buckets") begin
       test_buckets();
+      test_done = 1'b1;
+    end
+    if (test_name == "timestamp_wrap") begin
+      test_timestamp_wrap();
       test_done = 1'b1;
     end
   end
@@ -4882,7 +4895,7 @@ module bwr_top_tb;
     int limit;
     // the refresh check across the timestamp wrap alone waits for more than 262,144 cycles
     if (!$value$plusargs("watchdog_us=%d", limit))
-      limit = test_name == "buckets" ? 400 : 100;
+      limit = test_name == "timestamp_wrap" ? 400 : 100;
     #(limit * 1000.0);
     fail($sformatf("watchdog: no verdict after %0d us", limit));
     finish();
