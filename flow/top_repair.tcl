@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
   } else {
     set y [expr {[$outline yMax] + $micron}]
   }
-  set buffer [odb::dbInst_create $block $branch_master scan_en_branch_$name]
+  set buffer [odb::dbInst_create $block $branch_master scan_en_buffer_$name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set branch [odb::dbNet_create $block scan_en_branch_$name]
