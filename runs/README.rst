@@ -504,6 +504,46 @@ typical view and are estimates.
      - 0
      - 116,973 um2 die (200.66 x 582.93 um)
      - `bwr_busy_bank_1.rst`_
+   * - port-19
+     - bwr_port
+     - sign-off of commit 2f81099 on run port-18's layout: SIGNOFF FAIL on gatesim (buckets timed out)
+     - +35.3
+     - 0
+     - +10.5 at FF
+     - 0
+     - 0
+     - 25,248 um2 die, 56.8%
+     - `bwr_busy_bank_2.rst`_
+   * - top-20
+     - bwr_top
+     - sign-off of commit 2f81099 on run top-19's layout: SIGNOFF FAIL, the netlist unreadable (a buffer named as its net)
+     - +18.7
+     - 0
+     - +10.0 at FF
+     - 0
+     - 0
+     - 116,973 um2 die (200.66 x 582.93 um)
+     - `bwr_busy_bank_2.rst`_
+   * - port-eco-8
+     - bwr_port_eco
+     - ECO stage of commit e412d7e: sign-off stopped after electrical failed slew (19 pins)
+     - not read
+     - 0
+     - not read
+     - 0
+     - 0
+     - 101 cells added, 6 removed
+     - `bwr_busy_bank_2.rst`_
+   * - port-eco-9
+     - bwr_port_eco
+     - ECO stage and sign-off of commit 3757c3e: SIGNOFF FAIL on gatesim, coverage and mutants
+     - +35.3
+     - 0
+     - +10.5 at FF
+     - 0
+     - 0
+     - 102 cells added, 6 removed
+     - `bwr_busy_bank_2.rst`_
 
 .. _bwr_port_place_1.rst: bwr_port_place_1.rst
 .. _bwr_top_place_1.rst: bwr_top_place_1.rst
@@ -523,6 +563,7 @@ typical view and are estimates.
 .. _bwr_release_4.rst: bwr_release_4.rst
 .. _bwr_release_5.rst: bwr_release_5.rst
 .. _bwr_busy_bank_1.rst: bwr_busy_bank_1.rst
+.. _bwr_busy_bank_2.rst: bwr_busy_bank_2.rst
 
 The pictures are ``bwr_port_routed.png`` (the routed partition, the layout of run port-18) and
 ``bwr_top_routed.png`` (the routed top, the layout of run top-19, with the partitions drawn from their
