@@ -53,7 +53,7 @@ by unit are in the specification.
 | Cells | about 110,000 in all (24,000 a partition, 14,000 the top's own) | 67,366 a partition (12,912 registers) and 18,370 in the band from synthesis | 61,666 and 18,364 | sign-off size, run port-19; synthesis |
 | Macros | 58 | 14 in each partition, 2 at the top | the same | synthesis |
 | Power | none given | 52.6 mW a partition on the workload | 51.1 mW a partition, 215.8 mW the block | sign-off power, run port-19 |
-| Testbench error injection | 85% of 30, 70% of 20 | partition 90% (27 of 30) with the new tests, all by the design's own bench, and 70% (14 of 20) of control; top 86.7% (26 of 30) and 95% (19 of 20) | partition 26 of 30 and 15 of 20; top 26 of 30 and 19 of 20 | the command's mutant check on commit ea3d97f (the catch of the timestamp's top bit moved to an extra bench run with commit 3629e7a; not run since); run port-19 gave 76.7% on the tests before; top CI (commit 29ffc39) |
+| Testbench error injection | 85% of 30, 70% of 20 | partition 90% (27 of 30) with the new tests on commit ea3d97f, all by the design's own bench; since commit 3629e7a the catch of the timestamp's top bit is in an extra bench run, so 86.7% (26 of 30) by the design's own bench alone (reasoned, not run); 70% (14 of 20) of control; top 86.7% (26 of 30) and 95% (19 of 20) | partition 26 of 30 and 15 of 20; top 26 of 30 and 19 of 20 | the command's mutant check on commit ea3d97f (the catch of the timestamp's top bit moved to an extra bench run with commit 3629e7a; not run since); run port-19 gave 76.7% on the tests before; top CI (commit 29ffc39) |
 | Coverage | 90% of lines and branches | partition 99.85% and 98.24% (99.6% and 97.6% by the design's own bench alone); top passed, 99.5% and 97.8% by the design's own bench alone | partition 99.8% and 98.2%; top 99.7% and 98.2% | sign-off coverage, runs port-19 and top-20 |
 
 ## Status
@@ -84,7 +84,13 @@ Sign-off runs of this session ([runs/bwr_busy_bank_2.rst](runs/bwr_busy_bank_2.r
   sign-off was not run.
 - The partition's mutant check with the new tests of commits d1298b8 to ea3d97f caught 27 of 30, all by
   the design's own bench (the command's function checks on commit ea3d97f), and its pending row is
-  removed.
+  removed. Commit 3629e7a moved the catch of the timestamp's top bit into an extra bench run, which a
+  release does not count, so the design's own bench alone should now catch 26 of 30; that has not been
+  run. The three survivors left (a first_one node between entries 110 and 111, which 96 entries never
+  reach, a read enable of a macro whose read clock the same enable gates, and a write clock gate's test
+  pin ahead of a macro that writes only on its write enable) change nothing at the pins.
+- The four-state simulator fails `test=one_header_burst` from unknown registers, while the two-state runs
+  pass it; the cause is not found.
 
 Open:
 
