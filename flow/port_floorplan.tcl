@@ -47,12 +47,8 @@ for {set i 0} {$i < 4} {incr i} {
 set sized_height [expr {ceil($height / 0.54) * 0.54}]
 set sized_width [expr {ceil($width / 0.432) * 0.432}]
 
-# The outline is locked since RTL freeze, so the core keeps the size that the rule gave the netlist of
-# that time, and the utilization follows the netlist.
-set core_width 199.584
-set core_height 124.74
-puts [format "52%% would take a core of %.3f x %.3f um; the locked core is %.3f x %.3f um" \
-  $sized_width $sized_height $core_width $core_height]
+set core_width $sized_width
+set core_height $sized_height
 set margin 0.54
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
