@@ -1214,15 +1214,17 @@ module bwr_top_tb;
     set_allowance(32, 32);
     start_up();
 
-    // two headers a cycle on every port in each bank pattern, the last beside the unpaid entries of a
-    // slow bucket and the others before any bucket is regulated; the figure is the lowest of the patterns
+    // two headers a cycle on every port in each bank pattern, the last two beside another tenant's held
+    // entries, unpaid in the one and paid in the other, and the others before any bucket is regulated;
+    // the figure is the lowest of the patterns per 1,000 cycles
     lowest = 64'h7fff_ffff;
     pattern_figure("random", -1, lowest);
     pattern_figure("same_banks", PAIRS_SAME_BANKS, lowest);
     pattern_figure("rotating_banks", PAIRS_ROTATING, lowest);
     pattern_figure("alternating_bucket", PAIRS_ALTERNATING, lowest);
     pattern_figure("beside_unpaid", PAIRS_BESIDE_UNPAID, lowest);
-    print_figure("port_headers_per_kcycle", lowest * 1000 / PATTERN_WINDOW);
+    pattern_figure("beside_paid", PAIRS_BESIDE_PAID, lowest, PAID_WINDOW);
+    print_figure("port_headers_per_kcycle", lowest);
 
     // buckets that are charged but keep conforming, and a slower one per port for the mixed phase
     fork
@@ -3840,6 +3842,7 @@ module bwr_top_tb;
   localparam int PAIRS_ALTERNATING = 2;
   localparam int PAIRS_BESIDE_UNPAID = 3;
   localparam int PAIRS_TWO_QUEUES = 4;
+  localparam int PAIRS_BESIDE_PAID = 5;
   localparam int PATTERN_WINDOW = 4224;
   localparam int REFRESH_PERIOD = 3072;
 
@@ -3853,6 +3856,20 @@ module bwr_top_tb;
   localparam int UNPAID_ENTRIES = 4;
 
   transfer unpaid_held[PORTS][$];
+
+  // A bucket of bank 7 at 8 bytes a cycle whose held 64 B entries are payable faster than the re-meter
+  // can pay them while ingress reads the bank in every cycle, so that entries are paid through the whole
+  // window. It shares the slow bucket's source and destination, which the pairs never use. The hold
+  // buffer's entries last about 1,300 cycles at one entry paid in 17 cycles, and the window is the
+  // part of them that follows the start of the pairs and the settling cycles.
+  localparam int PAID_SOURCE = UNPAID_SOURCE;
+  localparam int PAID_DESTINATION = UNPAID_DESTINATION;
+  localparam int PAID_RATE = 2048;
+  localparam int PAID_BURST = 4;
+  localparam int PAID_ENTRIES = 88;
+  localparam int PAID_WINDOW = 1000;
+
+  transfer paid_held[PORTS][$];
 
   // an unregulated bucket of the bank, never to the destination of the slow bucket
   function automatic transfer send_on_bank(int port, int bank);
@@ -3870,7 +3887,7 @@ module bwr_top_tb;
     step = 0;
     while (feed_on[port]) begin
       while (posted_stream[port].size() < 16) begin
-        if (pattern == PAIRS_BESIDE_UNPAID) begin
+        if (pattern == PAIRS_BESIDE_UNPAID || pattern == PAIRS_BESIDE_PAID) begin
           void'(send_on_bank(port, 7));
           void'(send_on_bank(port, 4));
         end
@@ -3926,9 +3943,46 @@ module bwr_top_tb;
     configure_bucket(port, bucket_index(UNPAID_SOURCE, UNPAID_DESTINATION), 0, 0);
   endtask
 
+  // the first headers pass on the burst and the tick's refill, and the others are held, leaving at
+  // least eight entries of the hold buffer free; the pairs start as soon as the last is taken
+  task automatic paid_setup(int port);
+    transfer item;
+    int entries;
+    entries = PAID_ENTRIES < hold_depth[port] - 8 ? PAID_ENTRIES : hold_depth[port] - 8;
+    configure_bucket(port, bucket_index(PAID_SOURCE, PAID_DESTINATION), PAID_RATE, PAID_BURST);
+    core_cycles(40);
+    single_lane[port] = 1;
+    for (int i = 0; i <= entries; i++) begin
+      item = send(port, CLASS_POSTED, PAID_SOURCE, PAID_DESTINATION, 64);
+      paid_held[port].push_back(item);
+    end
+    wait_accepted(item);
+    single_lane[port] = 0;
+  endtask
+
+  // entries must have been paid within the window and some must still wait at its end, or the window
+  // would not lie beside entries that are paid
+  task automatic paid_window_check(int port, longint start, longint stop);
+    int paid;
+    int waiting;
+    paid = 0;
+    waiting = 0;
+    foreach (paid_held[port][i])
+      if (!paid_held[port][i].done)
+        waiting++;
+      else if (paid_held[port][i].left >= start && paid_held[port][i].left < stop)
+        paid++;
+    $display("pattern beside_paid: port %0d had %0d held entries paid in the window and %0d still held at its end", port, paid,
+             waiting);
+    if (paid == 0 || waiting == 0)
+      fail($sformatf("port %0d had %0d held entries paid in the window and %0d still held at its end; both must be nonzero", port,
+                     paid, waiting));
+  endtask
+
   // headers passed east on every port over the window; the random pattern is the conforming feed
   task automatic pattern_passes(input string name, input int pattern, output longint passed[PORTS], input int window = PATTERN_WINDOW);
     longint passed_before[PORTS];
+    longint window_start;
     phase($sformatf("pairs of pattern %s", name));
     if (pattern == PAIRS_BESIDE_UNPAID)
       fork
@@ -3937,6 +3991,13 @@ module bwr_top_tb;
         unpaid_setup(2);
         unpaid_setup(3);
       join
+    if (pattern == PAIRS_BESIDE_PAID)
+      fork
+        paid_setup(0);
+        paid_setup(1);
+        paid_setup(2);
+        paid_setup(3);
+      join
     if (pattern < 0)
       start_feeding(1, 16, 512);
     else
@@ -3944,10 +4005,13 @@ module bwr_top_tb;
     core_cycles(100);
     for (int port = 0; port < PORTS; port++)
       passed_before[port] = passed_count[port];
+    window_start = cycle;
     core_cycles(window);
     for (int port = 0; port < PORTS; port++) begin
       passed[port] = passed_count[port] - passed_before[port];
       $display("pattern %s: port %0d passed %0d headers in %0d cycles", name, port, passed[port], window);
+      if (pattern == PAIRS_BESIDE_PAID)
+        paid_window_check(port, window_start, cycle);
     end
     stop_feeding();
     if (pattern == PAIRS_BESIDE_UNPAID)
@@ -3958,17 +4022,23 @@ module bwr_top_tb;
         unpaid_release(3);
       join
     drain();
+    if (pattern == PAIRS_BESIDE_PAID)
+      for (int port = 0; port < PORTS; port++) begin
+        paid_held[port].delete();
+        configure_bucket(port, bucket_index(PAID_SOURCE, PAID_DESTINATION), 0, 0);
+      end
   endtask
 
-  task automatic pattern_figure(input string name, input int pattern, inout longint lowest);
+  task automatic pattern_figure(input string name, input int pattern, inout longint lowest, input int window = PATTERN_WINDOW);
     longint passed[PORTS];
     longint least;
-    pattern_passes(name, pattern, passed);
+    pattern_passes(name, pattern, passed, window);
     least = passed[0];
     foreach (passed[port])
       if (passed[port] < least)
         least = passed[port];
-    print_figure($sformatf("port_headers_per_kcycle_%s", name), least * 1000 / PATTERN_WINDOW);
+    least = least * 1000 / window;
+    print_figure($sformatf("port_headers_per_kcycle_%s", name), least);
     if (least < lowest)
       lowest = least;
   endtask
