@@ -3,7 +3,7 @@ Tulameen-BWR integration notes
 ==============================
 
 ``bwr_top`` is one block of the switch's peer-to-peer bandwidth regulator and serves four x16 ports. It
-is placed as a single hard macro of 200.66 um by 582.93 um on ASAP7 (run top-10), runs its core at
+is placed as a single hard macro of 205.85 um by 595.89 um on ASAP7 (run top-21), runs its core at
 900 MHz and its register ring at 100 MHz, and is fed from bumps on its own M9 straps. Inside it four
 copies of the hardened partition ``bwr_port`` stand in a column around a central band that holds the
 scheduler. Ports, registers and behaviour are specified in the Tulameen-BWR interface document, and
@@ -18,18 +18,18 @@ Outline and pins
 ================
 
 The block is a column of five rows with the partitions' west and east edges on the block's west and
-east edges. The partitions are 200.66 um by 125.82 um (run port-6) and the channels between neighbouring
-rows are 10.84 um (run top-9). The rows below are those of run top-9 (Tulameen-BWR specification,
+east edges. The partitions are 205.85 um by 129.06 um (run port-20) and the channels between neighbouring
+rows are 10.81 um (run top-21). The rows below are those of run top-21 (Tulameen-BWR specification,
 section Floorplan).
 
 =============  ============  ===========  ===========================================
 Row            Instance      Orientation  Origin from the block's south-west corner
 =============  ============  ===========  ===========================================
-North          ``u_port0``   R0           (0, 456.960) um
-Second         ``u_port1``   R0           (0, 320.304) um
-Middle         band          none         262.49 um to 320.30 um, channels included
-Fourth         ``u_port2``   MX           (0, 136.668) um
-South          ``u_port3``   MX           (0, 0.012) um
+North          ``u_port0``   R0           (0, 466.656) um
+Second         ``u_port1``   R0           (0, 326.784) um
+Middle         band          none         268.97 um to 326.78 um, channels included
+Fourth         ``u_port2``   MX           (0, 139.908) um
+South          ``u_port3``   MX           (0, 0.036) um
 =============  ============  ===========  ===========================================
 
 The two southern partitions are mirrored about the x axis, so that every partition's band-facing edge
@@ -182,7 +182,7 @@ and the bumps stand over them.
 ==================  ======================================================================================
 Item                Value
 ==================  ======================================================================================
-VDD bumps           176 on a square grid of 25.8 um centred on the die
+VDD bumps           176 on a square grid of 26.4 um centred on the die
 VSS bumps           147, at the centres between the VDD bumps
 Feed                each bump feeds the M9 straps of its rail under its pad at three points
 ==================  ======================================================================================
@@ -195,15 +195,15 @@ specification, section IR drop).
 
 ::
 
-    pitch = 50 um x sqrt(1.5 / (1.3 x 6.94 / 1.6)) = 50 um x sqrt(1.5 / 5.64) = 25.8 um
+    pitch = 50 um x sqrt(1.5 / (1.3 x 6.64 / 1.6)) = 50 um x sqrt(1.5 / 5.39) = 26.4 um
 
 ==================  =============================  ===========================
 Item                Sizing load (activity 0.5)     Workload (sign-off)
 ==================  =============================  ===========================
-Partition, each     195.0 mW                       47.2 mW (run port-6)
-Band                31.6 mW                        12.7 mW (run top-9)
-Block               811.8 mW                       201.7 mW (run top-9)
-Density             6.94 W/mm2                     1.72 W/mm2
+Partition, each     195.5 mW                       47.2 mW (run port-6)
+Band                32.5 mW                        12.7 mW (run top-9)
+Block               814.4 mW                       201.7 mW (run top-9)
+Density             6.64 W/mm2                     1.64 W/mm2
 ==================  =============================  ===========================
 
 The SRAM figures in these loads are the customer's 1.5 mW for each ``fakeregfile_64x64`` and 2.5 mW for
