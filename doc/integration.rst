@@ -9,9 +9,10 @@ copies of the hardened partition ``bwr_port`` stand in a column around a central
 scheduler. Ports, registers and behaviour are specified in the Tulameen-BWR interface document, and
 the design and its derivations in the Tulameen-BWR specification.
 
-The design is not yet signed off at the top. The partition passed its whole sign-off run (run port-7),
-and the top's whole run (run top-10) was stopped before its last checks ended, with the open items
-listed under Open items. Figures below name their run.
+The design is not yet signed off at the top. The partition's sign-off run (run port-20) is open only
+on the throughput goal, and the top's (run top-21) failed on V6 spacing markers of its supply grid at
+one crossing and on the command's VSS drop at one terminal (the README's Status). Figures below name
+their run.
 
 
 Outline and pins
@@ -302,22 +303,26 @@ Known limitations
 Open items
 ==========
 
-The mended design of commit 29ffc39 has no sign-off yet, and its ECO revision fails equivalence on one
-register (the README's Status section). The items below stand in the sign-off pending list, with the
-figures of runs port-11, top-14 and port-eco-6 for the 'tool:' rows, or are work left. The pending
+The design of commit d120f03 is signed off as OPEN at the partition (runs port-20 and port-eco-10) and
+fails at the top on the V6 markers of its grid (run top-21; the README's Status section). The items
+below stand in the sign-off pending list, or are work left. The pending
 rows are faults of the sign-off command ('tool:' rows) with an own check standing in, the throughput
 miss of both revisions, and the real miss of the ECO revision's rule.
 
 =========================================  ==========================================================
 Item                                       Figure and cause
 =========================================  ==========================================================
-Headers passed per port                    1999 per 1,000 cycles against 2000, on pairs on banks 0
-                                           and 1 with lane 0 alternating between two buckets: the
-                                           refresh claims bank 0 for one cycle in 3,072
+Headers passed per port                    1882 per 1,000 cycles against 2000, on pairs beside
+                                           another tenant's held entries that are paid: each entry
+                                           paid takes one cycle of its bank from ingress
                                            (specification, section Throughput and figures)
-Static drop on VDD at the top              3.39% against 2.0% in run top-15, read at one
-                                           terminal at a partition's centre (a fault of the command);
-                                           the own drop at the partitions' pins, 0.31%, stands in
+Static drop at the top                     VDD 3.26% and VSS 2.74% against 2.0% in run top-21, read
+                                           at one terminal at a partition's centre (a fault of the
+                                           command); the own drop at the partitions' pins, 0.48%
+                                           and 0.59%, stands in
+V6 spacing in the top's grid               16 markers at one crossing at u_port3's band-facing edge
+                                           (run top-21 and the own upper-layer DRC), a fault of the
+                                           layout that is not mended yet
 Top parasitics at SS, TT and FF            3,236 abutted ports without top-level wire (a fault of the
                                            command, the abutment check stands in)
 Port buffers at the top                    the same ports, which the partition buffers inside (a fault

@@ -544,6 +544,46 @@ typical view and are estimates.
      - 0
      - 102 cells added, 6 removed
      - `bwr_busy_bank_2.rst`_
+   * - port-20
+     - bwr_port
+     - make signoff of commit d120f03: the outline sized by the 52% rule, whole flow and sign-off: SIGNOFF OPEN on the throughput goal
+     - +24.7
+     - 0
+     - +10.9 at FF
+     - not read
+     - 0
+     - 26,567 um2 die (205.85 x 129.06 um), 53.9%
+     - `bwr_outline_1.rst`_
+   * - top-21
+     - bwr_top
+     - the same make, around run port-20: SIGNOFF FAIL on drc (V6 arrays of the grid stacked at u_port3's edge) and ir (VSS at one terminal)
+     - +17.0
+     - 0
+     - +10.7 at FF
+     - not read
+     - 0 by the router; 4 V6 markers by sign-off
+     - 122,663 um2 die (205.85 x 595.89 um)
+     - `bwr_outline_1.rst`_
+   * - port-eco-10
+     - bwr_port_eco
+     - the same make, the ECO stage on run port-20: SIGNOFF OPEN on the listed coverage miss and the throughput goal
+     - +24.7
+     - 0
+     - +10.9 at FF
+     - 0
+     - 0
+     - 101 cells added, 6 removed
+     - `bwr_outline_1.rst`_
+   * - top-eco-5
+     - bwr_top_eco
+     - the same make: sign-off not ended at the landing
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - the base top's database
+     - `bwr_outline_1.rst`_
 
 .. _bwr_port_place_1.rst: bwr_port_place_1.rst
 .. _bwr_top_place_1.rst: bwr_top_place_1.rst
@@ -564,8 +604,9 @@ typical view and are estimates.
 .. _bwr_release_5.rst: bwr_release_5.rst
 .. _bwr_busy_bank_1.rst: bwr_busy_bank_1.rst
 .. _bwr_busy_bank_2.rst: bwr_busy_bank_2.rst
+.. _bwr_outline_1.rst: bwr_outline_1.rst
 
-The pictures are ``bwr_port_routed.png`` (the routed partition, the layout of run port-18) and
-``bwr_top_routed.png`` (the routed top, the layout of run top-19, with the partitions drawn from their
+The pictures are ``bwr_port_routed.png`` (the routed partition, the layout of run port-20) and
+``bwr_top_routed.png`` (the routed top, the layout of run top-21, with the partitions drawn from their
 abstract). ``make pictures`` draws them
 from the routed databases. At the top's scale the band's cells are too small to be drawn.
