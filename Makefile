@@ -8,6 +8,7 @@ include tools/four_state.mk
 include scripts/targets.mk
 include scripts/flat.mk
 include scripts/scan.mk
+include scripts/release_lane_fault.mk
 
 RTL_FILES := rtl/bwr_pkg.sv $(filter-out rtl/bwr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PORT_SDC := constraints/bwr_port.func.sdc

@@ -113,7 +113,7 @@ plusargs = [
   "+test=skid_full",
 ]
 
-# directed tests of the regulation and scheduling mends, one per defect
+# directed tests of the regulation and scheduling mends, and of the release-lane window
 [[extra_bench]]
 top = "bwr_top_tb"
 files = ["rtl/egress_credits.sv", "rtl/sram_128x64.sv", "rtl/scheduler_deficit.sv", "rtl/scheduler_pick.sv", "rtl/scheduler.sv", "rtl/top_registers.sv", "rtl/bwr_top.sv", "tb/bwr_reference.sv", "tb/bwr_top_tb.sv"]
@@ -126,4 +126,5 @@ plusargs = [
   "+test=unpaid_head_rest",
   "+test=changing_bucket_refresh",
   "+test=timestamp_wrap",
+  "+test=release_in_flight",
 ]

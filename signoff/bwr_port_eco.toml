@@ -146,7 +146,7 @@ plusargs = [
   "+test=relaxed_resets",
 ]
 
-# directed tests of the regulation and scheduling mends, one per defect
+# directed tests of the regulation and scheduling mends, and of the release-lane window
 [[extra_bench]]
 top = "bwr_top_tb"
 files = ["build/eco/src/rtl/egress_credits.sv", "build/eco/src/rtl/sram_128x64.sv", "build/eco/src/rtl/scheduler_deficit.sv", "build/eco/src/rtl/scheduler_pick.sv", "build/eco/src/rtl/scheduler.sv", "build/eco/src/rtl/top_registers.sv", "build/eco/src/rtl/bwr_top.sv", "build/eco/src/tb/bwr_reference.sv", "build/eco/src/tb/bwr_top_tb.sv"]
@@ -159,4 +159,5 @@ plusargs = [
   "+test=unpaid_head_rest",
   "+test=changing_bucket_refresh",
   "+test=timestamp_wrap",
+  "+test=release_in_flight",
 ]

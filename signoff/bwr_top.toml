@@ -84,7 +84,7 @@ plusargs = [
   "+test=skid_full",
 ]
 
-# directed tests of the regulation and scheduling mends, one per defect
+# directed tests of the regulation and scheduling mends, and of the release-lane window
 [[extra_bench]]
 top = "bwr_top_tb"
 files = ["tb/bwr_reference.sv", "tb/bwr_top_tb.sv"]
@@ -97,4 +97,5 @@ plusargs = [
   "+test=unpaid_head_rest",
   "+test=changing_bucket_refresh",
   "+test=timestamp_wrap",
+  "+test=release_in_flight",
 ]

@@ -109,7 +109,7 @@ plusargs = [
   "+test=relaxed_resets",
 ]
 
-# directed tests of the regulation and scheduling mends, one per defect
+# directed tests of the regulation and scheduling mends, and of the release-lane window
 [[extra_bench]]
 top = "bwr_top_tb"
 files = ["build/eco/src/tb/bwr_reference.sv", "build/eco/src/tb/bwr_top_tb.sv"]
@@ -122,4 +122,5 @@ plusargs = [
   "+test=unpaid_head_rest",
   "+test=changing_bucket_refresh",
   "+test=timestamp_wrap",
+  "+test=release_in_flight",
 ]

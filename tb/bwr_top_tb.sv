@@ -4559,6 +4559,98 @@ module bwr_top_tb;
     check_counts();
   endtask
 
+  // A header reaches stage E2, where it sees whether its queue is empty, 5 cycles after it was taken.
+  // A held entry of the queue, or the held posted write ahead of a completion, is let out by one credit,
+  // and the second header is sent at each distance from that credit, so that stage E2 of some rounds
+  // falls in the cycles between the grant and the release pins.
+  localparam int TAKEN_TO_E2 = 5;
+  localparam int RELEASE_FIRST_DISTANCE = -4;
+  localparam int RELEASE_LAST_DISTANCE = 7;
+  localparam int RELEASE_REFILL_CYCLES = 160;
+  localparam int RELEASE_SWEEPS = 3;
+
+  task automatic test_release_in_flight();
+    set_allowance(16, 16);
+    credit_allowance[CLASS_P][4] = 0;
+    credit_allowance[CLASS_P][5] = 0;
+    credit_allowance[CLASS_NP][6] = 0;
+    start_up();
+    fork
+      release_in_flight(0, CLASS_POSTED, CLASS_POSTED, 4);
+      release_in_flight(1, CLASS_POSTED, CLASS_COMPLETION, 5);
+      release_in_flight(2, CLASS_NONPOSTED, CLASS_NONPOSTED, 6);
+    join
+    drain();
+    check_counts(4);
+  endtask
+
+  task automatic release_in_flight(int port, int first_class, int second_class, int destination);
+    transfer opener;
+    transfer first;
+    transfer second;
+    int kind;
+    longint decided;
+    bit behind;
+    bit window_hit[2];
+    kind = is_posted(first_class) ? CLASS_P : CLASS_NP;
+    credit_hold[kind][destination] = 1;
+    configure_bucket(port, bucket_index(12, destination), MODEL_RATE, 4);
+    window_hit = '{0, 0};
+
+    // The release follows the credit by 7 or 8 cycles, so a sweep may step over one cycle of the window.
+    // Another sweep then runs, a cycle later against the refill.
+    for (int sweep = 0; sweep < RELEASE_SWEEPS && !(window_hit[0] && window_hit[1]); sweep++)
+      for (int distance = RELEASE_FIRST_DISTANCE; distance <= RELEASE_LAST_DISTANCE; distance++) begin
+        core_cycles(sweep);
+        opener = send(port, first_class, 12, destination, 64);
+        expect_pass(opener, 1);
+        first = send(port, first_class, 12, destination, 64);
+        expect_pass(first, 0);
+        wait_accepted(first, 100);
+        core_cycles(RELEASE_REFILL_CYCLES);
+        if (first.done)
+          fail($sformatf("%s left with no credit for its destination", first.describe()));
+
+        fork
+          begin
+            core_cycles(distance < 0 ? 0 : distance);
+            second = send(port, second_class, 13, destination, 64);
+            wait_accepted(second, 100);
+          end
+          begin
+            core_cycles(distance < 0 ? -distance : 0);
+            credit_one(kind, destination);
+          end
+        join
+        wait_done(first, 100);
+        core_cycles(30);
+        if (!second.done && credit_class(second) == kind)
+          credit_one(kind, destination);
+        wait_done(second, 200);
+
+        // the second header must be held exactly when its stage E2 comes before the release pins
+        decided = second.accepted + TAKEN_TO_E2;
+        behind = decided < first.left;
+        if (behind && decided >= first.left - 2)
+          window_hit[first.left - decided - 1] = 1;
+        $display("release in flight: port %0d sweep %0d distance %0d, stage E2 in cycle %0d, release in cycle %0d, second %s in cycle %0d", port,
+                 sweep, distance, decided, first.left, second.lane == RELEASE_LANE ? "released" : "passed", second.left);
+        expect_after(first, second);
+        if (second.done && behind && second.lane != RELEASE_LANE)
+          fail($sformatf("%s passed east, but at its stage E2 in cycle %0d the earlier %s was not yet on the release pins (cycle %0d)",
+                         second.describe(), decided, first.describe(), first.left));
+        if (second.done && !behind && second.lane == RELEASE_LANE)
+          fail($sformatf("%s was held, but at its stage E2 in cycle %0d the earlier %s had been released (cycle %0d)",
+                         second.describe(), decided, first.describe(), first.left));
+        core_cycles(RELEASE_REFILL_CYCLES);
+      end
+
+    if (!window_hit[0] || !window_hit[1])
+      fail($sformatf("port %0d: no round put stage E2 of the second header %s before the release", port,
+                     !window_hit[0] ? "one cycle" : "two cycles"));
+    credit_hold[kind][destination] = 0;
+  endtask
+
   // Each test runs in a process of its own, which the main process starts once the clocks and the
   // bench's loops run. Called from the one main process, every test was built into it, and the
   // simulator's build of the bench grew with the square of its size: about 12 minutes a model,
@@ -4600,7 +4692,8 @@ module bwr_top_tb;
       "same_bank_pairs",
       "one_header_burst",
       "unpaid_head_rest",
-      "changing_bucket_refresh"
+      "changing_bucket_refresh",
+      "release_in_flight"
     };
   endfunction
 
@@ -4836,6 +4929,14 @@ module bwr_top_tb;
     wait (test_start);
     if (test_name == "changing_bucket_refresh") begin
       test_changing_bucket_refresh();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_release_in_flight
+    wait (test_start);
+    if (test_name == "release_in_flight") begin
+      test_release_in_flight();
       test_done = 1'b1;
     end
   end
