@@ -14,7 +14,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.54
+# A stripe across a partition's edge is cut into stubs around the partition's own M6 wires, and a stub
+# under an M7 strap took two via arrays 3 nm apart, so the offset keeps every stripe off the partitions' edges.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.882
 
 # M7 is limited to 0.64 um of width, so it gets straps of its own centred under the M9 straps, and each
 # pair of layers is joined on its own
