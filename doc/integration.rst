@@ -3,24 +3,23 @@ Tulameen-BWR integration notes
 ==============================
 
 ``bwr_top`` is one block of the switch's peer-to-peer bandwidth regulator and serves four x16 ports. It
-is placed as a single hard macro of 205.85 um by 595.89 um on ASAP7 (run top-21), runs its core at
+is placed as a single hard macro of 205.85 um by 595.89 um on ASAP7 (run top-22), runs its core at
 900 MHz and its register ring at 100 MHz, and is fed from bumps on its own M9 straps. Inside it four
 copies of the hardened partition ``bwr_port`` stand in a column around a central band that holds the
 scheduler. Ports, registers and behaviour are specified in the Tulameen-BWR interface document, and
 the design and its derivations in the Tulameen-BWR specification.
 
-The design is not yet signed off at the top. The partition's sign-off run (run port-20) is open only
-on the throughput goal, and the top's (run top-21) failed on V6 spacing markers of its supply grid at
-one crossing and on the command's VSS drop at one terminal (the README's Status). Figures below name
-their run.
+The design is not signed off. The partition's sign-off run (run port-21) is open only on the throughput
+goal, and the top's (run top-22) only on that goal, on levels and on 'tool:' rows of the pending list
+(the README's Status). Figures below name their run.
 
 
 Outline and pins
 ================
 
 The block is a column of five rows with the partitions' west and east edges on the block's west and
-east edges. The partitions are 205.85 um by 129.06 um (run port-20) and the channels between neighbouring
-rows are 10.81 um (run top-21). The rows below are those of run top-21 (Tulameen-BWR specification,
+east edges. The partitions are 205.85 um by 129.06 um (run port-21) and the channels between neighbouring
+rows are 10.81 um (run top-22). The rows below are those of run top-22 (Tulameen-BWR specification,
 section Floorplan).
 
 =============  ============  ===========  ===========================================
@@ -303,8 +302,9 @@ Known limitations
 Open items
 ==========
 
-The design of commit d120f03 is signed off as OPEN at the partition (runs port-20 and port-eco-10) and
-fails at the top on the V6 markers of its grid (run top-21; the README's Status section). The items
+The design of commit 893a0f5 is signed off as OPEN at both levels of the base revision (runs port-21 and
+top-22). The ECO partition was last signed off OPEN in run port-eco-10 (commit d120f03), and the ECO top's
+whole sign-off has not ended on any commit of this outline; its drc passed in run top-eco-6. The items
 below stand in the sign-off pending list, or are work left. The pending
 rows are faults of the sign-off command ('tool:' rows) with an own check standing in, the throughput
 miss of both revisions, and the real miss of the ECO revision's rule.
@@ -316,21 +316,19 @@ Headers passed per port                    1882 per 1,000 cycles against 2000, o
                                            another tenant's held entries that are paid: each entry
                                            paid takes one cycle of its bank from ingress
                                            (specification, section Throughput and figures)
-Static drop at the top                     VDD 3.26% and VSS 2.74% against 2.0% in run top-21, read
+Static drop at the top                     VDD 3.26% and VSS 2.74% against 2.0% in run top-22, read
                                            at one terminal at a partition's centre (a fault of the
                                            command); the own drop at the partitions' pins, 0.48%
                                            and 0.59%, stands in
-V6 spacing in the top's grid               16 markers at one crossing at u_port3's band-facing edge
-                                           (run top-21 and the own upper-layer DRC), a fault of the
-                                           layout that is not mended yet
 Top parasitics at SS, TT and FF            3,236 abutted ports without top-level wire (a fault of the
                                            command, the abutment check stands in)
 Port buffers at the top                    the same ports, which the partition buffers inside (a fault
                                            of the command, the abutment check stands in)
 DRC of the cells' layers                   checked by the sign-off command in a fifth of the windows
-                                           (248 of the top's 1,239, 55 of the partition's 273); the
-                                           own DRC covers every window of the top from V3 up only, and
-                                           a run of the whole deck on the top was stopped for memory
+                                           (252 of the top's 1,260 in run top-22, 55 of the
+                                           partition's 273); the own DRC covers every window of the
+                                           top from V3 up only, and a run of the whole deck on the
+                                           top was stopped for memory
 Planned cells                              61,666 a partition and 18,370 in the band from synthesis,
                                            about 2.6 and 1.3 times the specification's estimates, which
                                            the locked planned sizes double
@@ -338,6 +336,10 @@ ECO mutants                                at seed 3 ``test=relaxed_toggle`` see
                                            the mutant check's simulation, which the test requires, so
                                            that check scores no mutant (run port-eco-6); the precise
                                            rule does not fit the ECO's 150-cell limit
+ECO coverage                               in the coverage check of both ECO levels, seed 6 of
+                                           ``test=relaxed_toggle`` sees no relaxed pass, which the
+                                           test requires (runs port-eco-10 and top-eco-6); the same
+                                           rule as above
 =========================================  ==========================================================
 
 

@@ -637,12 +637,14 @@ Power and clock
 
 A partition routes on M1 to M6, and the top routes signals up to M7. The partition grid uses M1 and M2
 rails with M5 and M6 straps, and the partition's supply pins are its M6 straps. The top adds M8 and M9
-straps, and its grid uses M7 only in via stacks down to the partitions' M6 straps. The top's view of a
-partition keeps its exact shapes within 2 um of each edge, and each band-facing pin takes in the
-partition's own metal that continues it on its track, so that a top wire that ends on the pin meets only
-its own net there. The top is fed at bumps whose pitch is derived below. Sign-off adds 1.5 mW to each
-``fakeregfile_64x64`` and 2.5 mW to each ``fakeregfile_128x64`` on top of their Liberty power, and SRAM
-clocks are gated by their enables.
+straps, and its grid uses M7 only in via stacks down to the partitions' M6 straps. The top's own M6
+stripes stand clear of every partition edge, because a stripe across an edge is cut into short pieces
+around the partition's own M6 wires, and such a piece under an M7 strap takes via arrays from both grids.
+The top's view of a partition keeps its exact shapes within 2 um of each edge, and each band-facing pin
+takes in the partition's own metal that continues it on its track, so that a top wire that ends on the
+pin meets only its own net there. The top is fed at bumps whose pitch is derived below. Sign-off adds 1.5
+mW to each ``fakeregfile_64x64`` and 2.5 mW to each ``fakeregfile_128x64`` on top of their Liberty power,
+and SRAM clocks are gated by their enables.
 
 Each level builds a clock tree of its own. The top's tree balances the band's registers against the
 partitions' clock pins, using the insertion delay of the partitions' timing views. The tree is built on

@@ -584,6 +584,36 @@ typical view and are estimates.
      - not read
      - the base top's database
      - `bwr_outline_1.rst`_
+   * - port-21
+     - bwr_port
+     - make signoff of the base revision on commit 893a0f5 (the top's grid clear of the partition edges, the release_in_flight test): the layout of run port-20, SIGNOFF OPEN on the throughput goal
+     - +24.7
+     - 0
+     - +10.9 at FF
+     - not read
+     - 0
+     - 26,567 um2 die (205.85 x 129.06 um), 53.9%
+     - `bwr_grid_1.rst`_
+   * - top-22
+     - bwr_top
+     - the same make: M6 stripes at offset 0.882 um, SIGNOFF OPEN on listed items only (drc passes)
+     - +18.6
+     - 0
+     - +10.7 at FF
+     - not read
+     - 0 by the router; 0 by sign-off
+     - 122,663 um2 die (205.85 x 595.89 um)
+     - `bwr_grid_1.rst`_
+   * - top-eco-6
+     - bwr_top_eco
+     - the command's coverage and drc checks alone on the ECO top of commit 893a0f5 (no sign-off): drc passes, coverage open on the listed relaxed_toggle run
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 by sign-off
+     - the base top's database
+     - `bwr_grid_1.rst`_
 
 .. _bwr_port_place_1.rst: bwr_port_place_1.rst
 .. _bwr_top_place_1.rst: bwr_top_place_1.rst
@@ -605,8 +635,9 @@ typical view and are estimates.
 .. _bwr_busy_bank_1.rst: bwr_busy_bank_1.rst
 .. _bwr_busy_bank_2.rst: bwr_busy_bank_2.rst
 .. _bwr_outline_1.rst: bwr_outline_1.rst
+.. _bwr_grid_1.rst: bwr_grid_1.rst
 
 The pictures are ``bwr_port_routed.png`` (the routed partition, the layout of run port-20) and
-``bwr_top_routed.png`` (the routed top, the layout of run top-21, with the partitions drawn from their
+``bwr_top_routed.png`` (the routed top, the layout of run top-22, with the partitions drawn from their
 abstract). ``make pictures`` draws them
 from the routed databases. At the top's scale the band's cells are too small to be drawn.

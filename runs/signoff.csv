@@ -58,19 +58,19 @@ bwr_top,bench_port_headers_per_kcycle_beside_unpaid,2000
 bwr_top,bench_port_headers_per_kcycle_random,2000
 bwr_top,bench_port_headers_per_kcycle_rotating_banks,2000
 bwr_top,bench_port_headers_per_kcycle_same_banks,2000
-bwr_top,cell_area_um2,2847.93
+bwr_top,cell_area_um2,2878.41
 bwr_top,core_area_um2,68973.5
 bwr_top,die_area_um2,122663
 bwr_top,excepted_endpoints,810
 bwr_top,exceptions,10
-bwr_top,hold_slack_ns,0.010687
+bwr_top,hold_slack_ns,0.01066
 bwr_top,max_delays_ns,11.111
 bwr_top,period_ns,1.111
-bwr_top,power_mw,220.13
-bwr_top,setup_slack_ns,0.016971
+bwr_top,power_mw,220.167
+bwr_top,setup_slack_ns,0.018626
 bwr_top,synth_cells,18364
 bwr_top,timed_endpoints,23054
-bwr_top,wire_length_um,150973
+bwr_top,wire_length_um,151153
 bwr_top_eco,bench_block_releases_per_kcycle,1000
 bwr_top_eco,bench_cycles,27503
 bwr_top_eco,bench_pass_latency_cycles,8

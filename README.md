@@ -11,71 +11,71 @@ attribute ahead of earlier posted writes (CONTROL bit 0).
 
 ![bwr_port after routing](runs/bwr_port_routed.png)
 
-The partition after routing (run port-20, the layout of commit d120f03 in the outline sized by its 52%
-rule, in [runs/](runs/README.rst)): the bucket banks and hold-buffer macros stand in rows along the north
-and south edges.
+The partition after routing (run port-21, the layout of commit 893a0f5, equal to that of run port-20, in
+[runs/](runs/README.rst)): the bucket banks and hold-buffer macros stand in rows along the north and south
+edges.
 
-The figures below come from one `make signoff` of both revisions on a clone of commit d120f03, beside
-the locked limits, with an empty build folder (runs port-20, top-21, port-eco-10 and top-eco-5,
-[runs/bwr_outline_1.rst](runs/bwr_outline_1.rst)). Later commits change documents only. The RTL carries
-the busy-bank mends, and both levels are laid out in outlines sized by the 52% rule on that netlist. Every
-figure that involves an SRAM rests on its typical view and is an estimate. The partition is about 2.8
-times the specification's size estimate; the hold-buffer depth was set to 96, the nearest to that estimate
-within the accepted range, and the counts by unit are in the specification.
+The figures below come from one `make signoff` of the base revision on a clone of commit 893a0f5, beside
+the locked limits, with an empty build folder (runs port-21 and top-22,
+[runs/bwr_grid_1.rst](runs/bwr_grid_1.rst)); the ECO revision's come from the runs that the section ECO
+revision names. Later commits change documents only. The RTL carries the busy-bank mends, and both levels
+are laid out in outlines sized by the 52% rule on that netlist. Every figure that involves an SRAM rests
+on its typical view and is an estimate. The partition is about 2.8 times the specification's size
+estimate; the hold-buffer depth was set to 96, the nearest to that estimate within the accepted range,
+and the counts by unit are in the specification.
 
 ## Targets
 
-| Target (the specification's) | Required | Present design (commit d120f03) | Source |
+| Target (the specification's) | Required | Present design (commit 893a0f5) | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, partition | 900 MHz, slack >= 0 | +24.7 ps, both modes | sign-off slack, run port-20 |
-| Core clock, SS 0.63 V 100 C, top | 900 MHz, slack >= 0 | +17.0 ps, both modes | sign-off slack, run top-21 |
-| Hold at FF, partition | slack >= 0 | +10.9 ps | sign-off slack, run port-20 |
-| Hold at FF, top | slack >= 0 | +10.7 ps, both modes | sign-off slack, run top-21 |
-| Core clock and hold, flat across both levels | slack >= 0 | setup +17.6 ps, hold +10.0 ps | own flat timing (`make flat-timing`) in the same make |
-| Port budgets (west 445 ps, east and credits 555 ps, ring 4 ns) | in the constraints | passes at both levels | sign-off sdc, runs port-20 and top-21 |
-| Partition outline | 1.6:1, 52% at the start, at most 26,700 um2 | 1.595:1, 26,567 um2 (205.85 x 129.06 um); 53.9% placed by sign-off, 52.9% by the own target check (fill and decap left out) | sign-off placement and goals, run port-20; `make check-targets` |
-| Top outline | at most 123,300 um2 | 122,663 um2 (205.85 x 595.89 um) | floorplan; sign-off placement, run top-21 |
+| Core clock, SS 0.63 V 100 C, partition | 900 MHz, slack >= 0 | +24.7 ps, both modes | sign-off slack, run port-21 |
+| Core clock, SS 0.63 V 100 C, top | 900 MHz, slack >= 0 | +18.6 ps, both modes | sign-off slack, run top-22 |
+| Hold at FF, partition | slack >= 0 | +10.9 ps | sign-off slack, run port-21 |
+| Hold at FF, top | slack >= 0 | +10.7 ps, both modes | sign-off slack, run top-22 |
+| Core clock and hold, flat across both levels | slack >= 0 | setup +17.6 ps, hold +10.6 ps | own flat timing (`make flat-timing`) in the same make |
+| Port budgets (west 445 ps, east and credits 555 ps, ring 4 ns) | in the constraints | passes at both levels | sign-off sdc, runs port-21 and top-22 |
+| Partition outline | 1.6:1, 52% at the start, at most 26,700 um2 | 1.595:1, 26,567 um2 (205.85 x 129.06 um); 53.9% placed by sign-off, 52.9% by the own target check (fill and decap left out) | sign-off placement and goals, run port-21; `make check-targets` |
+| Top outline | at most 123,300 um2 | 122,663 um2 (205.85 x 595.89 um) | floorplan; sign-off placement, run top-22 |
 | Routing layers | M1-M6 partition, M7 top, M8-M9 power | as planned | flow; `make check-targets` |
 | Channels between partitions | at most 12 um | 10.81 um | `make check-targets` |
-| SLVT share | at most 28% of cells | 4.9% partition | flow report of run port-20 |
-| Static IR drop | at most 3% per rail | partition 0.39% (2.7 mV); the top 3.26% VDD and 2.74% VSS by the command at one terminal ('tool:' rows); by the own stage 0.85% VDD and 0.97% VSS with the partition's drop | sign-off ir, run port-20; `make top-ir` |
-| Headers passed per port | 2 per cycle (2000 per 1000 cycles) | **1882, a miss** (listed): the lowest of the workload's six bank patterns, on pairs beside another tenant's held entries that are paid, each of which takes one cycle of its bank from ingress; 2000 on four patterns and 1999 with lane 0 alternating between two buckets of one bank | sign-off goals, run port-20 |
-| Releases per block | 1 per cycle (1000 per 1000 cycles) | 1000 | sign-off bench, run port-20 |
-| West-to-east latency, no contention | at most 9 cycles | 8 | sign-off bench, run port-20 |
-| Cells | about 110,000 in all (24,000 a partition, 14,000 the top's own) | 67,366 a partition from synthesis (12,912 registers, 74,823 placed) and 18,370 in the band from synthesis | sign-off size and placement, runs port-20 and top-21 |
+| SLVT share | at most 28% of cells | 4.9% partition | flow report of run port-21 |
+| Static IR drop | at most 3% per rail | partition 0.39% (2.7 mV); the top 3.255% VDD and 2.74% VSS by the command at one terminal ('tool:' rows); by the own stage 0.85% VDD and 0.97% VSS with the partition's drop | sign-off ir, run port-21; `make top-ir` |
+| Headers passed per port | 2 per cycle (2000 per 1000 cycles) | **1882, a miss** (listed): the lowest of the workload's six bank patterns, on pairs beside another tenant's held entries that are paid, each of which takes one cycle of its bank from ingress; 2000 on four patterns and 1999 with lane 0 alternating between two buckets of one bank | sign-off goals, run port-21 |
+| Releases per block | 1 per cycle (1000 per 1000 cycles) | 1000 | sign-off bench, run port-21 |
+| West-to-east latency, no contention | at most 9 cycles | 8 | sign-off bench, run port-21 |
+| Cells | about 110,000 in all (24,000 a partition, 14,000 the top's own) | 67,366 a partition from synthesis (12,912 registers, 74,823 placed) and 18,364 in the band from synthesis | sign-off size and placement, runs port-21 and top-22 |
 | Macros | 58 | 14 in each partition, 2 at the top | sign-off macros |
-| Power | none given | 52.2 mW a partition on the workload; 220.1 mW the block | sign-off power, runs port-20 and top-21 |
-| Testbench error injection | 85% of 30, 70% of 20 | partition 90% (27 of 30) and 75% (15 of 20); by the design's own bench alone, which binds at a release, **83.3% (25 of 30)** and 75%; top 86.7% (26 of 30) and 95% (19 of 20), 83.3% by the design's own bench alone | sign-off mutants, runs port-20 and top-21 |
-| Coverage | 90% of lines and branches | partition 99.85% and 98.24% (99.6% and 97.6% by the design's own bench alone); top passed, 99.5% and 97.8% by the design's own bench alone | sign-off coverage, runs port-20 and top-21 |
+| Power | none given | 52.2 mW a partition on the workload; 220.2 mW the block | sign-off power, runs port-21 and top-22 |
+| Testbench error injection | 85% of 30, 70% of 20 | partition 90% (27 of 30) and 75% (15 of 20); by the design's own bench alone, which binds at a release, **83.3% (25 of 30)** and 75%; top 86.7% (26 of 30) and 95% (19 of 20), 83.3% by the design's own bench alone | sign-off mutants, runs port-21 and top-22 |
+| Coverage | 90% of lines and branches | partition 99.85% and 98.24% (99.6% and 97.6% by the design's own bench alone); top passed, 99.5% and 97.8% by the design's own bench alone | sign-off coverage, runs port-21 and top-22 |
 
 ## Status
 
-Issue work of this session: the partition's outline is sized by its 52% rule on the netlist of the
-busy-bank mends, within the locked goals of 26,700 um2 for the partition and 123,300 um2 for the top, and
-the workload's throughput figure now includes pairs beside another tenant's held entries that are paid.
-Both levels were synthesized and laid out again, the ECO stage ran on the new base, and one `make signoff`
-of both revisions ran on commit d120f03 ([runs/bwr_outline_1.rst](runs/bwr_outline_1.rst)):
+The last sign-off runs are one `make signoff` of the base revision on commit 893a0f5, beside the locked
+limits with an empty build folder, and the command's coverage and drc checks alone on the ECO top of the
+same commit ([runs/bwr_grid_1.rst](runs/bwr_grid_1.rst)). The top's M6 stripes now stand clear of every
+partition edge, which removed the V6 spacing fault of the grid, and the testbench has the directed test
+`release_in_flight`.
 
-- Run port-20: **SIGNOFF OPEN**, 27 checks passed; only the listed throughput goal is open. Gatesim
-  passed all 24 runs, and the mutant check caught 27 of 30 and 15 of 20.
-- Run port-eco-10: **SIGNOFF OPEN**, 27 checks passed; open on the listed throughput goal and on the ECO
-  rule's listed coverage miss (`test=relaxed_toggle` seed 6). Equivalence, frozen and the mutant check
-  passed; the ECO stage added 101 cells and removed 6.
-- Run top-21: **SIGNOFF FAIL**, 23 checks passed (setup +17.0 ps, hold +10.7 ps, gatesim, equiv,
-  LVS, coverage, mutants 26 of 30 and 19 of 20). It **failed drc**: 4 markers of the V6 spacing rule in
-  the windows sampled, where the top's grid stacks V6 arrays on one crossing at u_port3's band-facing edge
-  (the same spot as the upper-layer DRC's markers below). It **failed ir** on VSS, 2.74% at one terminal
-  near u_port3's centre, a figure of the same kind as the listed VDD row; a 'tool:' row for VSS is added
-  since the run. Open on the listed 'tool:' rows, the throughput goal, and levels (run port-20 is OPEN).
-- Run top-eco-5: its sign-off had not ended when this session landed; the checks that had ended
-  matched the base top's, ir on VSS failing as there, and its drc can be expected to fail as the base
-  top's, since the ECO top is the base top's database.
-- Own checks: all passed but two. The upper-layer DRC of the top (`drc-upper`) **failed** with 16 V6
-  spacing markers: where the M7 strap at x 19.2 to 19.7 um crosses the M6 stripe at y 128.92 to 129.20
-  um, across u_port3's band-facing edge, the top's grid placed three V6 arrays over one another, whose
-  cuts stand 3 nm apart. The core grid's M6 to M7 connection and the partition grid's both make vias on
-  that crossing since the outline grew. The grid is not mended yet. The target check failed on the VSS
-  drop sum above.
+- Run port-21: **SIGNOFF OPEN**, 27 checks passed; only the listed throughput goal is open. The layout is
+  that of run port-20, byte for byte, and the figures are equal.
+- Run top-22: **SIGNOFF OPEN**, 24 checks passed (setup +18.6 ps, hold +10.7 ps, drc, gatesim, equiv,
+  LVS, coverage, mutants 26 of 30 and 19 of 20). Open only on listed rows: the 'tool:' rows of
+  parasitics, port_buffers and the drop at one terminal (VDD 3.255%, VSS 2.74%), levels (run port-21 is
+  OPEN) and the throughput goal.
+- Run top-eco-6 (coverage and drc only, no sign-off): drc passed; coverage is open on the ECO rule's
+  listed run `test=relaxed_toggle` seed 6, now listed for the ECO top as for the ECO partition.
+- Own checks of the make: all 19 passed, the upper-layer DRC of the top (no V6.S.1-2-3 marker), flat
+  timing (setup +17.6 ps, hold +10.6 ps), the own drop stage (0.85% VDD, 0.97% VSS with the partition's
+  drop) and the target check among them.
+- Not run on commit 893a0f5: the whole sign-off of the ECO top. The ECO partition's sign-off on that
+  commit (run port-eco-11) had not ended when this was written; the last ended one is run port-eco-10
+  (commit d120f03), SIGNOFF OPEN on the throughput goal and the ECO rule's listed coverage miss.
+
+The test `release_in_flight` sends a header of a queue while that queue's last held entry is between its
+grant and the release pins, and fails when such a header passes east. It is seen to fail on a copy of
+the RTL whose release lane does not mark its queue in flight (`make release-lane-fault`, in CI), where
+every earlier run passed.
 
 Open:
 
@@ -83,21 +83,18 @@ Open:
   and figures). Beside another tenant's held entries that are paid, each entry paid takes one cycle of
   its bank from ingress. A design whose paid charges take no read of the bank was not made.
 - The top's static drop as the sign-off command reads it, at one terminal at a partition's centre:
-  VDD 3.26% and now also VSS 2.74% against 2.0%, since the bump grid was written again for the larger
-  die. Both are 'tool:' rows, with the own stage (`make top-ir`) standing in; it reads 0.85% on VDD and 0.97% on VSS, the partition's drop included. The own target check failed on the sum with the command's VSS figure (3.13%), since the VSS row was not yet in the pending list of that run.
-- **The V6 spacing markers of the top's grid** (the command's drc and the own upper-layer DRC). They
-  are a fault of the layout, not listed in the pending list, and need a grid that makes one via array on
-  each crossing, then the top's layout and both top sign-offs again.
-- The design's own bench alone catches 25 of 30 mutants (83.3%), below the 85% that binds at a release;
-  the extra benches bring it to 27. The three survivors left (a first_one node between entries 110 and
-  111, which 96 entries never reach, a read enable of a macro whose read clock the same enable gates, and
-  a write clock gate's test pin ahead of a macro that writes only on its write enable) change nothing at
-  the pins.
+  VDD 3.26% and VSS 2.74% against 2.0%. Both are 'tool:' rows, with the own stage (`make top-ir`)
+  standing in.
+- The design's own bench alone catches 25 of 30 mutants (83.3%) at both levels, below the 85% that binds
+  at a release; the extra benches bring the partition to 27 and the top to 26. The partition's three
+  survivors (a first_one node between entries 110 and 111, which 96 entries never reach, a read enable of
+  a macro whose read clock the same enable gates, and a write clock gate's test pin ahead of a macro that
+  writes only on its write enable) change nothing at the pins. The top's survivors were not studied.
 - The routed netlist is not simulated across the timestamp wrap, which runs on the RTL only.
 - The other 'tool:' rows of [signoff/pending](signoff/pending): parasitics at SS, TT and FF and
   port_buffers on the 3,236 abutted top ports, with `make check-abutment` standing in.
 - The ECO revision's rule lets a relaxed completion pass only while its queue waits behind one barrier,
-  so `test=relaxed_toggle` can see no relaxed pass (seed 6 in the coverage check of run port-eco-10;
+  so `test=relaxed_toggle` can see no relaxed pass (seed 6 in the coverage check of both ECO levels;
   listed). The precise rule was measured through the ECO stage at 442 copied cells against the ECO's
   limit of 150.
 - The four-state simulator fails `test=one_header_burst` from unknown registers, while the two-state runs
@@ -129,7 +126,7 @@ with the ECO partition's views and GDS. The ECO stage ran on the base of commit 
 | The top's own database | unchanged | equal to the base top's, DEF and GDS outside the partition | `make eco-top-frozen`, in the same make |
 | Scan chains | the new flip-flop in an existing chain | shift passes on all chains | `make eco-scan-port`, `make eco-scan-top`, in the same make |
 | Equivalence | the ECO netlist against the patched RTL | equivalent, by the command and by the own check | sign-off equiv, run port-eco-10; `make equiv-port-eco` |
-| Sign-off | SIGNOFF PASS on both ECO configurations | run port-eco-10 SIGNOFF OPEN (the listed coverage miss and the throughput goal); the ECO top's run had not ended at the landing | |
+| Sign-off | SIGNOFF PASS on both ECO configurations | run port-eco-10 SIGNOFF OPEN (the listed coverage miss and the throughput goal); no whole sign-off of the ECO top has ended in this outline; on commit 893a0f5 its drc passed and its coverage is open on the listed miss (run top-eco-6, those two checks alone) | runs/bwr_grid_1.rst |
 
 ## Documents
 
@@ -159,8 +156,9 @@ It runs the sign-off command's lock, design, bench, mutant and coverage checks o
 partition's flow through placement with its placed checks (every endpoint constrained, every constraint
 used, legal macros, joined supplies), the equivalence check of that flow's netlist against the RTL, the
 early constraint checks of both levels, the floorplan check, the scan shift simulation of the placed
-partition, the four-state reset simulation, and the bad-input cases of the project's own checks. Other
-targets:
+partition, the four-state reset simulation, the bad-input cases of the project's own checks, and
+`test=release_in_flight` on a copy of the RTL without the release lane's in-flight mark, which must fail.
+Other targets:
 
 | Command | What it does |
 |---|---|
@@ -180,6 +178,7 @@ targets:
 | `make check-targets`, `make check-abutment` | the targets that sign-off does not measure, and the top's abutted port nets |
 | `make bumps` | the bump pitch and the top's supply sources, from the placed power |
 | `make sim` | every testbench run in the simulator, outside sign-off |
+| `make release-lane-fault` | `test=release_in_flight` on a copy of the RTL whose release lane does not mark its queues in flight; passes only if the test fails |
 | `make model` | the protocol models (outside CI) |
 | `make pictures` | the layout pictures under runs/ |
 
