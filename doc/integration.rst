@@ -303,8 +303,8 @@ Open items
 ==========
 
 The design of commit 893a0f5 is signed off as OPEN at both levels of the base revision (runs port-21 and
-top-22). The ECO partition was last signed off OPEN in run port-eco-10 (commit d120f03), and the ECO top's
-whole sign-off has not ended on any commit of this outline; its drc passed in run top-eco-6. The items
+top-22). The ECO partition is signed off as OPEN on the same commit (run port-eco-11), and the ECO top's whole
+sign-off has not ended on any commit of this outline; its drc passed in run top-eco-6. The items
 below stand in the sign-off pending list, or are work left. The pending
 rows are faults of the sign-off command ('tool:' rows) with an own check standing in, the throughput
 miss of both revisions, and the real miss of the ECO revision's rule.

@@ -604,6 +604,16 @@ typical view and are estimates.
      - 0 by the router; 0 by sign-off
      - 122,663 um2 die (205.85 x 595.89 um)
      - `bwr_grid_1.rst`_
+   * - port-eco-11
+     - bwr_port_eco
+     - the ECO partition's sign-off on commit 893a0f5 in a second clone: SIGNOFF OPEN on the listed coverage miss and the throughput goal
+     - +24.7
+     - 0
+     - +10.9 at FF
+     - 0
+     - 0
+     - 101 cells added, 6 removed
+     - `bwr_grid_1.rst`_
    * - top-eco-6
      - bwr_top_eco
      - the command's coverage and drc checks alone on the ECO top of commit 893a0f5 (no sign-off): drc passes, coverage open on the listed relaxed_toggle run

@@ -5,8 +5,9 @@ Runs port-21 and top-22 are one ``make signoff`` of the base revision (``REVISIO
 commit 893a0f5 beside the locked limits, with an empty build folder, and the sign-off command (version
 1.6d) with ``--record`` on 8 cores for the partition and 11 for the top. Run top-eco-6 is the command's
 coverage and drc checks alone (``--only coverage,drc``, 4 cores) on the ECO top of the same commit,
-built in a second clone, so it is no sign-off. The ECO partition's and the ECO top's whole sign-off runs
-were not made on this commit.
+built in a second clone, so it is no sign-off. Run port-eco-11 is the ECO partition's sign-off of the
+same commit in that clone (12 cores, ``--record``). The ECO top's whole sign-off was not made on this
+commit.
 
 The changes against the make of commit d120f03 (runs port-20, top-21, port-eco-10 and top-eco-5):
 
@@ -98,7 +99,12 @@ own frozen check of the same build):
    SIGNOFF PARTIAL bwr_top_eco (not signed off): 1 passed; open: coverage; not run: the rest
 
 The coverage run fails as the ECO rule's listed miss says, and the row now stands for this configuration
-too. The ECO revision's other checks were not run on this commit.
+too.
+
+Run port-eco-11 ended SIGNOFF OPEN with 27 checks passed, frozen, equiv, bench and mutants among them,
+open on the throughput goal and on the same listed coverage run, with the figures of run port-eco-10
+(setup +24.7 ps, hold +10.9 ps, mutants 90% and 75%). Its bench and mutant check ran the directed extra
+bench with ``release_in_flight`` on the ECO sources.
 
 The release-lane test
 ---------------------

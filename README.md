@@ -68,9 +68,10 @@ partition edge, which removed the V6 spacing fault of the grid, and the testbenc
 - Own checks of the make: all 19 passed, the upper-layer DRC of the top (no V6.S.1-2-3 marker), flat
   timing (setup +17.6 ps, hold +10.6 ps), the own drop stage (0.85% VDD, 0.97% VSS with the partition's
   drop) and the target check among them.
-- Not run on commit 893a0f5: the whole sign-off of the ECO top. The ECO partition's sign-off on that
-  commit (run port-eco-11) had not ended when this was written; the last ended one is run port-eco-10
-  (commit d120f03), SIGNOFF OPEN on the throughput goal and the ECO rule's listed coverage miss.
+- Run port-eco-11 (the ECO partition's sign-off on the same commit, in the second clone): **SIGNOFF
+  OPEN**, 27 checks passed, open on the throughput goal and the ECO rule's listed coverage miss; mutants
+  90% and 75%, setup +24.7 ps, hold +10.9 ps, the figures of run port-eco-10.
+- Not run on commit 893a0f5: the whole sign-off of the ECO top.
 
 The test `release_in_flight` sends a header of a queue while that queue's last held entry is between its
 grant and the release pins, and fails when such a header passes east. It is seen to fail on a copy of
@@ -126,7 +127,7 @@ with the ECO partition's views and GDS. The ECO stage ran on the base of commit 
 | The top's own database | unchanged | equal to the base top's, DEF and GDS outside the partition | `make eco-top-frozen`, in the same make |
 | Scan chains | the new flip-flop in an existing chain | shift passes on all chains | `make eco-scan-port`, `make eco-scan-top`, in the same make |
 | Equivalence | the ECO netlist against the patched RTL | equivalent, by the command and by the own check | sign-off equiv, run port-eco-10; `make equiv-port-eco` |
-| Sign-off | SIGNOFF PASS on both ECO configurations | run port-eco-10 SIGNOFF OPEN (the listed coverage miss and the throughput goal); no whole sign-off of the ECO top has ended in this outline; on commit 893a0f5 its drc passed and its coverage is open on the listed miss (run top-eco-6, those two checks alone) | runs/bwr_grid_1.rst |
+| Sign-off | SIGNOFF PASS on both ECO configurations | runs port-eco-10 and port-eco-11 SIGNOFF OPEN (the listed coverage miss and the throughput goal); no whole sign-off of the ECO top has ended in this outline; on commit 893a0f5 its drc passed and its coverage is open on the listed miss (run top-eco-6, those two checks alone) | runs/bwr_grid_1.rst |
 
 ## Documents
 
