@@ -1179,14 +1179,14 @@ Figure                         Meaning                                          
 =============================  ================================================================  =============
 ``port_headers_per_kcycle``    lowest over the four ports and over the workload's bank patterns  at least 2000
                                (random banks that differ within each pair, pairs on banks 0 and
-                               1 with one bucket a lane, pairs that rotate over the banks, pairs
-                               on banks 0 and 1 with lane 0 alternating between two buckets,
-                               pairs on banks 7 and 4 with lane 0 on changing buckets beside
-                               unpaid entries of a slow bucket of bank 7, and the same pairs
-                               beside another tenant's held entries of bank 7 that are paid
-                               through the window) of headers passed east on the pass lanes per
-                               1,000 cycles, measured over 4,224 cycles, or over 1,000 cycles
-                               beside paid entries, while 88 held entries last
+                               1 with one bucket a lane, pairs that rotate over the banks,
+                               pairs on banks 0 and 1 with lane 0 alternating between two
+                               buckets, pairs on banks 7 and 4 with lane 0 on changing buckets
+                               beside unpaid entries of a slow bucket of bank 7, and the same
+                               pairs beside another tenant's held entries of bank 7 that are
+                               paid through the window) of headers passed east on the pass
+                               lanes per 1,000 cycles, measured over 4,224 cycles, or over
+                               1,000 cycles beside paid entries, while 88 held entries last
 ``block_releases_per_kcycle``  releases per 1,000 cycles over the block while releasable         at least 1000
                                entries and credits are available, the lower of a phase with
                                many backlogged queues and a phase with one
