@@ -53,9 +53,7 @@ and the counts by unit are in the specification.
 
 The last sign-off runs are one `make signoff` of the base revision on commit 893a0f5, beside the locked
 limits with an empty build folder, and the command's coverage and drc checks alone on the ECO top of the
-same commit ([runs/bwr_grid_1.rst](runs/bwr_grid_1.rst)). The top's M6 stripes now stand clear of every
-partition edge, which removed the V6 spacing fault of the grid, and the testbench has the directed test
-`release_in_flight`.
+same commit ([runs/bwr_grid_1.rst](runs/bwr_grid_1.rst)).
 
 - Run port-21: **SIGNOFF OPEN**, 27 checks passed; only the listed throughput goal is open. The layout is
   that of run port-20, byte for byte, and the figures are equal.
@@ -64,7 +62,7 @@ partition edge, which removed the V6 spacing fault of the grid, and the testbenc
   parasitics, port_buffers and the drop at one terminal (VDD 3.255%, VSS 2.74%), levels (run port-21 is
   OPEN) and the throughput goal.
 - Run top-eco-6 (coverage and drc only, no sign-off): drc passed; coverage is open on the ECO rule's
-  listed run `test=relaxed_toggle` seed 6, now listed for the ECO top as for the ECO partition.
+  listed run `test=relaxed_toggle` seed 6, listed for the ECO top as for the ECO partition.
 - Own checks of the make: all 19 passed, the upper-layer DRC of the top (no V6.S.1-2-3 marker), flat
   timing (setup +17.6 ps, hold +10.6 ps), the own drop stage (0.85% VDD, 0.97% VSS with the partition's
   drop) and the target check among them.
@@ -74,9 +72,8 @@ partition edge, which removed the V6 spacing fault of the grid, and the testbenc
 - Not run on commit 893a0f5: the whole sign-off of the ECO top.
 
 The test `release_in_flight` sends a header of a queue while that queue's last held entry is between its
-grant and the release pins, and fails when such a header passes east. It is seen to fail on a copy of
-the RTL whose release lane does not mark its queue in flight (`make release-lane-fault`, in CI), where
-every earlier run passed.
+grant and the release pins, and fails when such a header passes east. It fails on a copy of the RTL
+whose release lane does not mark its queue in flight (`make release-lane-fault`, in CI).
 
 Open:
 
