@@ -325,8 +325,9 @@ exist yet.
        16 of 1 to 20, and on the base of the regulation and scheduling mends (commit d6dd50d) they are
        seeds 3, 7 and 19. The failing run in the ECO's extra benches (seed 4, then seed 3) stands as a
        listed miss, which only a rule that does not fit the ECO's limit would mend. In the ECO
-       partition's sign-off runs it leaves the mutant check without a score, since that check needs
-       every bench run to pass first (the pending rows ``mutants:run`` of both ECO configurations). In
+       partition's sign-off runs up to port-eco-6 it left the mutant check without a score, since that
+       check needs every bench run to pass first; in run port-eco-11 every run passes in the mutant
+       check, which scores the ECO revision, and the coverage check's build fails seed 6. In
        runs port-eco-4 and port-eco-5 seed 4 also failed in the coverage check. In run port-eco-6 the
        coverage check's build passed seed 3, while the mutant check's simulation and the simulator
        outside sign-off did not.

@@ -72,9 +72,10 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 
 # The main bench holds twelve runs at most. The base revision's ring and counterexample runs, and the
 # ECO's own runs, stand here as extra benches of the same patched testbench.
-# relaxed_toggle at seeds 3 and 6 failed on the first ECO patch (review finding C7) and stay in. On the
-# base of the regulation and scheduling mends, seed 3 fails on the fixed patch, whose rule lets no relaxed
-# completion pass in that run: a listed miss, the pending row coverage:run of this configuration.
+# relaxed_toggle at seeds 3 and 6 failed on the first ECO patch (review finding C7) and stay in. Seed 6
+# fails on the fixed patch in the coverage check's build, whose rule lets no completion with the attribute
+# pass an earlier posted write in that run: a listed miss, the pending row coverage:run of this
+# configuration.
 [[extra_bench]]
 top = "bwr_top_tb"
 files = ["build/eco/src/tb/bwr_reference.sv", "build/eco/src/tb/bwr_top_tb.sv"]
