@@ -3,23 +3,23 @@ Tulameen-BWR integration notes
 ==============================
 
 ``bwr_top`` is one block of the switch's peer-to-peer bandwidth regulator and serves four x16 ports. It
-is placed as a single hard macro of 205.85 um by 595.89 um on ASAP7 (run top-22), runs its core at
+is placed as a single hard macro of 205.85 um by 595.89 um on ASAP7 (run top-23), runs its core at
 900 MHz and its register ring at 100 MHz, and is fed from bumps on its own M9 straps. Inside it four
 copies of the hardened partition ``bwr_port`` stand in a column around a central band that holds the
 scheduler. Ports, registers and behaviour are specified in the Tulameen-BWR interface document, and
 the design and its derivations in the Tulameen-BWR specification.
 
-The design is not signed off. The partition's sign-off run (run port-21) is open only on the throughput
-goal, and the top's (run top-22) only on that goal, on levels and on 'tool:' rows of the pending list
-(the README's Status). Figures below name their run.
+The design is not signed off. The partition's sign-off run (run port-22) is open only on the throughput
+goal, and the top's (run top-23) only on that goal, on levels and on 'tool:' rows of the pending list.
+The ECO top's sign-off run (run top-eco-7) fails its mutant check (the README's Status). Figures below name their run.
 
 
 Outline and pins
 ================
 
 The block is a column of five rows with the partitions' west and east edges on the block's west and
-east edges. The partitions are 205.85 um by 129.06 um (run port-21) and the channels between neighbouring
-rows are 10.81 um (run top-22). The rows below are those of run top-22 (Tulameen-BWR specification,
+east edges. The partitions are 205.85 um by 129.06 um (run port-22) and the channels between neighbouring
+rows are 10.81 um (run top-23). The rows below are those of run top-23 (Tulameen-BWR specification,
 section Floorplan).
 
 =============  ============  ===========  ===========================================
@@ -302,10 +302,10 @@ Known limitations
 Open items
 ==========
 
-The design of commit 893a0f5 is signed off as OPEN at both levels of the base revision (runs port-21 and
-top-22). The ECO partition is signed off as OPEN on the same commit (run port-eco-11), and the ECO top's whole
-sign-off has not ended on any commit of this outline; its drc passed in run top-eco-6. The items
-below stand in the sign-off pending list, or are work left. The pending
+The design of commit 9fad3b3 is signed off as OPEN at both levels of the base revision (runs port-22 and
+top-23) and at the ECO partition (run port-eco-12). The ECO top's sign-off of the same make (run
+top-eco-7) fails its mutant check, 25 of 30 (83.3%) against 85%, and is open otherwise only on listed
+rows. The items below stand in the sign-off pending list, or are work left. The pending
 rows are faults of the sign-off command ('tool:' rows) with an own check standing in, the throughput
 miss of both revisions, and the real miss of the ECO revision's rule.
 
@@ -316,7 +316,7 @@ Headers passed per port                    1882 per 1,000 cycles against 2000, o
                                            another tenant's held entries that are paid: each entry
                                            paid takes one cycle of its bank from ingress
                                            (specification, section Throughput and figures)
-Static drop at the top                     VDD 3.26% and VSS 2.74% against 2.0% in run top-22, read
+Static drop at the top                     VDD 3.26% and VSS 2.74% against 2.0% in run top-23, read
                                            at one terminal at a partition's centre (a fault of the
                                            command); the own drop at the partitions' pins, 0.48%
                                            and 0.59%, stands in
@@ -325,21 +325,20 @@ Top parasitics at SS, TT and FF            3,236 abutted ports without top-level
 Port buffers at the top                    the same ports, which the partition buffers inside (a fault
                                            of the command, the abutment check stands in)
 DRC of the cells' layers                   checked by the sign-off command in a fifth of the windows
-                                           (252 of the top's 1,260 in run top-22, 55 of the
+                                           (252 of the top's 1,260 in run top-23, 55 of the
                                            partition's 273); the own DRC covers every window of the
                                            top from V3 up only, and a run of the whole deck on the
                                            top was stopped for memory
 Planned cells                              61,666 a partition and 18,370 in the band from synthesis,
                                            about 2.6 and 1.3 times the specification's estimates, which
                                            the locked planned sizes double
-ECO mutants                                at seed 3 ``test=relaxed_toggle`` sees no relaxed pass in
-                                           the mutant check's simulation, which the test requires, so
-                                           that check scores no mutant (run port-eco-6); the precise
-                                           rule does not fit the ECO's 150-cell limit
+ECO top mutants                            25 of 30 (83.3%) against 85% in run top-eco-7: no bench
+                                           run sees a held completion of the ECO revision lose its
+                                           completion mark; a failed check, not in the pending list
 ECO coverage                               in the coverage check of both ECO levels, seed 6 of
                                            ``test=relaxed_toggle`` sees no relaxed pass, which the
-                                           test requires (runs port-eco-10 and top-eco-6); the same
-                                           rule as above
+                                           test requires (runs port-eco-12 and top-eco-7); the
+                                           precise rule does not fit the ECO's 150-cell limit
 =========================================  ==========================================================
 
 

@@ -72,23 +72,25 @@ bwr_top,synth_cells,18364
 bwr_top,timed_endpoints,23054
 bwr_top,wire_length_um,151153
 bwr_top_eco,bench_block_releases_per_kcycle,1000
-bwr_top_eco,bench_cycles,27503
+bwr_top_eco,bench_cycles,35920
 bwr_top_eco,bench_pass_latency_cycles,8
-bwr_top_eco,bench_port_headers_per_kcycle,1990
-bwr_top_eco,bench_port_headers_per_kcycle_alternating_bucket,1990
+bwr_top_eco,bench_port_headers_per_kcycle,1882
+bwr_top_eco,bench_port_headers_per_kcycle_alternating_bucket,1999
+bwr_top_eco,bench_port_headers_per_kcycle_beside_paid,1882
+bwr_top_eco,bench_port_headers_per_kcycle_beside_unpaid,2000
 bwr_top_eco,bench_port_headers_per_kcycle_random,2000
 bwr_top_eco,bench_port_headers_per_kcycle_rotating_banks,2000
 bwr_top_eco,bench_port_headers_per_kcycle_same_banks,2000
-bwr_top_eco,cell_area_um2,2823.21
-bwr_top_eco,core_area_um2,65794.2
-bwr_top_eco,die_area_um2,116721
+bwr_top_eco,cell_area_um2,2878.41
+bwr_top_eco,core_area_um2,68973.5
+bwr_top_eco,die_area_um2,122663
 bwr_top_eco,excepted_endpoints,810
 bwr_top_eco,exceptions,10
-bwr_top_eco,hold_slack_ns,0.009435
+bwr_top_eco,hold_slack_ns,0.01066
 bwr_top_eco,max_delays_ns,11.111
 bwr_top_eco,period_ns,1.111
-bwr_top_eco,power_mw,215.781
-bwr_top_eco,setup_slack_ns,0.03775
+bwr_top_eco,power_mw,220.182
+bwr_top_eco,setup_slack_ns,0.019146
 bwr_top_eco,synth_cells,18364
 bwr_top_eco,timed_endpoints,23054
-bwr_top_eco,wire_length_um,150792
+bwr_top_eco,wire_length_um,151153
