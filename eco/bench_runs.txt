@@ -8,3 +8,4 @@
 +test=relaxed_toggle +seed=4
 +test=relaxed_clear_after_report
 +test=relaxed_resets
++test=relaxed_reload_head

@@ -129,7 +129,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
    // bucket access through a port's registers
    task automatic configure_bucket(int port, int bucket, int rate, int burst);
      int key;
-@@ -2251,10 +2279,10 @@
+@@ -2253,10 +2281,10 @@
      if (value != 32'(hold_depth[port] - 40))
        fail($sformatf("NONPOSTED_LIMIT of port %0d reads %0d after a write of %0d", port, value, hold_depth[port] - 40));
      nonposted_limit[port] = hold_depth[port] - 40;
@@ -144,7 +144,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
      ring_write(node, PORT_REG_ID, 32'h0);
      ring_read(node, PORT_REG_ID, value);
      if (value != PORT_ID_VALUE)
-@@ -2426,7 +2454,7 @@
+@@ -2428,7 +2456,7 @@
      ring_cycles(1);
    endtask
  
@@ -153,7 +153,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
    task automatic test_relaxed();
      transfer item;
      transfer read;
-@@ -2437,8 +2465,8 @@
+@@ -2439,8 +2467,8 @@
      credit_allowance[CLASS_NP][12] = 0;
      credit_allowance[CLASS_NP][13] = 0;
      start_up();
@@ -164,7 +164,7 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
  
      // relaxed-ordering completions still wait behind posted writes
      for (int port = 0; port < PORTS; port++) begin
-@@ -2490,6 +2518,415 @@
+@@ -2492,6 +2520,458 @@
      check_counts();
    endtask
  
@@ -577,10 +577,53 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
 +    wait_done(write, HELD_WRITE_WITHIN);
 +  endtask
 +
++  // a completion with the attribute held behind an earlier entry of its queue, released ahead of the held
++  // write once that entry has left and it is the head
++  task automatic test_relaxed_reload_head();
++    set_allowance(16, 16);
++    start_up();
++    fork
++      reload_head(0, 3, CLASS_NONPOSTED, 0, CLASS_COMPLETION);
++      reload_head(1, 4, CLASS_COMPLETION, 0, CLASS_COMPLETION);
++      reload_head(2, 5, CLASS_COMPLETION, 1, CLASS_RESERVED);
++      reload_head(3, 6, CLASS_NONPOSTED, 1, CLASS_COMPLETION);
++    join
++    drain();
++    check_counts();
++  endtask
++
++  // The entry ahead is held by its bucket's debt for about 1,024 cycles and the write for about 4,096, so
++  // the entry, which arrived before the write, leaves first.
++  task automatic reload_head(int port, int destination, int first_class, bit first_relaxed, int tlp_class);
++    transfer first;
++    transfer write;
++    transfer completion;
++    configure_bucket(port, bucket_index(3, destination), 256, 4);
++    configure_bucket(port, bucket_index(1, destination), 256, 4);
++    write_control(port, 32'h1);
++    void'(send(port, CLASS_COMPLETION, 3, destination, 1024));
++    first = send(port, first_class, 3, destination, 64, first_relaxed);
++    expected_lane[first.tag] = 2;
++    void'(send(port, CLASS_POSTED, 1, destination, 4096));
++    write = send(port, CLASS_POSTED, 1, destination, 64);
++    expected_lane[write.tag] = 2;
++    completion = send(port, tlp_class, 9, destination, 64, 1);
++    expected_lane[completion.tag] = 2;
++    wait_accepted(completion);
++    if (first.done || write.done || completion.done)
++      fail($sformatf("port %0d: an entry left before the completion was accepted, so none waited behind another", port));
++    wait_done(first, HELD_WRITE_WITHIN);
++    if (write.done)
++      fail($sformatf("%s left before %s, so the completion never waited behind the write", write.describe(), first.describe()));
++    expect_ahead(completion, write, "once it became the head of its queue");
++    wait_done(write, 2 * HELD_WRITE_WITHIN);
++    write_control(port, 32'h0);
++  endtask
++
    // every bank, lane and queue of every port, and the refresh across a timestamp wrap
    longint wrap_drained[PORTS];
    localparam int CHARGES[2] = '{200, 5300};
-@@ -4507,6 +4944,12 @@
+@@ -4669,6 +5149,13 @@
        "ring",
        "resets",
        "relaxed",
@@ -590,10 +633,11 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
 +      "relaxed_toggle",
 +      "relaxed_clear_after_report",
 +      "relaxed_resets",
++      "relaxed_reload_head",
        "soak",
        "buckets",
        "timestamp_wrap",
-@@ -4606,6 +5049,54 @@
+@@ -4769,6 +5256,62 @@
      end
    end
  
@@ -645,10 +689,18 @@ diff -ruN a/tb/bwr_top_tb.sv b/tb/bwr_top_tb.sv
 +    end
 +  end
 +
++  initial begin : run_relaxed_reload_head
++    wait (test_start);
++    if (test_name == "relaxed_reload_head") begin
++      test_relaxed_reload_head();
++      test_done = 1'b1;
++    end
++  end
++
    initial begin : run_soak
      wait (test_start);
      if (test_name == "soak") begin
-@@ -4815,6 +5306,8 @@
+@@ -4986,6 +5529,8 @@
        west_ready_seen[port] = 0;
        west_low_cycles[port] = 0;
        accepted_posted_while_np_low[port] = 0;

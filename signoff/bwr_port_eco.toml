@@ -145,6 +145,7 @@ plusargs = [
   "+test=relaxed_toggle +seed=4",
   "+test=relaxed_clear_after_report",
   "+test=relaxed_resets",
+  "+test=relaxed_reload_head",
 ]
 
 # directed tests of the regulation and scheduling mends, and of the release-lane window
