@@ -4192,16 +4192,26 @@ module bwr_top_tb;
     set_allowance(32, 16);
     start_up();
     fork
-      busy_bank_remeter(0, 0);
-      busy_bank_remeter(1, 1);
+      busy_bank_remeter(0, 0, 1);
+      busy_bank_remeter(1, 1, 1);
+    join
+    drain();
+    check_counts();
+
+    // the same on bank 2 of every port, since a claim of bank 2 differs from one of bank 3 in one bit
+    fork
+      busy_bank_remeter(0, 1, 2);
+      busy_bank_remeter(1, 0, 2);
+      busy_bank_remeter(2, 1, 2);
+      busy_bank_remeter(3, 0, 2);
     join
     drain();
     check_counts();
   endtask
 
-  // X = {0, 1} and the flow's {1, 0} share bank 1; the second case adds Z = {0, 2} on bank 2 with a
-  // non-posted pair
-  task automatic busy_bank_remeter(int port, bit second_case);
+  // X = {0, bank}, the flow's {1, bank ^ 1} and the command's {2, bank ^ 2} share the bank (bank 1 or 2);
+  // the second case adds Z = {0, bank ^ 3} on the other of the two with a non-posted pair
+  task automatic busy_bank_remeter(int port, bit second_case, int bank);
     transfer debt[2];
     transfer held[2];
     bucket_model model;
@@ -4210,20 +4220,20 @@ module bwr_top_tb;
     longint flow_taken;
     longint flow_cycles;
     logic [31:0] value;
-    configure_bucket(port, bucket_index(0, 1), DEBT_RATE, 0);
+    configure_bucket(port, bucket_index(0, bank), DEBT_RATE, 0);
     if (second_case)
-      configure_bucket(port, bucket_index(0, 2), DEBT_RATE, 0);
+      configure_bucket(port, bucket_index(0, bank ^ 3), DEBT_RATE, 0);
     single_lane[port] = 1;
     @(posedge clk);
-    debt[0] = send(port, CLASS_POSTED, 0, 1, DEBT_LENGTH);
-    held[0] = send(port, CLASS_POSTED, 0, 1, 16);
+    debt[0] = send(port, CLASS_POSTED, 0, bank, DEBT_LENGTH);
+    held[0] = send(port, CLASS_POSTED, 0, bank, 16);
     if (second_case) begin
-      debt[1] = send(port, CLASS_NONPOSTED, 0, 2, DEBT_LENGTH);
-      held[1] = send(port, CLASS_NONPOSTED, 0, 2, 16);
+      debt[1] = send(port, CLASS_NONPOSTED, 0, bank ^ 3, DEBT_LENGTH);
+      held[1] = send(port, CLASS_NONPOSTED, 0, bank ^ 3, 16);
     end
     bank_flow_on[port] = 1;
     fork
-      bank_flow(port, 1, 0);
+      bank_flow(port, 1, bank ^ 1);
     join_none
     for (int i = 0; i <= second_case; i++) begin
       expected_lane[debt[i].tag] = 1;
@@ -4256,19 +4266,19 @@ module bwr_top_tb;
     if (flow_cycles - flow_taken > flow_cycles / 17 + 2)
       fail($sformatf("the flow of port %0d was taken in only %0d of %0d cycles", port, flow_taken, flow_cycles));
 
-    // a command to bucket {2, 3} on the flow's bank finishes before the ring can read it back
+    // a command on the flow's bank finishes before the ring can read it back
     core_cycles(500);
-    ring_write(port + 1, PORT_REG_BUCKET_SELECT, 32'(bucket_index(2, 3)));
+    ring_write(port + 1, PORT_REG_BUCKET_SELECT, 32'(bucket_index(2, bank ^ 2)));
     ring_write(port + 1, PORT_REG_BUCKET_CONFIG, {4'h0, 12'd64, 16'd256});
     ring_write(port + 1, PORT_REG_BUCKET_COMMAND, 32'd1);
     ring_read(port + 1, PORT_REG_BUCKET_COMMAND, value);
     if (value[0] !== 1'b0)
       fail($sformatf("BUCKET_COMMAND of port %0d still reads busy at the first read after its write, while a flow holds the bank", port));
     wait_not_busy(port + 1, PORT_REG_BUCKET_COMMAND);
-    meter[meter_key(port, bucket_index(2, 3))] = new();
-    meter[meter_key(port, bucket_index(2, 3))].configure(256, 64, core_now(port, cycle));
-    meter_settled[meter_key(port, bucket_index(2, 3))] = cycle;
-    expect_bucket(port, bucket_index(2, 3), 256, 64);
+    meter[meter_key(port, bucket_index(2, bank ^ 2))] = new();
+    meter[meter_key(port, bucket_index(2, bank ^ 2))].configure(256, 64, core_now(port, cycle));
+    meter_settled[meter_key(port, bucket_index(2, bank ^ 2))] = cycle;
+    expect_bucket(port, bucket_index(2, bank ^ 2), 256, 64);
     bank_flow_on[port] = 0;
     single_lane[port] = 0;
   endtask
