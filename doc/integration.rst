@@ -3,23 +3,24 @@ Tulameen-BWR integration notes
 ==============================
 
 ``bwr_top`` is one block of the switch's peer-to-peer bandwidth regulator and serves four x16 ports. It
-is placed as a single hard macro of 205.85 um by 595.89 um on ASAP7 (run top-23), runs its core at
+is placed as a single hard macro of 205.85 um by 595.89 um on ASAP7 (run top-24), runs its core at
 900 MHz and its register ring at 100 MHz, and is fed from bumps on its own M9 straps. Inside it four
 copies of the hardened partition ``bwr_port`` stand in a column around a central band that holds the
 scheduler. Ports, registers and behaviour are specified in the Tulameen-BWR interface document, and
 the design and its derivations in the Tulameen-BWR specification.
 
-The design is not signed off. The partition's sign-off run (run port-22) is open only on the throughput
-goal, and the top's (run top-23) only on that goal, on levels and on 'tool:' rows of the pending list.
-The ECO top's sign-off run (run top-eco-7) fails its mutant check (the README's Status). Figures below name their run.
+The design is not signed off. The partition's sign-off run (run port-23) is open only on the throughput
+goal, and the top's (run top-24) only on that goal, on levels and on 'tool:' rows of the pending list.
+The ECO top's sign-off run (run top-eco-8) fails its mutant check (the README's Status). Figures below
+name their run.
 
 
 Outline and pins
 ================
 
 The block is a column of five rows with the partitions' west and east edges on the block's west and
-east edges. The partitions are 205.85 um by 129.06 um (run port-22) and the channels between neighbouring
-rows are 10.81 um (run top-23). The rows below are those of run top-23 (Tulameen-BWR specification,
+east edges. The partitions are 205.85 um by 129.06 um (run port-23) and the channels between neighbouring
+rows are 10.81 um (run top-24). The rows below are those of run top-24 (Tulameen-BWR specification,
 section Floorplan).
 
 =============  ============  ===========  ===========================================
@@ -161,11 +162,11 @@ block.
 =====================================================  ==================  =====================
 Check                                                  Slack               Run
 =====================================================  ==================  =====================
-Setup at SS, partition, both modes                     +57.7 ps            port-7, sign-off
-Hold at FF, partition                                  +10.2 ps            port-7, sign-off
-Setup at SS, top, both modes                           +46.1 ps            top-10, sign-off
-Hold at FF, top                                        +10.5 ps            top-10, sign-off
-Setup at SS (func) and hold at FF, flat                +43.1 ps, +10.5 ps  top-10, flat timing
+Setup at SS, partition, both modes                     +24.7 ps            port-23, sign-off
+Hold at FF, partition                                  +10.9 ps            port-23, sign-off
+Setup at SS, top, both modes                           +18.6 ps            top-24, sign-off
+Hold at FF, top                                        +10.7 ps            top-24, sign-off
+Setup at SS (func) and hold at FF, flat                +17.6 ps, +10.6 ps  top-24, flat timing
 =====================================================  ==================  =====================
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at FF, with 5% OCV on cells and nets and extracted
@@ -200,10 +201,10 @@ specification, section IR drop).
 ==================  =============================  ===========================
 Item                Sizing load (activity 0.5)     Workload (sign-off)
 ==================  =============================  ===========================
-Partition, each     195.5 mW                       47.2 mW (run port-6)
-Band                32.5 mW                        12.7 mW (run top-9)
-Block               814.4 mW                       201.7 mW (run top-9)
-Density             6.64 W/mm2                     1.64 W/mm2
+Partition, each     195.5 mW                       52.2 mW (run port-23)
+Band                32.5 mW                        11.2 mW (run top-24)
+Block               814.4 mW                       220.2 mW (run top-24)
+Density             6.64 W/mm2                     1.79 W/mm2
 ==================  =============================  ===========================
 
 The SRAM figures in these loads are the customer's 1.5 mW for each ``fakeregfile_64x64`` and 2.5 mW for
@@ -216,15 +217,15 @@ to its cells and 2.0% from the bumps to the partitions' pins, because the two le
 =========================================  =====  ========================  ========================
 Level                                      Share  VDD                       VSS
 =========================================  =====  ========================  ========================
-Partition, supply pins to cells            1.0%   0.42% (run port-13)       0.44% (run port-13)
-Top, bumps to the partitions' pins (own)   2.0%   0.31% (run top-15)        0.66% (run top-15)
-Sum over both levels                       3.0%   0.73%                     1.10%
+Partition, supply pins to cells            1.0%   0.37% (run port-23)       0.39% (run port-23)
+Top, bumps to the partitions' pins (own)   2.0%   0.48% (run top-24)        0.59% (run top-24)
+Sum over both levels                       3.0%   0.85%                     0.97%
 =========================================  =====  ========================  ========================
 
 The top's figure is the project's own analysis (``make top-ir``), with each partition's sign-off current
-spread over its M6 supply pins. The sign-off command reads 3.39% on VDD in run top-15 at one terminal at
-a partition's centre, where it draws the partition's whole current, and that figure stands as a fault of
-the command in the pending list.
+spread over its M6 supply pins. The sign-off command reads 3.26% on VDD and 2.74% on VSS in run top-24
+at one terminal at a partition's centre, where it draws the partition's whole current, and these
+figures stand as a fault of the command in the pending list.
 
 
 Scan
@@ -302,10 +303,10 @@ Known limitations
 Open items
 ==========
 
-The design of commit 9fad3b3 is signed off as OPEN at both levels of the base revision (runs port-22 and
-top-23) and at the ECO partition (run port-eco-12). The ECO top's sign-off of the same make (run
-top-eco-7) fails its mutant check, 25 of 30 (83.3%) against 85%, and is open otherwise only on listed
-rows. The items below stand in the sign-off pending list, or are work left. The pending
+The sign-off runs of commit 2ba4699 end SIGNOFF OPEN on listed rows only at both levels of the base
+revision (runs port-23 and top-24) and at the ECO partition (run port-eco-13). The ECO top's run of the
+same make (run top-eco-8) fails its mutant check, 25 of 30 (83.3%) against 85%, and is open otherwise
+only on listed rows. The design is not signed off. The items below stand in the sign-off pending list, or are work left. The pending
 rows are faults of the sign-off command ('tool:' rows) with an own check standing in, the throughput
 miss of both revisions, and the real miss of the ECO revision's rule.
 
@@ -316,7 +317,7 @@ Headers passed per port                    1882 per 1,000 cycles against 2000, o
                                            another tenant's held entries that are paid: each entry
                                            paid takes one cycle of its bank from ingress
                                            (specification, section Throughput and figures)
-Static drop at the top                     VDD 3.26% and VSS 2.74% against 2.0% in run top-23, read
+Static drop at the top                     VDD 3.26% and VSS 2.74% against 2.0% in run top-24, read
                                            at one terminal at a partition's centre (a fault of the
                                            command); the own drop at the partitions' pins, 0.48%
                                            and 0.59%, stands in
@@ -325,19 +326,21 @@ Top parasitics at SS, TT and FF            3,236 abutted ports without top-level
 Port buffers at the top                    the same ports, which the partition buffers inside (a fault
                                            of the command, the abutment check stands in)
 DRC of the cells' layers                   checked by the sign-off command in a fifth of the windows
-                                           (252 of the top's 1,260 in run top-23, 55 of the
+                                           (252 of the top's 1,260 in run top-24, 55 of the
                                            partition's 273); the own DRC covers every window of the
                                            top from V3 up only, and a run of the whole deck on the
                                            top was stopped for memory
-Planned cells                              61,666 a partition and 18,370 in the band from synthesis,
-                                           about 2.6 and 1.3 times the specification's estimates, which
-                                           the locked planned sizes double
-ECO top mutants                            25 of 30 (83.3%) against 85% in run top-eco-7: no bench
-                                           run sees a held completion of the ECO revision lose its
-                                           completion mark; a failed check, not in the pending list
+Planned cells                              67,366 a partition and 18,364 in the band from synthesis
+                                           (runs port-23 and top-24), about 2.8 and 1.3 times the
+                                           specification's estimates, which the locked planned sizes
+                                           double
+ECO top mutants                            25 of 30 (83.3%) against 85% in run top-eco-8: no bench
+                                           run sees a held completion lose its completion mark when
+                                           it came in on the lane that the mutant changes; a failed
+                                           check, not in the pending list
 ECO coverage                               in the coverage check of both ECO levels, seed 6 of
                                            ``test=relaxed_toggle`` sees no relaxed pass, which the
-                                           test requires (runs port-eco-12 and top-eco-7); the
+                                           test requires (runs port-eco-13 and top-eco-8); the
                                            precise rule does not fit the ECO's 150-cell limit
 =========================================  ==========================================================
 

@@ -25,16 +25,16 @@ Levels and instances
 =========  ============  ==========================  =============  ==============  ==============  ==========================
 Level      Module        Instances                   Planned cells  Synthesis       Placed          SRAM macros
 =========  ============  ==========================  =============  ==============  ==============  ==========================
-Partition  ``bwr_port``  ``u_port0`` to ``u_port3``  24,000 each    61,830 each     68,863 each     14 ``fakeregfile_64x64``
-Top        ``bwr_top``   one                         14,000 (band)  18,272 (band)   21,045 (band)   2 ``fakeregfile_128x64``
+Partition  ``bwr_port``  ``u_port0`` to ``u_port3``  24,000 each    67,366 each     74,823 each     14 ``fakeregfile_64x64``
+Top        ``bwr_top``   one                         14,000 (band)  18,364 (band)   20,848 (band)   2 ``fakeregfile_128x64``
 =========  ============  ==========================  =============  ==============  ==============  ==========================
 
 Planned cells are the plan's estimate, about 110,000 for the block, and stay as its figure. The
-measured counts are those of the signed-off partition (run port-6) and of the top's whole sign-off run
-(run top-9). Synthesis counts leave out the macros, and placed counts are taken after the scan swap,
-repair, hold fixing and taps. The block comes to 265,592 cells from synthesis and 296,497 placed,
-because the partition came out 2.6 times its planned size (section Hold-buffer depth). The band
-exceeds its plan by 30%.
+measured counts are those of the partition's and the top's last sign-off runs (runs port-23 and
+top-24), neither of which is signed off. Synthesis counts leave out the macros, and placed counts are
+taken after the scan swap, repair, hold fixing and taps. The block comes to 287,828 cells from synthesis
+and 320,140 placed, because the partition came out 2.8 times its planned size (section Hold-buffer
+depth). The band exceeds its plan by 31%.
 
 The block has 58 macros. The partition's 14 macros are the eight bucket banks and the six macros of
 the hold buffer. The top's two macros hold the scheduler's deficits and quanta, and its served-byte
@@ -1038,7 +1038,7 @@ the top.
 
 The top's grid and its bumps are sized for the placed power at the typical corner with half of the
 input bits toggling in every cycle (input activity 0.5), 195.5 mW a partition. Sign-off reads the power
-of the sustained workload of the testbench, 47.2 mW a partition (run port-6), 27.1 mW of it in the 14
+of the sustained workload of the testbench, 52.2 mW a partition (run port-23), 29.8 mW of it in the 14
 SRAMs. The sizing figure is used because the pitch and the grid are fixed before the top is routed,
 when no workload figure exists, and a pitch found too wide later could only be mended by moving the
 bumps. The workload is also one traffic mix of many, and the sizing figure covers traffic that toggles
@@ -1049,14 +1049,14 @@ SRAMs rest on typical-only models, so all these figures are estimates.
 ==========================================  ================================  ===================
 Item                                        Sizing load (activity 0.5)        Workload (sign-off)
 ==========================================  ================================  ===================
-Partition                                   174.5 + 14 x 1.5 = 195.5 mW       47.2 mW (port-6)
-Band                                        27.5 + 2 x 2.5 = 32.5 mW          12.7 mW (top-9)
-Block                                       4 x 195.5 + 32.5 = 814.4 mW       201.7 mW (top-9)
-Density over the die of 0.1227 mm2          6.64 W/mm2                        1.64 W/mm2
+Partition                                   174.5 + 14 x 1.5 = 195.5 mW       52.2 mW (port-23)
+Band                                        27.5 + 2 x 2.5 = 32.5 mW          11.2 mW (top-24)
+Block                                       4 x 195.5 + 32.5 = 814.4 mW       220.2 mW (top-24)
+Density over the die of 0.1227 mm2          6.64 W/mm2                        1.79 W/mm2
 ==========================================  ================================  ===================
 
-The band's workload figure is the block's less four partitions. The sizing load is 4.0 times the
-workload over the block and 4.1 times over a partition.
+The band's workload figure is the block's less four partitions. The sizing load is 3.7 times the
+workload, over the block and over a partition.
 
 The top is fed at bumps on its M9 straps. Its drop grows with the power density and with the square of
 the bump pitch. On the thin M9 of the ASAP7 PDK, a grid at 1.6 W/mm2 whose rails each have a bump every
@@ -1069,8 +1069,8 @@ three quarters of the top's 2.0%, because the scaling from the reference grid is
     drop at 50 um = 1.3% x 6.64 / 1.6                                         = 5.39%
     pitch         = 50 um x sqrt(1.5 / 5.39)                                  = 26.4 um
 
-By the same scaling the workload's 1.64 W/mm2 drops 0.37% at this pitch, so the bumps keep a margin of
-four times the workload's current at the top. Sized for the workload alone the pitch would be about 52
+By the same scaling the workload's 1.79 W/mm2 drops 0.41% at this pitch, so the bumps keep a margin of
+3.7 times the workload's current at the top. Sized for the workload alone the pitch would be about 51
 um.
 
 VDD bumps stand on a square grid of 26.4 um centred on the die, and VSS bumps at the centres between
@@ -1086,16 +1086,17 @@ top figure is the drop to that one point.
 =========================================  ========  ==========================  ==========================
 Level                                      Share     VDD                         VSS
 =========================================  ========  ==========================  ==========================
-Partition, supply pins to cells            1.0%      0.36% (sign-off, port-6)    0.37% (sign-off, port-6)
-Top, bumps to the partitions' pins         2.0%      0.28% (own, top-10)         0.61% (own, top-10)
-Top, bumps to each partition's centre      2.0%      2.80% (sign-off, top-9)     1.15% (sign-off, top-9)
-Sum with the own top figure                3.0%      0.64%                       0.97%
-Sum with sign-off's top figure             3.0%      3.16%                       1.52%
+Partition, supply pins to cells            1.0%      0.37% (sign-off, port-23)   0.39% (sign-off, port-23)
+Top, bumps to the partitions' pins         2.0%      0.48% (own, top-24)         0.59% (own, top-24)
+Top, bumps to each partition's centre      2.0%      3.26% (sign-off, top-24)    2.74% (sign-off, top-24)
+Sum with the own top figure                3.0%      0.85%                       0.97%
+Sum with sign-off's top figure             3.0%      3.62%                       3.13%
 =========================================  ========  ==========================  ==========================
 
-The sum with sign-off's top figure exceeds 3% on VDD by 0.16%, because that figure is the drop to one
-point at each partition's centre. The own figure at the partitions' pins stands in for it in the target
-check. At the sizing load the own analysis reads 1.15% on VDD and 2.47% on VSS at the pins. VSS reads
+The sum with sign-off's top figure exceeds 3% on both rails, by 0.62% on VDD and 0.13% on VSS, because
+that figure is the drop to one point at each partition's centre. The own figure at the partitions' pins
+stands in for it in the target check. At the sizing load the own analysis reads 1.79% on VDD and 2.19%
+on VSS at the pins. VSS reads
 higher than VDD because the VSS bumps, at the centres between the VDD bumps, leave no bump within about
 23 um of the die's sides, so the VSS straps there are fed through the M8 straps from their neighbours.
 
@@ -1129,15 +1130,15 @@ only flip-flops. The depth is chosen from the first synthesis counts of ``bwr_po
 The chosen depth is 96, the nearer of the two to the planned 24,000 cells. ``NONPOSTED_LIMIT`` resets to
 ``HOLD_DEPTH - 32``, which is 64.
 
-Neither count is near the plan. The signed-off partition has 61,830 cells and 12,047 registers (run
-port-6), 2.6 times the plan's 24,000 cells and 1.6 times the 7,600 flip-flops of the first outline
-estimate (the Tulameen-BWR design review, R15). The band has 18,272 cells and 3,113 registers against
-its planned 14,000 cells. The table gives the cells of each unit from a synthesis run of the partition
-at depth 96 with the hierarchy kept, and the registers of each unit as named in the signed-off netlist.
-The flat netlist names only its registers, so its logic cannot be assigned to units by name. The rows
-of ``meter`` and ``remeter`` come from a synthesis of each unit alone after the busy-bank mends, which
-added the rest state of the queues and its divider, and a fourth sum and the limit operands in each
-lane of the meter. The partition now synthesizes to 67,380 cells and 12,912 registers.
+Neither count is near the plan. The partition synthesizes to 67,366 cells and 12,912 registers (run
+port-23), 2.8 times the plan's 24,000 cells and 1.7 times the 7,600 flip-flops of the first outline
+estimate (the Tulameen-BWR design review, R15). The band has 18,364 cells and 3,120 registers (run
+top-24) against its planned 14,000 cells. The table gives the cells of each unit from a synthesis run of
+the partition at depth 96 with the hierarchy kept, and the registers of each unit as named in the
+netlist of run port-6, the partition signed off before the busy-bank mends. The flat netlist names only
+its registers, so its logic cannot be assigned to units by name. The rows of ``meter`` and ``remeter``
+come from a synthesis of each unit alone after the busy-bank mends, which added the rest state of the
+queues and its divider, and a fourth sum and the limit operands in each lane of the meter.
 
 ==================  ==========  =========  ==========================================================
 Unit                Cells       Registers  Largest register groups

@@ -664,6 +664,46 @@ typical view and are estimates.
      - 0 by sign-off
      - the base top's database
      - `bwr_release_6.rst`_
+   * - port-23
+     - bwr_port
+     - make signoff of both revisions on commit 2ba4699: the layout of run port-21, SIGNOFF OPEN on the throughput goal
+     - +24.7
+     - 0
+     - +10.9 at FF
+     - not read
+     - 0
+     - 26,567 um2 die (205.85 x 129.06 um), 53.9%
+     - `bwr_release_7.rst`_
+   * - top-24
+     - bwr_top
+     - the same make: the layout of run top-22, SIGNOFF OPEN on listed items only
+     - +18.6
+     - 0
+     - +10.7 at FF
+     - not read
+     - 0 by the router; 0 by sign-off
+     - 122,663 um2 die (205.85 x 595.89 um)
+     - `bwr_release_7.rst`_
+   * - port-eco-13
+     - bwr_port_eco
+     - the same make: the ECO stage's layout of run port-eco-11, SIGNOFF OPEN on the listed coverage miss and the throughput goal
+     - +24.7
+     - 0
+     - +10.9 at FF
+     - 0
+     - 0
+     - 101 cells added, 6 removed
+     - `bwr_release_7.rst`_
+   * - top-eco-8
+     - bwr_top_eco
+     - the same make: the base top's database around run port-eco-13's partition, whole sign-off run with --record: SIGNOFF FAIL on the mutant check (83.3% of 30 against 85%, survivor 2 still alive), open on the listed items of top-24 and the ECO rule's listed miss
+     - +19.1
+     - 0
+     - +10.7 at FF
+     - not read
+     - 0 by sign-off
+     - the base top's database
+     - `bwr_release_7.rst`_
 
 .. _bwr_port_place_1.rst: bwr_port_place_1.rst
 .. _bwr_top_place_1.rst: bwr_top_place_1.rst
@@ -683,6 +723,7 @@ typical view and are estimates.
 .. _bwr_release_4.rst: bwr_release_4.rst
 .. _bwr_release_5.rst: bwr_release_5.rst
 .. _bwr_release_6.rst: bwr_release_6.rst
+.. _bwr_release_7.rst: bwr_release_7.rst
 .. _bwr_busy_bank_1.rst: bwr_busy_bank_1.rst
 .. _bwr_busy_bank_2.rst: bwr_busy_bank_2.rst
 .. _bwr_outline_1.rst: bwr_outline_1.rst
